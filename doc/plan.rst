@@ -1,0 +1,223 @@
+SHIMLA-ME design plan
+=====================
+
+SHIMLA-ME is the cost-volume motion estimator of a frame-rate converter. For
+each pixel of a one-eighth resolution feature map it correlates the 16-channel
+INT8 current feature with the 81 reference features of a window of plus or
+minus 4 pixels, and decodes the 81 costs through two small convolution layers
+into one flow vector of two signed 16-bit components in 1/16-pixel units. It
+is an ASAP7 hard macro closed at 1.0 GHz at SS (0.63 V, 100 C). The SoC places
+two copies, one for forward and one for backward flow, between the feature
+extractor (north) and the frame interpolator (south).
+
+What is seen at the ports is specified in ``interface.rst``, and the boundaries
+between the units in ``units.rst``. This page derives the sizes, budgets and
+margins of the implementation.
+
+Frame and throughput
+--------------------
+
+A 3840 x 2160 frame gives a 480 x 270 feature map, which the block takes as 15
+vertical stripes of 32 columns and 270 rows, 129,600 vectors a frame. With
+``N`` correlation lanes a vector takes ``2 ceil(81 / N)`` cycles, because each lane
+reads one reference pixel as two 64-bit words and the 81 displacements are
+shared out over the lanes.
+
+=======  ===================  ==============  ==================
+Lanes    Cycles per vector    Memories        Frame time at 1 GHz
+=======  ===================  ==============  ==================
+4        42                   7               5.44 ms
+5        34                   9               4.41 ms
+6        28                   10              3.63 ms
+=======  ===================  ==============  ==================
+
+The frame time counts vectors only. Each stripe adds a priming and flush
+overhead, which the workload run measures (``FIGURE stripe_overhead_cycles``)
+and which is multiplied by 15 stripes for the frame. At 60-to-120 Hz
+conversion each instance must finish a frame in 8.33 ms, so ``N = 4`` leaves
+about 35% of the frame period as margin.
+
+Units
+-----
+
+============================  =========================================================
+Unit                          Contents
+============================  =========================================================
+ingress                       skid buffer, beat decode, current pixel queue, reference
+                              holding registers, configuration registers
+sequencer                     group schedule, class rotation, lane masks, bank
+                              addresses, slot hazards, credits, flush steps
+reference window buffer       ``N`` banks of 256 x 64
+correlation lanes             ``N`` lanes, each an eight-channel INT8 dot product a cycle
+layer 1                       ``ceil(N / 2)`` weight memories, ``8 ceil(N / 2)``
+                              multipliers, eight 24-bit accumulators, bias, requantizer
+layer 2                       line buffer, 3x3 window, 144 weights in flops, 8
+                              multipliers, requantizer
+egress                        four-entry output queue
+============================  =========================================================
+
+Reference window banking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane owns one 256 x 64 bank. Pixel ``(c, k)`` of stripe column ``c`` and
+reference row ``k`` lies in bank ``(c + s k) mod N`` at word
+``slot * 2 ceil(40 / N) + 2 floor(c / N) + half``, with ``slot = k mod 10`` and the
+row skew ``s`` of 1 (``N`` of 4 or 5) or 3 (``N = 6``). A displacement ``(dx, dy)``
+then falls into bank ``p + class`` with the phase ``p = (x + 4 + s (y + 4)) mod N``
+and the class ``(dx + s dy) mod N``, which does not depend on the pixel. At
+``N = 4`` the classes hold 21, 20, 20 and 20 displacements. Plain column
+interleaving (``s = 0``) would give 27, 18, 18 and 18, and 54 cycles a vector.
+Lane ``i`` reads bank ``i`` and handles class ``(i - p) mod N``, so the rotation acts
+on addresses and on the 8-bit costs, never on the 64-bit read data. The ten
+slots take ``10 x 2 ceil(40 / N)`` words (200 at ``N = 4``), which fits the 256-word
+bank.
+
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+================================  ==========================================  ======
+Sum                               Largest magnitude                           Bits
+================================  ==========================================  ======
+16-channel correlation            16 x 2^14 = 262,144                         20
+layer-1 accumulator with bias     81 x 2^14 + 2^21 = 3,424,256                24
+layer-2 accumulator with bias     72 x 2^14 + 2^23 = 9,568,256                25
+================================  ==========================================  ======
+
+Every requantizer clamps its shift at the width of its input, because every
+larger shift rounds every input of that width to zero. The rounding add then
+needs one bit more than the input, and all 32 shift values give exactly
+``floor((v + 2^(s-1)) / 2^s)``.
+
+Sizing
+------
+
+The lane count is a parameter of 4 to 6 (``LANES`` of ``shimla_me``). It is set at
+4, as planned. The first synthesis counts cells by unit against the planned
+50,000, and ``N`` moves to 5 or 6 only if that total comes nearer to 50,000 at
+that size. At 5 or 6 a third weight memory is needed, because two memories
+deliver two weight words a cycle and 81 words would take 41 cycles whatever
+``N`` is.
+
+Memories
+--------
+
+==============  ================  ========  =========  =======================
+Instances       Macro             Words     Area um2   Use
+==============  ================  ========  =========  =======================
+bank 0 to 3     fakeram_256x64    256 x 64  4 x 702.2  reference window
+weight 0 and 1  fakeram7_128x64   128 x 64  2 x 361.2  layer-1 weights
+line            fakeram_256x64    256 x 64  702.2      layer-2 line buffer
+==============  ================  ========  =========  =======================
+
+The seven memories cover 4,233 um2. Each sits behind a wrapper with the
+project's own behavioural model, because the kit's model of the 256 x 64
+macro ORs a write into the old word and the 128 x 64 macro has none. The
+macros give read data 218 ps after the clock in their typical view, the only
+one the kit ships, so their arcs are derated by 10% at every corner and every
+figure that rests on them is an estimate.
+
+Clocks and budgets
+------------------
+
+There is one clock, ``clk``, at 1.0 GHz in the functional mode (``func``) and
+100 MHz in the scan shift mode (``shift``). A register-to-register stage at SS has
+
+=================================================  ========
+Item                                               ps
+=================================================  ========
+period                                             1000
+setup uncertainty                                  -30
+derate, 10% of the unshared clock path and 5% of   -80
+the data path
+skew within a unit                                 -30
+left for logic, wire and setup                     840
+=================================================  ========
+
+The longest planned paths are the bank read (218 ps plus 10%, then a short
+wire into the lane operand register), the weight read into its register, the
+current-pixel broadcast (a register stage at each lane pair), the lane
+reduction trees, the layer-1 accumulate loop (a 24-bit add and hold mux,
+about 660 ps in RVT) and the requantizers. No stage holds more than about six
+full-adder levels in RVT (about 640 ps), so that the SLVT cells stay for long
+wires.
+
+Inputs arrive 400 ps after the mean clock arrival at the registers and
+outputs must leave 450 ps before it. That leaves 600 ps less setup for an
+input pin to its first register and 550 ps for a last register to its output
+pin, so every input goes straight into a register and every output comes
+straight from one, with the pin beside its unit.
+
+The clock enters on the west edge and runs along the strip's centre line to a
+balanced tree. The farthest sink is about 320 um from a west-edge root, so the
+plan allows at most 450 ps of insertion delay at SS with LVT clock buffers and
+clock wiring on M5, 30 ps of skew within a unit, and port registers within
+30 ps of the mean arrival (sign-off allows 50 ps). The registers at the ports
+(the skid buffer and the egress output stage) are ungated so that their
+arrival stays near the mean. The memories' clock pins join the register tree.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered once at the west edge
+and once more in each unit, so no reset net crosses the strip within one
+cycle, and every unit is in reset two edges after ``rst_n`` is sampled low.
+
+Test
+----
+
+Every register is a scan flop in one of 8 chains, balanced within one flop and
+stitched by placement, with ``scan_in`` and ``scan_out`` on the west edge. The
+clock gates sit behind a wrapper whose test enable is ``scan_en``, so every gate
+is open during shift. Gates sit on each lane, on the layer-1 and layer-2
+register groups, on the layer-2 weights and the configuration registers and on
+the ingress holding registers. The target is 90% of the flops behind a gate.
+
+Floorplan
+---------
+
+The die is a 4:1 strip whose long edges abut the feature extractor (north) and
+the frame interpolator (south). Utilization at the start is 54% (cells, taps
+and memories over the core). With the planned 7,000 um2 of cells after scan
+and 4,233 um2 of memories the core is about 20,800 um2, or 288 um by 72 um.
+The first synthesis replaces the cell estimate.
+
+From west to east the strip holds
+
+1. layer 2 with the line buffer and the egress, with the flow pins on the
+   south edge below them;
+2. bank 0 and bank 1 facing each other across lanes 0 and 1;
+3. the ingress, sequencer, configuration and layer 1, with the two weight
+   memories stacked in one column and the feature pins on the north edge above;
+4. bank 2 and bank 3 across lanes 2 and 3.
+
+The memories' pins are all on their west edge, so a memory whose pins must
+face east is mirrored. Each lane sits on its bank's pin side, so the bank read
+crosses only the lane's own channel. The memories stand upright (42 um of the
+72 um height), flush with the south edge, which leaves 30 um of rows above
+them. Clock, reset and scan pins are on the west edge at mid-height.
+
+Power grid and IR drop
+----------------------
+
+The block has one supply (VDD, VSS). M1 and M2 carry the follow-pin rails, M5
+and M6 the stripes (M5 also over the memories, to reach their M4 supply pins),
+and M7 the straps, which are the block's power pins. M8 and M9 belong to the
+SoC, which lands its M8 straps on the M7 pins. The requirement of 2% per rail
+is shared between the SoC's grid above the M7 pins and the block's grid below
+them, because the two drops add, so the block's own limit is 1% per rail
+measured from its pins. The analysis feeds the block only where the SoC's M8
+straps cross the M7 straps, at the worst offset of an M8 pitch of at most 36 um
+(``integration.rst``), so that at least two straps of each rail cross the
+72 um strip. It counts 4 mW for each 256 x 64 memory and 2 mW for each
+128 x 64 memory.
+
+Vt plan
+-------
+
+Synthesis maps to RVT and LVT, with flops in RVT and clock buffers in LVT.
+SLVT is allowed only in timing repair and must stay under 20% of cells at
+closure, below the 25% ceiling, because long runs along the strip pull
+repeaters toward SLVT. After closure an ECO on the routed database swaps cells
+toward RVT until RVT is at least 35% of cells, with setup still met at SS and
+hold at FF. The shares count every standard cell except fill, tap and decap.
+Leakage at TT, 25 C is reported before and after.
