@@ -67,11 +67,13 @@ Reference beats. The block counts reference rows ``k`` and pixels ``c`` from 0 a
 the start of a stripe. Pixel ``c`` of row ``k`` is stored in slot ``k mod 10`` of
 the reference window at column ``c``. A beat with ``tlast`` ends the row, so the
 next reference beat starts row ``k + 1`` at column 0. Beats past column 39 are
-dropped, and a row that ends early leaves the rest of its slot as it was.
+dropped, and a row that ends early leaves the rest of its slot as it was. A
+dropped beat that carries ``tlast`` still ends its row.
 
 Current beats. The block counts current rows ``y`` and pixels ``x`` from 0 at the
 start of a stripe. Each current pixel starts one vector (below). A beat with
-``tlast`` ends the row. Beats past column 31 are dropped. A row that ends
+``tlast`` ends the row. Beats past column 31 are dropped, but their ``tlast``
+and ``tuser[3]`` still act. A row that ends
 before column 31 is completed with zero pixels, each of which starts a vector as
 an ordinary beat would. The completed row is then row ``y`` and the next
 current beat starts row ``y + 1``. If the ``tlast`` beat has ``tuser[3]`` set the
@@ -84,7 +86,8 @@ together with their markers.
 
 Stripe start. A current or reference beat with ``tuser[2]`` set starts a new
 stripe before it is applied. If the previous stripe has a current row that is
-only partly received, that row is first completed with zero pixels. If the
+only partly received, that row is first completed with zero pixels (a row
+that has all 32 pixels but no ``tlast`` needs none). If the
 previous stripe has at least one complete current row and has not ended, its
 last complete row is then flushed. The four counters return to 0. The contents
 of the reference window are not cleared.
@@ -119,7 +122,7 @@ Target  Item           Address      Data
 ======  =============  ===========  ===============================================
 
 A beat whose address is out of range for its target is dropped. Bits of the
-data field above those listed are ignored.
+data field that are not listed are ignored.
 
 After reset the shifts, biases and layer-2 weights are 0. The layer-1 weights
 are unloaded after every reset, and a vector that reads an unloaded weight
@@ -181,8 +184,8 @@ output ``F(x, H - 1)``     the beat that ends the stripe (``tuser[3]``), or the
 =====================  ===============================================
 
 Outputs appear on the flow stream in the order of their beats, and within
-one beat in increasing ``x``. So a stripe of ``H`` rows gives ``32 H`` vectors in
-row order.
+one beat in row order and then in increasing ``x``. So a stripe of ``H`` rows
+gives ``32 H`` vectors in row order.
 
 Where two beats meet on one resource, the outcome is as follows.
 
@@ -241,7 +244,10 @@ edge ``E + 2`` until edge ``F + 2`` every unit is in reset: ``feat_tready`` and
 reset discards every beat that has been accepted but not yet applied, every
 vector and output in progress and every vector waiting in the output queue.
 It returns the counters to 0, the shifts, biases and layer-2 weights to 0, and
-leaves the layer-1 weights unloaded. ``feat_tready`` is high in the cycle after
+leaves the layer-1 weights unloaded. The contents of the reference window
+are undefined after a reset, so the stream must write every reference pixel
+that a later vector reads, zero pads included, before that vector.
+``feat_tready`` is high in the cycle after
 edge ``F + 2`` and a beat offered then is accepted.
 
 A beat accepted at edge ``E`` or ``E + 1`` may or may not be applied before the
