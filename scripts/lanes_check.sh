@@ -1,0 +1,75 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${JOBS:-2}
+failed=0
+
+# bench runs
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "lanes_check: no bench runs in design.json"
+  exit 1
+fi
+
+for lanes in 5 6; do
+  work=build/lanes/$lanes
+  expected_cycles=$(( 2 * ((81 + lanes - 1) / lanes) ))
+  rm -rf "$work"
+  mkdir -p "$work"
+  cp -r rtl "$work/rtl"
+
+  # lane count
+  sed -i -E "s/(parameter[[:space:]]+(int[[:space:]]+)?LANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$lanes/" "$work/rtl/shimla_me.sv"
+  if ! grep -Eq "parameter[[:space:]]+(int[[:space:]]+)?LANES[[:space:]]*=[[:space:]]*$lanes\b" "$work/rtl/shimla_me.sv"; then
+    echo "lanes_check: LANES default of shimla_me not found in rtl/shimla_me.sv"
+    exit 1
+  fi
+
+  # build
+  sources=("$work/rtl/shimla_pkg.sv")
+  for file in "$work"/rtl/*.sv; do
+    [ "$file" != "$work/rtl/shimla_pkg.sv" ] && sources+=("$file")
+  done
+  sources+=(models/fakeram_256x64.sv models/fakeram7_128x64.sv models/ICGx1_ASAP7_75t_R.sv tb/shimla_me_tb.sv)
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module shimla_me_tb \
+      -Mdir "$work/obj" -j "$jobs" "${sources[@]}" > "$work/build.log" 2>&1; then
+    echo "FAIL lanes=$lanes: the build failed, see $work/build.log"
+    failed=1
+    continue
+  fi
+
+  # runs
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed -E 's/^\+//; s/ \+/,/g')
+    log="$work/$name.log"
+    timeout 300 "$work/obj/Vshimla_me_tb" $run +period_ns=1.0 > "$log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then
+      echo "FAIL lanes=$lanes $name (exit $status): $(grep -m1 'BENCH FAIL\|%Error\|%Fatal' "$log")"
+      failed=1
+      continue
+    fi
+
+    figure=$(sed -n 's/^FIGURE cycles_per_vector //p' "$log")
+    if [ "$name" = "test=workload" ]; then
+      if [ -z "$figure" ]; then
+        echo "FAIL lanes=$lanes $name: no cycles_per_vector figure"
+        failed=1
+        continue
+      fi
+      if ! awk -v seen="$figure" -v limit="$expected_cycles" 'BEGIN { exit !(seen <= limit) }'; then
+        echo "FAIL lanes=$lanes $name: cycles_per_vector $figure, above $expected_cycles"
+        failed=1
+        continue
+      fi
+    fi
+    echo "pass lanes=$lanes $name${figure:+ cycles_per_vector $figure}"
+  done
+done
+
+if [ $failed -ne 0 ]; then
+  echo "lanes_check: FAIL"
+  exit 1
+fi
+echo "lanes_check: PASS"
