@@ -1,0 +1,96 @@
+THREADS ?= 8
+LANES ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+DESIGN := shimla_me
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+SYNTH_DIR := $(abspath $(RESULTS)/synth)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+PIN_ORDER := flow/$(DESIGN).pins
+LINE_BUFFER ?= *line*
+
+include tools/tools.mk
+
+export PLATFORM_DIR LANES RESULTS LINE_BUFFER
+export FLOW_DIR := flow
+export PIN_ORDER
+export SDC := $(FUNC_SDC)
+
+.PHONY: synth floorplan place cts route ci-flow eqcheck early clean-flow FORCE
+.DELETE_ON_ERROR:
+
+# a stage is redone only when the content of its inputs changes
+define content_sum
+@mkdir -p $(dir $@) $(LOGS)
+@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.def
+place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.def
+route: $(RESULTS)/5_route.def
+
+# synthesis
+$(RESULTS)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,lanes=$(LANES))
+
+$(RESULTS)/1_synth.v: $(RESULTS)/synth.sum
+	$(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	cp $(SYNTH_DIR)/synth.v $@
+	grep -E "FLOW-040|^area|^wns|^tns" $(LOGS)/1_synth.log
+
+# floorplan, scan flops, memories, taps, grid and pins
+$(RESULTS)/floorplan.sum: FORCE $(RESULTS)/1_synth.v
+	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER))
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
+	SYNTH_NETLIST=$(RESULTS)/1_synth.v $(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+	grep -E "^floorplan:|utilization" $(LOGS)/2_floorplan.log
+
+# placement with the scan chains stitched
+$(RESULTS)/place.sum: FORCE $(RESULTS)/2_floorplan.def
+	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl,)
+
+$(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
+	DESIGN_DB=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
+	grep -E "^scan:|utilization|^worst slack|^tns" $(LOGS)/3_place.log
+
+# clock tree
+$(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) flow/setup.tcl flow/cts.tcl,)
+
+$(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
+	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	grep -E "^cts:|^worst slack|^tns" $(LOGS)/4_cts.log
+
+# routing
+$(RESULTS)/route.sum: FORCE $(RESULTS)/4_cts.def
+	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) flow/setup.tcl flow/route.tcl,)
+
+$(RESULTS)/5_route.def: $(RESULTS)/route.sum $(RESULTS)/4_cts.def
+	DESIGN_DB=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	grep -E "^worst slack|^tns|violations" $(LOGS)/5_route.log
+
+# checks on the placed design
+ci-flow: $(RESULTS)/3_place.def
+	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/checks.tcl > $(LOGS)/checks.log 2>&1 || (cat $(LOGS)/checks.log | grep -v "^read "; exit 1)
+	@if grep -Eq "$(PNR_UNMATCHED)" $(LOGS)/2_floorplan.log $(LOGS)/3_place.log $(LOGS)/checks.log; then \
+	  grep -E "$(PNR_UNMATCHED)" $(LOGS)/*.log; echo "a constraint matches nothing"; exit 1; fi
+	grep "^check:" $(LOGS)/checks.log
+	$(PNR_CMD) scripts/floorplan_check.tcl > $(LOGS)/floorplan_check.log 2>&1 || (grep "^floorplan" $(LOGS)/floorplan_check.log; exit 1)
+	grep "^floorplan" $(LOGS)/floorplan_check.log
+
+# equivalence of the placed netlist with the RTL, in functional mode
+eqcheck: $(RESULTS)/3_place.def
+	$(EQUIV_RECIPE)
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+clean-flow:
+	rm -rf $(RESULTS)

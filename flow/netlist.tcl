@@ -1,0 +1,2 @@
+read_db $::env(DESIGN_DB)
+write_verilog $::env(NETLIST_OUT)

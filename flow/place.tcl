@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+# first placement, only to order the scan chains
+set density 0.62
+global_placement -density $density
+scan_stitch_chains 8
+
+# placement with the chains in
+global_placement -timing_driven -incremental -density $density
+estimate_parasitics -placement
+
+# electrical repair, then legal rows
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
