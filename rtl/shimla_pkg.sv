@@ -76,6 +76,18 @@ package shimla_pkg;
     return -1;
   endfunction
 
+  // number of displacements in class cls
+  function automatic int class_size(input int cls, input int lanes);
+    int count;
+    count = 0;
+    for (int d = 0; d < DISPLACEMENTS; d++) begin
+      if (class_of(d, lanes) == cls) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // weight memory and word of displacement d
   function automatic int weight_memory_of(input int d, input int lanes);
     return class_of(d, lanes) % weight_memories(lanes);
