@@ -22,9 +22,10 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 
 define EQUIV_RECIPE
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-DESIGN_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v $(PNR_CMD) flow/netlist.tcl > $(LOGS)/eqcheck_netlist.log 2>&1
-sed -e '1,/;/s/scan_out, *//' -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
-$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+DESIGN_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/net.v REMOVE_PORTS='scan_out*' \
+  $(PNR_CMD) flow/netlist.tcl > $(LOGS)/eqcheck_netlist.log 2>&1
+$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
   -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(LOGS)/eqcheck_ref.log 2>&1
 rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
