@@ -57,36 +57,55 @@ module shimla_ingress
     reset_n <= rst_west_n;
   end
 
-  // skid buffer
+  // skid buffer: the input entry loads whenever feat_tready is high, so the
+  // ports see only its enable, and the spare entry keeps a beat the head could not take
 
-  logic [132:0] skid_entry [2];
-  logic         skid_write_pointer;
-  logic         skid_read_pointer;
-  logic [1:0]   skid_count;
-  logic [1:0]   skid_count_next;
-  logic         skid_push;
+  logic [132:0] input_beat;
+  logic         input_valid;
+  logic         input_valid_next;
+  logic [132:0] spare_beat;
+  logic         spare_valid;
+  logic         spare_valid_next;
   logic         head_pop;
+  logic         input_pop;
+  logic         spare_pop;
+  logic         move;
 
-  assign skid_push = feat_tvalid && feat_tready;
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(head_pop);
+  assign spare_pop = head_pop && spare_valid;
+  assign input_pop = head_pop && !spare_valid;
+  assign move = input_valid && !input_pop && (!spare_valid || spare_pop);
+  assign input_valid_next = feat_tready ? feat_tvalid : (input_valid && !input_pop && !move);
+  assign spare_valid_next = move || (spare_valid && !spare_pop);
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_entry[skid_write_pointer] <= {feat_tuser, feat_tlast, feat_tdata};
+    if (feat_tready) begin
+      input_beat <= {feat_tuser, feat_tlast, feat_tdata};
     end
+  end
+
+  // only the input entry faces the ports, so the spare entry can be gated
+  logic spare_clock;
+
+  shimla_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (move),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_beat <= input_beat;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
-      skid_count <= 2'd0;
+      input_valid <= 1'b0;
+      spare_valid <= 1'b0;
       feat_tready <= 1'b0;
     end else begin
-      skid_write_pointer <= skid_write_pointer ^ skid_push;
-      skid_read_pointer <= skid_read_pointer ^ head_pop;
-      skid_count <= skid_count_next;
-      feat_tready <= skid_count_next != 2'd2;
+      input_valid <= input_valid_next;
+      spare_valid <= spare_valid_next;
+      feat_tready <= !(input_valid_next && spare_valid_next);
     end
   end
 
@@ -102,8 +121,8 @@ module shimla_ingress
   logic         is_reference;
   logic         is_config;
 
-  assign head = skid_entry[skid_read_pointer];
-  assign head_valid = skid_count != 2'd0;
+  assign head = spare_valid ? spare_beat : input_beat;
+  assign head_valid = spare_valid || input_valid;
   assign head_end = head[132];
   assign head_start = head[131];
   assign head_last = head[128];
@@ -128,7 +147,6 @@ module shimla_ingress
   logic [7:0] reference_slot_base;
   logic [7:0] reference_word;
   logic [5:0] reference_group_end;
-  logic       reference_row_zero;
 
   logic current_in_row;
   logic reference_in_row;
@@ -138,7 +156,6 @@ module shimla_ingress
 
   assign current_in_row = !current_x[5];
   assign reference_in_row = reference_column < 6'(REF_COLUMNS);
-  assign pristine = current_x == 6'd0 && !rows_done && reference_column == 6'd0 && reference_row_zero;
   assign queue_room = queue_count != 2'd2;
 
   for (genvar b = 0; b < LANES; b++) begin : g_select
@@ -253,13 +270,20 @@ module shimla_ingress
     endcase
   end
 
+  // a stripe counter has moved since the last clear
+  logic touched;
+
+  assign pristine = !touched;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
       pad_then_flush <= 1'b0;
+      touched <= 1'b0;
     end else begin
       state <= state_next;
       pad_then_flush <= pad_then_flush_next;
+      touched <= !counters_clear && (touched || current_step || row_complete || reference_step || reference_row_end);
     end
   end
 
@@ -314,14 +338,12 @@ module shimla_ingress
       reference_slot_base <= 8'd0;
       reference_word <= 8'd0;
       reference_group_end <= FIRST_GROUP_END;
-      reference_row_zero <= 1'b1;
     end else if (reference_row_end) begin
       reference_column <= 6'd0;
       reference_column_phase <= 3'd0;
       reference_bank <= phase_plus(reference_row_bank, 3'(SKEW));
       reference_row_bank <= phase_plus(reference_row_bank, 3'(SKEW));
       reference_group_end <= FIRST_GROUP_END;
-      reference_row_zero <= 1'b0;
       if (reference_slot == 4'(SLOTS - 1)) begin
         reference_slot <= 4'd0;
         reference_slot_base <= 8'd0;

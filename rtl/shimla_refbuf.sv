@@ -72,7 +72,7 @@ module shimla_refbuf #(
       .read_data  (bank_rdata[b])
     );
 
-    one_access: assert property (@(posedge clk) disable iff (!reset_n)
+    one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       !(read_enable[b] && write_enable[b]));
   end
 

@@ -115,8 +115,6 @@ module shimla_sequencer
   logic [2:0] candidate_phase;
   logic       candidate_row_first;
   logic       candidate_flush;
-  logic [1:0] need;
-  logic       credit_ok;
 
   assign candidate_index = started[0];
   assign candidate_valid = started != 2'd2 && queue_count > started;
@@ -126,16 +124,19 @@ module shimla_sequencer
   assign candidate_row_first = queue_row_first[candidate_index];
   assign candidate_flush = queue_flush[candidate_index];
 
-  // outputs the vector completes: none in row 0 or column 0, two at column 31
-  assign need = (candidate_row_first || candidate_x == 5'd0) ? 2'd0 : (candidate_x == 5'd31) ? 2'd2 : 2'd1;
-  assign credit_ok = outstanding + 3'(need) <= 3'(OUT_DEPTH);
-
-  // slot hazards
+  // slot hazards and credits, for both entries ahead of the choice of candidate
 
   logic [1:0][LANES-1:0] reads;
   logic [LANES-1:0]      pending;
   logic [LANES-1:0]      blocked;
+  logic [1:0]            entry_hazard;
+  logic [1:0][1:0]       entry_need;
+  logic [1:0]            entry_credit;
+  logic [1:0]            need;
   logic                  hazard;
+  logic                  credit_ok;
+
+  assign pending = hold_valid & ~scheduled;
 
   for (genvar j = 0; j < 2; j++) begin : g_entry
     logic [3:0] skip_slot;
@@ -149,19 +150,26 @@ module shimla_sequencer
       assign distance = {1'b0, hold_group_end[h]} - {2'b00, queue_x[j]};
       assign reads[j][h] = hold_slot[h] != skip_slot && !distance[6] && distance[5:0] <= 6'(LANES + 7);
     end
+
+    // outputs the vector completes: none in row 0 or column 0, two at column 31
+    assign entry_need[j] = (queue_row_first[j] || queue_x[j] == 5'd0) ? 2'd0 : (queue_x[j] == 5'd31) ? 2'd2 : 2'd1;
+    assign entry_credit[j] = outstanding + 3'(entry_need[j]) <= 3'(OUT_DEPTH);
   end
 
   always_comb begin
-    hazard = 1'b0;
+    entry_hazard = '0;
     for (int h = 0; h < LANES; h++) begin
-      pending[h] = hold_valid[h] && !scheduled[h];
-      hazard = hazard || (pending[h] && hold_older[h] <= 2'(candidate_index) && reads[candidate_index][h]);
       blocked[h] = 1'b0;
       for (int j = 0; j < 2; j++) begin
+        entry_hazard[j] = entry_hazard[j] || (pending[h] && hold_older[h] <= 2'(j) && reads[j][h]);
         blocked[h] = blocked[h] || (2'(j) >= started && 2'(j) < queue_count && !queue_flush[j] && 2'(j) < hold_older[h] && reads[j][h]);
       end
     end
   end
+
+  assign hazard = entry_hazard[candidate_index];
+  assign credit_ok = entry_credit[candidate_index];
+  assign need = entry_need[candidate_index];
 
   // decision
 
@@ -294,10 +302,10 @@ module shimla_sequencer
       decision_valid <= group_slot || start_vector || flush_step;
       decision_flush <= flush_step;
       decision_group <= group_slot ? active_group : 5'd0;
-      decision_phase <= start_vector ? candidate_phase : active_phase;
-      decision_x <= start_vector ? candidate_x : (active_flush ? active_group : active_x);
-      decision_slot <= start_vector ? candidate_slot : active_slot;
-      decision_row_first <= start_vector ? candidate_row_first : (active_row_first && !active_flush);
+      decision_phase <= active ? active_phase : candidate_phase;
+      decision_x <= active ? (active_flush ? active_group : active_x) : candidate_x;
+      decision_slot <= active ? active_slot : candidate_slot;
+      decision_row_first <= active ? (active_row_first && !active_flush) : candidate_row_first;
       decision_first <= start_vector || flush_step;
       decision_last <= last_group || flush_step;
       decision_pop <= last_group || last_step;
@@ -387,11 +395,21 @@ module shimla_sequencer
     logic [3:0] slot;
     logic       column_mask;
 
+    logic [CLASS_BITS-1:0] decision_class;
+
+    always_ff @(posedge decision_clock) begin
+      if (!reset_n) begin
+        decision_class <= '0;
+      end else begin
+        decision_class <= lane_class(3'(i), active ? active_phase : candidate_phase);
+      end
+    end
+
     always_ff @(posedge lookup_clock) begin
       if (!reset_n) begin
         entry <= 9'd0;
       end else begin
-        entry <= schedule[lane_class(3'(i), decision_phase)][decision_group];
+        entry <= schedule[decision_class][decision_group];
       end
     end
 
@@ -511,17 +529,17 @@ module shimla_sequencer
   // checks
 
   for (genvar i = 0; i < LANES; i++) begin : g_check
-    masked_when_exhausted: assert property (@(posedge clk) disable iff (!reset_n)
+    masked_when_exhausted: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       (word_slot.valid && !word_slot.flush) |-> (word_mask[i] == (word_slot.group < class_length[lane_class(3'(i), word_slot.phase)])));
 
-    read_or_write: assert property (@(posedge clk) disable iff (!reset_n)
+    read_or_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       !(issue_read[i] && word_slot.write[i]));
   end
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!reset_n)
+  credits_bounded: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     outstanding <= 3'(OUT_DEPTH));
 
-  credit_returned_once: assert property (@(posedge clk) disable iff (!reset_n)
+  credit_returned_once: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     out_taken |-> outstanding != 3'd0);
 
 endmodule
