@@ -64,10 +64,10 @@ tlast         last beat of a row (current and reference beats)
 ============  ===============================================================
 
 Reference beats. The block counts reference rows ``k`` and pixels ``c`` from 0 at
-the start of a stripe. Pixel ``c`` of row ``k`` is stored in slot ``k mod 10`` of
-the reference window at column ``c``. A beat with ``tlast`` ends the row, so the
+the start of a stripe. Pixel ``c`` of row ``k`` is stored in the reference window
+at the location ``W(c, k)`` given below. A beat with ``tlast`` ends the row, so the
 next reference beat starts row ``k + 1`` at column 0. Beats past column 39 are
-dropped, and a row that ends early leaves the rest of its slot as it was. A
+dropped, and a row that ends early leaves the rest of its locations as they were. A
 dropped beat that carries ``tlast`` still ends its row.
 
 Current beats. The block counts current rows ``y`` and pixels ``x`` from 0 at the
@@ -140,8 +140,18 @@ overflow for every ``s`` from 0 to 31. ``sat8`` and ``sat16`` clamp to the signe
 
 Displacements. Displacement ``d = 9 (dy + 4) + (dx + 4)`` covers ``dx`` and ``dy``
 from -4 to 4. For current pixel ``(x, y)``, displacement ``d`` reads reference
-pixel ``R(x + 4 + dx, y + 4 + dy)``, which is column ``x + 4 + dx`` of slot
-``(y + 4 + dy) mod 10`` as that slot stands when the vector is computed.
+pixel ``R(x + 4 + dx, y + 4 + dy)``, which is what location
+``W(x + 4 + dx, y + 4 + dy)`` holds when the vector is computed.
+
+Window locations. The window holds ten rows of 40 pixels in ``N`` banks, where
+``N`` is the lane count (4 in this block). Pixel ``(c, k)`` lies in bank
+``(c + s k) mod N`` at the word pair ``(k mod 10) 2 ceil(40 / N) + 2 floor(c / N)``,
+with the row skew ``s`` of 1 for 4 or 5 lanes and 3 for 6. Within the legal
+order (below) a vector reads only locations that hold the pixel it asks for.
+Outside it, a later row can overwrite a location of an earlier row that is
+still read. At 5 and 6 lanes that location holds the same column of the row 10
+above, and at 4 lanes, because 10 is not a multiple of 4, a column 2 to the
+left or right of it.
 
 Cost::
 
@@ -189,8 +199,8 @@ gives ``32 H`` vectors in row order.
 
 Where two beats meet on one resource, the outcome is as follows.
 
-* A reference beat that writes a slot location is written only after every
-  vector of an earlier beat that reads that slot has read it. A vector of a
+* A reference beat that writes a window location is written only after every
+  vector of an earlier beat that reads that location has read it. A vector of a
   later beat reads the new pixel. ``feat_tready`` is held low while the beat
   waits.
 * A configuration beat is applied once every computation that belongs to an
@@ -199,7 +209,7 @@ Where two beats meet on one resource, the outcome is as follows.
   of row ``y`` sent after the beat therefore uses the new layer-2 values.
 * The block never waits for a later beat. So no order of the stream can
   deadlock it, and a stream outside the legal order below gives the results
-  that the rules above predict from the slot contents.
+  that the rules above predict from the window contents.
 * Back-pressure on the flow stream delays the feature stream (through
   ``feat_tready``) but never changes a result.
 

@@ -445,6 +445,8 @@ CASE_LIST = [
 
 # files
 
+OTHER_LANES = (5, 6)
+
 def stim_line(record):
     if isinstance(record, Beat):
         value = 1 << 134 | (record.tuser & 0xF) << 129 | (record.tlast & 1) << 128 | record.tdata
@@ -467,10 +469,14 @@ def expect_line(record):
     return f"{value:010x}"
 
 
+def write_expect(path, outputs):
+    path.write_text("\n".join(expect_line(r) for r in outputs + [None]) + "\n")
+
+
 def write_case(folder, records, outputs):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stim.hex").write_text("\n".join(stim_line(r) for r in records + [None]) + "\n")
-    (folder / "expect.hex").write_text("\n".join(expect_line(r) for r in outputs + [None]) + "\n")
+    write_expect(folder / "expect.hex", outputs)
 
 
 def histogram(values, low, high, bins=8):
@@ -495,6 +501,13 @@ def generate(root, stats=False):
             check_extremes(stages)
         write_case(root / name, records, outputs)
 
+        # outside the legal order the result depends on the bank mapping, so other lane counts get their own file
+        for lanes in OTHER_LANES:
+            other = ShimlaModel(lanes=lanes).run(records)
+            path = root / name / f"expect.lanes{lanes}.hex"
+            if other != outputs:
+                write_expect(path, other)
+
         if stats:
             beats = sum(isinstance(r, Beat) for r in records)
             vectors = sum(isinstance(r, Vector) for r in outputs)
@@ -509,7 +522,8 @@ def generate(root, stats=False):
 def compare(expected_root, actual_root):
     differences = []
     for name, _, _ in CASE_LIST:
-        for file in ("stim.hex", "expect.hex"):
+        files = {path.name for root in (expected_root, actual_root) for path in (root / name).glob("*.hex")}
+        for file in sorted(files):
             expected = expected_root / name / file
             actual = actual_root / name / file
             if not expected.exists() or expected.read_bytes() != actual.read_bytes():

@@ -107,6 +107,14 @@ def displacement_offsets(d):
     return dx - SEARCH, dy - SEARCH
 
 
+def window_location(column, row, lanes):
+    skew = 3 if lanes == 6 else 1
+    words_per_slot = 2 * -(-REFERENCE_COLUMNS // lanes)
+    bank = (column + skew * row) % lanes
+    word = (row % SLOTS) * words_per_slot + 2 * (column // lanes)
+    return bank, word
+
+
 def tap_offsets(t):
     v, u = divmod(t, 3)
     return u - 1, v - 1
@@ -114,12 +122,13 @@ def tap_offsets(t):
 
 class ShimlaModel:
 
-    def __init__(self, probe=None):
+    def __init__(self, probe=None, lanes=4):
         self.probe = probe
+        self.lanes = lanes
         self.reset()
 
     def reset(self):
-        self.reference = [[None] * REFERENCE_COLUMNS for _ in range(SLOTS)]
+        self.reference = {}
         self.shift_corr = 0
         self.shift_l1 = 0
         self.shift_l2 = 0
@@ -192,8 +201,8 @@ class ShimlaModel:
 
     def write_reference(self, tdata, tlast):
         if self.reference_column < REFERENCE_COLUMNS:
-            slot = self.reference_row % SLOTS
-            self.reference[slot][self.reference_column] = unpack_bytes(tdata, CHANNELS)
+            location = window_location(self.reference_column, self.reference_row, self.lanes)
+            self.reference[location] = unpack_bytes(tdata, CHANNELS)
         self.reference_column += 1
         if tlast:
             self.reference_row += 1
@@ -237,10 +246,10 @@ class ShimlaModel:
         dx, dy = displacement_offsets(d)
         column = x + SEARCH + dx
         row = y + SEARCH + dy
-        stored = self.reference[row % SLOTS][column]
+        stored = self.reference.get(window_location(column, row, self.lanes))
         if stored is None:
             raise ModelError(
-                f"vector ({x}, {y}) reads reference column {column} of slot {row % SLOTS}, "
+                f"vector ({x}, {y}) reads reference column {column} of row {row}, "
                 "which has not been written since reset")
         total = sum(a * b for a, b in zip(pixel, stored))
         return self.requantize("cost", total, self.shift_corr, 8)
@@ -293,5 +302,5 @@ class ShimlaModel:
             self.bias2[address] = signed(data, 24)
 
 
-def run(records, probe=None):
-    return ShimlaModel(probe).run(records)
+def run(records, probe=None, lanes=4):
+    return ShimlaModel(probe, lanes).run(records)
