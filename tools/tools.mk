@@ -12,7 +12,8 @@ PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -exit -no_init
 # messages of constraints that match nothing
 PNR_UNMATCHED := STA-0363|STA-0471|STA-0364|STA-0365|STA-0366|STA-0367|SDC-002
 
-# equivalence: it refuses paths through a link and inputs in its own folder, so it runs in the
+# equivalence: the reference reads past the end of a few tables, so an x there may take any value;
+# it refuses paths through a link and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level below
 EQUIV_DIR = $(realpath $(RESULTS))/eqcheck
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -36,7 +37,7 @@ rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stage
   echo "verilog_design2_top: '$(DESIGN)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
   echo "constants: {scan_en: 0}"; \
