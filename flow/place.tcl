@@ -10,8 +10,9 @@ scan_stitch_chains 8
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
 
-# electrical repair, then legal rows
-repair_design
+# a buffer at every port, and a buffer tree on scan_en, which the case analysis would else leave unbuffered
+buffer_ports
+repair_design -case_ports
 detailed_placement
 optimize_mirroring
 check_placement
