@@ -71,8 +71,10 @@ module shimla_lane (
 
   logic [63:0] reference_operand;
   logic [63:0] current_operand;
-  product_pair_t products [CHANNELS];
-  tree_pair_t tree;
+  logic [PRODUCT_W-1:0] product_sums [CHANNELS];
+  logic [PRODUCT_W-1:1] product_carries [CHANNELS];
+  logic [TREE_W-1:0] tree_sum;
+  logic [TREE_W-1:1] tree_carry;
   logic signed [SUM_W-1:0] group_sum;
 
   always_ff @(posedge clk) begin
@@ -184,8 +186,10 @@ module shimla_lane (
     assign level3 = product_compress(level2_a.sum, level2_a.carry, level2_b.sum);
     assign level4 = product_compress(level3.sum, level3.carry, level2_b.carry);
 
+    // bit 0 of a carry row is always zero and is not stored
     always_ff @(posedge product_clk) begin
-      products[channel] <= level4;
+      product_sums[channel] <= level4.sum;
+      product_carries[channel] <= level4.carry[PRODUCT_W-1:1];
     end
   end
 
@@ -200,8 +204,8 @@ module shimla_lane (
 
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      rows[2*channel] = TREE_W'(products[channel].sum);
-      rows[2*channel+1] = TREE_W'(products[channel].carry);
+      rows[2*channel] = TREE_W'(product_sums[channel]);
+      rows[2*channel+1] = TREE_W'({product_carries[channel], 1'b0});
     end
   end
 
@@ -220,12 +224,13 @@ module shimla_lane (
   assign level6 = tree_compress(level5.sum, level5.carry, level4[1].carry);
 
   always_ff @(posedge tree_clk) begin
-    tree <= level6;
+    tree_sum <= level6.sum;
+    tree_carry <= level6.carry[TREE_W-1:1];
   end
 
   // final add and half sum
   always_ff @(posedge sum_clk) begin
-    group_sum <= (tree_half ? group_sum : GROUP_OFFSET) + SUM_W'(tree.sum) + SUM_W'(tree.carry);
+    group_sum <= (tree_half ? group_sum : GROUP_OFFSET) + SUM_W'(tree_sum) + SUM_W'({tree_carry, 1'b0});
   end
 
   // requantize
