@@ -19,6 +19,13 @@ for lanes in 5 6; do
   mkdir -p "$work"
   cp -r rtl "$work/rtl"
 
+  # cases, with the expected output of this lane count where it differs
+  mkdir -p "$work/tests"
+  cp -r tests/cases "$work/tests/cases"
+  for other in "$work"/tests/cases/*/expect.lanes$lanes.hex; do
+    [ -e "$other" ] && cp "$other" "$(dirname "$other")/expect.hex"
+  done
+
   # lane count
   sed -i -E "s/(parameter[[:space:]]+(int[[:space:]]+)?LANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$lanes/" "$work/rtl/shimla_me.sv"
   if ! grep -Eq "parameter[[:space:]]+(int[[:space:]]+)?LANES[[:space:]]*=[[:space:]]*$lanes\b" "$work/rtl/shimla_me.sv"; then
@@ -43,7 +50,7 @@ for lanes in 5 6; do
   for run in "${runs[@]}"; do
     name=$(echo "$run" | sed -E 's/^\+//; s/ \+/,/g')
     log="$work/$name.log"
-    timeout 300 "$work/obj/Vshimla_me_tb" $run +period_ns=1.0 > "$log" 2>&1
+    (cd "$work" && timeout 300 obj/Vshimla_me_tb $run +period_ns=1.0) > "$log" 2>&1
     status=$?
     if [ $status -ne 0 ] || ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then
       echo "FAIL lanes=$lanes $name (exit $status): $(grep -m1 'BENCH FAIL\|%Error\|%Fatal' "$log")"
