@@ -16,9 +16,9 @@ module shimla_lane (
   localparam int TREE_W = 19;
   localparam int SUM_W = 20;
 
-  // each product is built as a non-negative row sum plus the constant
-  // 2^8 - 2^15 (signed array with inverted sign terms), so the carry-save rows
-  // need no sign extension; the 16 constants of a group are added with half 0
+  // each product is a non-negative row sum plus the constant 2^8 - 2^15, with
+  // the sign terms inverted, so the carry-save rows need no sign extension.
+  // the 16 constants of a group are added once, with half 0
   localparam logic [SUM_W-1:0] GROUP_OFFSET = SUM_W'(2 * CHANNELS * (256 - 32768));
 
   typedef struct packed {
