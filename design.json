@@ -44,7 +44,7 @@
   "model": "model/shimla_model.py",
   "macros": ["fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_vector", "claimed": 42},
   "lineage": {"kind": "own", "documents": []}
 }

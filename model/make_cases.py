@@ -445,7 +445,8 @@ CASE_LIST = [
 
 # files
 
-OTHER_LANES = (5, 6)
+BLOCK_LANES = 6
+OTHER_LANES = (4, 5)
 
 def stim_line(record):
     if isinstance(record, Beat):
@@ -494,7 +495,7 @@ def generate(root, stats=False):
             stages[stage].append(raw)
 
         records = build().records
-        outputs = ShimlaModel(probe).run(records)
+        outputs = ShimlaModel(probe, BLOCK_LANES).run(records)
         if check:
             check(outputs)
         if name == "extremes":
@@ -526,7 +527,7 @@ def compare(expected_root, actual_root):
         for file in sorted(files):
             expected = expected_root / name / file
             actual = actual_root / name / file
-            if not expected.exists() or expected.read_bytes() != actual.read_bytes():
+            if not expected.exists() or not actual.exists() or expected.read_bytes() != actual.read_bytes():
                 differences.append(f"{name}/{file}")
     return differences
 

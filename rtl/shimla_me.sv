@@ -1,7 +1,7 @@
 module shimla_me
   import shimla_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
