@@ -1,5 +1,6 @@
 THREADS ?= 8
-LANES ?= 4
+# the lane count is the RTL's default, so the flow and the design agree
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/shimla_me.sv)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 DESIGN := shimla_me
@@ -19,7 +20,7 @@ export FLOW_DIR := flow
 export PIN_ORDER
 export SDC := $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route ci-flow eqcheck early clean-flow FORCE
+.PHONY: synth floorplan place cts route ci-flow eqcheck early clean-flow ci FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -91,6 +92,10 @@ eqcheck: $(RESULTS)/3_place.def
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+# the checks of every landing
+ci:
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(RESULTS)
