@@ -31,6 +31,8 @@ module shimla_egress
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
+  logic [2:0]  count_kept;
+  logic [2:0]  count_loaded;
   logic        push;
   logic        load;
   logic [33:0] head;
@@ -38,6 +40,10 @@ module shimla_egress
   assign push = out_valid && reset_n;
   assign load = count != 3'd0 && (!flow_tvalid || flow_tready);
   assign head = entry[read_pointer];
+
+  // flow_tready arrives late in the cycle, so both counts are formed ahead of it
+  assign count_kept = count + 3'(push);
+  assign count_loaded = count_kept - 3'd1;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        entry_clock;
@@ -69,7 +75,7 @@ module shimla_egress
       if (load) begin
         read_pointer <= (read_pointer == 2'(ENTRIES - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
-      count <= count + 3'(push) - 3'(load);
+      count <= load ? count_loaded : count_kept;
     end
   end
 

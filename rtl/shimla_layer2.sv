@@ -482,6 +482,7 @@ module shimla_layer2 (
   logic               sum_output_first;
   logic               sum_output_last;
   logic signed [18:0] sum;
+  logic signed [23:0] sum_bias;
   logic signed [18:0] product_total;
 
   always_comb begin
@@ -498,8 +499,10 @@ module shimla_layer2 (
     .gated_clk (sum_clock)
   );
 
+  // the bias is chosen here to keep its multiplexer out of the accumulate loop
   always_ff @(posedge sum_clock) begin
     sum <= product_total;
+    sum_bias <= bias_loaded[product_vertical] ? bias[product_vertical] : '0;
     sum_first_tap <= product_first_tap;
     sum_last_tap <= product_last_tap;
     sum_vertical <= product_vertical;
@@ -516,10 +519,8 @@ module shimla_layer2 (
   logic                    acc_output_last;
   logic signed [ACC_W-1:0] acc;
   logic signed [ACC_W-1:0] acc_base;
-  logic signed [23:0]      bias_selected;
 
-  assign bias_selected = bias_loaded[sum_vertical] ? bias[sum_vertical] : '0;
-  assign acc_base = sum_first_tap ? ACC_W'(bias_selected) : acc;
+  assign acc_base = sum_first_tap ? ACC_W'(sum_bias) : acc;
 
   shimla_clock_gate u_acc_gate (
     .clk       (clk),
@@ -537,6 +538,7 @@ module shimla_layer2 (
 
   // requantize, horizontal first
 
+  logic [4:0]         shift_local;
   logic               round_valid;
   logic               round_vertical;
   logic               round_output_first;
@@ -546,13 +548,19 @@ module shimla_layer2 (
   logic signed [15:0] result;
   logic signed [15:0] horizontal;
 
+  // the shift register sits in the ingress, across the strip, and changes only while
+  // layer 2 is idle, so it is registered here before the rounding add
+  always_ff @(posedge clk) begin
+    shift_local <= shift;
+  end
+
   shimla_requant #(
     .IN_W  (ACC_W),
     .OUT_W (16)
   ) u_requant (
     .clk    (clk),
     .value  (acc),
-    .shift  (shift),
+    .shift  (shift_local),
     .result (result)
   );
 
