@@ -23,19 +23,21 @@ vertical stripes of 32 columns and 270 rows, 129,600 vectors a frame. With
 reads one reference pixel as two 64-bit words and the 81 displacements are
 shared out over the lanes.
 
-=======  ===================  ==============  ==================
+=======  ===================  ==============  ===================
 Lanes    Cycles per vector    Memories        Frame time at 1 GHz
-=======  ===================  ==============  ==================
+=======  ===================  ==============  ===================
 4        42                   7               5.44 ms
 5        34                   9               4.41 ms
 6        28                   10              3.63 ms
-=======  ===================  ==============  ==================
+=======  ===================  ==============  ===================
+
+The block is built with 6 lanes (Sizing, below).
 
 The frame time counts vectors only. Each stripe adds a priming and flush
 overhead, which the workload run measures (``FIGURE stripe_overhead_cycles``)
 and which is multiplied by 15 stripes for the frame. At 60-to-120 Hz
-conversion each instance must finish a frame in 8.33 ms, so ``N = 4`` leaves
-about 35% of the frame period as margin.
+conversion each instance must finish a frame in 8.33 ms, so 6 lanes leave
+about 56% of the frame period as margin.
 
 Units
 -----
@@ -91,25 +93,45 @@ needs one bit more than the input, and all 32 shift values give exactly
 Sizing
 ------
 
-The lane count is a parameter of 4 to 6 (``LANES`` of ``shimla_me``). It is set at
-4, as planned. The first synthesis counts cells by unit against the planned
-50,000, and ``N`` moves to 5 or 6 only if that total comes nearer to 50,000 at
-that size. At 5 or 6 a third weight memory is needed, because two memories
-deliver two weight words a cycle and 81 words would take 41 cycles whatever
-``N`` is.
+The lane count is a parameter of 4 to 6 (``LANES`` of ``shimla_me``). The plan
+sets it from the first synthesis: the size whose cell count comes nearest the
+planned 50,000 cells is built. The first synthesis at 4 lanes counted the
+units as follows (commit ``8db5c48``, the project's synthesis script at SS,
+RVT and LVT, before scan and layout).
+
+=======================================  ===========  ========
+Unit                                     Planned      Counted
+=======================================  ===========  ========
+correlation lanes                        19,000       9,208
+layer 1                                  10,500       7,276
+layer 2                                  7,500        6,872
+ingress, sequencer, buffer, egress       13,000       5,442
+total                                    50,000       28,806
+=======================================  ===========  ========
+
+The same RTL synthesized at 5 lanes gave 33,535 cells and at 6 lanes 36,876,
+so the block is built with 6 lanes. Every unit came out below its plan, most
+of all the lanes, whose carry-save reduction is smaller than planned, and the
+control, whose queues and tables are narrow. At 6 lanes the block needs a
+third weight memory, because two memories deliver two weight words a cycle
+and 81 words would take 41 cycles whatever the lane count. The block
+therefore holds ten memories, not the seven of the requirements, and a vector
+takes 28 cycles instead of 42, which the locked throughput limit (at most 42
+cycles) allows. With 6 lanes the row skew is 3, which spreads the 81
+displacements into classes of 14 and 13 that fit 14 groups exactly.
 
 Memories
 --------
 
-==============  ================  ========  =========  =======================
-Instances       Macro             Words     Area um2   Use
-==============  ================  ========  =========  =======================
-bank 0 to 3     fakeram_256x64    256 x 64  4 x 702.2  reference window
-weight 0 and 1  fakeram7_128x64   128 x 64  2 x 361.2  layer-1 weights
-line            fakeram_256x64    256 x 64  702.2      layer-2 line buffer
-==============  ================  ========  =========  =======================
+==============  ================  ========  ==========  =======================
+Instances       Macro             Words     Area um2    Use
+==============  ================  ========  ==========  =======================
+bank 0 to 5     fakeram_256x64    256 x 64  6 x 702.2   reference window
+weight 0 to 2   fakeram7_128x64   128 x 64  3 x 361.2   layer-1 weights
+line            fakeram_256x64    256 x 64  702.2       layer-2 line buffer
+==============  ================  ========  ==========  =======================
 
-The seven memories cover 4,233 um2. Each sits behind a wrapper with the
+The ten memories cover 5,999 um2. Each sits behind a wrapper with the
 project's own behavioural model, because the kit's model of the 256 x 64
 macro ORs a write into the old word and the 128 x 64 macro has none. The
 macros give read data 218 ps after the clock in their typical view, the only
@@ -177,24 +199,28 @@ Floorplan
 
 The die is a 4:1 strip whose long edges abut the feature extractor (north) and
 the frame interpolator (south). Utilization at the start is 54% (cells, taps
-and memories over the core). With the planned 7,000 um2 of cells after scan
-and 4,233 um2 of memories the core is about 20,800 um2, or 288 um by 72 um.
-The first synthesis replaces the cell estimate.
+and memories over the core). The plan's estimate of 7,000 um2 of cells after
+scan and 4,233 um2 of memories at 4 lanes gave a core of about 20,800 um2, or
+288 um by 72 um. The synthesis at 6 lanes replaces it. The floorplan script
+computes the outline from the synthesized netlist, with every flop counted at
+the area of its scan twin, and the result is recorded in ``runs/``.
 
 From west to east the strip holds
 
 1. layer 2 with the line buffer and the egress, with the flow pins on the
    south edge below them;
 2. bank 0 and bank 1 facing each other across lanes 0 and 1;
-3. the ingress, sequencer, configuration and layer 1, with the two weight
+3. the ingress, sequencer, configuration and layer 1, with the three weight
    memories stacked in one column and the feature pins on the north edge above;
-4. bank 2 and bank 3 across lanes 2 and 3.
+4. bank 2 and bank 3 across lanes 2 and 3;
+5. bank 4 and bank 5 across lanes 4 and 5.
 
 The memories' pins are all on their west edge, so a memory whose pins must
 face east is mirrored. Each lane sits on its bank's pin side, so the bank read
-crosses only the lane's own channel. The memories stand upright (42 um of the
-72 um height), flush with the south edge, which leaves 30 um of rows above
-them. Clock, reset and scan pins are on the west edge at mid-height.
+crosses only the lane's own channel. The memories stand upright (42 um tall),
+flush with the south edge, with at least 14 um of rows between neighbours so
+that those rows get taps. Clock, reset and scan pins are on the west edge at mid-height. The
+weight column (three memories of 21.6 um) needs 64.8 um of the core's height.
 
 Power grid and IR drop
 ----------------------
