@@ -196,8 +196,8 @@ stream with the case's ``expect.hex``.
      - none
 
 ``scripts/lanes_check.sh`` repeats every run on a copy of the RTL with
-``LANES`` set to 5 and to 6 (R11, R15), and requires a workload figure of at
-most 34 and 28 cycles per vector. Where an order outside the legal one makes
-the result depend on the lane count, the case also holds
-``expect.lanes5.hex`` or ``expect.lanes6.hex``, and the script uses that file
-in place of ``expect.hex``.
+``LANES`` set to 4, 5 and 6 (R11, R15), or to the counts given as arguments,
+and requires a workload figure of at most 42, 34 and 28 cycles per vector.
+Where an order outside the legal one makes the result depend on the lane
+count, the case also holds a file such as ``expect.lanes4.hex``, and the
+script uses it in place of ``expect.hex``.

@@ -12,7 +12,9 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-for lanes in 5 6; do
+lane_counts=${*:-4 5 6}
+
+for lanes in $lane_counts; do
   work=build/lanes/$lanes
   expected_cycles=$(( 2 * ((81 + lanes - 1) / lanes) ))
   rm -rf "$work"
