@@ -19,8 +19,9 @@ export PLATFORM_DIR LANES RESULTS LINE_BUFFER
 export FLOW_DIR := flow
 export PIN_ORDER
 export SDC := $(FUNC_SDC)
+export SHIFT_SDC
 
-.PHONY: synth floorplan place cts route ci-flow eqcheck early clean-flow ci FORCE
+.PHONY: synth floorplan place cts route final ci-flow eqcheck early clean-flow ci signoff FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -35,6 +36,7 @@ floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.def
 route: $(RESULTS)/5_route.def
+final: $(RESULTS)/6_final.gds
 
 # synthesis
 $(RESULTS)/synth.sum: FORCE
@@ -63,7 +65,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 
 # clock tree
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
-	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) flow/setup.tcl flow/cts.tcl,)
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl,)
 
 $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
@@ -71,11 +73,19 @@ $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 
 # routing
 $(RESULTS)/route.sum: FORCE $(RESULTS)/4_cts.def
-	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) flow/setup.tcl flow/route.tcl,)
+	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl,)
 
 $(RESULTS)/5_route.def: $(RESULTS)/route.sum $(RESULTS)/4_cts.def
 	DESIGN_DB=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 	grep -E "^worst slack|^tns|violations" $(LOGS)/5_route.log
+
+# final database, netlist and the GDS merged from the cells' layout
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.def flow/final.tcl
+	DESIGN_DB=$(RESULTS)/5_route.odb $(PNR_CMD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py
+	GDS_DEF=$(RESULTS)/6_final.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	grep "^gds:" $(LOGS)/6_gds.log
 
 # checks on the placed design
 ci-flow: $(RESULTS)/3_place.def

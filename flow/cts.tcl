@@ -18,20 +18,25 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -max_skew 30
 
-# each memory clock pin hangs on the nearest leaf net of the ungated tree that clocks registers directly
+# each memory gets a buffer of its own beside its clock pin, fed by the net that feeds the nearest leaf
+# buffer of the ungated register tree; on the leaf net itself, its 25 fF made the memory 50 ps late
 proc clock_root {net} {
   while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [clock_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 set leaves {}
@@ -43,16 +48,20 @@ foreach inst [$block getInsts] {
   set root [clock_root $net]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $net $root [$inst getLocation]
+      lappend leaves $inst $root [$inst getLocation]
       break
     }
   }
 }
+
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach {pin original} $memory_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   set distance 1e18
-  foreach {net root location} $leaves {
+  foreach {leaf root location} $leaves {
     if {$root ne $original} {
       continue
     }
@@ -60,15 +69,27 @@ foreach {pin original} $memory_clocks {
     set d [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$d < $distance} {
       set distance $d
-      set best $net
+      set best $leaf
     }
   }
-  if {$best eq ""} {
-    set best $original
-  }
-  $pin connect $best
-  puts "cts: [[$pin getInst] getName] clocked from [$best getName]"
+  set feed [expr {$best eq "" ? $original : [[$best findITerm A] getNet]}]
+
+  set memory [$pin getInst]
+  set box [$memory getBBox]
+  set outside [expr {4 * $dbu}]
+  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside - [$memory_buffer getWidth] : [$box xMax] + $outside}]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "cts: [$memory getName] clocked by clkbuf_memory_$index from [$feed getName]"
+  incr index
 }
+global_connect
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -80,6 +101,11 @@ repair_clock_nets
 unset_dont_use $slvt
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# the shift mode's constraints replace the functional ones for a hold repair of the chains, and then go back
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin 10
+read_sdc $::env(SDC)
 detailed_placement
 check_placement
 

@@ -58,77 +58,206 @@ if {[llength $line] != 1 || [llength $banks] != $lanes || [llength $weights] != 
   error "floorplan: found [llength $line] line buffer, [llength $banks] banks, [llength $weights] weight memories for $lanes lanes"
 }
 
-# regions from west to east, each as wide as its planned cells and its memories need
-set bank_area [expr {16.72 * 42.0}]
-set weight_area [expr {16.72 * 21.6}]
-set planned [dict create west 9000 pair0 9500 middle 22000]
-for {set pair 1} {$pair < $pairs} {incr pair} {
-  dict set planned pair$pair [expr {$lanes - 2 * $pair >= 2 ? 9500 : 4750}]
+# cell area by the rows that it goes to: lanes to their bank pair's channel, layer 2 and the
+# egress to the rows east of the line buffer, everything else to the middle
+set units [dict create layer2 0.0 middle 0.0]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  dict set units channel$pair 0.0
 }
-set memories [dict create west $bank_area pair0 [expr {2 * $bank_area}] middle [expr {$pairs * $weight_area}]]
-for {set pair 1} {$pair < $pairs} {incr pair} {
-  dict set memories pair$pair [expr {($lanes - 2 * $pair >= 2 ? 2 : 1) * $bank_area}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^u_corr\.g_lane\\?\[([0-9]+)} $name -> lane]} {
+    set unit channel[expr {$lane / 2}]
+  } elseif {[regexp {^u_(layer2|egress)\.} $name]} {
+    set unit layer2
+  } else {
+    set unit middle
+  }
+  dict set units $unit [expr {[dict get $units $unit] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set order [list west pair0 middle]
-for {set pair 1} {$pair < $pairs} {incr pair} {
-  lappend order pair$pair
-}
-set planned_total [tcl::mathop::+ {*}[dict values $planned]]
-set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
-set x [lindex $core 0]
-set region {}
-foreach name $order {
-  set share [expr {([dict get $planned $name] * $cell_area / $planned_total + [dict get $memories $name]) / ($cell_area + $memory_area)}]
-  set width [expr {$share * $core_width}]
-  dict set region $name [dict create from $x to [expr {$x + $width}]]
-  set x [expr {$x + $width}]
-}
-dict set region [lindex $order end] to [lindex $core 2]
 
 # memories sit on the south edge, MY turns the pin edge east, and 14 um of rows and both keep-outs
-# separate neighbours, so that the rows between them get taps
+# separate neighbours, so that the rows between them get taps; two memories whose backs meet
+# stand flush instead
 set halo 2.16
 set rows_beside [expr {14.04 + 2 * $halo}]
-set south [lindex $core 1]
+set width 16.72
 
-# columns from west to east: names, orientation and the wanted west edge
-set columns {}
-
-# layer 2: the line buffer faces east into layer 2, with rows to its west for the west pins
-lappend columns [list $line MY [expr {[dict get $region west from] + $rows_beside}]]
-
-# bank pairs face each other across their lanes; an odd last bank faces west
+# the strip from west to east as memory columns and runs of rows; a bank pair faces across
+# its lanes' channel, the weight memories stand back to back with bank 1 and face layer 1,
+# and the next pair stands back to back with the one before, so that only the line buffer
+# and bank 0 need rows behind them
+set strip {}
+lappend strip [list rows west]
+lappend strip [list column $line MY]
+lappend strip [list rows layer2]
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set span [dict get $region pair$pair]
   set even [lindex $banks [expr {2 * $pair}]]
   set odd [lindex $banks [expr {2 * $pair + 1}]]
-  set east_edge [expr {$pair == $pairs - 1 ? [lindex $core 2] : [dict get $span to] - $rows_beside}]
   if {$odd ne ""} {
-    lappend columns [list [list $even] MY [dict get $span from]]
-    lappend columns [list [list $odd] R0 [expr {$east_edge - 16.72}]]
+    lappend strip [list column [list $even] MY]
+    lappend strip [list rows channel$pair]
+    lappend strip [list column [list $odd] R0]
   } else {
-    lappend columns [list [list $even] R0 [expr {$east_edge - 16.72}]]
+    lappend strip [list rows channel$pair]
+    lappend strip [list column [list $even] R0]
   }
   if {$pair == 0} {
-    lappend columns [list $weights MY [expr {[dict get $region middle from] + $rows_beside}]]
+    lappend strip [list column $weights MY]
+    lappend strip [list rows middle]
   }
 }
 
-set previous -1e9
-foreach column $columns {
-  lassign $column names orientation x
-  set x [expr {max($x, $previous + $rows_beside)}]
-  set x [expr {round($x / 0.054) * 0.054}]
-  if {$x + 16.72 > [lindex $core 2] + 0.01} {
-    error "floorplan: [lindex $names 0] does not fit east of [format %.2f $previous] um"
+# each run of rows is as wide as the cells of its units need at one density across the strip,
+# counting the rows above the memory columns beside it, and at least its minimum; the west run
+# serves the west pins and counts as part of layer 2
+set height [expr {[lindex $core 3] - [lindex $core 1]}]
+set bank_height [expr {[[[$block findInst [lindex $banks 0]] getMaster] getHeight] / double($dbu)}]
+set weight_height [expr {[llength $weights] * [[[$block findInst [lindex $weights 0]] getMaster] getHeight] / double($dbu) \
+  + ([llength $weights] - 1) * 1.08}]
+set above [dict create \
+  layer2 [expr {$width * ($height - $bank_height - $halo) + $rows_beside * $height}] \
+  middle [expr {$width * ($height - $weight_height - $halo)}]]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set count [expr {$lanes - 2 * $pair >= 2 ? 2 : 1}]
+  dict set above channel$pair [expr {$count * $width * ($height - $bank_height - $halo)}]
+}
+
+set columns 0
+foreach item $strip {
+  if {[lindex $item 0] eq "column"} {
+    incr columns
+  }
+}
+set free [expr {[lindex $core 2] - [lindex $core 0] - $columns * $width - $rows_beside - 0.054 * [llength $strip]}]
+set low 0.05
+set high 1.0
+for {set step 0} {$step < 40} {incr step} {
+  set density [expr {($low + $high) / 2}]
+  set total 0.0
+  dict for {unit area} $units {
+    set total [expr {$total + max($rows_beside, ($area / $density - [dict get $above $unit]) / $height)}]
+  }
+  if {$total > $free} {
+    set low $density
+  } else {
+    set high $density
+  }
+}
+set density $high
+if {$density > 0.7} {
+  error [format "floorplan: the rows beside the memories would stand %.0f%% full" [expr {100 * $density}]]
+}
+puts [format "floorplan: the runs of rows are sized for a density of %.0f%%" [expr {100 * $density}]]
+set left [expr {$free - $total}]
+
+set x [lindex $core 0]
+set south [lindex $core 1]
+set span [dict create]
+set last [expr {[llength $strip] - 1}]
+foreach item $strip index [lsearch -all $strip *] {
+  lassign $item kind what orientation
+  if {$kind eq "rows"} {
+    set run $rows_beside
+    if {[dict exists $units $what]} {
+      set run [expr {max($rows_beside, ([dict get $units $what] / $density - [dict get $above $what]) / $height)}]
+      set run [expr {$run + $left / [dict size $units]}]
+    }
+    dict set span $what [list $x [expr {$x + $run}]]
+    puts [format "floorplan: rows %s from %.1f to %.1f um" $what $x [expr {$x + $run}]]
+    set x [expr {$x + $run}]
+    continue
+  }
+
+  # memories back to back stand 74 nm apart and stacked ones four rows apart, since the router
+  # saw their metal closer than the spacing rule at 20 nm and a corner pin too near at none
+  if {$index > 0 && [lindex $strip $index-1 0] eq "column"} {
+    set x [expr {$x + 0.048}]
+  }
+  set x [expr {ceil($x / 0.054) * 0.054}]
+  if {$index == $last} {
+    set x [expr {floor(([lindex $core 2] - $width) / 0.054) * 0.054}]
   }
   set y $south
-  foreach name $names {
+  foreach name $what {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[[$block findInst $name] getMaster] getHeight] / double($dbu) + 1.08}]
   }
-  set previous [expr {$x + 16.72}]
+  set x [expr {$x + $width}]
 }
+set region [dict create west [dict create from [lindex $core 0] to [lindex [dict get $span layer2] 1]] \
+  middle [dict create from [lindex [dict get $span middle] 0] to [lindex [dict get $span middle] 1]]]
+
+# fences for the first global placement: each lane with its bank's registers and holding
+# register in its half of the channel and above its bank, layer 2 and the egress west of bank 0,
+# and everything else in the middle; placement lifts them once the units stand where the plan
+# puts them, since the builders of the clock tree and repair cannot use fenced rows
+proc fence {name boxes insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $block $name]
+  $region addGroup $group
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "floorplan: fence $name holds [llength $insts] cells"
+}
+
+proc box_um {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set members [dict create west {} middle {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(u_corr\.g_lane|u_refbuf\.g_bank|u_ingress\.g_hold)\\?\[([0-9]+)} $name -> unit lane]} {
+    dict lappend members lane$lane $inst
+  } elseif {[regexp {^u_(layer2|egress)\.} $name]} {
+    dict lappend members west $inst
+  } else {
+    dict lappend members middle $inst
+  }
+}
+
+set top [lindex $core 3]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  lassign [dict get $span channel$pair] from to
+  set middle_x [expr {($from + $to) / 2}]
+  set even [expr {2 * $pair}]
+  set odd [expr {2 * $pair + 1}]
+  lassign [box_um [lindex $banks $even]] ex0 ey0 ex1 ey1
+  if {$odd == $lanes} {
+    fence lane$even [list [list $from $south $to $top] [list $from [expr {$ey1 + $halo}] $ex1 $top]] [dict get $members lane$even]
+    continue
+  }
+  lassign [box_um [lindex $banks $odd]] ox0 oy0 ox1 oy1
+  fence lane$even [list [list $from $south $middle_x $top] [list $ex0 [expr {$ey1 + $halo}] $middle_x $top]] \
+    [dict get $members lane$even]
+  fence lane$odd [list [list $middle_x $south $to $top] [list $middle_x [expr {$oy1 + $halo}] $ox1 $top]] \
+    [dict get $members lane$odd]
+}
+lassign [box_um [lindex $banks 0]] bx0 by0 bx1 by1
+fence west [list [list [lindex $core 0] $south $bx0 $top]] [dict get $members west]
+lassign [box_um [lindex $weights end]] wx0 wy0 wx1 wy1
+lassign [dict get $span middle] from to
+fence middle [list [list $from $south $to $top] [list $wx0 [expr {$wy1 + $halo}] $wx1 $top]] [dict get $members middle]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

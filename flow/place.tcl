@@ -1,10 +1,22 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
-# first placement, only to order the scan chains
+# first placement in the floorplan's fences, which also orders the scan chains
 set density 0.62
 global_placement -density $density
 scan_stitch_chains 8
+
+# the fences are lifted, since the tree and the repair need every row for their buffers
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # placement with the chains in
 global_placement -timing_driven -incremental -density $density

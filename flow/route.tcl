@@ -1,28 +1,57 @@
 source $::env(FLOW_DIR)/setup.tcl
-set_propagated_clock [all_clocks]
+
+# port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_dont_use $slvt
 
-# signals and clocks stay on M2 to M7, since M8 and M9 belong to the SoC grid
-set_routing_layers -signal M2-M7 -clock M2-M7
+# signals on M2 to M7 and clocks from M4 up, since M8 and M9 belong to the SoC grid
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.5
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/5_congestion.rpt -verbose
+
+# electrical and timing repair on the global routes, hold at both corners
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
-detailed_placement
+
+# the shift mode's constraints replace the functional ones for a hold repair of the chains, and then go back
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin 10
+read_sdc $::env(SDC)
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the kit has no antenna rules, so this only confirms that nothing needs a diode
+check_antennas
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/5_route_drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# fill cells of every threshold voltage, and no decap, which beside routed wires can break spacing
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+check_placement
+
+write_db $::env(RESULTS)/5_route.odb
+write_def $::env(RESULTS)/5_route.def
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-write_db $::env(RESULTS)/5_route.odb
-write_def $::env(RESULTS)/5_route.def
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
