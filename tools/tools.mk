@@ -9,6 +9,9 @@ SYNTH_CMD = SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LANES=$(LANES) T
 # layout, one script a stage
 PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -exit -no_init
 
+# four-state simulation of a netlist, without its cells' timing
+SIM_CMD = poppy sim -nospecify
+
 # messages of constraints that match nothing
 PNR_UNMATCHED := STA-0363|STA-0471|STA-0364|STA-0365|STA-0366|STA-0367|SDC-002
 
