@@ -21,7 +21,8 @@ export PIN_ORDER
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: synth floorplan place cts route final ci-flow eqcheck early clean-flow ci signoff FORCE
+.PHONY: synth floorplan place cts route final ci-flow eqcheck early clean-flow ci signoff project-checks \
+  clock-report vt-share scan-check four-state-check floorplan-check FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -86,6 +87,58 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.def flow/final.tcl
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py
 	GDS_DEF=$(RESULTS)/6_final.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	grep "^gds:" $(LOGS)/6_gds.log
+
+# the project's own checks on the final layout and netlist
+OPEN_PNR := openroad -no_init -exit
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell
+SIM_DIR := $(abspath $(RESULTS))/sim
+SIM_CELLS = $(SIM_DIR)/cells_R.v $(SIM_DIR)/cells_L.v $(SIM_DIR)/cells_SL.v
+SIM_FILES = $(SIM_CELLS) $(abspath models/fakeram_256x64.sv models/fakeram7_128x64.sv) $(abspath $(RESULTS))/6_final.v
+
+# the kit models its cells in RVT only, so run-time copies under the LVT and SLVT names serve the others
+$(SIM_DIR)/cells_R.v:
+	mkdir -p $(SIM_DIR)
+	cat $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+	  $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $@
+
+$(SIM_DIR)/cells_%.v: $(SIM_DIR)/cells_R.v
+	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# the clock report reads sign-off's slow-corner extraction where a run left one, so that both agree
+SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/SS.spef
+
+clock-report: $(RESULTS)/6_final.def
+	CLOCK_DEF=$< $(if $(wildcard $(SIGNOFF_SPEF)),CLOCK_SPEF=$(SIGNOFF_SPEF)) $(OPEN_PNR) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
+	  status=$$?; grep "^clock report" $(LOGS)/clock_report.log; exit $$status
+
+vt-share: $(RESULTS)/6_final.def
+	VT_DEF=$< $(OPEN_PNR) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1; \
+	  status=$$?; grep "^vt share" $(LOGS)/vt_share.log; exit $$status
+
+scan-check: $(RESULTS)/6_final.def $(SIM_CELLS)
+	mkdir -p $(RESULTS)/scan
+	SCAN_DEF=$< SCAN_CHAINS=$(RESULTS)/scan/chains.svh $(OPEN_PNR) scripts/scan_chains.tcl > $(LOGS)/scan_chains.log 2>&1 \
+	  || (tail -5 $(LOGS)/scan_chains.log; exit 1)
+	cd $(RESULTS)/scan && $(SIM_CMD) -I . $(SIM_FILES) $(abspath scripts/scan_check_tb.sv) --top scan_check_tb \
+	  > $(abspath $(LOGS))/scan_check.log 2>&1; status=$$?; grep -E "^scan check|ERROR" $(abspath $(LOGS))/scan_check.log; exit $$status
+
+four-state-check: $(RESULTS)/6_final.def $(SIM_CELLS)
+	mkdir -p $(RESULTS)/four_state
+	cd $(RESULTS)/four_state && $(SIM_CMD) $(SIM_FILES) $(abspath scripts/four_state_check_tb.sv) --top four_state_check_tb \
+	  > $(abspath $(LOGS))/four_state_check.log 2>&1; status=$$?; grep -E "^four-state check|ERROR" $(abspath $(LOGS))/four_state_check.log; exit $$status
+
+floorplan-check: $(RESULTS)/3_place.def
+	$(PNR_CMD) scripts/floorplan_check.tcl > $(LOGS)/floorplan_check.log 2>&1; \
+	  status=$$?; grep "^floorplan" $(LOGS)/floorplan_check.log; exit $$status
+
+project-checks: clock-report vt-share scan-check four-state-check floorplan-check
+
+# sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
+signoff: $(RESULTS)/6_final.gds
+	-signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log
+	$(MAKE) -k project-checks
+	grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log
 
 # checks on the placed design
 ci-flow: $(RESULTS)/3_place.def
