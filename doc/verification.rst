@@ -7,8 +7,8 @@ vectors that ``doc/interface.rst`` predicts. A generator in ``model/`` writes ea
 test case as two files under ``tests/cases/NAME/``, and the self-checking
 testbench (``tb/shimla_me_tb.sv``) plays the first and compares the block's
 output with the second. The timing of a run (pauses on either stream, the
-cycle of a reset) comes from the testbench's plusargs and never changes the
-expected output.
+length and cycle of a reset) comes from the testbench's plusargs and from the
+timing records of the case, and never changes the expected vectors.
 
 Case files
 ----------
@@ -21,32 +21,47 @@ record of kind 0.
 ==========  ==============================================================
 Bits        Meaning
 ==========  ==============================================================
-135:134     kind: 0 end, 1 feature beat, 2 reset, 3 idle
+135:134     kind: 0 end, 1 feature beat, 2 reset, 3 idle or settle
 132:129     ``feat_tuser`` (kind 1)
 128         ``feat_tlast`` (kind 1)
-127:0       ``feat_tdata`` (kind 1), or the idle length in cycles in 15:0
-            (kind 3)
+127:0       ``feat_tdata`` (kind 1)
+16          1 for a settle record (kind 3)
+15:0        the delay in cycles (kind 2), or the idle length in cycles
+            (kind 3 without bit 16)
 ==========  ==============================================================
 
 A reset record asks the testbench to pull ``rst_n`` low for a number of cycles
-that its plusargs give, once every earlier beat has been accepted, and then to
-go on with the next record in the first cycle that ``feat_tready`` allows.
-An idle record holds ``feat_tvalid`` low for the given number of cycles.
+that its plusargs give, once every earlier beat has been accepted and the
+record's delay ``D`` has passed, and then to go on with the next record in the
+first cycle that ``feat_tready`` allows. When the previous beat is accepted at
+edge ``A``, ``rst_n`` is first sampled low at edge ``A + 1 + D``. An idle record
+holds ``feat_tvalid`` low for the given number of cycles. A settle record holds
+``feat_tvalid`` low until every vector that ``expect.hex`` gives before the
+matching settle point has arrived, so that those vectors are checked in full
+even when a reset follows soon after.
 
 ``expect.hex`` holds 40-bit records (10 hex digits):
 
 ==========  ==============================================================
 Bits        Meaning
 ==========  ==============================================================
-39:38       kind: 0 end, 1 flow vector, 2 reset
+39:38       kind: 0 end, 1 flow vector, 2 reset, 3 marker
+37          marker: 0 settle point, 1 throughput limit
 33          ``flow_tuser``
 32          ``flow_tlast``
-31:0        ``flow_tdata``
+31:0        ``flow_tdata``, or the limit in cycles per vector in 15:0
 ==========  ==============================================================
 
 The vectors before a reset record are those of the stream before the reset.
 Of them, the block must give a prefix, in order, before the reset takes hold.
-The vectors after it must all arrive, in order and with nothing else.
+The vectors after it must all arrive, in order and with nothing else. A
+settle point stands where the stream has its settle record, and a vector
+that arrives while the testbench waits at a settle point fails the run.
+
+A throughput limit can only be the first record. It gives the steady-state
+rate of the specification at the lane count of the file, ``2 ceil(81 / N)``
+cycles per vector, and the run fails when its ``cycles_per_vector`` figure
+(section "Figures") is higher or cannot be measured.
 
 Testbench
 ---------
@@ -74,6 +89,8 @@ A reset record is handled in these steps:
 #. The testbench waits until every earlier beat has been accepted, with
    ``flow_tready`` driven as usual. The block never waits for a later beat, so
    this wait ends once the flow stream drains.
+#. It then waits the record's delay, with ``feat_tvalid`` low and
+   ``flow_tready`` driven as usual.
 #. With ``+hold_before_reset=N``, ``flow_tready`` is then held low for ``N``
    cycles, and it stays low up to edge ``E + 2``, so that vectors are still
    queued when the reset takes hold.
@@ -97,9 +114,9 @@ the vector is not taken, ``flow_tvalid``, ``flow_tdata``, ``flow_tuser`` and
 ``flow_tvalid`` to be low.
 
 The run fails when no beat moves on either stream for 20,000 cycles outside an
-idle record, a hold or a gap, or when it passes its cycle budget (200,000
-cycles plus 64 for each record, and the lengths of all idles, gaps, holds and
-resets). A failure prints ``BENCH FAIL`` with the reason, the edge and, for a
+idle record, a reset delay, a hold or a gap, or when it passes its cycle budget
+(200,000 cycles plus 64 for each record, and the lengths of all idles, delays,
+gaps, holds and resets). A failure prints ``BENCH FAIL`` with the reason, the edge and, for a
 vector, the expected and the seen values. A passing run ends with
 ``BENCH PASS``.
 
@@ -159,7 +176,8 @@ stream with the case's ``expect.hex``.
      - What it covers
      - Finding
    * - ``+test=workload``
-     - two adjacent stripes at the full-rate order, the throughput figures and the activity for power
+     - two adjacent stripes at the full-rate order, the throughput figures against the limit in
+       ``expect.hex`` (28 cycles per vector at 6 lanes), and the activity for power
      - R13
    * - ``+test=config_inside``
      - a configuration set between current rows 10 and 11, under the watchdog
@@ -171,7 +189,11 @@ stream with the case's ``expect.hex``.
      - random legal orders at both bounds, with idle records and pauses on both streams
      - R4
    * - ``+test=order_illegal``
-     - reference rows 0 to 10 ahead of current row 0
+     - reference rows 0 to 10 ahead of current row 0, then a stripe in which reference rows 10 and
+       11 run one column ahead of current rows 0 and 1, so that each reference beat must wait for
+       a queued vector that reads its location and the next vector must read the new pixel
+       (interface specification, section "Ownership and order"), with idles that empty the
+       pipeline ahead of such a pair in every bank
      - R4
    * - ``+test=reset_ingress``
      - a reset in the middle of a stripe, a reload, and a beat in the first cycle after reset
@@ -180,7 +202,10 @@ stream with the case's ``expect.hex``.
      - a reset with vectors queued behind a 300-cycle hold, then a reload
      - R5
    * - ``+test=reset_weights``
-     - a reset just after a layer-1 weight beat, then a reload
+     - a reset just after a layer-1 weight beat, then a reload; then a weight beat behind one
+       running vector and a reset at each delay from 0 to 99 cycles after its acceptance, which
+       spans the 78 cycles until it is applied at 6 lanes, each followed by a full reload and a stripe whose
+       first outputs are settled and checked
      - R5
    * - ``+test=uniform``
      - two adjacent stripes of constant features, whose edge columns equal the interior ones
@@ -199,5 +224,36 @@ stream with the case's ``expect.hex``.
 ``LANES`` set to 4, 5 and 6 (R11, R15), or to the counts given as arguments,
 and requires a workload figure of at most 42, 34 and 28 cycles per vector.
 Where an order outside the legal one makes the result depend on the lane
-count, the case also holds a file such as ``expect.lanes4.hex``, and the
-script uses it in place of ``expect.hex``.
+count, or where the case holds a throughput limit, the case also holds a file
+such as ``expect.lanes4.hex``, and the script uses it in place of
+``expect.hex``.
+
+Known weaknesses
+----------------
+
+The mutants of the sign-off check are changes of the RTL that the runs must
+catch at the ports. Three of them change nothing that a cycle-level run can
+see, and they stay as survivors:
+
+* The clock pin of the layer-1 requantizer's clock gate
+  (``u_layer1.u_requant_gate``) inverted. The two requantizer stages then load
+  at the falling edge inside the cycle in which their enable is high, instead of
+  at the rising edge that ends it. Without delays the accumulators and the
+  shift are steady through that cycle, so each stage loads the same value half
+  a cycle early, and ``l1_data`` holds the new result before layer 2 takes it
+  with ``l1_valid``. The next result follows no sooner than one vector period
+  later, so no stream can read the early value. The fault is a half-cycle path
+  for timing analysis, and only a gate-level simulation with delays could show
+  it at the ports.
+* The reset value of ``product_valid`` in layer 1 set to 1. Layer 1 then adds
+  one stale product sum to its accumulators just after its reset ends. The first
+  group of every vector loads the accumulators from the bias, and no vector
+  reaches layer 1 that soon after a reset, so the stale sum is never
+  requantized.
+* The spacing of flush steps in the sequencer (``flush_gap``, one step per 18
+  cycles of layer 2) removed. Flush steps are then issued as fast as the output
+  credits allow. The credits already bound the outputs in flight to the four
+  entries of the output queue, and the layer-2 input queue holds four items, so
+  no output is lost or reordered, and the outputs still leave at the rate of
+  layer 2. Only the flush entry leaves the pixel queue a few cycles earlier, and
+  the testbench sets no lower bound on latency.

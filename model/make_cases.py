@@ -4,10 +4,11 @@ import sys
 import tempfile
 from dataclasses import dataclass
 from pathlib import Path
+from typing import NamedTuple
 
 from shimla_model import (
     BEAT_CONFIG, BEAT_CURRENT, BEAT_REFERENCE, BEAT_RESERVED, CURRENT_COLUMNS,
-    DISPLACEMENTS, REFERENCE_COLUMNS, RESET, TAPS, TARGET_BIAS1, TARGET_BIAS2,
+    DISPLACEMENTS, REFERENCE_COLUMNS, TAPS, TARGET_BIAS1, TARGET_BIAS2,
     TARGET_SHIFTS, TARGET_WEIGHT1, TARGET_WEIGHT2, USER_FIRST, USER_LAST_ROW,
     Beat, Idle, Reset, ShimlaModel, Vector, config_word, pack_bytes, rq,
     sat16, unpack_flow)
@@ -16,6 +17,17 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 INT8_MAX = 127
 INT8_MIN = -128
+
+
+class Settle(NamedTuple):
+    pass
+
+
+class Limit(NamedTuple):
+    cycles_per_vector: int
+
+
+SETTLE = Settle()
 
 
 @dataclass
@@ -71,8 +83,11 @@ class Stream:
         for o, bias in enumerate(configuration.bias2):
             self.config(TARGET_BIAS2, o, bias & 0xFFFFFF)
 
-    def reset(self):
-        self.records.append(RESET)
+    def reset(self, delay=0):
+        self.records.append(Reset(delay))
+
+    def settle(self):
+        self.records.append(SETTLE)
 
     def idle(self, cycles):
         self.records.append(Idle(cycles))
@@ -158,6 +173,31 @@ def is_legal(order, height):
         if position[(BEAT_REFERENCE, k, 0)] < position[(BEAT_CURRENT, k - 10, CURRENT_COLUMNS - 1)]:
             return False
     return len(order) == len(position) == (height + 8) * REFERENCE_COLUMNS + height * CURRENT_COLUMNS
+
+
+def leading_order(height, leading_rows):
+    # in a leading row y, reference row y + 10 runs one column ahead of the current pixels that still read its slot
+    assert all(y + 10 < height + 8 for y in leading_rows)
+    order = [(BEAT_REFERENCE, k, c) for k in range(9) for c in range(REFERENCE_COLUMNS)]
+    sent = 9
+    for y in range(height):
+        leading = y in leading_rows
+        if leading:
+            order += [(BEAT_REFERENCE, k, c) for k in range(sent, y + 10) for c in range(REFERENCE_COLUMNS)]
+            sent = y + 10
+        for x in range(CURRENT_COLUMNS):
+            if leading:
+                order.append((BEAT_REFERENCE, y + 10, x))
+            order.append((BEAT_CURRENT, y, x))
+            if not leading and sent == y + 9 < height + 8:
+                order += [(BEAT_REFERENCE, y + 9, c) for c in range(REFERENCE_COLUMNS) if 4 * c // 5 == x]
+        if leading:
+            order += [(BEAT_REFERENCE, y + 10, c) for c in range(CURRENT_COLUMNS, REFERENCE_COLUMNS)]
+            sent = y + 11
+        elif sent == y + 9 < height + 8:
+            sent = y + 10
+    order += [(BEAT_REFERENCE, k, c) for k in range(sent, height + 8) for c in range(REFERENCE_COLUMNS)]
+    return order
 
 
 def stripe_beats(current, reference, order, reference_lengths=None, current_lengths=None,
@@ -262,6 +302,17 @@ def case_order_illegal():
     assert not is_legal(order, 3)
     stream.extend(stripe_beats(random_rows(rng, 3, CURRENT_COLUMNS),
                                random_rows(rng, 11, REFERENCE_COLUMNS), order))
+
+    # reference rows 10 and 11 overwrite the slots of current rows 0 and 1 one column ahead of them
+    order = leading_order(4, (0, 1))
+    assert not is_legal(order, 4)
+
+    # an idle empties the pipeline before a reference beat and the pixel that reads it; at 6 lanes each row's
+    # six idles meet every bank, and the lengths differ by one so that the pair meets both phases of a slot
+    idles = {(BEAT_CURRENT, 0, x - 1): [Idle(100)] for x in range(6, 12)}
+    idles.update({(BEAT_CURRENT, 1, x - 1): [Idle(101)] for x in range(13, 19)})
+    stream.extend(stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS),
+                               random_rows(rng, 12, REFERENCE_COLUMNS), order, insert_after=idles))
     return stream
 
 
@@ -291,8 +342,29 @@ def case_reset_egress():
     return reset_case(606, 1, None)
 
 
+RESET_DELAYS = 100
+
+
 def case_reset_weights():
-    return reset_case(707, 3, (BEAT_CURRENT, 0, 5), pending=17)
+    stream = reset_case(707, 3, (BEAT_CURRENT, 0, 5), pending=17)
+    rng = random.Random(708)
+    configuration = random_configuration(rng, shifts=(10, 9, 6))
+
+    # a weight beat behind one running vector, and a reset at each cycle from its acceptance until well after
+    # it is applied; each reset is followed by a reload and a stripe whose first outputs are checked in full
+    order = full_rate_order(2)
+    for delay in range(RESET_DELAYS):
+        beats = stripe_beats(random_rows(rng, 2, CURRENT_COLUMNS), random_rows(rng, 10, REFERENCE_COLUMNS), order)
+        stream.extend(cut_after(beats, order, (BEAT_CURRENT, 1, 2)))
+        stream.settle()
+        stream.extend([beats[order.index((BEAT_CURRENT, 1, 3))]])
+        stream.config(TARGET_WEIGHT1, 7 * delay % DISPLACEMENTS, pack_bytes(random_int8(rng, 8)))
+        stream.reset(delay)
+        stream.load(configuration)
+
+    stream.extend(stripe_beats(random_rows(rng, 3, CURRENT_COLUMNS),
+                               random_rows(rng, 11, REFERENCE_COLUMNS), full_rate_order(3)))
+    return stream
 
 
 def case_uniform():
@@ -448,13 +520,19 @@ CASE_LIST = [
 BLOCK_LANES = 6
 OTHER_LANES = (4, 5)
 
+# cases whose expected output also holds the full-rate throughput at the lane count
+THROUGHPUT_CASES = ("workload",)
+
 def stim_line(record):
     if isinstance(record, Beat):
         value = 1 << 134 | (record.tuser & 0xF) << 129 | (record.tlast & 1) << 128 | record.tdata
     elif isinstance(record, Reset):
-        value = 2 << 134
+        assert 0 <= record.delay < 1 << 16
+        value = 2 << 134 | record.delay
     elif isinstance(record, Idle):
         value = 3 << 134 | record.cycles & 0xFFFF
+    elif isinstance(record, Settle):
+        value = 3 << 134 | 1 << 16
     else:
         value = 0
     return f"{value:034x}"
@@ -465,9 +543,28 @@ def expect_line(record):
         value = 1 << 38 | (record.tuser & 1) << 33 | (record.tlast & 1) << 32 | record.tdata
     elif isinstance(record, Reset):
         value = 2 << 38
+    elif isinstance(record, Settle):
+        value = 3 << 38
+    elif isinstance(record, Limit):
+        value = 3 << 38 | 1 << 37 | record.cycles_per_vector
     else:
         value = 0
     return f"{value:010x}"
+
+
+def predict(records, lanes, probe=None):
+    model = ShimlaModel(probe, lanes)
+    outputs = []
+    for record in records:
+        if isinstance(record, Settle):
+            outputs.append(SETTLE)
+        else:
+            outputs.extend(model.run([record]))
+    return outputs
+
+
+def throughput_limit(lanes):
+    return Limit(2 * -(-DISPLACEMENTS // lanes))
 
 
 def write_expect(path, outputs):
@@ -495,19 +592,21 @@ def generate(root, stats=False):
             stages[stage].append(raw)
 
         records = build().records
-        outputs = ShimlaModel(probe, BLOCK_LANES).run(records)
+        outputs = predict(records, BLOCK_LANES, probe)
         if check:
-            check(outputs)
+            check([o for o in outputs if isinstance(o, Vector)])
         if name == "extremes":
             check_extremes(stages)
-        write_case(root / name, records, outputs)
+        limited = name in THROUGHPUT_CASES
+        write_case(root / name, records, ([throughput_limit(BLOCK_LANES)] if limited else []) + outputs)
 
-        # outside the legal order the result depends on the bank mapping, so other lane counts get their own file
+        # outside the legal order the result depends on the bank mapping, and a throughput limit on the lane count,
+        # so other lane counts get their own file
         for lanes in OTHER_LANES:
-            other = ShimlaModel(lanes=lanes).run(records)
+            other = predict(records, lanes)
             path = root / name / f"expect.lanes{lanes}.hex"
-            if other != outputs:
-                write_expect(path, other)
+            if other != outputs or limited:
+                write_expect(path, ([throughput_limit(lanes)] if limited else []) + other)
 
         if stats:
             beats = sum(isinstance(r, Beat) for r in records)

@@ -42,7 +42,7 @@ class Idle(NamedTuple):
 
 
 class Reset(NamedTuple):
-    pass
+    delay: int = 0
 
 
 RESET = Reset()
