@@ -51,8 +51,9 @@ marked open.
      - A reset discards every beat not yet applied, configuration takes reset
        values, the layer-1 weights count as unloaded, and the whole
        configuration is reloaded after every reset.
-     - bench run ``test=reset_weights``, and the first-cycle access after reset
-       in ``test=reset_ingress`` and ``test=reset_egress``
+     - bench run ``test=reset_weights``, which resets at each of 100 cycles
+       after a weight beat and then reloads, and the first-cycle access after
+       reset in every reset run
    * - R6
      - The weight memory output fed the layer-1 multipliers in the same
        cycle, about 1,045 ps in RVT.
@@ -94,8 +95,8 @@ marked open.
        bank at 5 and 6 lanes.
      - minor
      - The phase is taken in reference coordinates.
-     - ``scripts/lanes_check.sh`` runs the bench at 5 and 6 lanes against the
-       model
+     - ``scripts/lanes_check.sh`` runs every bench run at 4, 5 and 6 lanes
+       against the model
    * - R12
      - Lanes with no displacement left in a group must not read or feed a
        cost.
@@ -119,8 +120,8 @@ marked open.
        period.
      - minor
      - A small queue of layer-1 results ahead of layer 2.
-     - ``scripts/lanes_check.sh`` at 5 and 6 lanes, and the queue's overflow
-       assertion
+     - ``scripts/lanes_check.sh`` at 5 and 6 lanes (the block is built with 6),
+       and the queue's overflow assertion
    * - R16
      - A shift above the sum's width made the rounding add wrap.
      - minor
