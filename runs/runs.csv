@@ -2,3 +2,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 01-standin-flow,2026-12-19,5651364,placement,34.2,0,,,,7988
 02-first-rtl-placement,2026-12-19,e5f28e1,placement,62.6,0,,,,9773
 03-first-clock-tree,2026-12-19,e5f28e1,clock tree,20.5,0,10.0,,,10056
+04-six-lane-placement,2026-12-19,7429ead,placement,13.9,0,,,,13001
+05-six-lane-clock-tree,2026-12-19,7429ead,clock tree,30.5,0,9.9,,,
+06-six-lane-route,2026-12-19,7429ead,detailed route (sign-off timing),61.9,0,9.7,0,0,
