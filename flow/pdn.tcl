@@ -20,10 +20,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # vias from M6 to M7 at the kit's default pitch stand 34 nm apart where the rules want 45
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# memories: M5 stripes across their M4 supply bars
+# memories: M5 stripes across their M4 supply bars, 1.35 um apart, since a memory's current
+# spreads along bars of 5 ohm per um and at 2.7 um the weight memories dropped 7.7 mV at their pins
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} \
   -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.675
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -10,8 +10,8 @@ read_def $::env(IMAGE_DEF)
 
 # supplies and fill hide the cells and memories below them
 set hidden {Nets/Power Nets/Ground {Instances/Physical/Fill cell}}
-if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
-  lappend hidden Nets/Signal Nets/Clock
+if {[info exists ::env(IMAGE_HIDE)]} {
+  lappend hidden {*}$::env(IMAGE_HIDE)
 }
 set options {}
 foreach control $hidden {
