@@ -72,9 +72,9 @@ module shimla_lane (
   logic [63:0] reference_operand;
   logic [63:0] current_operand;
   logic [PRODUCT_W-1:0] product_sums [CHANNELS];
-  logic [PRODUCT_W-1:1] product_carries [CHANNELS];
+  logic [PRODUCT_W-2:0] product_carries [CHANNELS];
   logic [TREE_W-1:0] tree_sum;
-  logic [TREE_W-1:1] tree_carry;
+  logic [TREE_W-2:0] tree_carry;
   logic signed [SUM_W-1:0] group_sum;
 
   always_ff @(posedge clk) begin
