@@ -135,8 +135,10 @@ floorplan-check: $(RESULTS)/3_place.def
 project-checks: clock-report vt-share scan-check four-state-check floorplan-check
 
 # sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
+SIGNOFF_ARGS ?=
+
 signoff: $(RESULTS)/6_final.gds
-	-signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log
+	-signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) -k project-checks
 	grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log
 

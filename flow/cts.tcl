@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 
-# clock wires on M5, whose resistance is well under the platform's average
+# clock wires on M5, whose resistance is well under the platform's average, and the layers that
+# routing gives the clock, by which the tree builder prices its trunks
 set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # the memories leave the clock net for the build, so that they join the register tree after it
@@ -18,8 +20,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -max_skew 30
 
-# each memory gets a buffer of its own beside its clock pin, fed by the net that feeds the nearest leaf
-# buffer of the ungated register tree; on the leaf net itself, its 25 fF made the memory 50 ps late
+# each memory gets a buffer of its own beside the nearest leaf buffer of the ungated register tree, fed
+# by the same net; on the leaf net itself, its 25 fF made the memory 50 ps late, and a buffer beside
+# the memory put the wire on the shared net and made the leaves under it 20 ps late
 proc clock_root {net} {
   while {1} {
     set driver [clock_driver $net]
@@ -72,14 +75,15 @@ foreach {pin original} $memory_clocks {
       set best $leaf
     }
   }
-  set feed [expr {$best eq "" ? $original : [[$best findITerm A] getNet]}]
+  if {$best eq ""} {
+    error "cts: no leaf of the register tree for [[$pin getInst] getName]"
+  }
+  set feed [[$best findITerm A] getNet]
 
   set memory [$pin getInst]
-  set box [$memory getBBox]
-  set outside [expr {4 * $dbu}]
-  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside - [$memory_buffer getWidth] : [$box xMax] + $outside}]
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
-  $buffer setLocation $bx $y
+  lassign [$best getLocation] lx ly
+  $buffer setLocation [expr {round($lx + ($x - $lx) / 3.0)}] [expr {round($ly + ($y - $ly) / 3.0)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
@@ -96,6 +100,71 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_clock_nets
+
+# a memory whose buffer hangs far from its leaf comes late, so its buffer moves one level up the tree,
+# and two thirds of the way to the memory, where that narrows the spread of its unit's arrivals
+proc clock_unit {name} {
+  if {![regexp {^(u_corr\.g_lane\\?\[[0-9]+\\?\]|u_refbuf\.g_bank\\?\[[0-9]+\\?\]|u_[a-z0-9_]+)} $name -> unit]} {
+    set unit top
+  }
+  return [string map {\\ {}} $unit]
+}
+
+proc memory_arrival {memory} {
+  estimate_parasitics -placement
+  return [get_property [get_pins [string map {\\ {}} [$memory getName]]/clk] arrival_max_rise]
+}
+
+set earliest [dict create]
+set latest [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_property [$pin instance] ref_name]
+  if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+    continue
+  }
+  set unit [clock_unit [get_full_name [$pin instance]]]
+  set time [get_property $pin arrival_max_rise]
+  if {![dict exists $earliest $unit] || $time < [dict get $earliest $unit]} {
+    dict set earliest $unit $time
+  }
+  if {![dict exists $latest $unit] || $time > [dict get $latest $unit]} {
+    dict set latest $unit $time
+  }
+}
+
+foreach {pin original} $memory_clocks {
+  set memory [$pin getInst]
+  set unit [clock_unit [$memory getName]]
+  set low [dict get $earliest $unit]
+  set high [dict get $latest $unit]
+  set buffer [clock_driver [$pin getNet]]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set driver [clock_driver $feed]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set here [$buffer getLocation]
+  lassign [$pin getAvgXY] found x y
+  set time [memory_arrival $memory]
+  set spread [expr {max($high, $time) - min($low, $time)}]
+
+  $input disconnect
+  $input connect [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] dx dy
+  $buffer setLocation [expr {round($dx + 2 * ($x - $dx) / 3.0)}] [expr {round($dy + 2 * ($y - $dy) / 3.0)}]
+  set moved [memory_arrival $memory]
+  set moved_spread [expr {max($high, $moved) - min($low, $moved)}]
+  if {$moved_spread < $spread} {
+    puts [format "cts: %s moves one level up, its unit spreads over %.1f ps, not %.1f" [$memory getName] $moved_spread $spread]
+  } else {
+    $input disconnect
+    $input connect $feed
+    $buffer setLocation {*}$here
+    puts [format "cts: %s stays, its unit spreads over %.1f ps" [$memory getName] $spread]
+  }
+}
+estimate_parasitics -placement
 
 # timing repair, the only step that may use SLVT
 unset_dont_use $slvt
