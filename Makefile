@@ -22,7 +22,7 @@ export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: synth floorplan place cts route final ci-flow eqcheck early clean-flow ci signoff project-checks \
-  clock-report vt-share scan-check four-state-check floorplan-check FORCE
+  clock-report vt-share scan-check four-state-check floorplan-check layout-image FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -133,6 +133,13 @@ floorplan-check: $(RESULTS)/3_place.def
 	  status=$$?; grep "^floorplan" $(LOGS)/floorplan_check.log; exit $$status
 
 project-checks: clock-report vt-share scan-check four-state-check floorplan-check
+
+# the documents' layout picture, from the final layout, without wires and in sixteen colours
+layout-image: $(RESULTS)/6_final.def
+	IMAGE_HIDE="Nets/Signal Nets/Clock" IMAGE_DEF=$< IMAGE_OUT=$(abspath $(RESULTS))/layout.png IMAGE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen $(OPEN_PNR) scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 \
+	  || (tail -5 $(LOGS)/layout_image.log; exit 1)
+	python3 scripts/png_palette.py $(RESULTS)/layout.png doc/layout.png
 
 # sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
 SIGNOFF_ARGS ?=

@@ -5,3 +5,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 04-six-lane-placement,2026-12-19,7429ead,placement,13.9,0,,,,13001
 05-six-lane-clock-tree,2026-12-19,7429ead,clock tree,30.5,0,9.9,,,
 06-six-lane-route,2026-12-19,7429ead,detailed route (sign-off timing),61.9,0,9.7,0,0,
+07-ir-landing,2026-12-19,543972f,detailed route (IR),,,,0,0,
+08-first-signoff,2026-12-20,543972f,sign-off,41.4,0,9.6,0,0,13377
+09-signoff-pass,2026-12-20,45682f9,sign-off,110.5,0,9.8,0,0,13448
