@@ -20,9 +20,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -max_skew 30
 
-# each memory gets a buffer of its own beside the nearest leaf buffer of the ungated register tree, fed
-# by the same net; on the leaf net itself, its 25 fF made the memory 50 ps late, and a buffer beside
-# the memory put the wire on the shared net and made the leaves under it 20 ps late
+# each memory gets a buffer of its own, a third of the way from the nearest leaf buffer of the ungated
+# register tree and fed by the same net; on the leaf net itself, its 25 fF made the memory 50 ps late,
+# and a buffer beside the memory put the wire on the shared net and made the leaves under it 20 ps late
 proc clock_root {net} {
   while {1} {
     set driver [clock_driver $net]
@@ -58,7 +58,6 @@ foreach inst [$block getInsts] {
 }
 
 set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach {pin original} $memory_clocks {
   lassign [$pin getAvgXY] found x y
