@@ -232,10 +232,16 @@ SoC, which lands its M8 straps on the M7 pins. The requirement of 2% per rail
 is shared between the SoC's grid above the M7 pins and the block's grid below
 them, because the two drops add, so the block's own limit is 1% per rail
 measured from its pins. The analysis feeds the block only where the SoC's M8
-straps cross the M7 straps, at the worst offset of an M8 pitch of at most 36 um
-(``integration.rst``), so that at least two straps of each rail cross the
-72 um strip. It counts 4 mW for each 256 x 64 memory and 2 mW for each
-128 x 64 memory.
+straps cross the M7 straps, at the worst offset of the M8 pitch that
+``integration.rst`` states, and counts 4 mW for each 256 x 64 memory and 2 mW
+for each 128 x 64 memory.
+
+The plan allowed an M8 pitch of up to 36 um, two straps of each rail across
+the strip. At that pitch the block dropped 4.1% at the weight column, where
+three memories and layer 1 draw from a few landing points. The M7 straps were
+halved to a pitch of 5.4 um and the memories' M5 stripes widened, and the M8
+pitch was set at 18 um, four straps of each rail across the 78 um strip. The
+drop is then 0.88% on VDD and 0.89% on VSS.
 
 Vt plan
 -------
