@@ -39,7 +39,16 @@ module shimla_egress
 
   assign push = out_valid && reset_n;
   assign load = count != 3'd0 && (!flow_tvalid || flow_tready);
-  assign head = entry[read_pointer];
+
+  // the pointer never reaches 3, and that read gives zero rather than passing the end of the entries
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_pointer == 2'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
 
   // flow_tready arrives late in the cycle, so both counts are formed ahead of it
   assign count_kept = count + 3'(push);

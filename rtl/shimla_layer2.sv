@@ -433,9 +433,22 @@ module shimla_layer2 (
     .gated_clk (select_clock)
   );
 
+  // weights as selected, zero where unloaded; filled out to 16 taps so that no read can pass the end
+  logic [63:0] tap_weight [2][16];
+
+  for (genvar o = 0; o < 2; o++) begin : g_tap_output
+    for (genvar t = 0; t < 16; t++) begin : g_tap
+      if (t < 9) begin : g_used
+        assign tap_weight[o][t] = weight_loaded[9 * o + t] ? weight[o][t] : '0;
+      end else begin : g_unused
+        assign tap_weight[o][t] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge select_clock) begin
     select_activation <= tap_activation;
-    select_weight <= weight_loaded[9 * compute_vertical + compute_tap] ? weight[compute_vertical][compute_tap] : '0;
+    select_weight <= tap_weight[compute_vertical][compute_tap];
     select_first_tap <= compute_tap == 4'd0;
     select_last_tap <= compute_tap == 4'd8;
     select_vertical <= compute_vertical;

@@ -66,17 +66,24 @@ module shimla_sequencer
 
   // group schedule
 
-  logic [8:0]       schedule [LANES][GROUPS];
-  logic [4:0]       class_length [LANES];
-  logic [LANES-1:0] short_class;
+  // the tables are filled out to the width of their indexes, so that no read can pass their end
+  localparam int CLASS_SLOTS = 2 ** CLASS_BITS;
+  localparam int GROUP_SLOTS = 32;
 
-  for (genvar cls = 0; cls < LANES; cls++) begin : g_class
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      localparam int D = class_member(cls, g, LANES);
+  logic [8:0]             schedule [CLASS_SLOTS][GROUP_SLOTS];
+  logic [4:0]             class_length [LANES];
+  logic [CLASS_SLOTS-1:0] short_class;
+
+  for (genvar cls = 0; cls < CLASS_SLOTS; cls++) begin : g_class
+    for (genvar g = 0; g < GROUP_SLOTS; g++) begin : g_group
+      localparam int D = (cls < LANES && g < GROUPS) ? class_member(cls, g, LANES) : -1;
       assign schedule[cls][g] = (D < 0) ? 9'd0 : {1'b1, 4'(D / 9), 4'(D % 9)};
     end
+    assign short_class[cls] = cls < LANES && class_size(cls, LANES) < GROUPS;
+  end
+
+  for (genvar cls = 0; cls < LANES; cls++) begin : g_length
     assign class_length[cls] = 5'(class_size(cls, LANES));
-    assign short_class[cls] = class_size(cls, LANES) < GROUPS;
   end
 
   // slot timing: a slot is one group of two cycles, decided in phase 0
