@@ -171,3 +171,4 @@ ci:
 
 clean-flow:
 	rm -rf $(RESULTS)
+include eco/eco.mk

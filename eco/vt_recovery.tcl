@@ -1,0 +1,135 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# setup at SS keeps 20 ps, and hold at FF keeps the flow's 10 ps or what the base already had
+set setup_margin 20
+set hold_margin 10
+
+# the memories' pins carry no slew limit, so no swap may slow an edge past the cells' own input limit or past what it was
+set slew_limit 320
+
+# parasitics of the routed base come first, since the port budgets count from the clock's mean arrival
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+proc instance_slacks {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc output_slew {inst} {
+  set slew 0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+proc mode_report {mode} {
+  puts [format "vt recovery: %s setup %.1f ps, hold %.1f ps, setup tns %.1f ps, hold tns %.1f ps" $mode \
+    [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [total_negative_slack -min]]
+}
+
+# the shift mode's worst slacks before the ECO
+read_sdc $::env(SHIFT_SDC)
+mode_report "base shift"
+set shift_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+read_sdc $::env(SDC)
+mode_report "base func"
+set func_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+
+# candidates: LVT and SLVT cells off the clock network; fill and taps stay as they are
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem vt]} {
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      set clock_driver 1
+    }
+  }
+  if {$clock_driver} {
+    continue
+  }
+  lassign [instance_slacks $inst] setup hold
+  lappend candidates [list $inst $stem $vt $setup $hold [output_slew $inst]]
+}
+puts "vt recovery: [llength $candidates] candidates off the clock network"
+
+# most setup slack first, each swap timed at once against every path through the cell
+set swapped [dict create]
+foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+  lassign $candidate inst stem vt setup hold slew
+  set original [$inst getMaster]
+  set hold_floor [expr {min($hold_margin, $hold)}]
+  set slew_ceiling [expr {max($slew_limit, $slew)}]
+  set targets [expr {$vt eq "SL" ? {R L} : {R}}]
+  foreach target $targets {
+    set master [$db findMaster ${stem}$target]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $master
+    lassign [instance_slacks $inst] new_setup new_hold
+    if {$new_setup >= $setup_margin && $new_hold >= $hold_floor && [output_slew $inst] <= $slew_ceiling} {
+      dict set swapped [$inst getName] [list $vt $target]
+      break
+    }
+    $inst swapMaster $original
+  }
+}
+
+set moves [dict create]
+dict for {name move} $swapped {
+  dict incr moves [join $move " to "]
+}
+dict for {move count} $moves {
+  puts "vt recovery: $move, $count cells"
+}
+puts "vt recovery: [expr {[llength $candidates] - [dict size $swapped]}] candidates keep their threshold voltage"
+
+# limits of slew, capacitance and fanout, since the higher threshold drives more weakly
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+if {[regexp {VIOLATED} $electrical]} {
+  puts $electrical
+  error "vt recovery: the swaps break an electrical limit"
+}
+
+mode_report "func"
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $func_hold_floor} {
+  error "vt recovery: the functional mode is under its margins"
+}
+
+# the shift mode's constraints replace the functional ones for its check, and then go back
+read_sdc $::env(SHIFT_SDC)
+mode_report "shift"
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $shift_hold_floor} {
+  error "vt recovery: the shift mode is under its margins"
+}
+read_sdc $::env(SDC)
+
+set results $::env(ECO_RESULTS)
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
