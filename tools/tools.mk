@@ -40,7 +40,6 @@ rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stage
   echo "verilog_design2_top: '$(DESIGN)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
-  echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
   echo "constants: {scan_en: 0}"; \
