@@ -172,3 +172,4 @@ ci:
 clean-flow:
 	rm -rf $(RESULTS)
 include eco/eco.mk
+include flow/views.mk

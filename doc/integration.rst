@@ -65,14 +65,45 @@ the functional mode and must be held low there.
 Views
 -----
 
-=========================  =====================================================
-View                       Use
-=========================  =====================================================
-GDS                        the layout, with the kit's cells as instances
-LEF                        the abstract for placement and routing
-Liberty at SS, TT and FF   timing, each written in a session of its own corner
-netlist                    the final Verilog netlist, with scan
-SPEF                       parasitics of the final layout
-SDC                        the functional and scan shift constraints
-``flow/shimla_me.pins``    the pin order
-=========================  =====================================================
+``make views`` writes the hand-off views into ``build/views/`` from the layout
+of the leakage recovery ECO (``build/shimla_me_eco/``), which is the layout that
+is handed off, and then checks them with ``scripts/views_check.py``.
+``make views VIEWS_SOURCE=build/shimla_me`` writes the same views from the
+layout before recovery. The ECO swaps cells between threshold voltages only,
+so both layouts have the same outline, pins, placement and wires.
+
+=======================================================  ===================================================
+File                                                     Content
+=======================================================  ===================================================
+``shimla_me.gds``                                        the layout, a copy of the ECO's GDS, with the kit's
+                                                         cells as instances and the memories as empty cells
+``shimla_me.lef``                                        the abstract: size, signal pins, the M7 supply
+                                                         straps as VDD and VSS pins, M1 to M7 closed
+``shimla_me_SS.lib``                                     timing at SS (0.63 V, 100 C)
+``shimla_me_TT.lib``                                     timing at TT (0.7 V, 25 C)
+``shimla_me_FF.lib``                                     timing at FF (0.77 V, 0 C)
+``shimla_me.v``                                          the final netlist, with scan, without fill and taps
+``shimla_me_SS.spef``, ``_TT.spef``, ``_FF.spef``        parasitics of the final layout
+``shimla_me_func.sdc``, ``shimla_me_shift.sdc``          the constraints of the two modes
+``shimla_me.pins``                                       the pin order, a copy of ``flow/shimla_me.pins``
+=======================================================  ===================================================
+
+Each Liberty model is written in a session that loads only its own corner's
+libraries, because with several corners loaded every arc of the model takes
+the slow corner's clock to output, which would hide hold misses at the top
+level. The models are written from the functional constraints with the
+``set_driving_cell`` line taken out, because the model would otherwise count
+the input driver into every arc. The SoC's own driver is then timed at the
+top level. The memories have typical views only, so every arc through a
+memory is an estimate. The kit's extraction rules have a single process
+corner, so the three SPEF files hold the same extraction. The SDC files are
+the project's constraints as read on the final layout, so each port budget is
+stated against the clock pin of a register at the mean clock arrival, and
+they need no other script.
+
+The check holds the views to one another. The GDS must equal the ECO's, the
+LEF's size must equal the die of the final DEF, and the LEF, each Liberty
+model and the pin order file must name exactly the netlist's ports, with the
+netlist's directions. Each Liberty model must be at its corner's temperature
+and voltage, each SPEF must be of ``shimla_me``, and each SDC must define
+``clk`` at its mode's period.

@@ -1,0 +1,53 @@
+VIEWS := build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEW_CORNERS := SS TT FF
+
+# the leakage recovery ECO's layout is the one handed off; VIEWS_SOURCE=build/shimla_me gives the base's views
+VIEWS_SOURCE ?= build/$(DESIGN)_eco
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .pins _func.sdc _shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds
+
+$(VIEWS_WORK):
+	mkdir -p $@
+
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_SOURCE)/6_final.gds | $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(VIEWS_SOURCE)/6_final.def | $(VIEWS_WORK)
+	cp $(VIEWS_SOURCE)/6_final.v $@
+
+$(VIEWS)/$(DESIGN).pins: $(PIN_ORDER) | $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS_SOURCE)/6_final.def flow/abstract.tcl | $(VIEWS_WORK)
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_LEF=$@ $(PNR_CMD) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/abstract.log; exit 1)
+
+# the kit's extraction rules have a single process corner, so the three corners share one extraction
+$(VIEWS_WORK)/$(DESIGN).spef: $(VIEWS_SOURCE)/6_final.def flow/extract.tcl | $(VIEWS_WORK)
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb SPEF_OUT=$@ $(PNR_CMD) flow/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/extract.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_WORK)/$(DESIGN).spef
+	cp $< $@
+
+# each mode's constraints as read on the final layout, so that the port budgets need no helper of the sign-off
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_WORK)/$(DESIGN).spef flow/sdc.tcl
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb SDC=$< VIEW_SPEF=$(VIEWS_WORK)/$(DESIGN).spef VIEW_SDC=$@ \
+	  $(PNR_CMD) flow/sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
+
+# the timing model would count the inputs' driving cell into every arc, so it is written from constraints without one
+$(VIEWS_WORK)/func_undriven.sdc: $(FUNC_SDC) | $(VIEWS_WORK)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_WORK)/func_undriven.sdc $(VIEWS_WORK)/$(DESIGN).spef $(VIEWS_SOURCE)/6_final.def flow/liberty.tcl
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(VIEWS_WORK)/$(DESIGN).spef VIEW_LIB=$@ \
+	  $(PNR_CMD) flow/liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1)
+	grep "^worst slack" $(VIEWS_WORK)/liberty_$*.log
