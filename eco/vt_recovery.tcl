@@ -93,16 +93,37 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     $inst swapMaster $master
     lassign [instance_slacks $inst] new_setup new_hold
     if {$new_setup >= $setup_margin && $new_hold >= $hold_floor && [output_slew $inst] <= $slew_ceiling} {
-      dict set swapped [$inst getName] [list $vt $target]
+      dict set swapped [$inst getName] [list $vt $target $original]
       break
     }
     $inst swapMaster $original
   }
 }
 
+# a swap also slows the paths beside it through its load and its edges, so every swap on a path left under the margin is undone
+set undone 0
+while {[worst_slack -max] < $setup_margin} {
+  set before $undone
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_full_name [get_property $point pin]]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {[dict exists $swapped $name]} {
+        [$block findInst $name] swapMaster [lindex [dict get $swapped $name] 2]
+        dict unset swapped $name
+        incr undone
+      }
+    }
+  }
+  if {$undone == $before} {
+    break
+  }
+}
+puts "vt recovery: $undone swaps undone on paths under the margin"
+
 set moves [dict create]
 dict for {name move} $swapped {
-  dict incr moves [join $move " to "]
+  dict incr moves [join [lrange $move 0 1] " to "]
 }
 dict for {move count} $moves {
   puts "vt recovery: $move, $count cells"
