@@ -21,7 +21,7 @@ export PIN_ORDER
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: synth floorplan place cts route final ci-flow eqcheck early clean-flow ci signoff project-checks \
+.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff project-checks \
   clock-report vt-share scan-check four-state-check floorplan-check layout-image FORCE
 .DELETE_ON_ERROR:
 
@@ -159,7 +159,7 @@ ci-flow: $(RESULTS)/3_place.def
 	grep "^floorplan" $(LOGS)/floorplan_check.log
 
 # equivalence of the placed netlist with the RTL, in functional mode
-eqcheck: $(RESULTS)/3_place.def
+equivalence: $(RESULTS)/3_place.def
 	$(EQUIV_RECIPE)
 
 early: $(RESULTS)/3_place.def

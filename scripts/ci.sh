@@ -25,7 +25,7 @@ step model python3 -m unittest discover -s model
 step cases python3 model/make_cases.py --check
 step function signoff run signoff/shimla_me.toml --only lock,design,bench,coverage,mutants
 step flow make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 
 [ -n "$failures" ] && echo "failed:$failures"
