@@ -10,25 +10,25 @@ has one clock (``clk``), one synchronous reset (``rst_n``) and no register bus.
 Ports
 -----
 
-=================  =========  =====  ====  ==============================================
-Port               Direction  Width  Edge  Meaning
-=================  =========  =====  ====  ==============================================
-clk                input      1      west  clock, 1.0 GHz in func, 100 MHz in shift
-rst_n              input      1      west  synchronous reset, active low
-scan_en            input      1      west  scan shift enable, 0 in the functional mode
-scan_in            input      8      west  scan chain inputs
-scan_out           output     8      west  scan chain outputs
-feat_tdata         input      128    north feature beat
-feat_tuser         input      4      north beat type and stripe markers
-feat_tlast         input      1      north end of row
-feat_tvalid        input      1      north beat offered
-feat_tready        output     1      north beat accepted (register output)
-flow_tdata         output     32     south flow vector
-flow_tuser         output     1      south first vector of a stripe
-flow_tlast         output     1      south last vector of a row
-flow_tvalid        output     1      south vector offered (register output)
-flow_tready        input      1      south vector accepted
-=================  =========  =====  ====  ==============================================
+===========  =========  =====  =====  ===========================================
+Port         Direction  Width  Edge   Meaning
+===========  =========  =====  =====  ===========================================
+clk          input      1      west   clock, 1.0 GHz in func, 100 MHz in shift
+rst_n        input      1      west   synchronous reset, active low
+scan_en      input      1      west   scan shift enable, 0 in the functional mode
+scan_in      input      8      west   scan chain inputs
+scan_out     output     8      west   scan chain outputs
+feat_tdata   input      128    north  feature beat
+feat_tuser   input      4      north  beat type and stripe markers
+feat_tlast   input      1      north  end of row
+feat_tvalid  input      1      north  beat offered
+feat_tready  output     1      north  beat accepted (register output)
+flow_tdata   output     32     south  flow vector
+flow_tuser   output     1      south  first vector of a stripe
+flow_tlast   output     1      south  last vector of a row
+flow_tvalid  output     1      south  vector offered (register output)
+flow_tready  input      1      south  vector accepted
+===========  =========  =====  =====  ===========================================
 
 Both streams follow AXI4-Stream. A beat moves in a cycle in which valid and
 ready are both high at the rising edge of ``clk``. The block never withdraws
@@ -107,19 +107,19 @@ tdata[75:72]   target
 tdata[127:76]  ignored
 =============  ==========================================
 
-======  =============  ===========  ===============================================
-Target  Item           Address      Data
-======  =============  ===========  ===============================================
-0       shifts         ignored      [4:0] correlation shift ``s0``, [12:8] layer-1
+======  ============  ============  ===================================================
+Target  Item          Address       Data
+======  ============  ============  ===================================================
+0       shifts        ignored       [4:0] correlation shift ``s0``, [12:8] layer-1
                                     shift ``s1``, [20:16] layer-2 shift ``s2``
-1       layer-1 bias   channel 0-7  [21:0] signed bias ``b1[ch]``
-2       layer-1        displacement byte ``j`` is ``w1[d][j]``, the signed weight of
-        weights        ``d`` 0-80   displacement ``d`` for output channel ``j``
-3       layer-2        ``9o + t``,  byte ``ch`` is ``w2[o][t][ch]``, the signed weight
-        weights        0-17         of output ``o``, tap ``t`` and input channel ``ch``
-4       layer-2 bias   output 0-1   [23:0] signed bias ``b2[o]``
+1       layer-1 bias  channel 0-7   [21:0] signed bias ``b1[ch]``
+2       layer-1       displacement  byte ``j`` is ``w1[d][j]``, the signed weight of
+        weights       ``d`` 0-80    displacement ``d`` for output channel ``j``
+3       layer-2       ``9o + t``,   byte ``ch`` is ``w2[o][t][ch]``, the signed weight
+        weights       0-17          of output ``o``, tap ``t`` and input channel ``ch``
+4       layer-2 bias  output 0-1    [23:0] signed bias ``b2[o]``
 5-15    none                        the beat is accepted and dropped
-======  =============  ===========  ===============================================
+======  ============  ============  ===================================================
 
 A beat whose address is out of range for its target is dropped. Bits of the
 data field that are not listed are ignored.
@@ -181,17 +181,17 @@ The stream alone defines every result. Each computation belongs to the beat
 that completes its inputs, and it uses exactly the reference pixels and
 configuration of the beats before that beat.
 
-=====================  ===============================================
-Computation            Belongs to
-=====================  ===============================================
-vector ``(x, y)``      current beat ``(x, y)``, or the beat that ends the
-                       row when the pixel is a zero pad
+==========================  ====================================================
+Computation                 Belongs to
+==========================  ====================================================
+vector ``(x, y)``           current beat ``(x, y)``, or the beat that ends the
+                            row when the pixel is a zero pad
 output ``F(x - 1, y - 1)``  the vector ``(x, y)``, for ``x`` of 1 or more and
-                       ``y`` of 1 or more
-output ``F(31, y - 1)``    the vector ``(31, y)``, after ``F(30, y - 1)``
-output ``F(x, H - 1)``     the beat that ends the stripe (``tuser[3]``), or the
-                       ``tuser[2]`` beat that flushes it
-=====================  ===============================================
+                            ``y`` of 1 or more
+output ``F(31, y - 1)``     the vector ``(31, y)``, after ``F(30, y - 1)``
+output ``F(x, H - 1)``      the beat that ends the stripe (``tuser[3]``), or the
+                            ``tuser[2]`` beat that flushes it
+==========================  ====================================================
 
 Outputs appear on the flow stream in the order of their beats, and within
 one beat in row order and then in increasing ``x``. So a stripe of ``H`` rows
@@ -235,14 +235,14 @@ with ``floor(4c / 5) = x``. At ``N`` lanes the block then starts one vector ever
 Flow stream
 -----------
 
-===========  ======================================================
-Field        Meaning
-===========  ======================================================
-tdata[15:0]  ``F(x, y)[0]``, the horizontal component, signed, 1/16 pixel
-tdata[31:16] ``F(x, y)[1]``, the vertical component, signed, 1/16 pixel
-tuser[0]     the vector is ``F(0, 0)``, the first of a stripe
-tlast        the vector is ``F(31, y)``, the last of a row
-===========  ======================================================
+============  ============================================================
+Field         Meaning
+============  ============================================================
+tdata[15:0]   ``F(x, y)[0]``, the horizontal component, signed, 1/16 pixel
+tdata[31:16]  ``F(x, y)[1]``, the vertical component, signed, 1/16 pixel
+tuser[0]      the vector is ``F(0, 0)``, the first of a stripe
+tlast         the vector is ``F(31, y)``, the last of a row
+============  ============================================================
 
 Reset
 -----

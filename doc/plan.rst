@@ -203,7 +203,22 @@ and memories over the core). The plan's estimate of 7,000 um2 of cells after
 scan and 4,233 um2 of memories at 4 lanes gave a core of about 20,800 um2, or
 288 um by 72 um. The synthesis at 6 lanes replaces it. The floorplan script
 computes the outline from the synthesized netlist, with every flop counted at
-the area of its scan twin, and the result is recorded in ``runs/``.
+the area of its scan twin.
+
+=========================================  ====================
+Item at 6 lanes                            Value
+=========================================  ====================
+standard cells, flops as scan flops        6,697 um2
+memories (six 256 x 64, three 128 x 64,    5,999 um2
+one 256 x 64)
+die                                        312.12 um x 78.03 um
+core                                       23,517 um2
+utilization at the floorplan               54.4%
+utilization routed (repair, tree, hold)    57.6%
+=========================================  ====================
+
+This outline is the one proposed for the limits at RTL freeze. The core is
+inset by four rows on each side for the taps and the pins.
 
 From west to east the strip holds
 

@@ -33,13 +33,13 @@ the eight chains whole.
 Figures
 -------
 
-========================  ========  ========
-Item                      Before    After
-========================  ========  ========
+=========================  ========  ============
+Item                       Before    After
+=========================  ========  ============
 LVT flops after placement  present   none
 Placed WNS at SS (ideal)   +0.9 ps   +34.2 ps
 Chains (flops)             --        544, 7 x 543
 Floorplan check            FAIL      PASS
-========================  ========  ========
+=========================  ========  ============
 
 Nothing of the stand-in reached the clock tree or routing.

@@ -33,17 +33,17 @@ The M7 straps stand twice as dense (5.4 um), the memories' M5 stripes stand
 the integration notes state is 18 um. The worst offset of that pitch puts the
 first strap 18 um above the core's south edge, where the memories draw most.
 
-=========  ==============  ========  ========  ===========  ===========
-M7 pitch   Memory M5       M8 pitch  First     VDD          VSS
-                                     strap
-=========  ==============  ========  ========  ===========  ===========
-10.8 um    0.12 @ 2.7 um   36 um     36.9 um   4.10%        4.29%
-5.4 um     0.12 @ 2.7 um   18 um     19.06 um  1.10%        1.18%
-5.4 um     0.12 @ 2.7 um   18 um     4.97 um   under 1%     1.01%
-5.4 um     0.12 @ 1.35 um  18 um     19.06 um  0.97%        0.98%
-5.4 um     0.12 @ 1.35 um  12 um     13.06 um  0.72%        0.69%
-5.4 um     0.216 @ 1.35 um 18 um     19.06 um  0.87%        0.88%
-=========  ==============  ========  ========  ===========  ===========
+=========  ===============  ========  ========  ===========  ===========
+M7 pitch   Memory M5        M8 pitch  First     VDD          VSS
+                                      strap
+=========  ===============  ========  ========  ===========  ===========
+10.8 um    0.12 @ 2.7 um    36 um     36.9 um   4.10%        4.29%
+5.4 um     0.12 @ 2.7 um    18 um     19.06 um  1.10%        1.18%
+5.4 um     0.12 @ 2.7 um    18 um     4.97 um   under 1%     1.01%
+5.4 um     0.12 @ 1.35 um   18 um     19.06 um  0.97%        0.98%
+5.4 um     0.12 @ 1.35 um   12 um     13.06 um  0.72%        0.69%
+5.4 um     0.216 @ 1.35 um  18 um     19.06 um  0.87%        0.88%
+=========  ===============  ========  ========  ===========  ===========
 
 The last row is the configuration of ``signoff/shimla_me.toml``. The worst point
 stays at the pins of the bottom weight memory, whose figure rests on the kit's
