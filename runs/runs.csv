@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 07-ir-landing,2026-12-19,543972f,detailed route (IR),,,,0,0,
 08-first-signoff,2026-12-20,543972f,sign-off,41.4,0,9.6,0,0,13377
 09-signoff-pass,2026-12-20,45682f9,sign-off,110.5,0,9.8,0,0,13448
+10-vt-recovery,2026-12-20,d325430,sign-off (ECO),24.4,0,10.0,0,0,13384
