@@ -10,9 +10,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.5
 global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/5_congestion.rpt -verbose
 
+# scan_en is constant in both modes, so its buffer tree shows no slew to the repair; each electrical
+# repair lifts that case analysis and reads the constraints again after it
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_sdc $::env(SDC)
+}
+
 # electrical and timing repair on the global routes, hold at both corners
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -25,6 +33,7 @@ repair_timing -hold -hold_margin 10
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 10
 read_sdc $::env(SDC)
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
