@@ -21,7 +21,7 @@ export PIN_ORDER
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff project-checks \
+.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-base project-checks \
   clock-report vt-share scan-check four-state-check floorplan-check layout-image FORCE
 .DELETE_ON_ERROR:
 
@@ -144,7 +144,10 @@ layout-image: $(RESULTS)/6_final.def
 # sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/6_final.gds
+# the block, then the leakage recovery ECO on its routed database, then the hand-off views
+signoff: signoff-base eco-signoff views
+
+signoff-base: $(RESULTS)/6_final.gds
 	-signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) -k project-checks
 	grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log
