@@ -59,30 +59,33 @@ marked open.
        cycle, about 1,045 ps in RVT.
      - serious
      - Weight words are read one cycle ahead and registered.
-     - placed timing at SS from the weight memories' outputs (``runs/``)
+     - placed and routed timing at SS from the weight memories' outputs
+       (``runs/``, runs 04 and 11)
    * - R7
      - One lane stage reduced all eight products to carry-save, ten 3:2
        levels or about 1,310 ps in RVT.
      - serious
      - No stage deeper than about six full-adder levels in RVT, and the
        requantizers in two stages.
-     - trial synthesis in RVT and LVT, placed WNS at SS and the Vt-share
-       script after repair (``runs/``)
+     - synthesis in RVT and LVT, placed WNS at SS and the Vt-share script
+       after repair (``runs/``, runs 04 and 11: 4.3% SLVT)
    * - R8
      - A clock plan of 350 ps insertion did not fit the 320 um strip, and
        gated port registers would leave the port window.
      - serious
      - At most 450 ps at SS with LVT buffers and M5 clock wiring, ungated
        port registers, 80 ps of derate in the stage budget.
-     - sign-off slack and clocks checks at SS and FF after the clock tree
-       (open)
+     - sign-off slack and clocks checks at SS and FF on the routed block
+       (``runs/``, run 11: 324 ps of insertion at SS, port registers within
+       17 ps of the mean), and the project's clock report
    * - R9
      - The IR plan spent the whole 2% at the block's pins and rested on an
        open SoC pitch.
      - serious
      - The block's share is 1% per rail, fed only at the M8 landing points of
        a pitch of at most 36 um (``integration.rst``).
-     - sign-off ir check with the landing points as sources (open)
+     - sign-off ir check with the landing points of an 18 um M8 pitch as
+       sources (``runs/``, runs 07 and 11: 0.90% and 0.88%)
    * - R10
      - The sizing rule could pick 5 or 6 lanes, which two weight memories
        cannot feed.
