@@ -60,7 +60,7 @@ marked open.
      - serious
      - Weight words are read one cycle ahead and registered.
      - placed and routed timing at SS from the weight memories' outputs
-       (``runs/``, runs 04 and 11)
+       (``runs/``, run 12)
    * - R7
      - One lane stage reduced all eight products to carry-save, ten 3:2
        levels or about 1,310 ps in RVT.
@@ -68,7 +68,7 @@ marked open.
      - No stage deeper than about six full-adder levels in RVT, and the
        requantizers in two stages.
      - synthesis in RVT and LVT, placed WNS at SS and the Vt-share script
-       after repair (``runs/``, runs 04 and 11: 4.3% SLVT)
+       after repair (``runs/``, runs 11 and 12: 4.3% SLVT)
    * - R8
      - A clock plan of 350 ps insertion did not fit the 320 um strip, and
        gated port registers would leave the port window.
