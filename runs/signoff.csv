@@ -17,15 +17,15 @@ shimla_me,wire_length_um,304413
 shimla_me-eco,bench_cycles,13618
 shimla_me-eco,bench_cycles_per_vector,28
 shimla_me-eco,bench_stripe_overhead_cycles,1166
-shimla_me-eco,cell_area_um2,7385.06
+shimla_me-eco,cell_area_um2,7383.34
 shimla_me-eco,core_area_um2,23516.7
 shimla_me-eco,die_area_um2,24354.7
 shimla_me-eco,excepted_endpoints,0
 shimla_me-eco,exceptions,2
-shimla_me-eco,hold_slack_ns,0.009955
+shimla_me-eco,hold_slack_ns,0.010052
 shimla_me-eco,period_ns,1
-shimla_me-eco,power_mw,81.71
-shimla_me-eco,setup_slack_ns,0.024403
+shimla_me-eco,power_mw,81.6892
+shimla_me-eco,setup_slack_ns,0.021944
 shimla_me-eco,synth_cells,37077
 shimla_me-eco,timed_endpoints,41418
-shimla_me-eco,wire_length_um,304321
+shimla_me-eco,wire_length_um,304413

@@ -10,33 +10,70 @@ Features arrive on a 128-bit AXI4-Stream on the north edge and flow vectors
 leave on a 32-bit AXI4-Stream on the south edge. The SoC places two copies,
 one for forward and one for backward flow.
 
-The block is built with 6 correlation lanes and holds ten memories (six
-reference banks, three layer-1 weight memories and the layer-2 line buffer).
-The requirements name seven memories and 4 lanes. The plan's sizing rule set
+![layout](doc/layout.png)
+
+The strip is 312.12 um by 78.03 um. From west to east it holds layer 2 with
+its line buffer, banks 0 and 1 across lanes 0 and 1, the ingress, sequencer
+and layer 1 with the three weight memories in one column, and banks 2 to 5
+across lanes 2 to 5.
+
+The block is built with 6 correlation lanes and ten memories (six reference
+banks, three layer-1 weight memories and the layer-2 line buffer). The
+requirements name seven memories and plan 4 lanes. The plan's sizing rule set
 the lane count to 6, because the first synthesis counted 28,806 cells at 4
 lanes and 36,876 at 6 against the planned 50,000 (``doc/plan.rst``, Sizing). At
 6 lanes layer 1 needs a third weight memory, and a vector takes 28 cycles
 instead of 42.
 
-**The block is not signed off.** The table below gives each target and what
-was measured, and ``signoff/pending`` lists every open item.
+**The block is not yet signed off.** The sign-off command gives SIGNOFF PASS
+on the block and on its leakage recovery ECO, but one of the project's own
+checks, the clock report, finds more skew within layer 1 than the plan allows
+(What is open, below).
 
 ## Targets and results
 
+Every figure comes from ``make signoff`` in a clean checkout at the commit
+named, recorded in ``runs/`` (runs 11 and 13). The block's own layout is run
+11, and the leakage recovery ECO on its routed database is run 13.
+
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Throughput | at most 42 cycles per vector | 28.00 | c0e0b62, bench `test=workload` |
-| Testbench on RTL | 12 runs pass | 12 of 12 | c0e0b62, `signoff --only bench` |
-| Coverage | 90% of lines and branches | passed | c0e0b62, `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 8 survivors listed | c0e0b62, `signoff --only mutants` |
-| Placed setup slack at SS (ideal clocks) | at least -50 ps | pending | |
-| Setup and hold at SS and FF, both modes | no violation | not yet run | |
-| Static IR drop, block share | 1% per rail | not yet run | |
-| SLVT share | at most 20% at closure | not yet run | |
+| Sign-off verdict, block | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 740c1f5, run 11 |
+| Sign-off verdict, leakage recovery ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 740c1f5, run 13 |
+| Throughput | at most 42 cycles per vector | 28.00 | 740c1f5, run 11, bench `test=workload` |
+| Testbench, RTL and netlists | 12 runs pass | 12 of 12, gatesim 24 of 24 | 740c1f5, run 11 |
+| Coverage | 90% of lines and branches | 98.9% and 97.3% | 740c1f5, run 11 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 740c1f5, run 11 |
+| Setup slack at SS, func and shift | at least 0 | +52.2 ps, +21.9 ps after the ECO | runs 11 and 13 |
+| Hold slack at SS and FF, func and shift | at least 0 | +10.1 ps (FF) | 740c1f5, run 11 |
+| Clock insertion at SS | at most 450 ps | 324 ps | 740c1f5, run 11 |
+| Port registers about the mean arrival | within 30 ps | -14.8 to +15.9 ps | 740c1f5, run 11 |
+| Skew within a unit (plan) | at most 30 ps | 47.6 ps in layer 1, open | 740c1f5, run 11 |
+| Flops behind a clock gate | at least 90% | 95.6% | 740c1f5, run 11 |
+| Static IR drop, block share | at most 1% per rail | 0.90% VDD, 0.88% VSS | 740c1f5, run 11 |
+| SLVT share | at most 20% at closure, 25% after recovery | 4.3%, then 1.2% | runs 11 and 13 |
+| RVT share after recovery | at least 35% | 87.7%, then 95.2% | runs 11 and 13 |
+| Leakage at TT, 25 C, standard cells | reported | 20.7 uW, then 13.0 uW | runs 11 and 13 |
+| Utilization at the floorplan | 54% | 54.5% | 740c1f5, run 11 |
+| Scan | 8 chains within one flop | 7 of 1,253 and 1 of 1,252 flops, each shifted through | 740c1f5, run 11 |
+| DRC, LVS, routing | no violation | none judged | 740c1f5, run 11 |
 
-## Layout
+The memories' leakage (1.29 mW at TT, 25 C), power and timing come from their
+typical-only views and are estimates. The IR figure rests on an M8 pitch of
+at most 18 um over the macro, which ``doc/integration.rst`` states as a
+condition for the SoC.
 
-Not yet routed.
+## What is open
+
+- The project's clock report finds 47.6 ps of skew in layer 1 (between the
+  clock pins of two weight memories) and 35.6 ps in the ingress, against the
+  plan's 30 ps within a unit. Sign-off's clocks check passes. The row stands
+  in ``signoff/pending``.
+- Three mutants survive, and ``doc/verification.rst`` explains why no test at
+  the ports can reach them.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+and pin order) are built by ``make views`` into ``build/views``.
 
 ## Documents
 
@@ -45,21 +82,24 @@ Not yet routed.
 - `doc/units.rst`: the boundaries between the units.
 - `doc/verification.rst`: the model, the cases and the testbench runs.
 - `doc/design_review.rst`: the plan review's findings and what covers each.
+- `doc/integration.rst`: what the SoC needs to place, supply and time the macro.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building and testing
 
 The project needs the `signoff` command (the sign-off), the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Verilator, Python 3, and the
-synthesis, layout, simulation and equivalence tools that `tools/` names.
-`tools/README.rst` gives their versions and which tool runs each step.
+OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD and KLayout, Verilator,
+Python 3, and the synthesis, layout, simulation and equivalence tools that
+`tools/` names. `tools/README.rst` gives their versions and which tool runs
+each step.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, testbench, coverage and mutants, the flow to placement, equivalence of the placed netlist with the RTL, and the early sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | one stage of the flow each, redone only when its inputs change |
+| `make signoff` | rebuilds the block to GDS, runs the whole sign-off and the project's own checks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage of the flow each, redone only when its inputs change |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
-| `scripts/lanes_check.sh` | runs every testbench run at the other lane counts |
+| `scripts/lanes_check.sh` | runs every testbench run at 4, 5 and 6 lanes |
 
 `build/` holds every result. A clean checkout rebuilds everything from its
 committed files.
