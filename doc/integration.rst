@@ -31,14 +31,22 @@ Power
 -----
 
 The macro has one supply, VDD and VSS. Its power pins are the M7 straps,
-which run north to south across the whole height at a pitch of 10.8 um for
-each rail. The SoC lands its horizontal M8 straps on them. The SoC's M8 pitch
-must be at most 36 um for each rail, so that at least two straps of each rail
-cross the strip wherever the macro sits. The requirement of 2% static drop
-per rail is shared between the levels, because their drops add. The macro's
-own grid is held to 1% per rail, measured from the M7 pins with the supply
-fed only at the M8 landing points at the worst offset of a 36 um pitch. The
-SoC's grid above the M7 pins must therefore stay within the other 1%.
+0.544 um wide, which run north to south across the whole height (y from
+1.071 um to 76.959 um). The VDD straps stand at x = 4.104 + 5.4 k um (k from 0
+to 56) and the VSS straps at x = 3.080 + 5.4 k um (k from 0 to 57). The SoC
+lands its horizontal M8 straps on them.
+
+The requirement of 2% static drop per rail is shared between the levels,
+because their drops add. The macro's own grid is held to 1% per rail,
+measured from the M7 pins with the supply fed only where the SoC's M8 straps
+cross them. The SoC's M8 pitch over the macro must be at most 18 um for each
+rail, so that at least four straps of each rail cross the strip. Of the
+offsets analysed, the worst puts the first strap 18 um above the core's south
+edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.90% on VDD
+and 0.88% on VSS, at the bottom weight memory (``runs/``, run 11). At a pitch
+of 36 um the same grid drops 4.1% (run 07), so the SoC's M8 pitch over the
+macro is a condition of its use. The SoC's grid above the M7 pins must
+stay within the other 1%.
 
 Clock and reset
 ---------------
