@@ -7,6 +7,9 @@ against the plan, and the plan carries its fix. The last column names the
 test or run that covers the finding. A run that has not been made yet is
 marked open.
 
+Items R18 and R19 come from a second review of the plan, made after the first
+layout, by the same method.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -135,3 +138,24 @@ marked open.
      - minor
      - 1000 less 30, 80 and 30 is 840 ps.
      - ``plan.rst``, Clocks and budgets
+   * - R18
+     - A stripe abandoned after a row without ``tuser[3]``, then a
+       configuration beat, then a first-of-stripe beat. If the configuration
+       waited for the flush it would block the beat that starts the flush,
+       and if the flush counted as earlier work it would need the old values.
+     - serious
+     - The pads and the flush belong to the ``tuser[2]`` beat and use the
+       configuration in force then (``interface.rst``, Stripe start). The
+       RTL already behaved so.
+     - bench run ``test=malformed``, also at 4 and 5 lanes by
+       ``scripts/lanes_check.sh``; the case generator shows that the expected
+       flush changes when the configuration moves behind the ``tuser[2]`` beat
+   * - R19
+     - At 4 lanes a short reference row 10 leaves row 0's pixels in its slot
+       under columns shifted by two banks, so a model that keeps rows of 40
+       pixels disagrees with the block.
+     - minor
+     - The window is defined by bank and word, and the model reads and
+       writes by the same formula (``interface.rst``, Window locations).
+     - bench run ``test=order_illegal`` with ``expect.lanes4.hex``, run by
+       ``scripts/lanes_check.sh``

@@ -92,6 +92,14 @@ previous stripe has at least one complete current row and has not ended, its
 last complete row is then flushed. The four counters return to 0. The contents
 of the reference window are not cleared.
 
+The zero pads and the flush of an unfinished stripe belong to the
+``tuser[2]`` beat that starts the next one, because only that beat tells the
+block that the last row has ended. A configuration beat between the two
+stripes is therefore applied first, and the pads and the flush use the new
+values. The configuration beat does not wait for the flush, so a stripe that
+is abandoned, followed by a new configuration and a restart, cannot hang the
+block.
+
 Configuration
 -------------
 
@@ -144,14 +152,18 @@ pixel ``R(x + 4 + dx, y + 4 + dy)``, which is what location
 ``W(x + 4 + dx, y + 4 + dy)`` holds when the vector is computed.
 
 Window locations. The window holds ten rows of 40 pixels in ``N`` banks, where
-``N`` is the lane count (4 in this block). Pixel ``(c, k)`` lies in bank
+``N`` is the lane count (6 in this block). Pixel ``(c, k)`` lies in bank
 ``(c + s k) mod N`` at the word pair ``(k mod 10) 2 ceil(40 / N) + 2 floor(c / N)``,
 with the row skew ``s`` of 1 for 4 or 5 lanes and 3 for 6. Within the legal
 order (below) a vector reads only locations that hold the pixel it asks for.
 Outside it, a later row can overwrite a location of an earlier row that is
 still read. At 5 and 6 lanes that location holds the same column of the row 10
 above, and at 4 lanes, because 10 is not a multiple of 4, a column 2 to the
-left or right of it.
+left or right of it. The same holds for the locations that a short reference
+row leaves as they were. At 4 lanes column 20 of row 10 reads location
+``W(20, 10)``, bank 2 and word pair 10, which row 0 wrote as its column 22.
+Results outside the legal order are therefore defined by location, not by
+column, and the reference model keeps the window the same way.
 
 Cost::
 

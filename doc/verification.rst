@@ -193,8 +193,10 @@ stream with the case's ``expect.hex``.
        11 run one column ahead of current rows 0 and 1, so that each reference beat must wait for
        a queued vector that reads its location and the next vector must read the new pixel
        (interface specification, section "Ownership and order"), with idles that empty the
-       pipeline ahead of such a pair in every bank
-     - R4
+       pipeline ahead of such a pair in every bank; last, a stripe whose reference rows 10 and 11
+       end at 20 and 30 pixels, so that current rows 2 and 3 read what rows 0 and 1 left in their
+       slots, which at 4 lanes are other columns (``expect.lanes4.hex``)
+     - R4, R19
    * - ``+test=reset_ingress``
      - a reset in the middle of a stripe, a reload, and a beat in the first cycle after reset
      - R5
@@ -211,8 +213,10 @@ stream with the case's ``expect.hex``.
      - two adjacent stripes of constant features, whose edge columns equal the interior ones
      - R1
    * - ``+test=malformed``
-     - long, short and open rows, reserved and stray beats
-     - R14
+     - long, short and open rows, reserved and stray beats; then two stripes abandoned without
+       ``tuser[3]``, one after a complete row and one inside a row, each followed by new layer-1 or
+       layer-2 values and a restart, whose pads and flush must use the new values
+     - R14, R18
    * - ``+test=extremes``
      - shifts of 0, 1, 20, 21 and 31 with extreme features and weights
      - R16

@@ -296,7 +296,8 @@ def case_order_random():
 def case_order_illegal():
     rng = random.Random(404)
     stream = Stream()
-    stream.load(random_configuration(rng))
+    configuration = random_configuration(rng)
+    stream.load(configuration)
     order = [(BEAT_REFERENCE, k, c) for k in range(11) for c in range(REFERENCE_COLUMNS)]
     order += [(BEAT_CURRENT, y, x) for y in range(3) for x in range(CURRENT_COLUMNS)]
     assert not is_legal(order, 3)
@@ -313,6 +314,7 @@ def case_order_illegal():
     idles.update({(BEAT_CURRENT, 1, x - 1): [Idle(101)] for x in range(13, 19)})
     stream.extend(stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS),
                                random_rows(rng, 12, REFERENCE_COLUMNS), order, insert_after=idles))
+    stream.extend(short_reference_stripe(random.Random(1313), configuration))
     return stream
 
 
@@ -427,7 +429,8 @@ def check_uniform(vectors):
 def case_malformed():
     rng = random.Random(909)
     stream = Stream()
-    stream.load(random_configuration(rng))
+    configuration = random_configuration(rng)
+    stream.load(configuration)
 
     # a clean stripe first, so that every slot location holds a known pixel
     stream.extend(stripe_beats(random_rows(rng, 2, CURRENT_COLUMNS),
@@ -459,6 +462,7 @@ def case_malformed():
 
     stream.extend(stripe_beats(random_rows(rng, 1, CURRENT_COLUMNS),
                                random_rows(rng, 9, REFERENCE_COLUMNS), full_rate_order(1)))
+    stream.extend(abandoned_stripes(random.Random(1212), configuration))
     return stream
 
 
@@ -498,6 +502,48 @@ def case_backpressure():
     stream.extend(stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS),
                                random_rows(rng, 12, REFERENCE_COLUMNS), full_rate_order(4)))
     return stream
+
+
+def abandoned_stripes(rng, configuration):
+    # a stripe abandoned after a complete row, new layer-2 values, then a first-of-stripe beat that flushes it
+    change = Stream()
+    change.config(TARGET_SHIFTS, 0, shift_word((9, 9, 7)))
+    change.config(TARGET_WEIGHT2, 7, pack_bytes(random_int8(rng, 8)))
+    change.config(TARGET_BIAS2, 0, rng.randint(-20000, 20000) & 0xFFFFFF)
+    abandoned = stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS), random_rows(rng, 12, REFERENCE_COLUMNS),
+                             full_rate_order(4), last_marker=False)
+    restart = stripe_beats(random_rows(rng, 2, CURRENT_COLUMNS), random_rows(rng, 10, REFERENCE_COLUMNS),
+                           full_rate_order(2))
+    records = abandoned + change.records + restart
+
+    # the flush belongs to the first-of-stripe beat, so moving the change behind that beat must alter the flush
+    loaded = Stream()
+    loaded.load(configuration)
+    moved = abandoned + restart[:1] + change.records + restart[1:]
+    assert predict(loaded.records + records, BLOCK_LANES) != predict(loaded.records + moved, BLOCK_LANES)
+
+    # a stripe abandoned inside a row, so the zero pads and the flush both take the new layer-1 and layer-2 values
+    change = Stream()
+    change.config(TARGET_SHIFTS, 0, shift_word((9, 10, 6)))
+    change.config(TARGET_BIAS1, 5, rng.randint(-20000, 20000) & 0x3FFFFF)
+    change.config(TARGET_WEIGHT1, 3, pack_bytes(random_int8(rng, 8)))
+    records += stripe_beats(random_rows(rng, 3, CURRENT_COLUMNS), random_rows(rng, 11, REFERENCE_COLUMNS),
+                            full_rate_order(3), current_lengths={2: 12}, open_rows={2}, last_marker=False)
+    records += change.records
+    records += stripe_beats(random_rows(rng, 1, CURRENT_COLUMNS), random_rows(rng, 9, REFERENCE_COLUMNS),
+                            full_rate_order(1))
+    return records
+
+
+def short_reference_stripe(rng, configuration):
+    # rows 10 and 11 end early, so current rows 2 and 3 read what rows 0 and 1 left in the rest of their slots;
+    # at 4 lanes that is a column two to the side
+    records = stripe_beats(random_rows(rng, 5, CURRENT_COLUMNS), random_rows(rng, 13, REFERENCE_COLUMNS),
+                           full_rate_order(5), reference_lengths={10: 20, 11: 30})
+    loaded = Stream()
+    loaded.load(configuration)
+    assert predict(loaded.records + records, 4) != predict(loaded.records + records, BLOCK_LANES)
+    return records
 
 
 CASE_LIST = [
