@@ -9,6 +9,9 @@ SYNTH_CMD = SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LANES=$(LANES) T
 # layout, one script a stage
 PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -exit -no_init
 
+# wire values for the layout's estimates, sourced by flow/setup.tcl
+export SET_RC_TCL := tools/set_rc.tcl
+
 # four-state simulation of a netlist, without its cells' timing
 SIM_CMD = poppy sim -nospecify
 
