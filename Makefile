@@ -50,7 +50,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum
 
 # floorplan, scan flops, memories, taps, grid and pins
 $(RESULTS)/floorplan.sum: FORCE $(RESULTS)/1_synth.v
-	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER))
+	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) flow/setup.tcl $(SET_RC_TCL) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
 	SYNTH_NETLIST=$(RESULTS)/1_synth.v $(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
@@ -58,7 +58,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
 
 # placement with the scan chains stitched
 $(RESULTS)/place.sum: FORCE $(RESULTS)/2_floorplan.def
-	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl,)
+	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl $(SET_RC_TCL) flow/place.tcl flow/scan.tcl,)
 
 $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 	DESIGN_DB=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
@@ -66,15 +66,15 @@ $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 
 # clock tree
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
-	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl,)
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_balance.tcl,)
 
 $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
-	grep -E "^cts:|^worst slack|^tns" $(LOGS)/4_cts.log
+	grep -E "^cts:|^clock balance: (start|end)|^worst slack|^tns" $(LOGS)/4_cts.log
 
 # routing
 $(RESULTS)/route.sum: FORCE $(RESULTS)/4_cts.def
-	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl,)
+	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/route.tcl,)
 
 $(RESULTS)/5_route.def: $(RESULTS)/route.sum $(RESULTS)/4_cts.def
 	DESIGN_DB=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
@@ -105,11 +105,15 @@ $(SIM_DIR)/cells_R.v:
 $(SIM_DIR)/cells_%.v: $(SIM_DIR)/cells_R.v
 	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-# the clock report reads sign-off's slow-corner extraction where a run left one, so that both agree
-SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/SS.spef
+# the clock report reads an extraction of the final layout made by the layout tool, which agreed
+# with sign-off's within 3 ps; OpenROAD's own read the insertion 140 ps short, since the kit's
+# technology LEF gives its layers and vias no resistance
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.def flow/extract.tcl
+	DESIGN_DB=$(RESULTS)/6_final.odb SPEF_OUT=$@ $(PNR_CMD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract.log; exit 1)
 
-clock-report: $(RESULTS)/6_final.def
-	CLOCK_DEF=$< $(if $(wildcard $(SIGNOFF_SPEF)),CLOCK_SPEF=$(SIGNOFF_SPEF)) $(OPEN_PNR) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
+clock-report: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
+	CLOCK_DEF=$< CLOCK_SPEF=$(RESULTS)/6_final.spef $(OPEN_PNR) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
 	  status=$$?; grep "^clock report" $(LOGS)/clock_report.log; exit $$status
 
 vt-share: $(RESULTS)/6_final.def

@@ -177,6 +177,18 @@ clock wiring on M5, 30 ps of skew within a unit, and port registers within
 (the skid buffer and the egress output stage) are ungated so that their
 arrival stays near the mean. The memories' clock pins join the register tree.
 
+The tree is built from the west-edge root with LVT buffers (BUFx4, BUFx8 and
+BUFx12f). Its estimates use the kit's extraction rules, because plain wire
+values read clock nets of 20 to 30 registers about 25 ps early against nets of
+a few registers, and a tree balanced on them spread over up to 37 ps within a
+unit once it was routed. The memories leave the clock net while the tree is
+built. Each then hangs on a buffer of its own from the ungated tree, whose
+feed net, place and size are chosen to keep its unit's spread smallest. A
+greedy pass then evens out each unit by resizing, delaying or re-feeding the
+clock nets of its earliest and latest registers. It runs on the placement with
+a goal of 18 ps and again on the global routes with a goal of 22 ps, ahead of
+hold repair, and leaves the rest of the 30 ps to routing.
+
 Reset
 -----
 

@@ -38,7 +38,7 @@ eco-vt-share: $(ECO_RESULTS)/6_final.def
 
 # the project's own checks on the ECO's layout and netlist, whose DEF is never rebuilt by the flow's rules
 eco-checks: $(ECO_RESULTS)/6_final.def
-	$(MAKE) -k RESULTS=$(ECO_RESULTS) LOGS=$(ECO_LOGS) SIGNOFF_SPEF=$(ECO_SCRATCH)/signoff/parasitics/SS.spef \
+	$(MAKE) -k RESULTS=$(ECO_RESULTS) LOGS=$(ECO_LOGS) \
 	  -o $(ECO_RESULTS)/6_final.def clock-report scan-check four-state-check
 
 eco-signoff: eco

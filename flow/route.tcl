@@ -10,6 +10,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.5
 global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/5_congestion.rpt -verbose
 
+# the tree again on the global routes, whose estimate came within 2 ps of the extraction at every
+# register where the placement's missed by up to 12 ps of a unit's spread; before the repairs,
+# so that hold is mended on the final tree
+source $::env(FLOW_DIR)/clock_balance.tcl
+set ::balance_goal 22.0
+set ::balance_port_goal 22.0
+set ::balance_ceiling 430.0
+set ::balance_parasitics -global_routing
+set ::balance_index 1000
+collect_sinks
+global_route -start_incremental
+balance_tree 80
+detailed_placement
+global_route -end_incremental
+
 # scan_en is constant in both modes, so its buffer tree shows no slew to the repair; each electrical
 # repair lifts that case analysis and reads the constraints again after it
 proc repair_electrical {} {
@@ -58,7 +73,10 @@ check_placement
 write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/5_route.def
 
+# the extraction reaches the timer through a SPEF file
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/5_route.spef
+read_spef $::env(RESULTS)/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

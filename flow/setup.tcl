@@ -41,5 +41,9 @@ set_dont_use $slvt
 
 read_sdc $::env(SDC)
 
-# parasitics estimate
-source $platform/setRC.tcl
+# parasitics estimate, from the platform's wire values unless the flow names its own
+if {[info exists ::env(SET_RC_TCL)]} {
+  source $::env(SET_RC_TCL)
+} else {
+  source $platform/setRC.tcl
+}

@@ -43,7 +43,7 @@ foreach net [$block getNets] {
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  error "clock report: a routed layout needs its extraction in CLOCK_SPEF"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
