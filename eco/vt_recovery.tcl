@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# setup at SS keeps 20 ps, and hold at FF keeps the flow's 10 ps or what the base already had
+# setup at SS keeps 20 ps and hold at FF the flow's 10 ps, or each what the base already had
 set setup_margin 20
 set hold_margin 10
 
@@ -47,9 +47,11 @@ proc mode_report {mode} {
 # the shift mode's worst slacks before the ECO
 read_sdc $::env(SHIFT_SDC)
 mode_report "base shift"
+set shift_setup_floor [expr {min($setup_margin, [worst_slack -max])}]
 set shift_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
 read_sdc $::env(SDC)
 mode_report "base func"
+set func_setup_floor [expr {min($setup_margin, [worst_slack -max])}]
 set func_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
 
 # candidates: LVT and SLVT cells off the clock network; fill and taps stay as they are
@@ -138,14 +140,14 @@ if {[regexp {VIOLATED} $electrical]} {
 }
 
 mode_report "func"
-if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $func_hold_floor} {
+if {[worst_slack -max] < $func_setup_floor || [worst_slack -min] < $func_hold_floor} {
   error "vt recovery: the functional mode is under its margins"
 }
 
 # the shift mode's constraints replace the functional ones for its check, and then go back
 read_sdc $::env(SHIFT_SDC)
 mode_report "shift"
-if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $shift_hold_floor} {
+if {[worst_slack -max] < $shift_setup_floor || [worst_slack -min] < $shift_hold_floor} {
   error "vt recovery: the shift mode is under its margins"
 }
 read_sdc $::env(SDC)
