@@ -11,3 +11,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 10-vt-recovery,2026-12-20,d325430,sign-off (ECO),24.4,0,10.0,0,0,13384
 11-final-rtl-signoff,2026-12-20,740c1f5,sign-off,52.2,0,10.1,0,0,13382
 13-eco-signoff,2026-12-20,740c1f5,sign-off (ECO),21.9,0,10.1,0,0,13382
+14-clock-balance,2026-12-20,0e09592,sign-off,13.3,0,4.0,0,0,13295
+15-eco-signoff,2026-12-20,0e09592,sign-off (ECO),12.9,0,4.0,0,0,13295
