@@ -12,6 +12,9 @@ PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -exit -no_init
 # wire values for the layout's estimates, sourced by flow/setup.tcl
 export SET_RC_TCL := tools/set_rc.tcl
 
+# hold repair on the extracted routes, sourced by flow/route.tcl after detailed routing
+export POST_DETAIL_ROUTE_TCL := tools/post_detail_route.tcl
+
 # four-state simulation of a netlist, without its cells' timing
 SIM_CMD = poppy sim -nospecify
 
