@@ -65,6 +65,11 @@ check_antennas
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/5_route_drc.rpt
 
+# hold again on the extracted routes, where the flow names a step for it
+if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+  source $::env(POST_DETAIL_ROUTE_TCL)
+}
+
 # fill cells of every threshold voltage, and no decap, which beside routed wires can break spacing
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
