@@ -71,7 +71,7 @@ layout, by the same method.
      - No stage deeper than about six full-adder levels in RVT, and the
        requantizers in two stages.
      - synthesis in RVT and LVT, placed WNS at SS and the Vt-share script
-       after repair (``runs/``, runs 12 and 14: 6.0% SLVT)
+       after repair (``runs/``, runs 12 and 16: 5.9% SLVT)
    * - R8
      - A clock plan of 350 ps insertion did not fit the 320 um strip, and
        gated port registers would leave the port window.
@@ -79,7 +79,7 @@ layout, by the same method.
      - At most 450 ps at SS with LVT buffers and M5 clock wiring, ungated
        port registers, 80 ps of derate in the stage budget.
      - sign-off slack and clocks checks at SS and FF on the routed block
-       (``runs/``, run 14: 366 ps of mean insertion at SS, port registers
+       (``runs/``, run 16: 366 ps of mean insertion at SS, port registers
        within 12 ps of the mean), and the project's clock report (16.4 ps
        within a unit at most)
    * - R9

@@ -43,7 +43,7 @@ cross them. The SoC's M8 pitch over the macro must be at most 18 um for each
 rail, so that at least four straps of each rail cross the strip. Of the
 offsets analysed, the worst puts the first strap 18 um above the core's south
 edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.87% on VDD
-and 0.88% on VSS, at the bottom weight memory (``runs/``, run 14). At a pitch
+and 0.88% on VSS, at the bottom weight memory (``runs/``, run 16). At a pitch
 of 36 um the same grid drops 4.1% (run 07), so the SoC's M8 pitch over the
 macro is a condition of its use. The SoC's grid above the M7 pins must
 stay within the other 1%.

@@ -13,3 +13,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 13-eco-signoff,2026-12-20,740c1f5,sign-off (ECO),21.9,0,10.1,0,0,13382
 14-clock-balance,2026-12-20,0e09592,sign-off,13.3,0,4.0,0,0,13295
 15-eco-signoff,2026-12-20,0e09592,sign-off (ECO),12.9,0,4.0,0,0,13295
+16-routed-hold,2026-12-20,53e1e09,sign-off,13.4,0,12.5,0,0,13369
+16-routed-hold-eco,2026-12-20,53e1e09,sign-off (ECO),13.0,0,13.2,0,0,13369

@@ -26,35 +26,35 @@ lanes and 36,876 at 6 against the planned 50,000 (``doc/plan.rst``, Sizing). At
 instead of 42.
 
 Both the block and its leakage recovery ECO give SIGNOFF PASS, and every one
-of the project's own checks passes (runs 14 and 15 in ``runs/``).
+of the project's own checks passes (run 16 in ``runs/``).
 
 ## Targets and results
 
 Every figure comes from ``make signoff`` in a clean checkout of commit
-0e09592, recorded in ``runs/``. The block's own layout is run 14, and the
-leakage recovery ECO on its routed database is run 15.
+53e1e09, recorded in ``runs/`` as run 16, which covers the block's own layout
+and the leakage recovery ECO on its routed database.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 0e09592, run 14 |
-| Sign-off verdict, leakage recovery ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 0e09592, run 15 |
-| Throughput | at most 42 cycles per vector | 28.00 | 0e09592, run 14, bench `test=workload` |
-| Testbench, RTL and netlists | 12 runs pass | 12 of 12, gatesim 24 of 24 | 0e09592, run 14 |
-| Coverage | 90% of lines and branches | 99.2% and 98.0% | 0e09592, run 14 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 0e09592, run 14 |
-| Setup slack at SS, func and shift | at least 0 | +13.3 ps, +12.9 ps after the ECO | runs 14 and 15 |
-| Hold slack at SS and FF, func and shift | at least 0 | +4.0 ps (FF), the same after the ECO | runs 14 and 15 |
-| Clock insertion at SS | at most 450 ps | 366 ps mean, 377 to 399 ps by the clock report | 0e09592, run 14 |
-| Port registers about the mean arrival | within 30 ps | -5.9 to +9.3 ps | 0e09592, run 14 |
-| Skew within a unit (plan) | at most 30 ps | 16.4 ps (ingress) | 0e09592, run 14 |
-| Flops behind a clock gate | at least 90% | 95.6% | 0e09592, run 14 |
-| Static IR drop, block share | at most 1% per rail | 0.87% VDD, 0.88% VSS | 0e09592, run 14 |
-| SLVT share | at most 20% at closure, 25% after recovery | 6.0%, then 1.3% | runs 14 and 15 |
-| RVT share after recovery | at least 35% | 87.7%, then 95.2% | runs 14 and 15 |
-| Leakage at TT, 25 C, standard cells | reported | 26.2 uW, then 13.2 uW | runs 14 and 15 |
-| Utilization at the floorplan | 54% | 54.5% | 0e09592, run 14 |
-| Scan | 8 chains within one flop | 7 of 1,253 and 1 of 1,252 flops, each shifted through | 0e09592, run 14 |
-| DRC, LVS, routing | no violation | none judged | 0e09592, run 14 |
+| Sign-off verdict, block | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 53e1e09, run 16 |
+| Sign-off verdict, leakage recovery ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 53e1e09, run 16 |
+| Throughput | at most 42 cycles per vector | 28.00 | 53e1e09, run 16, bench `test=workload` |
+| Testbench, RTL and netlists | 12 runs pass | 12 of 12, gatesim 24 of 24 | 53e1e09, run 16 |
+| Coverage | 90% of lines and branches | 99.2% and 98.0% | 53e1e09, run 16 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 53e1e09, run 16 |
+| Setup slack at SS, func and shift | at least 0 | +13.4 ps, +13.0 ps after the ECO | 53e1e09, run 16 |
+| Hold slack at SS and FF, func and shift | at least 0 | +12.5 ps (FF), +13.2 ps after the ECO | 53e1e09, run 16 |
+| Clock insertion at SS | at most 450 ps | 366 ps mean, 377 to 399 ps by the clock report | 53e1e09, run 16 |
+| Port registers about the mean arrival | within 30 ps | -5.9 to +9.3 ps | 53e1e09, run 16 |
+| Skew within a unit (plan) | at most 30 ps | 16.4 ps (ingress) | 53e1e09, run 16 |
+| Flops behind a clock gate | at least 90% | 95.6% | 53e1e09, run 16 |
+| Static IR drop, block share | at most 1% per rail | 0.87% VDD, 0.88% VSS | 53e1e09, run 16 |
+| SLVT share | at most 20% at closure, 25% after recovery | 5.9%, then 1.3% | 53e1e09, run 16 |
+| RVT share after recovery | at least 35% | 88.0%, then 95.4% | 53e1e09, run 16 |
+| Leakage at TT, 25 C, standard cells | reported | 26.3 uW, then 13.3 uW | 53e1e09, run 16 |
+| Utilization at the floorplan | 54% | 54.5% | 53e1e09, run 16 |
+| Scan | 8 chains within one flop | 7 of 1,253 and 1 of 1,252 flops, each shifted through | 53e1e09, run 16 |
+| DRC, LVS, routing | no violation | none judged | 53e1e09, run 16 |
 
 The memories' leakage (1.29 mW at TT, 25 C), power and timing come from their
 typical-only views and are estimates. The IR figure rests on an M8 pitch of
@@ -65,9 +65,6 @@ condition for the SoC.
 
 - Three mutants survive, and ``doc/verification.rst`` explains why no test at
   the ports can reach them.
-- Hold at FF has 4.0 ps of slack, on a scan hop in the ingress in both modes.
-  The SoC's flat timing should check it with the macro's SPEF, since hold
-  inside a block can read a few ps worse there than alone.
 - Sign-off's equivalence of the final netlist with the RTL settles 402 of
   30,852 compare points, all in layer 2's products, by 20,000 random cycles
   rather than by proof. The equivalence step of ``make ci`` proves the placed
