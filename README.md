@@ -65,11 +65,12 @@ condition for the SoC.
 
 - Three mutants survive, and ``doc/verification.rst`` explains why no test at
   the ports can reach them.
-- Sign-off's equivalence of the final netlist with the RTL settles 402 of
-  30,852 compare points, all in layer 2's products, by 20,000 random cycles
-  rather than by proof. The equivalence step of ``make ci`` proves the placed
-  netlist equal to the RTL in full, but the final netlist differs from it by
-  the clock tree, the repair buffers and resized cells.
+- Sign-off's comparison of the final netlist with the RTL (its rtl check)
+  settles 402 of 30,852 compare points, all in layer 2's restructured
+  products, by random runs of 20,000 cycles rather than by proof. Its equiv
+  check proves the final netlist equal to the synthesized one in full, and the
+  equivalence step of ``make ci`` proves the placed netlist equal to the RTL in
+  full.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 and pin order) are built by ``make views`` into ``build/views``.
