@@ -11,18 +11,19 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 PIN_ORDER := flow/$(DESIGN).pins
+OUTLINE := flow/$(DESIGN).outline
 LINE_BUFFER ?= *line*
 
 include tools/tools.mk
 
 export PLATFORM_DIR LANES RESULTS LINE_BUFFER
 export FLOW_DIR := flow
-export PIN_ORDER
+export PIN_ORDER OUTLINE
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-base project-checks \
-  clock-report vt-share scan-check four-state-check floorplan-check layout-image FORCE
+  clock-report vt-share scan-check four-state-check floorplan-check decap-report layout-image FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -50,7 +51,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum
 
 # floorplan, scan flops, memories, taps, grid and pins
 $(RESULTS)/floorplan.sum: FORCE $(RESULTS)/1_synth.v
-	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) flow/setup.tcl $(SET_RC_TCL) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER))
+	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) $(OUTLINE) flow/outline.tcl flow/setup.tcl $(SET_RC_TCL) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
 	SYNTH_NETLIST=$(RESULTS)/1_synth.v $(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)

@@ -1,37 +1,18 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
+source $::env(FLOW_DIR)/outline.tcl
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lanes $::env(LANES)
 
-# cell and memory area, with every flop counted at the size of its scan twin
-set cell_area 0.0
-set memory_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
-    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set memory_area [expr {$memory_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
-# outline: a 4:1 die at 54% utilization of the core, which is inset by four rows
-set utilization 0.54
-set margin 1.08
-set core_area [expr {($cell_area + $memory_area) / $utilization}]
-set die_height [expr {(10 * $margin + sqrt(100 * $margin ** 2 - 16 * (4 * $margin ** 2 - $core_area))) / 8}]
-set die_height [expr {round(($die_height - 2 * $margin) / 0.27) * 0.27 + 2 * $margin}]
-set die_width [expr {round(4 * $die_height / 0.054) * 0.054}]
-set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-puts [format "floorplan: cells %.0f um2, memories %.0f um2, die %.3f x %.3f um" $cell_area $memory_area $die_width $die_height]
-
+# the outline is frozen, because the SoC floorplan reserves this strip, its memory places and its
+# pin order; the plan derives it from 54% utilization at six lanes
+set outline [outline_read $::env(OUTLINE)]
+lassign [dict get $outline die] die_width die_height
+set core [dict get $outline core]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -79,118 +60,98 @@ foreach inst [$block getInsts] {
   }
   dict set units $unit [expr {[dict get $units $unit] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+puts [format "floorplan: cells %.0f um2 in a die of %.3f x %.3f um" [tcl::mathop::+ {*}[dict values $units]] $die_width $die_height]
 
-# memories sit on the south edge, MY turns the pin edge east, and 14 um of rows and both keep-outs
-# separate neighbours, so that the rows between them get taps; two memories whose backs meet
-# stand flush instead
-set halo 2.16
-set rows_beside [expr {14.04 + 2 * $halo}]
-set width 16.72
+# memories at their frozen places, by role and index
+set places [dict get $outline memory]
+foreach role {line bank weight} names [list $line $banks $weights] {
+  if {![dict exists $places $role] || [dict size [dict get $places $role]] != [llength $names]} {
+    error "floorplan: the outline places no [llength $names] memories of role $role"
+  }
+  foreach name $names index [lsearch -all $names *] {
+    lassign [dict get $places $role $index] x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+}
 
-# the strip from west to east as memory columns and runs of rows; a bank pair faces across
-# its lanes' channel, the weight memories stand back to back with bank 1 and face layer 1,
-# and the next pair stands back to back with the one before, so that only the line buffer
-# and bank 0 need rows behind them
+# the strip from west to east as memory columns and runs of rows; a bank pair faces across its
+# lanes' channel, and the weight memories stand back to back with bank 1 and face layer 1
 set strip {}
 lappend strip [list rows west]
-lappend strip [list column $line MY]
+lappend strip [list column $line]
 lappend strip [list rows layer2]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set even [lindex $banks [expr {2 * $pair}]]
   set odd [lindex $banks [expr {2 * $pair + 1}]]
+  lappend strip [list column [list $even]]
+  lappend strip [list rows channel$pair]
   if {$odd ne ""} {
-    lappend strip [list column [list $even] MY]
-    lappend strip [list rows channel$pair]
-    lappend strip [list column [list $odd] R0]
-  } else {
-    lappend strip [list rows channel$pair]
-    lappend strip [list column [list $even] R0]
+    lappend strip [list column [list $odd]]
   }
   if {$pair == 0} {
-    lappend strip [list column $weights MY]
+    lappend strip [list column $weights]
     lappend strip [list rows middle]
   }
 }
 
-# each run of rows is as wide as the cells of its units need at one density across the strip,
-# counting the rows above the memory columns beside it, and at least its minimum; the west run
-# serves the west pins and counts as part of layer 2
-set height [expr {[lindex $core 3] - [lindex $core 1]}]
-set bank_height [expr {[[[$block findInst [lindex $banks 0]] getMaster] getHeight] / double($dbu)}]
-set weight_height [expr {[llength $weights] * [[[$block findInst [lindex $weights 0]] getMaster] getHeight] / double($dbu) \
-  + ([llength $weights] - 1) * 1.08}]
-set above [dict create \
-  layer2 [expr {$width * ($height - $bank_height - $halo) + $rows_beside * $height}] \
-  middle [expr {$width * ($height - $weight_height - $halo)}]]
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  set count [expr {$lanes - 2 * $pair >= 2 ? 2 : 1}]
-  dict set above channel$pair [expr {$count * $width * ($height - $bank_height - $halo)}]
+proc box_um {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-set columns 0
-foreach item $strip {
-  if {[lindex $item 0] eq "column"} {
-    incr columns
-  }
-}
-set free [expr {[lindex $core 2] - [lindex $core 0] - $columns * $width - $rows_beside - 0.054 * [llength $strip]}]
-set low 0.05
-set high 1.0
-for {set step 0} {$step < 40} {incr step} {
-  set density [expr {($low + $high) / 2}]
-  set total 0.0
-  dict for {unit area} $units {
-    set total [expr {$total + max($rows_beside, ($area / $density - [dict get $above $unit]) / $height)}]
-  }
-  if {$total > $free} {
-    set low $density
-  } else {
-    set high $density
-  }
-}
-set density $high
-if {$density > 0.7} {
-  error [format "floorplan: the rows beside the memories would stand %.0f%% full" [expr {100 * $density}]]
-}
-puts [format "floorplan: the runs of rows are sized for a density of %.0f%%" [expr {100 * $density}]]
-set left [expr {$free - $total}]
-
-set x [lindex $core 0]
-set south [lindex $core 1]
+# each run of rows spans the gap between the memory columns beside it
 set span [dict create]
 set last [expr {[llength $strip] - 1}]
 foreach item $strip index [lsearch -all $strip *] {
-  lassign $item kind what orientation
-  if {$kind eq "rows"} {
-    set run $rows_beside
-    if {[dict exists $units $what]} {
-      set run [expr {max($rows_beside, ([dict get $units $what] / $density - [dict get $above $what]) / $height)}]
-      set run [expr {$run + $left / [dict size $units]}]
-    }
-    dict set span $what [list $x [expr {$x + $run}]]
-    puts [format "floorplan: rows %s from %.1f to %.1f um" $what $x [expr {$x + $run}]]
-    set x [expr {$x + $run}]
+  lassign $item kind what
+  if {$kind ne "rows"} {
     continue
   }
-
-  # memories back to back stand 74 nm apart and stacked ones four rows apart, since the router
-  # saw their metal closer than the spacing rule at 20 nm and a corner pin too near at none
-  if {$index > 0 && [lindex $strip $index-1 0] eq "column"} {
-    set x [expr {$x + 0.048}]
+  set from [lindex $core 0]
+  set to [lindex $core 2]
+  if {$index > 0} {
+    set from [lindex [box_um [lindex $strip $index-1 1 0]] 2]
   }
-  set x [expr {ceil($x / 0.054) * 0.054}]
-  if {$index == $last} {
-    set x [expr {floor(([lindex $core 2] - $width) / 0.054) * 0.054}]
+  if {$index < $last} {
+    set to [lindex [box_um [lindex $strip $index+1 1 0]] 0]
   }
-  set y $south
-  foreach name $what {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [[[$block findInst $name] getMaster] getHeight] / double($dbu) + 1.08}]
-  }
-  set x [expr {$x + $width}]
+  dict set span $what [list $from $to]
+  puts [format "floorplan: rows %s from %.1f to %.1f um" $what $from $to]
 }
-set region [dict create west [dict create from [lindex $core 0] to [lindex [dict get $span layer2] 1]] \
-  middle [dict create from [lindex [dict get $span middle] 0] to [lindex [dict get $span middle] 1]]]
+
+# each unit's cells must fit its runs of rows and the rows above its memory columns at the
+# density that the plan allows, or the netlist has outgrown the frozen outline
+set halo 2.16
+set width 16.72
+set density_limit 0.70
+set height [expr {[lindex $core 3] - [lindex $core 1]}]
+set bank_height [lindex [box_um [lindex $banks 0]] 3]
+set weight_height [lindex [box_um [lindex $weights end]] 3]
+proc run_width {span name} {
+  lassign [dict get $span $name] from to
+  return [expr {$to - $from}]
+}
+set capacity [dict create \
+  layer2 [expr {([run_width $span west] + [run_width $span layer2]) * $height + $width * ($height - $bank_height - $halo)}] \
+  middle [expr {[run_width $span middle] * $height + $width * ($height - $weight_height - $halo)}]]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set count [expr {$lanes - 2 * $pair >= 2 ? 2 : 1}]
+  dict set capacity channel$pair [expr {[run_width $span channel$pair] * $height + $count * $width * ($height - $bank_height - $halo)}]
+}
+set crowded 0
+dict for {unit area} $units {
+  set density [expr {$area / [dict get $capacity $unit]}]
+  puts [format "floorplan: %s cells %.0f um2 stand %.0f%% of their rows" $unit $area [expr {100 * $density}]]
+  if {$density > $density_limit} {
+    incr crowded
+  }
+}
+if {$crowded} {
+  error [format "floorplan: %d units exceed the density of %.0f%% in the frozen outline" $crowded [expr {100 * $density_limit}]]
+}
 
 # fences for the first global placement: each lane with its bank's registers and holding
 # register in its half of the channel and above its bank, layer 2 and the egress west of bank 0,
@@ -213,14 +174,6 @@ proc fence {name boxes insts} {
   puts "floorplan: fence $name holds [llength $insts] cells"
 }
 
-proc box_um {name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [[$block findInst $name] getBBox]
-  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-
 set members [dict create west {} middle {}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
@@ -236,6 +189,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set south [lindex $core 1]
 set top [lindex $core 3]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   lassign [dict get $span channel$pair] from to

@@ -41,10 +41,57 @@ if {abs($floorplan_utilization - 54.0) > 1.5} {
   fail [format "utilization at the floorplan is %.1f%%, not 54%%" $floorplan_utilization]
 }
 
-# outline: a 4:1 strip
+# outline: a 4:1 strip of the frozen size
 set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - 4.0) > 0.05} {
   fail [format "die ratio %.2f" $ratio]
+}
+source $::env(FLOW_DIR)/outline.tcl
+set outline [outline_read $::env(OUTLINE)]
+proc dbu_of {value} {
+  return [expr {round($value * $::dbu)}]
+}
+lassign [dict get $outline die] frozen_width frozen_height
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != [dbu_of $frozen_width] || [$die dy] != [dbu_of $frozen_height]} {
+  fail [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" [expr {[$die dx] / double($dbu)}] \
+    [expr {[$die dy] / double($dbu)}] $frozen_width $frozen_height]
+}
+set frozen_core [lmap value [dict get $outline core] {dbu_of $value}]
+if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne $frozen_core} {
+  fail "core [$core xMin] [$core yMin] [$core xMax] [$core yMax], frozen at $frozen_core (dbu)"
+}
+
+# every signal pin on its frozen edge, layer and place
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_ports
+  set name [$bterm getName]
+  if {![dict exists $outline pin $name]} {
+    fail "port $name has no frozen place"
+    continue
+  }
+  lassign [dict get $outline pin $name] edge layer x y width height
+  set box [$bterm getBBox]
+  set boxes [[lindex [$bterm getBPins] 0] getBoxes]
+  set found_layer [[[lindex $boxes 0] getTechLayer] getName]
+  set found [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] [$box dx] [$box dy]]
+  set frozen [list [expr {2 * [dbu_of $x]}] [expr {2 * [dbu_of $y]}] [dbu_of $width] [dbu_of $height]]
+  switch $edge {
+    north { set on [expr {[$box yMax] == [$die yMax]}] }
+    south { set on [expr {[$box yMin] == [$die yMin]}] }
+    west { set on [expr {[$box xMin] == [$die xMin]}] }
+    east { set on [expr {[$box xMax] == [$die xMax]}] }
+  }
+  if {!$on || $found_layer ne $layer || $found ne $frozen} {
+    fail [format "port %s lies on %s at (%.3f, %.3f), frozen on %s %s at (%.3f, %.3f)" $name $found_layer \
+      [expr {[lindex $found 0] / 2.0 / $dbu}] [expr {[lindex $found 1] / 2.0 / $dbu}] $edge $layer $x $y]
+  }
+}
+if {$signal_ports != [dict size [dict get $outline pin]]} {
+  fail "the design has $signal_ports signal ports and the outline places [dict size [dict get $outline pin]]"
 }
 
 # memories: count, orientation, and rows flush or at least 14 um beside them
@@ -73,6 +120,34 @@ foreach inst [$block getInsts] {
 set expected_weights [expr {($lanes + 1) / 2}]
 if {$banks != $lanes + 1 || $weights != $expected_weights} {
   fail "$banks 256x64 and $weights 128x64 memories for $lanes lanes, not [expr {$lanes + 1}] and $expected_weights"
+}
+
+# memories at their frozen places, by role and index
+set roles [dict create line {} bank {} weight {}]
+foreach inst $memories {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    dict lappend roles weight $name
+  } elseif {[string match $::env(LINE_BUFFER) $name]} {
+    dict lappend roles line $name
+  } else {
+    dict lappend roles bank $name
+  }
+}
+dict for {role names} $roles {
+  foreach name [lsort -dictionary $names] index [lsearch -all [lsort -dictionary $names] *] {
+    if {![dict exists $outline memory $role $index]} {
+      fail "$name ($role $index) has no frozen place"
+      continue
+    }
+    lassign [dict get $outline memory $role $index] x y orientation
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    if {[$box xMin] != [dbu_of $x] || [$box yMin] != [dbu_of $y] || [$inst getOrient] ne $orientation} {
+      fail [format "%s stands at (%.3f, %.3f) %s, frozen at (%.3f, %.3f) %s" $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [$inst getOrient] $x $y $orientation]
+    }
+  }
 }
 
 set halo_um 2.16
