@@ -137,7 +137,12 @@ floorplan-check: $(RESULTS)/3_place.def
 	$(PNR_CMD) scripts/floorplan_check.tcl > $(LOGS)/floorplan_check.log 2>&1; \
 	  status=$$?; grep "^floorplan" $(LOGS)/floorplan_check.log; exit $$status
 
-project-checks: clock-report vt-share scan-check four-state-check floorplan-check
+# decap capacitance and leakage at TT, 25 C, from the kit's transistor netlists
+decap-report: $(RESULTS)/6_final.def
+	python3 scripts/decap_report.py $< > $(LOGS)/decap_report.log 2>&1; \
+	  status=$$?; grep "^decap report" $(LOGS)/decap_report.log; exit $$status
+
+project-checks: clock-report vt-share scan-check four-state-check floorplan-check decap-report
 
 # the documents' layout picture, from the final layout, without wires and in sixteen colours
 layout-image: $(RESULTS)/6_final.def
@@ -147,7 +152,7 @@ layout-image: $(RESULTS)/6_final.def
 	python3 scripts/png_palette.py $(RESULTS)/layout.png doc/layout.png
 
 # sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --release
 
 # the block, then the leakage recovery ECO on its routed database, then the hand-off views
 signoff: signoff-base eco-signoff views

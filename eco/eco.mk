@@ -39,7 +39,7 @@ eco-vt-share: $(ECO_RESULTS)/6_final.def
 # the project's own checks on the ECO's layout and netlist, whose DEF is never rebuilt by the flow's rules
 eco-checks: $(ECO_RESULTS)/6_final.def
 	$(MAKE) -k RESULTS=$(ECO_RESULTS) LOGS=$(ECO_LOGS) \
-	  -o $(ECO_RESULTS)/6_final.def clock-report scan-check four-state-check
+	  -o $(ECO_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report
 
 eco-signoff: eco
 	-signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SCRATCH)/signoff -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log

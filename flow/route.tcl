@@ -63,6 +63,34 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # the kit has no antenna rules, so this only confirms that nothing needs a diode
 check_antennas
 
+# decap after the hold repair and ahead of detailed routing, since decap put beside routed wires
+# broke spacing; it takes 60% of the free sites, so that the hold repair on the extracted routes
+# and later ECOs still find room. The capacitances (fF) are the kit's netlists at TT, 25 C, as
+# scripts/decap_report.py simulates them
+set decap_cells {DECAPx10_ASAP7_75t_R 3.956 DECAPx6_ASAP7_75t_R 2.374 DECAPx4_ASAP7_75t_R 1.583
+  DECAPx2_ASAP7_75t_R 0.791 DECAPx1_ASAP7_75t_R 0.396}
+set decap_share 0.6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set decap_target [expr {$decap_share * ($row_area - $cell_area) * 3.956 / (1.188 * 0.27)}]
+puts [format "decap: %.0f um2 of free sites, a target of %.1f pF" [expr {$row_area - $cell_area}] [expr {$decap_target / 1000}]]
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
+global_connect
+check_placement
+
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(RESULTS)/5_route_drc.rpt
 
 # hold again on the extracted routes, where the flow names a step for it
@@ -70,7 +98,7 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
 
-# fill cells of every threshold voltage, and no decap, which beside routed wires can break spacing
+# fill cells of every threshold voltage in the sites that decap left
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
