@@ -11,7 +11,8 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .pins _func.sdc _shift
 .PHONY: views
 
 views: $(VIEW_FILES)
-	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds
+	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(DESIGN).limits.toml
+	python3 scripts/views_timing.py $(VIEWS) > $(VIEWS_WORK)/views_timing.log; status=$$?; cat $(VIEWS_WORK)/views_timing.log; exit $$status
 
 $(VIEWS_WORK):
 	mkdir -p $@

@@ -2,9 +2,10 @@ import hashlib
 import os
 import re
 import sys
+import tomllib
 
 design = "shimla_me"
-views, source_def, source_gds = sys.argv[1:4]
+views, source_def, source_gds, outline_path, limits_path = sys.argv[1:6]
 
 # nominal process, temperature and voltage of the kit's corners
 corners = {"SS": (100.0, 0.63), "TT": (25.0, 0.70), "FF": (0.0, 0.77)}
@@ -81,6 +82,49 @@ for name in sorted(set(ports) & set(lef_pins)):
         fail("LEF pin %s is %s, the netlist's port %s" % (name, lef_pins[name], ports[name]))
 print("views check: LEF %s x %s um, %d signal pins" % (size.group(1), size.group(2), len(lef_pins)))
 
+# LEF against the frozen outline: size, the area that the limits allow, and each pin's layer and place
+outline = {"pin": {}}
+for line in open(outline_path):
+    fields = line.split()
+    if not fields or fields[0].startswith("#"):
+        continue
+    if fields[0] == "die":
+        outline["die"] = (float(fields[1]), float(fields[2]))
+    elif fields[0] == "pin":
+        outline["pin"][fields[1]] = (fields[2], fields[3]) + tuple(float(value) for value in fields[4:8])
+width, height = float(size.group(1)), float(size.group(2))
+if "die" not in outline or abs(width - outline["die"][0]) > 1e-3 or abs(height - outline["die"][1]) > 1e-3:
+    fail("LEF size %.3f x %.3f differs from the frozen outline %s" % (width, height, outline.get("die")))
+with open(limits_path, "rb") as file:
+    goals = [goal for goal in tomllib.load(file).get("goal", []) if goal.get("figure") == "die_area_um2"]
+if not goals:
+    fail("%s sets no goal on die_area_um2" % limits_path)
+for goal in goals:
+    if not goal.get("min", 0) <= width * height <= goal.get("max", float("inf")):
+        fail("LEF area %.1f um2 lies outside the limits' %s to %s" % (width * height, goal.get("min"), goal.get("max")))
+edges = {}
+for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", lef, re.S | re.M):
+    if name not in lef_pins:
+        continue
+    layer = re.search(r"LAYER\s+(\w+)", body)
+    rects = re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+    if name not in outline["pin"]:
+        fail("LEF pin %s has no frozen place" % name)
+        continue
+    edge, frozen_layer, x, y, pin_width, pin_height = outline["pin"][name]
+    if len(rects) != 1 or not layer:
+        fail("LEF pin %s has %d shapes" % (name, len(rects)))
+        continue
+    x0, y0, x1, y1 = (float(value) for value in rects[0])
+    found = ((x0 + x1) / 2, (y0 + y1) / 2, x1 - x0, y1 - y0)
+    on_edge = {"north": y1 == height, "south": y0 == 0, "west": x0 == 0, "east": x1 == width}[edge]
+    if layer.group(1) != frozen_layer or not on_edge or \
+            any(abs(a - b) > 1e-3 for a, b in zip(found, (x, y, pin_width, pin_height))):
+        fail("LEF pin %s is on %s at (%.3f, %.3f), frozen on the %s edge on %s at (%.3f, %.3f)"
+             % (name, layer.group(1), found[0], found[1], edge, frozen_layer, x, y))
+    edges.setdefault(edge, []).append((found[0] if edge in ("north", "south") else found[1], name))
+print("views check: LEF pins against the frozen outline of %s" % outline_path)
+
 # Liberty: every port, and the corner's conditions
 for corner, (temperature, voltage) in corners.items():
     liberty = read("%s_%s.lib" % (design, corner))
@@ -115,20 +159,33 @@ for mode, period in modes.items():
     if not clock or float(clock.group(1)) != period:
         fail("%s SDC has no clock clk of %.0f ps" % (mode, period))
 
-# pin order: every port once
+# pin order: every port once, and each edge of the LEF in the file's order (west to east, south to north)
 order = []
+sections = {}
+section = None
 for line in read(design + ".pins").splitlines():
     line = line.split("#")[0].strip()
-    if not line or line in ("north", "south", "east", "west"):
+    if not line:
+        continue
+    if line in ("north", "south", "east", "west"):
+        section = sections.setdefault(line, [])
         continue
     bus = re.match(r"(\w+)\[(\d+):(\d+)\]$", line)
     if bus:
         step = 1 if int(bus.group(3)) >= int(bus.group(2)) else -1
-        order += ["%s[%d]" % (bus.group(1), bit) for bit in range(int(bus.group(2)), int(bus.group(3)) + step, step)]
+        names = ["%s[%d]" % (bus.group(1), bit) for bit in range(int(bus.group(2)), int(bus.group(3)) + step, step)]
     else:
-        order.append(line)
+        names = [line]
+    order += names
+    if section is None:
+        fail("the pin order file names %s before any edge" % line)
+    else:
+        section += names
 if sorted(order) != sorted(ports):
     fail("the pin order file does not name every port exactly once")
+for edge in sorted(set(sections) | set(edges)):
+    if [name for _, name in sorted(edges.get(edge, []))] != sections.get(edge, []):
+        fail("the LEF's %s edge does not hold the pin order file's %s ports in order" % (edge, edge))
 
 if failures:
     print("views check: FAIL, %d faults" % len(failures))
