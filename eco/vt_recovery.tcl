@@ -155,4 +155,5 @@ read_sdc $::env(SDC)
 set results $::env(ECO_RESULTS)
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
+# the netlist holds logic only, without fill, taps and decap
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $results/6_final.v
