@@ -71,7 +71,7 @@ layout, by the same method.
      - No stage deeper than about six full-adder levels in RVT, and the
        requantizers in two stages.
      - synthesis in RVT and LVT, placed WNS at SS and the Vt-share script
-       after repair (``runs/``, runs 12 and 16: 5.9% SLVT)
+       after repair (``runs/``, runs 12 and 17: 7.8% SLVT)
    * - R8
      - A clock plan of 350 ps insertion did not fit the 320 um strip, and
        gated port registers would leave the port window.
@@ -79,9 +79,9 @@ layout, by the same method.
      - At most 450 ps at SS with LVT buffers and M5 clock wiring, ungated
        port registers, 80 ps of derate in the stage budget.
      - sign-off slack and clocks checks at SS and FF on the routed block
-       (``runs/``, run 16: 366 ps of mean insertion at SS, port registers
-       within 12 ps of the mean), and the project's clock report (16.4 ps
-       within a unit at most)
+       (``runs/``, run 17: 303 ps of mean insertion at the port registers
+       at SS, all within 12.1 ps of it), and the project's clock report
+       (311 to 338 ps at SS, 25.3 ps within a unit at most)
    * - R9
      - The IR plan spent the whole 2% at the block's pins and rested on an
        open SoC pitch.
@@ -89,7 +89,7 @@ layout, by the same method.
      - The block's share is 1% per rail, fed only at the M8 landing points of
        a pitch of at most 36 um (``integration.rst``).
      - sign-off ir check with the landing points of an 18 um M8 pitch as
-       sources (``runs/``, runs 07 and 11: 0.90% and 0.88%)
+       sources (``runs/``, runs 07, 11 and 17: 0.90%, 0.88% and 0.89%)
    * - R10
      - The sizing rule could pick 5 or 6 lanes, which two weight memories
        cannot feed.

@@ -213,24 +213,33 @@ The die is a 4:1 strip whose long edges abut the feature extractor (north) and
 the frame interpolator (south). Utilization at the start is 54% (cells, taps
 and memories over the core). The plan's estimate of 7,000 um2 of cells after
 scan and 4,233 um2 of memories at 4 lanes gave a core of about 20,800 um2, or
-288 um by 72 um. The synthesis at 6 lanes replaces it. The floorplan script
-computes the outline from the synthesized netlist, with every flop counted at
-the area of its scan twin.
+288 um by 72 um.
+
+The outline was derived once, at RTL freeze, from the synthesized netlist at 6
+lanes. Every flop was counted at the area of its scan twin, the core was
+inset by four rows on each side for the taps and the pins, and a 4:1 die was
+sized so that cells and memories fill 54% of the core. The result, 312.12 um by
+78.03 um, is now fixed, because the SoC floorplan reserves this strip and its
+pin order. The die, the core, the place and orientation of every memory and
+the place of every signal pin are kept in ``flow/shimla_me.outline``, which
+``scripts/outline_write.tcl`` wrote from the floorplan of the frozen RTL. The
+floorplan reads them and no longer follows the netlist. It fails when the cells
+of a unit would fill more than 70% of the rows that the floorplan gives that
+unit (its runs of rows beside the memories and the rows above its memory
+column). The floorplan check holds the placed design's die, core, memories
+and pins to the outline.
 
 =========================================  ====================
-Item at 6 lanes                            Value
+Item at 6 lanes (run 17)                   Value
 =========================================  ====================
-standard cells, flops as scan flops        6,697 um2
+standard cells, flops as scan flops        6,715 um2
 memories (six 256 x 64, three 128 x 64,    5,999 um2
 one 256 x 64)
 die                                        312.12 um x 78.03 um
 core                                       23,517 um2
-utilization at the floorplan               54.4%
-utilization routed (repair, tree, hold)    57.6%
+utilization at the floorplan               54.5%
+cells of a unit in its rows                32% to 45%
 =========================================  ====================
-
-This outline is the one proposed for the limits at RTL freeze. The core is
-inset by four rows on each side for the taps and the pins.
 
 From west to east the strip holds
 
@@ -268,7 +277,15 @@ the strip. At that pitch the block dropped 4.1% at the weight column, where
 three memories and layer 1 draw from a few landing points. The M7 straps were
 halved to a pitch of 5.4 um and the memories' M5 stripes widened, and the M8
 pitch was set at 18 um, four straps of each rail across the 78 um strip. The
-drop is then 0.88% on VDD and 0.89% on VSS.
+drop is then 0.88% on VDD and 0.89% on VSS (run 17).
+
+Decap fills 60% of the free sites once the hold repair on the global routes
+is done, and is placed before detailed routing so that the router routes
+around it. The remaining 40% stays free for the hold repair on the extracted
+routes and for later ECOs. The capacitance and leakage of each decap cell come
+from a simulation of the kit's transistor netlist at TT, 25 C
+(``scripts/decap_report.py``), without layout parasitics, so they are
+estimates.
 
 Vt plan
 -------
