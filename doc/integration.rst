@@ -47,7 +47,7 @@ Outline and pins
 
 The macro is a 4:1 strip of 312.12 um by 78.03 um. Its long edges face north
 and south. The outline, the memories' places and the place of every signal
-pin were frozen at RTL freeze and are kept in ``flow/shimla_me.outline``; the
+pin were frozen at RTL freeze and are kept in ``flow/shimla_me.outline``. The
 pin order file ``flow/shimla_me.pins`` gives each port's edge and order.
 
 =====  ==================================================  ======================
@@ -111,7 +111,9 @@ single clock pin with the insertion delay that the timing views state (see the
 data sheet). Routed, the tree reaches its 10,033 sinks at SS between 311 and
 338 ps by the project's clock report, the mean arrival at the port registers
 is 325 ps, and the 177 port registers lie within -13.5 and +10.4 ps of it
-(run 17).
+(run 17). The clock report reads the late arrival at each register, with the
+5% late derate of the constraints, so its range lies above the model's, whose
+earliest end carries the early derate.
 
 ``rst_n`` is synchronous and active low. It must meet the same 400 ps input
 budget as the streams, and it is registered at the west edge before it fans

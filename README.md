@@ -88,7 +88,8 @@ both modes at SS, TT and FF with extracted parasitics, electrical limits,
 placement, routing, power grid, static IR drop, DRC and LVS), then the
 project's own checks on both layouts (clock report, Vt shares, scan shift
 through all 8 chains, four-state simulation, floorplan check, decap report),
-and the hand-off views with their checks.
+and the hand-off views with their checks. `make ci` passed in a fresh clone of
+68a7837, whose build inputs are those of a2c3cbb, in 6.5 minutes.
 
 Some checks ran in part, as sign-off's notes state. DRC ran the kit's deck on
 52 of the die's 256 windows, drawn by sign-off, and 22,450 markers in 12 rules
