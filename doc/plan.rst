@@ -180,8 +180,8 @@ arrival stays near the mean. The memories' clock pins join the register tree.
 The tree is built from the west-edge root with LVT buffers (BUFx4, BUFx8 and
 BUFx12f). Its estimates use the kit's extraction rules, because plain wire
 values read clock nets of 20 to 30 registers about 25 ps early against nets of
-a few registers, and a tree balanced on them spread over up to 37 ps within a
-unit once it was routed. The memories leave the clock net while the tree is
+a few registers, and a tree balanced on them spread over 35 to 48 ps within
+the ingress and layer 1 once it was routed (run 11, as read in run 14). The memories leave the clock net while the tree is
 built. Each then hangs on a buffer of its own from the ungated tree, whose
 feed net, place and size are chosen to keep its unit's spread smallest. A
 greedy pass then evens out each unit by resizing, delaying or re-feeding the
@@ -273,8 +273,8 @@ straps cross the M7 straps, at the worst offset of the M8 pitch that
 for each 128 x 64 memory.
 
 The plan allowed an M8 pitch of up to 36 um, two straps of each rail across
-the strip. At that pitch the block dropped 4.1% at the weight column, where
-three memories and layer 1 draw from a few landing points. The M7 straps were
+the strip. At that pitch the block dropped 4.1% at the weight column (run 07),
+where three memories and layer 1 draw from a few landing points. The M7 straps were
 halved to a pitch of 5.4 um and the memories' M5 stripes widened, and the M8
 pitch was set at 18 um, four straps of each rail across the 78 um strip. The
 drop is then 0.88% on VDD and 0.89% on VSS (run 17).
