@@ -1,14 +1,10 @@
 SHIMLA-ME design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked concrete cases through it. Each finding below was checked
-against the plan, and the plan carries its fix. The last column names the
-test or run that covers the finding. A run that has not been made yet is
-marked open.
-
-Items R18 and R19 come from a second review of the plan, made after the first
-layout, by the same method.
+Each finding below gives a failing case in the plan, its severity and its
+fix, which the plan carries. The last column names the test or run that
+covers the finding. A run that has not been made yet is marked open. Items
+R18 and R19 were found after the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +20,7 @@ layout, by the same method.
        +32 reads about +21 at 28 of 480 columns.
      - serious
      - Layer 2 repeats the nearest layer-1 output at stripe and frame edges
-       (``interface.rst``, Arithmetic).
+       (interface specification, Arithmetic).
      - bench run ``test=uniform``, two adjacent stripes whose edge columns
        must equal the interior ones, and every column against the model
    * - R2
@@ -71,7 +67,8 @@ layout, by the same method.
      - No stage deeper than about six full-adder levels in RVT, and the
        requantizers in two stages.
      - synthesis in RVT and LVT, placed WNS at SS and the Vt-share script
-       after repair (``runs/``, runs 12 and 17: 7.8% SLVT)
+       after repair (``runs/``, stage slacks in run 12 on run 11's layout,
+       and 7.8% SLVT before recovery and 1.7% after in run 17)
    * - R8
      - A clock plan of 350 ps insertion did not fit the 320 um strip, and
        gated port registers would leave the port window.
@@ -79,17 +76,19 @@ layout, by the same method.
      - At most 450 ps at SS with LVT buffers and M5 clock wiring, ungated
        port registers, 80 ps of derate in the stage budget.
      - sign-off slack and clocks checks at SS and FF on the routed block
-       (``runs/``, run 17: 303 ps of mean insertion at the port registers
-       at SS, all within 12.1 ps of it), and the project's clock report
-       (311 to 338 ps at SS, 25.3 ps within a unit at most)
+       (``runs/``, run 17: sign-off's clocks check reads a mean arrival of
+       303 ps at its 193 port registers at SS, all within 12.1 ps of it), and
+       the project's clock report (311 to 338 ps at SS, 25.3 ps within a unit
+       at most)
    * - R9
      - The IR plan spent the whole 2% at the block's pins and rested on an
        open SoC pitch.
      - serious
      - The block's share is 1% per rail, fed only at the M8 landing points of
-       a pitch of at most 36 um (``integration.rst``).
+       a pitch of at most 18 um (integration notes, Power).
      - sign-off ir check with the landing points of an 18 um M8 pitch as
-       sources (``runs/``, runs 07, 11 and 17: 0.90%, 0.88% and 0.89%)
+       sources (``runs/``, runs 07, 11 and 17: 0.88%, 0.90% and 0.89% on the
+       worse rail)
    * - R10
      - The sizing rule could pick 5 or 6 lanes, which two weight memories
        cannot feed.
@@ -102,7 +101,7 @@ layout, by the same method.
        bank at 5 and 6 lanes.
      - minor
      - The phase is taken in reference coordinates.
-     - ``scripts/lanes_check.sh`` runs every bench run at 4, 5 and 6 lanes
+     - ``scripts/lanes_check.sh`` (run 17) runs every bench run at 4, 5 and 6 lanes
        against the model
    * - R12
      - Lanes with no displacement left in a group must not read or feed a
@@ -127,7 +126,7 @@ layout, by the same method.
        period.
      - minor
      - A small queue of layer-1 results ahead of layer 2.
-     - ``scripts/lanes_check.sh`` at 5 and 6 lanes (the block is built with 6),
+     - ``scripts/lanes_check.sh`` (run 17) at 5 and 6 lanes (the block is built with 6),
        and the queue's overflow assertion
    * - R16
      - A shift above the sum's width made the rounding add wrap.
@@ -137,8 +136,8 @@ layout, by the same method.
    * - R17
      - The stage budget read 870 ps.
      - minor
-     - 1000 less 30, 80 and 30 is 840 ps.
-     - ``plan.rst``, Clocks and budgets
+     - 1000 less 30, 80 and 30 is 860 ps.
+     - design plan, Clocks and budgets
    * - R18
      - A stripe abandoned after a row without ``tuser[3]``, then a
        configuration beat, then a first-of-stripe beat. If the configuration
@@ -146,10 +145,10 @@ layout, by the same method.
        and if the flush counted as earlier work it would need the old values.
      - serious
      - The pads and the flush belong to the ``tuser[2]`` beat and use the
-       configuration in force then (``interface.rst``, Stripe start). The
+       configuration in force then (interface specification, Feature stream). The
        RTL already behaved so.
      - bench run ``test=malformed``, also at 4 and 5 lanes by
-       ``scripts/lanes_check.sh``; the case generator shows that the expected
+       ``scripts/lanes_check.sh`` (run 17); the case generator shows that the expected
        flush changes when the configuration moves behind the ``tuser[2]`` beat
    * - R19
      - At 4 lanes a short reference row 10 leaves row 0's pixels in its slot
@@ -157,6 +156,6 @@ layout, by the same method.
        pixels disagrees with the block.
      - minor
      - The window is defined by bank and word, and the model reads and
-       writes by the same formula (``interface.rst``, Window locations).
+       writes by the same formula (interface specification, Arithmetic).
      - bench run ``test=order_illegal`` with ``expect.lanes4.hex``, run by
-       ``scripts/lanes_check.sh``
+       ``scripts/lanes_check.sh`` (run 17)

@@ -5,7 +5,8 @@ SHIMLA-ME is delivered as a hard macro for the SoC floorplan, where it sits
 between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
-figure comes from run 17 in ``runs/`` (release 1.0), and the views are those
+figure comes from run 17 in ``runs/`` (release 1.0) unless another run is
+named, and the views are those
 that ``make views`` builds from the layout of the leakage recovery ECO.
 
 Data sheet
@@ -91,11 +92,12 @@ because their drops add. The macro's own grid is held to 1% per rail,
 measured from the M7 pins with the supply fed only where the SoC's M8 straps
 cross them. The SoC's M8 pitch over the macro must be at most 18 um for each
 rail, so that at least four straps of each rail cross the strip. Of the
-offsets analysed, the worst puts the first strap 18 um above the core's south
-edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.88% on VDD
-and 0.89% on VSS, at the bottom weight memory (run 17). At a pitch of 36 um
-the same grid drops 4.1% (run 07), so the SoC's M8 pitch over the macro is a
-condition of its use. The SoC's grid above the M7 pins must stay within the
+offsets analysed in run 07, the worst puts the first strap 18 um above the
+core's south edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.88% on VDD
+and 0.89% on VSS, at the bottom weight memory (run 17). With the first grid
+(M7 straps every 10.8 um) and a pitch of 36 um the block dropped 4.10% on VDD
+and 4.29% on VSS (run 07), so the SoC's M8 pitch over the macro is a condition
+of its use. The SoC's grid above the M7 pins must stay within the
 other 1%.
 
 Decap fills 60% of the free sites inside the macro: 28,876 cells of the kit's
@@ -119,7 +121,7 @@ earliest end carries the early derate.
 budget as the streams, and it is registered at the west edge before it fans
 out, so no special routing is needed. The block is in reset two edges after
 ``rst_n`` is sampled low, and accepts its first beat three edges after it is
-sampled high (``interface.rst``, Reset).
+sampled high (interface specification, Reset).
 
 Timing budgets
 --------------
@@ -137,7 +139,7 @@ setup and hold requirement of an input group against the rising edge at the
 group. The tables were produced by ``scripts/views_timing.py``, which
 ``make views`` runs, and are copied here from its output. A negative setup
 requirement means that an input may change after the edge at the ``clk`` pin,
-because the clock reaches the registers some 200 to 330 ps later.
+because the clock reaches the registers some 170 to 330 ps later.
 
 Inputs, with the setup and hold requirement at the ``clk`` pin and the slacks
 of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:

@@ -10,8 +10,8 @@ is an ASAP7 hard macro closed at 1.0 GHz at SS (0.63 V, 100 C). The SoC places
 two copies, one for forward and one for backward flow, between the feature
 extractor (north) and the frame interpolator (south).
 
-What is seen at the ports is specified in ``interface.rst``, and the boundaries
-between the units in ``units.rst``. This page derives the sizes, budgets and
+What is seen at the ports is specified in the interface specification, and the
+boundaries between the units in the unit boundaries page. This page derives the sizes, budgets and
 margins of the implementation.
 
 Frame and throughput
@@ -96,8 +96,8 @@ Sizing
 The lane count is a parameter of 4 to 6 (``LANES`` of ``shimla_me``). The plan
 sets it from the first synthesis: the size whose cell count comes nearest the
 planned 50,000 cells is built. The first synthesis at 4 lanes counted the
-units as follows (commit ``8db5c48``, the project's synthesis script at SS,
-RVT and LVT, before scan and layout).
+units as follows (run 02, from the working tree of commit e5f28e1, with the
+project's synthesis script at SS, RVT and LVT, before scan and layout).
 
 =======================================  ===========  ========
 Unit                                     Planned      Counted
@@ -105,12 +105,12 @@ Unit                                     Planned      Counted
 correlation lanes                        19,000       9,208
 layer 1                                  10,500       7,276
 layer 2                                  7,500        6,872
-ingress, sequencer, buffer, egress       13,000       5,442
+ingress, sequencer, buffer, egress, top  13,000       5,450
 total                                    50,000       28,806
 =======================================  ===========  ========
 
-The same RTL synthesized at 5 lanes gave 33,535 cells and at 6 lanes 36,876,
-so the block is built with 6 lanes. Every unit came out below its plan, most
+At 6 lanes the first synthesis counted 37,005 cells (run 04), the count
+nearest the plan, so the block is built with 6 lanes. Every unit came out below its plan, most
 of all the lanes, whose carry-save reduction is smaller than planned, and the
 control, whose queues and tables are narrow. At 6 lanes the block needs a
 third weight memory, because two memories deliver two weight words a cycle
@@ -149,10 +149,9 @@ Item                                               ps
 =================================================  ========
 period                                             1000
 setup uncertainty                                  -30
-derate, 10% of the unshared clock path and 5% of   -80
-the data path
+derate (10% unshared clock, 5% data path)          -80
 skew within a unit                                 -30
-left for logic, wire and setup                     840
+left for logic, wire and setup                     860
 =================================================  ========
 
 The longest planned paths are the bank read (218 ps plus 10%, then a short
@@ -172,16 +171,17 @@ straight from one, with the pin beside its unit.
 The clock enters on the west edge and runs along the strip's centre line to a
 balanced tree. The farthest sink is about 320 um from a west-edge root, so the
 plan allows at most 450 ps of insertion delay at SS with LVT clock buffers and
-clock wiring on M5, 30 ps of skew within a unit, and port registers within
+clock wiring on M4 to M7, 30 ps of skew within a unit, and port registers within
 30 ps of the mean arrival (sign-off allows 50 ps). The registers at the ports
 (the skid buffer and the egress output stage) are ungated so that their
 arrival stays near the mean. The memories' clock pins join the register tree.
 
 The tree is built from the west-edge root with LVT buffers (BUFx4, BUFx8 and
 BUFx12f). Its estimates use the kit's extraction rules, because plain wire
-values read clock nets of 20 to 30 registers about 25 ps early against nets of
-a few registers, and a tree balanced on them spread over 35 to 48 ps within
-the ingress and layer 1 once it was routed (run 11, as read in run 14). The memories leave the clock net while the tree is
+values put clock nets of 12 to 29 registers 11 to 21 ps too early and nets of
+one to ten registers 7 to 13 ps too late, against the mean (run 14), and a
+tree balanced on them spread over 35 to 48 ps within the ingress and layer 1
+once it was routed (run 11, as read in run 14). The memories leave the clock net while the tree is
 built. Each then hangs on a buffer of its own from the ungated tree, whose
 feed net, place and size are chosen to keep its unit's spread smallest. A
 greedy pass then evens out each unit by resizing, delaying or re-feeding the
@@ -233,8 +233,7 @@ and pins to the outline.
 Item at 6 lanes (run 17)                   Value
 =========================================  ====================
 standard cells, flops as scan flops        6,715 um2
-memories (six 256 x 64, three 128 x 64,    5,999 um2
-one 256 x 64)
+memories, seven 256 x 64, three 128 x 64   5,999 um2
 die                                        312.12 um x 78.03 um
 core                                       23,517 um2
 utilization at the floorplan               54.5%
@@ -254,8 +253,10 @@ From west to east the strip holds
 The memories' pins are all on their west edge, so a memory whose pins must
 face east is mirrored. Each lane sits on its bank's pin side, so the bank read
 crosses only the lane's own channel. The memories stand upright (42 um tall),
-flush with the south edge, with at least 14 um of rows between neighbours so
-that those rows get taps. Clock, reset and scan pins are on the west edge at mid-height. The
+flush with the south edge. Neighbours either face each other across at least
+14 um of rows, so that those rows get taps, or stand back to back 74 nm apart
+(bank 1 and the weight column, banks 3 and 4). Clock, reset and scan pins are
+on the west edge at mid-height. The
 weight column (three memories of 21.6 um) needs 64.8 um of the core's height.
 
 Power grid and IR drop
@@ -269,7 +270,7 @@ is shared between the SoC's grid above the M7 pins and the block's grid below
 them, because the two drops add, so the block's own limit is 1% per rail
 measured from its pins. The analysis feeds the block only where the SoC's M8
 straps cross the M7 straps, at the worst offset of the M8 pitch that
-``integration.rst`` states, and counts 4 mW for each 256 x 64 memory and 2 mW
+the integration notes state, and counts 4 mW for each 256 x 64 memory and 2 mW
 for each 128 x 64 memory.
 
 The plan allowed an M8 pitch of up to 36 um, two straps of each rail across

@@ -3,7 +3,7 @@ SHIMLA-ME units
 
 This page fixes the boundaries between the units, so that each can be
 written and tested on its own. ``N`` is the lane count (parameter ``LANES`` of
-``shimla_me``, 4 by default), ``W = ceil(N / 2)`` the number of weight memories and
+``shimla_me``, 6 by default), ``W = ceil(N / 2)`` the number of weight memories and
 ``G = ceil(81 / N)`` the groups per vector. The sizes, tables and latencies that
 more than one unit uses are in ``rtl/shimla_pkg.sv``.
 

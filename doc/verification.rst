@@ -1,9 +1,9 @@
 SHIMLA-ME verification
 ======================
 
-The block is verified against a bit-exact reference model at stream level
+The block is checked against a bit-exact reference model at stream level
 (``model/``). The model reads a sequence of feature beats and gives the flow
-vectors that ``doc/interface.rst`` predicts. A generator in ``model/`` writes each
+vectors that the interface specification predicts. A generator in ``model/`` writes each
 test case as two files under ``tests/cases/NAME/``, and the self-checking
 testbench (``tb/shimla_me_tb.sv``) plays the first and compares the block's
 output with the second. The timing of a run (pauses on either stream, the
@@ -236,8 +236,8 @@ Known weaknesses
 ----------------
 
 The mutants of the sign-off check are changes of the RTL that the runs must
-catch at the ports. Three of them change nothing that a cycle-level run can
-see, and they stay as survivors:
+catch at the ports. In run 17 three of them change nothing that a cycle-level
+run can see, and they stay as survivors:
 
 * The clock pin of the layer-1 requantizer's clock gate
   (``u_layer1.u_requant_gate``) inverted. The two requantizer stages then load

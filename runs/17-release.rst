@@ -48,9 +48,9 @@ and before detailed routing, with ``insert_decap`` guided by the power grid
 analysis, up to 60% of the free sites (8,609 um2 free, a target of 63.7 pF).
 It placed 28,876 cells, and detailed routing ended with no violation after
 six passes. Sign-off's DRC and LVS passed with the decap in place. Its static
-drop read 0.88% and 0.89%, against 0.87% and 0.88% in run 16, since decap
-draws no static current beyond its leakage and only the cells' placement
-changed.
+drop read 0.88% and 0.89%, against 0.88% on the worse rail in run 16, since
+decap draws no static current beyond its leakage and only the cells'
+placement changed.
 
 The kit's Liberty has no decap cells, so ``scripts/decap_report.py`` simulates
 each decap cell of the kit's transistor netlist with ngspice at TT, 25 C::
@@ -74,7 +74,9 @@ Clock insertion
 The outline work rebuilt the tree. With the same settings, the tree builder
 made a different tree on the placement of the new fences: 793 buffers (670 of
 them leaves) against 526 (441), and a latency of 286 to 305 ps at placement
-against 328 to 346 ps. Routed, the clock report reads 311 to 338 ps at SS
+against 328 to 346 ps. The figures of the old tree come from a rebuild of
+4bb1b21 at 8 threads in this work, whose clock report equalled run 16's
+(377.5 to 399.4 ps, 16.4 ps in the ingress). Routed, the clock report reads 311 to 338 ps at SS
 against 377 to 399 ps in run 16, and every unit stays within 30 ps (the
 ingress is the widest at 25.3 ps, against 16.4 ps). Setup did not gain from
 it: the worst path at SS is now a layer-1 weight register to a product
@@ -124,7 +126,7 @@ Clock insertion at SS (clock report)         377 to       311 to       311 to
 Worst skew within a unit                     16.4 ps      25.3 ps      25.3 ps
 Port registers about the mean                -5.9 to      -13.5 to     -13.5 to
                                              +9.3 ps      +10.4 ps     +10.4 ps
-Static drop, VDD and VSS                     0.87, 0.88%  0.88, 0.89%  0.88, 0.89%
+Static drop, worse rail                      0.88%        0.89%        0.89%
 Power on the workload at TT                  81.60 mW     81.91 mW     81.69 mW
 Cells (no fill, tap, decap)                  44,506       43,351       43,351
 Decap                                        none         28,876       28,876
@@ -137,7 +139,7 @@ Decap leakage, TT 25 C                       none         0.27 uW      0.27 uW
 ===========================================  ===========  ===========  ===========
 
 Leakage rose before recovery, from 26.3 to 33.2 uW, because this placement's
-repair left more SLVT (7.8% against 5.9%); recovery brought it to 14.7 uW.
+repair left more SLVT (7.8% against 5.9%). Recovery brought it to 14.7 uW.
 
 The ECO swapped 2,112 cells from LVT and 2,348 from SLVT to RVT and 286 from
 SLVT to LVT, and undid 13 swaps on paths under its margin. The worst setup
@@ -150,10 +152,27 @@ against +12.5 ps.
 Before this run, the figures were recorded by a sign-off of each level with
 ``--record`` on a clean checkout of 6de6301, whose build inputs equal those of
 a2c3cbb, because a release run compares its figures with the record and cannot
-write it (commit a2c3cbb). The release run's figures matched the record in all
-17 items of each level. A sign-off of the working tree before that, with the
-decap in place, had given the same verdict and figures for the block.
+write it (commit a2c3cbb). These two runs are listed in ``runs.csv`` as
+17-record and 17-record-eco. The release run's figures matched the record in
+all 17 items of each level. A sign-off of the working tree before that, with
+the decap in place, had given the same verdict and figures for the block, and
+is not listed.
 
 Sign-off's DRC ran on 52 of the die's 256 windows, as in every run, and left
 22,450 markers in 12 rules that stock blocks also break unjudged (21,953 in
 run 09, before the decap).
+
+CI and lane counts
+------------------
+
+``make ci`` passed in a fresh clone of 68a7837 (row 17-ci), whose build inputs
+are those of a2c3cbb, in 6.5 minutes::
+
+    ci: 6 passed, 0 failed
+
+``scripts/lanes_check.sh`` ran the twelve testbench runs at 4, 5 and 6 lanes
+on the RTL of a2c3cbb, in 1.5 minutes, and all 36 passed. The workload ran at
+42.00, 34.00 and 28.00 cycles per vector::
+
+    pass lanes=6 test=order_illegal cycles_per_vector 28.00
+    lanes_check: PASS

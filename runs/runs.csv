@@ -16,5 +16,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 16-routed-hold,2026-12-20,53e1e09,sign-off,13.4,0,12.5,0,0,13369
 16-routed-hold-eco,2026-12-20,53e1e09,sign-off (ECO),13.0,0,13.2,0,0,13369
 17-first-clean,2026-12-20,6c45de1,sign-off (error: record with release; scan and four-state checks failed),,,,0,,13295
+17-record,2026-12-20,6de6301,sign-off (record),11.0,0,9.3,0,0,13295
+17-record-eco,2026-12-20,6de6301,sign-off (record ECO),11.8,0,9.3,0,0,13295
 17-release,2026-12-20,a2c3cbb,sign-off (release),11.0,0,9.3,0,0,13295
 17-release-eco,2026-12-20,a2c3cbb,sign-off (release ECO),11.8,0,9.3,0,0,13295
+17-ci,2026-12-20,68a7837,ci (placement),27.7,0,,,,13007

@@ -25,7 +25,8 @@ The block is built with 6 correlation lanes and ten memories (six reference
 banks, three layer-1 weight memories and the layer-2 line buffer). The
 requirements name seven memories and plan 4 lanes. The plan's sizing rule set
 the lane count to 6, because the first synthesis counted 28,806 cells at 4
-lanes and 36,876 at 6 against the planned 50,000 (`doc/plan.rst`, Sizing). At
+lanes (run 02) and the first at 6 lanes 37,005 (run 04) against the planned
+50,000 (design plan, Sizing). At
 6 lanes layer 1 needs a third weight memory, and a vector takes 28 cycles
 instead of 42.
 
@@ -72,13 +73,13 @@ hand-off views.
 | Utilization at the floorplan | 54% | 54.5% | a2c3cbb, run 17 |
 | Scan | 8 chains within one flop | 7 of 1,253 and 1 of 1,252 flops, each shifted through | a2c3cbb, run 17 |
 | Hand-off views | every port at its frozen place, budgets met | views check and views timing pass | a2c3cbb, run 17 |
-| DRC, LVS, routing | no violation | none judged | a2c3cbb, run 17 |
+| DRC, LVS, routing | no violation | no violation; 22,450 markers of rules that stock blocks break not judged | a2c3cbb, run 17 |
 
 The memories' leakage (1.29 mW at TT, 25 C), power and timing come from their
 typical-only views and are estimates, and so are the decap figures, which come
 from the kit's transistor netlists without layout parasitics. The IR figure
-rests on an M8 pitch of at most 18 um over the macro, which
-`doc/integration.rst` states as a condition for the SoC.
+rests on an M8 pitch of at most 18 um over the macro, which the integration
+notes (Power) state as a condition for the SoC.
 
 ## What was run and what is open
 
@@ -86,37 +87,41 @@ Run 17 ran the whole sign-off of the block and of the ECO (testbench on the
 RTL and both netlists, coverage, mutants, equivalence, crossings, timing in
 both modes at SS, TT and FF with extracted parasitics, electrical limits,
 placement, routing, power grid, static IR drop, DRC and LVS), then the
-project's own checks on both layouts (clock report, Vt shares, scan shift
-through all 8 chains, four-state simulation, floorplan check, decap report),
-and the hand-off views with their checks. `make ci` passed in a fresh clone of
-68a7837, whose build inputs are those of a2c3cbb, in 6.5 minutes.
+project's own checks (clock report, scan shift through all 8 chains,
+four-state simulation and decap report on both layouts, Vt shares before and
+after recovery, and the floorplan check on the block's placement), and the
+hand-off views with their checks. `make ci` passed in a fresh clone of
+68a7837, whose build inputs are those of a2c3cbb (run 17's record).
+`scripts/lanes_check.sh` ran every testbench run at 4, 5 and 6 lanes on the
+release RTL (run 17's record).
 
 Some checks ran in part, as sign-off's notes state. DRC ran the kit's deck on
 52 of the die's 256 windows, drawn by sign-off, and 22,450 markers in 12 rules
 that stock blocks also break were not judged. LVS traced the GDS's metal and
 vias to the cells' pins, because the kit has no LVS deck, and the memories
 were taken as their LEF pins. The memories' timing, power and IR share rest on
-their typical-only views. Not run at all: timing of the macro inside the SoC
+their typical-only views. Not run at all: antenna checks (the kit has no
+antenna rules), timing of the macro inside the SoC
 (flat or with the models), dynamic IR drop and electromigration, and any test
 pattern generation beyond the scan shift check.
 
-These items stay open and are not covered by any run:
+These items stay open:
 
-- Three mutants survive, and `doc/verification.rst` explains why no test at
-  the ports can reach them.
+- Three mutants survive (run 17), and the verification plan (Known
+  weaknesses) explains why no cycle-level run at the ports can see them.
 - Sign-off's comparison of the final netlist with the RTL (its rtl check)
   settles 402 of 30,852 compare points, all in layer 2's restructured
   products, by random runs of 20,000 cycles rather than by proof. Its equiv
-  check proves the final netlist equal to the synthesized one in full, and the
-  equivalence step of `make ci` proves the placed netlist equal to the RTL in
-  full.
+  check proves the final netlist equal to the synthesized one, and the
+  equivalence step of `make ci` proves the placed netlist equal to the RTL,
+  both with `scan_en` at 0 and the scan outputs left out.
 - The Liberty models hold the functional mode only. The scan shift mode is
   timed by sign-off at the block and not by the models.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 and pin order) are built by `make views` into `build/views` and are not
-committed. `doc/integration.rst` gives the data sheet and the port timing that
-the SoC needs.
+committed. The integration notes give the data sheet and the port timing
+that the SoC needs.
 
 ## Documents
 
