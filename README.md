@@ -26,9 +26,8 @@ banks, three layer-1 weight memories and the layer-2 line buffer). The
 requirements name seven memories and plan 4 lanes. The plan's sizing rule set
 the lane count to 6, because the first synthesis counted 28,806 cells at 4
 lanes (run 02) and the first at 6 lanes 37,005 (run 04) against the planned
-50,000 (design plan, Sizing). At
-6 lanes layer 1 needs a third weight memory, and a vector takes 28 cycles
-instead of 42.
+50,000 (design plan, Sizing). At 6 lanes layer 1 needs a third weight memory,
+and a vector takes 28 cycles instead of 42.
 
 ## Status
 
@@ -73,7 +72,7 @@ hand-off views.
 | Utilization at the floorplan | 54% | 54.5% | a2c3cbb, run 17 |
 | Scan | 8 chains within one flop | 7 of 1,253 and 1 of 1,252 flops, each shifted through | a2c3cbb, run 17 |
 | Hand-off views | every port at its frozen place, budgets met | views check and views timing pass | a2c3cbb, run 17 |
-| DRC, LVS, routing | no violation | no violation; 22,450 markers of rules that stock blocks break not judged | a2c3cbb, run 17 |
+| DRC, LVS, routing | no violation | no violation, and 22,450 markers in rules that stock blocks break not judged | a2c3cbb, run 17 |
 
 The memories' leakage (1.29 mW at TT, 25 C), power and timing come from their
 typical-only views and are estimates, and so are the decap figures, which come
