@@ -32,7 +32,7 @@ Signal             Width  Cycle   Meaning
 =================  =====  ======  =========================================================
 lane_read          N      A       lane ``i`` reads its bank in this cycle
 read_half          1      A       0 for channels 0 to 7, 1 for channels 8 to 15
-cur_half           64     A       the same half of the current pixel
+cur_half           64     A + 1   the same half of the current pixel
 bank_rdata[i]      64     A + 1   read data of bank ``i`` (from ``shimla_refbuf``)
 cost[i]            8      A1 + L  cost of lane ``i`` for the group, register output
 cost_valid[i]      1      A1 + L  lane ``i`` was active in the group

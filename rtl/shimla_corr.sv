@@ -15,17 +15,32 @@ module shimla_corr #(
 
   localparam int PAIRS = (LANES + 1) / 2;
 
+  logic reset;
+  logic [LANES-1:0] read_q;
   logic [PAIRS-1:0][63:0] pair_current;
 
-  // current pixel half, one register per lane pair
+  always_ff @(posedge clk) begin
+    reset <= !rst_west_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_q <= '0;
+    end else begin
+      read_q <= lane_read;
+    end
+  end
+
+  // current pixel half, one register per lane pair, which is the current operand of both lanes;
+  // it loads with the lanes' reference operands, a cycle after the read
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic pair_read;
     logic current_clk;
 
     if (2 * pair + 1 < LANES) begin : g_both
-      assign pair_read = lane_read[2*pair] | lane_read[2*pair+1];
+      assign pair_read = read_q[2*pair] | read_q[2*pair+1];
     end else begin : g_single
-      assign pair_read = lane_read[2*pair];
+      assign pair_read = read_q[2*pair];
     end
 
     shimla_clock_gate u_current_gate (

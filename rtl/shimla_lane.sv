@@ -12,7 +12,8 @@ module shimla_lane (
 );
 
   localparam int CHANNELS = 8;
-  localparam int PRODUCT_W = 16;
+  localparam int PAIRS = CHANNELS / 2;
+  localparam int PAIR_W = 17;
   localparam int TREE_W = 19;
   localparam int SUM_W = 20;
 
@@ -22,27 +23,27 @@ module shimla_lane (
   localparam logic [SUM_W-1:0] GROUP_OFFSET = SUM_W'(2 * CHANNELS * (256 - 32768));
 
   typedef struct packed {
-    logic [PRODUCT_W-1:0] sum;
-    logic [PRODUCT_W-1:0] carry;
-  } product_pair_t;
+    logic [PAIR_W-1:0] sum;
+    logic [PAIR_W-1:0] carry;
+  } pair_rows_t;
 
   typedef struct packed {
     logic [TREE_W-1:0] sum;
     logic [TREE_W-1:0] carry;
-  } tree_pair_t;
+  } tree_rows_t;
 
   // the rows are non-negative and their total fits the width, so the carry
   // dropped at the top is always zero
-  function automatic product_pair_t product_compress(
-    input logic [PRODUCT_W-1:0] a,
-    input logic [PRODUCT_W-1:0] b,
-    input logic [PRODUCT_W-1:0] c
+  function automatic pair_rows_t pair_compress(
+    input logic [PAIR_W-1:0] a,
+    input logic [PAIR_W-1:0] b,
+    input logic [PAIR_W-1:0] c
   );
-    product_compress.sum = a ^ b ^ c;
-    product_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    pair_compress.sum = a ^ b ^ c;
+    pair_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  function automatic tree_pair_t tree_compress(
+  function automatic tree_rows_t tree_compress(
     input logic [TREE_W-1:0] a,
     input logic [TREE_W-1:0] b,
     input logic [TREE_W-1:0] c
@@ -61,7 +62,6 @@ module shimla_lane (
   logic tree_valid;
   logic tree_half;
   logic sum_valid;
-  logic round_valid;
 
   logic operand_clk;
   logic product_clk;
@@ -70,12 +70,12 @@ module shimla_lane (
   logic requant_clk;
 
   logic [63:0] reference_operand;
-  logic [63:0] current_operand;
-  logic [PRODUCT_W-1:0] product_sums [CHANNELS];
-  logic [PRODUCT_W-2:0] product_carries [CHANNELS];
+  logic [PAIR_W-2:0] pair_sums [PAIRS];
+  logic [PAIR_W-3:0] pair_carries [PAIRS];
   logic [TREE_W-1:0] tree_sum;
-  logic [TREE_W-2:0] tree_carry;
+  logic [TREE_W-3:0] tree_carry;
   logic signed [SUM_W-1:0] group_sum;
+  logic [4:0] shift_local;
 
   always_ff @(posedge clk) begin
     reset <= !rst_west_n;
@@ -93,7 +93,6 @@ module shimla_lane (
       tree_valid <= 1'b0;
       tree_half <= 1'b0;
       sum_valid <= 1'b0;
-      round_valid <= 1'b0;
       cost_valid <= 1'b0;
     end else begin
       read_q <= read;
@@ -105,8 +104,7 @@ module shimla_lane (
       tree_valid <= product_valid;
       tree_half <= product_half;
       sum_valid <= tree_valid & tree_half;
-      round_valid <= sum_valid;
-      cost_valid <= round_valid;
+      cost_valid <= sum_valid;
     end
   end
 
@@ -140,107 +138,114 @@ module shimla_lane (
 
   shimla_clock_gate u_requant_gate (
     .clk       (clk),
-    .enable    (sum_valid | round_valid),
+    .enable    (sum_valid),
     .scan_en   (scan_en),
     .gated_clk (requant_clk)
   );
 
-  // operands
+  // reference operand; the current operand is the lane pair's register, loaded in the same cycle
   always_ff @(posedge operand_clk) begin
     reference_operand <= bank_rdata;
-    current_operand <= current;
   end
 
-  // one product per channel, reduced to a sum and carry row
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_product
-    logic [7:0] reference_byte;
-    logic [7:0] current_byte;
-    logic [PRODUCT_W-1:0] rows [8];
-    product_pair_t level1_a;
-    product_pair_t level1_b;
-    product_pair_t level2_a;
-    product_pair_t level2_b;
-    product_pair_t level3;
-    product_pair_t level4;
+  // two products per channel pair, each reduced to two rows, then the pair to two rows
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    pair_rows_t reduced [2];
+    pair_rows_t level5;
+    pair_rows_t level6;
 
-    assign reference_byte = reference_operand[8*channel +: 8];
-    assign current_byte = current_operand[8*channel +: 8];
+    for (genvar side = 0; side < 2; side++) begin : g_product
+      localparam int CHANNEL = 2 * pair + side;
+      logic [7:0] reference_byte;
+      logic [7:0] current_byte;
+      logic [PAIR_W-1:0] rows [8];
+      pair_rows_t level1_a;
+      pair_rows_t level1_b;
+      pair_rows_t level2_a;
+      pair_rows_t level2_b;
+      pair_rows_t level3;
 
-    always_comb begin
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        logic [7:0] partial;
-        partial = {8{reference_byte[bit_index]}} & current_byte;
-        if (bit_index == 7) begin
-          partial = partial ^ 8'h7f;
-        end else begin
-          partial = partial ^ 8'h80;
+      assign reference_byte = reference_operand[8*CHANNEL +: 8];
+      assign current_byte = current[8*CHANNEL +: 8];
+
+      always_comb begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          logic [7:0] partial;
+          partial = {8{reference_byte[bit_index]}} & current_byte;
+          if (bit_index == 7) begin
+            partial = partial ^ 8'h7f;
+          end else begin
+            partial = partial ^ 8'h80;
+          end
+          rows[bit_index] = PAIR_W'(partial) << bit_index;
         end
-        rows[bit_index] = PRODUCT_W'(partial) << bit_index;
       end
+
+      assign level1_a = pair_compress(rows[0], rows[1], rows[2]);
+      assign level1_b = pair_compress(rows[3], rows[4], rows[5]);
+      assign level2_a = pair_compress(level1_a.sum, level1_a.carry, level1_b.sum);
+      assign level2_b = pair_compress(level1_b.carry, rows[6], rows[7]);
+      assign level3 = pair_compress(level2_a.sum, level2_a.carry, level2_b.sum);
+      assign reduced[side] = pair_compress(level3.sum, level3.carry, level2_b.carry);
     end
 
-    assign level1_a = product_compress(rows[0], rows[1], rows[2]);
-    assign level1_b = product_compress(rows[3], rows[4], rows[5]);
-    assign level2_a = product_compress(level1_a.sum, level1_a.carry, level1_b.sum);
-    assign level2_b = product_compress(level1_b.carry, rows[6], rows[7]);
-    assign level3 = product_compress(level2_a.sum, level2_a.carry, level2_b.sum);
-    assign level4 = product_compress(level3.sum, level3.carry, level2_b.carry);
+    assign level5 = pair_compress(reduced[0].sum, reduced[0].carry, reduced[1].sum);
+    assign level6 = pair_compress(level5.sum, level5.carry, reduced[1].carry);
 
-    // bit 0 of a carry row is always zero and is not stored
+    // the top bit of the sum row and the two low bits of the carry row are always zero and are
+    // not stored; the carry row is stored shifted down by two
     always_ff @(posedge product_clk) begin
-      product_sums[channel] <= level4.sum;
-      product_carries[channel] <= level4.carry[PRODUCT_W-1:1];
+      pair_sums[pair] <= level6.sum[PAIR_W-2:0];
+      pair_carries[pair] <= level6.carry[PAIR_W-1:2];
     end
   end
 
-  // eight products, sixteen rows to two
-  logic [TREE_W-1:0] rows [16];
-  tree_pair_t level1 [5];
-  tree_pair_t level2 [3];
-  tree_pair_t level3 [2];
-  tree_pair_t level4 [2];
-  tree_pair_t level5;
-  tree_pair_t level6;
+  // four pairs, eight rows to two
+  logic [TREE_W-1:0] rows [8];
+  tree_rows_t level1 [2];
+  tree_rows_t level2 [2];
+  tree_rows_t level3;
+  tree_rows_t level4;
 
   always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      rows[2*channel] = TREE_W'(product_sums[channel]);
-      rows[2*channel+1] = TREE_W'({product_carries[channel], 1'b0});
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      rows[2*pair] = TREE_W'(pair_sums[pair]);
+      rows[2*pair+1] = TREE_W'({pair_carries[pair], 2'b00});
     end
   end
 
-  for (genvar index = 0; index < 5; index++) begin : g_level1
-    assign level1[index] = tree_compress(rows[3*index], rows[3*index+1], rows[3*index+2]);
-  end
-
+  assign level1[0] = tree_compress(rows[0], rows[1], rows[2]);
+  assign level1[1] = tree_compress(rows[3], rows[4], rows[5]);
   assign level2[0] = tree_compress(level1[0].sum, level1[0].carry, level1[1].sum);
-  assign level2[1] = tree_compress(level1[1].carry, level1[2].sum, level1[2].carry);
-  assign level2[2] = tree_compress(level1[3].sum, level1[3].carry, level1[4].sum);
-  assign level3[0] = tree_compress(level2[0].sum, level2[0].carry, level2[1].sum);
-  assign level3[1] = tree_compress(level2[1].carry, level2[2].sum, level2[2].carry);
-  assign level4[0] = tree_compress(level3[0].sum, level3[0].carry, level3[1].sum);
-  assign level4[1] = tree_compress(level3[1].carry, level1[4].carry, rows[15]);
-  assign level5 = tree_compress(level4[0].sum, level4[0].carry, level4[1].sum);
-  assign level6 = tree_compress(level5.sum, level5.carry, level4[1].carry);
+  assign level2[1] = tree_compress(level1[1].carry, rows[6], rows[7]);
+  assign level3 = tree_compress(level2[0].sum, level2[0].carry, level2[1].sum);
+  assign level4 = tree_compress(level3.sum, level3.carry, level2[1].carry);
 
   always_ff @(posedge tree_clk) begin
-    tree_sum <= level6.sum;
-    tree_carry <= level6.carry[TREE_W-1:1];
+    tree_sum <= level4.sum;
+    tree_carry <= level4.carry[TREE_W-1:2];
   end
 
   // final add and half sum
   always_ff @(posedge sum_clk) begin
-    group_sum <= (tree_half ? group_sum : GROUP_OFFSET) + SUM_W'(tree_sum) + SUM_W'({tree_carry, 1'b0});
+    group_sum <= (tree_half ? group_sum : GROUP_OFFSET) + SUM_W'(tree_sum) + SUM_W'({tree_carry, 2'b00});
   end
 
-  // requantize
+  // the shift is static, but its wire runs along the strip from the ingress, so each lane keeps a
+  // copy; it is loaded every cycle, because a configuration beat may change it between two groups
+  always_ff @(posedge clk) begin
+    shift_local <= shift;
+  end
+
+  // requantize, with the rounding add in the same stage as the shift
   shimla_requant #(
-    .IN_W  (SUM_W),
-    .OUT_W (8)
+    .IN_W   (SUM_W),
+    .OUT_W  (8),
+    .STAGES (1)
   ) u_requant (
     .clk    (requant_clk),
     .value  (group_sum),
-    .shift  (shift),
+    .shift  (shift_local),
     .result (cost)
   );
 

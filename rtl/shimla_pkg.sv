@@ -9,7 +9,7 @@ package shimla_pkg;
   localparam int OUT_DEPTH = 4;
 
   // cycles from the half-1 address cycle of a group to its costs at the lane outputs
-  localparam int CORR_LATENCY = 7;
+  localparam int CORR_LATENCY = 6;
 
   // layer-2 cycles for one output (2 outputs x 9 taps)
   localparam int L2_CYCLES = 18;

@@ -473,6 +473,8 @@ module shimla_sequencer
 
   logic output_clock;
   logic pixel_clock;
+  logic half_clock;
+  logic [63:0] pixel_half;
   logic group_previous;
 
   always_ff @(posedge clk) begin
@@ -497,7 +499,19 @@ module shimla_sequencer
   );
 
   always_ff @(posedge pixel_clock) begin
-    cur_half <= slot_phase ? queue_pixel[127:64] : queue_pixel[63:0];
+    pixel_half <= slot_phase ? queue_pixel[127:64] : queue_pixel[63:0];
+  end
+
+  // a second stage, so that the lane pairs' registers load with the bank data
+  shimla_clock_gate u_half_gate (
+    .clk       (clk),
+    .enable    (lane_read != '0),
+    .scan_en   (scan_en),
+    .gated_clk (half_clock)
+  );
+
+  always_ff @(posedge half_clock) begin
+    cur_half <= pixel_half;
   end
 
   shimla_clock_gate u_output_gate (

@@ -11,7 +11,12 @@ report_checks -corner slow -path_delay max -through [get_pins -hierarchical *g_m
 report_checks -corner slow -path_delay max -through [get_pins -hierarchical *g_memory*u_macro/rd_out*] -digits 1
 
 # lane reduction stages (design review R7)
-foreach stage {product_sums tree_sum group_sum} {
-  report_checks -corner slow -path_delay max -to [get_pins -hierarchical *u_lane*${stage}*/D] -format end -group_path_count 3
+foreach stage {pair_sums pair_carries tree_sum group_sum} {
+  set pins [get_pins -hierarchical *u_lane*${stage}*/D]
+  if {[llength $pins] == 0} {
+    puts "paths report: no register matches $stage"
+    exit 1
+  }
+  report_checks -corner slow -path_delay max -to $pins -format end -group_path_count 3
 }
-report_checks -corner slow -path_delay max -to [get_pins -hierarchical *u_lane*tree_sum*/D] -digits 1
+report_checks -corner slow -path_delay max -to [get_pins -hierarchical *u_lane*pair_sums*/D] -digits 1
