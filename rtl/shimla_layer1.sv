@@ -39,6 +39,10 @@ module shimla_layer1
   // three products of at most 2^14 each still fit 17 bits
   localparam int PRODUCT_SUM_W = 17;
 
+  // row 0 fills only bits 0 to 7, so it also carries the constant 2^8 - 2^15
+  // (bits 8 and 15 modulo 2^16) that the inverted sign terms of the rows leave out
+  localparam logic [PRODUCT_W-1:0] PRODUCT_OFFSET = 16'h8100;
+
   // cycles after the group's A0 cycle: costs at the lane outputs, and the
   // result at the outputs of this unit
   localparam int CAPTURE = CORR_LATENCY + 1;
@@ -61,6 +65,21 @@ module shimla_layer1
     logic [4:0] x;
     logic       row_first;
   } item_t;
+
+  typedef struct packed {
+    logic [PRODUCT_W-1:0] sum;
+    logic [PRODUCT_W-1:0] carry;
+  } product_pair_t;
+
+  // the carry out of the top bit is dropped, as every sum is taken modulo 2^width
+  function automatic product_pair_t product_compress(
+    input logic [PRODUCT_W-1:0] a,
+    input logic [PRODUCT_W-1:0] b,
+    input logic [PRODUCT_W-1:0] c
+  );
+    product_compress.sum = a ^ b ^ c;
+    product_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   logic reset;
 
@@ -430,16 +449,46 @@ module shimla_layer1
     .gated_clk (product_clk)
   );
 
+  // written out as AND rows and a carry-save tree, because synthesis builds a plain
+  // multiply from radix-4 digits, which the comparison of the netlist with the RTL can't prove
   for (genvar slot = 0; slot < MEMORIES; slot++) begin : g_slot
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-      logic signed [7:0] cost_operand;
-      logic signed [7:0] weight_operand;
+      logic [7:0] cost_operand;
+      logic [7:0] weight_operand;
+      logic [PRODUCT_W-1:0] rows [8];
+      product_pair_t level1_a;
+      product_pair_t level1_b;
+      product_pair_t level2_a;
+      product_pair_t level2_b;
+      product_pair_t level3;
+      product_pair_t level4;
 
       assign cost_operand = multiply_cost[slot];
       assign weight_operand = weights[slot][8*channel +: 8];
 
+      always_comb begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          logic [7:0] partial;
+          partial = {8{cost_operand[bit_index]}} & weight_operand;
+          if (bit_index == 7) begin
+            partial = partial ^ 8'h7f;
+          end else begin
+            partial = partial ^ 8'h80;
+          end
+          rows[bit_index] = PRODUCT_W'(partial) << bit_index;
+        end
+        rows[0] = rows[0] | PRODUCT_OFFSET;
+      end
+
+      assign level1_a = product_compress(rows[0], rows[1], rows[2]);
+      assign level1_b = product_compress(rows[3], rows[4], rows[5]);
+      assign level2_a = product_compress(level1_a.sum, level1_a.carry, level1_b.sum);
+      assign level2_b = product_compress(level1_b.carry, rows[6], rows[7]);
+      assign level3 = product_compress(level2_a.sum, level2_a.carry, level2_b.sum);
+      assign level4 = product_compress(level3.sum, level3.carry, level2_b.carry);
+
       always_ff @(posedge product_clk) begin
-        products[slot][channel] <= cost_operand * weight_operand;
+        products[slot][channel] <= level4.sum + level4.carry;
       end
     end
   end

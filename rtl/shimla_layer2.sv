@@ -20,7 +20,13 @@ module shimla_layer2 (
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int PRODUCT_W = 16;
+  localparam int SUM_W = 19;
   localparam int ACC_W = 25;
+
+  // row 0 fills only bits 0 to 7, so it also carries the constant 2^8 - 2^15
+  // (bits 8 and 15 modulo 2^16) that the inverted sign terms of the rows leave out
+  localparam logic [PRODUCT_W-1:0] PRODUCT_OFFSET = 16'h8100;
 
   typedef enum logic [2:0] {
     PREP_IDLE,
@@ -30,6 +36,35 @@ module shimla_layer2 (
     PREP_WRITE,
     PREP_READY
   } prep_state_t;
+
+  typedef struct packed {
+    logic [PRODUCT_W-1:0] sum;
+    logic [PRODUCT_W-1:0] carry;
+  } product_pair_t;
+
+  typedef struct packed {
+    logic [SUM_W-1:0] sum;
+    logic [SUM_W-1:0] carry;
+  } total_pair_t;
+
+  // the carry out of the top bit is dropped, as every sum is taken modulo 2^width
+  function automatic product_pair_t product_compress(
+    input logic [PRODUCT_W-1:0] a,
+    input logic [PRODUCT_W-1:0] b,
+    input logic [PRODUCT_W-1:0] c
+  );
+    product_compress.sum = a ^ b ^ c;
+    product_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic total_pair_t total_compress(
+    input logic [SUM_W-1:0] a,
+    input logic [SUM_W-1:0] b,
+    input logic [SUM_W-1:0] c
+  );
+    total_compress.sum = a ^ b ^ c;
+    total_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   logic        reset_n;
   prep_state_t prep_state;
@@ -466,6 +501,47 @@ module shimla_layer2 (
   logic               product_output_first;
   logic               product_output_last;
   logic signed [15:0] product [8];
+  logic [15:0]        product_next [8];
+
+  // written out as AND rows and a carry-save tree, because synthesis builds a plain
+  // multiply from radix-4 digits, which the comparison of the netlist with the RTL can't prove
+  for (genvar ch = 0; ch < 8; ch++) begin : g_product
+    logic [7:0]           activation;
+    logic [7:0]           weight_byte;
+    logic [PRODUCT_W-1:0] rows [8];
+    product_pair_t        level1_a;
+    product_pair_t        level1_b;
+    product_pair_t        level2_a;
+    product_pair_t        level2_b;
+    product_pair_t        level3;
+    product_pair_t        level4;
+
+    assign activation = select_activation[8 * ch +: 8];
+    assign weight_byte = select_weight[8 * ch +: 8];
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        logic [7:0] partial;
+        partial = {8{activation[bit_index]}} & weight_byte;
+        if (bit_index == 7) begin
+          partial = partial ^ 8'h7f;
+        end else begin
+          partial = partial ^ 8'h80;
+        end
+        rows[bit_index] = PRODUCT_W'(partial) << bit_index;
+      end
+      rows[0] = rows[0] | PRODUCT_OFFSET;
+    end
+
+    assign level1_a = product_compress(rows[0], rows[1], rows[2]);
+    assign level1_b = product_compress(rows[3], rows[4], rows[5]);
+    assign level2_a = product_compress(level1_a.sum, level1_a.carry, level1_b.sum);
+    assign level2_b = product_compress(level1_b.carry, rows[6], rows[7]);
+    assign level3 = product_compress(level2_a.sum, level2_a.carry, level2_b.sum);
+    assign level4 = product_compress(level3.sum, level3.carry, level2_b.carry);
+
+    assign product_next[ch] = level4.sum + level4.carry;
+  end
 
   shimla_clock_gate u_product_gate (
     .clk       (clk),
@@ -476,7 +552,7 @@ module shimla_layer2 (
 
   always_ff @(posedge product_clock) begin
     for (int ch = 0; ch < 8; ch++) begin
-      product[ch] <= $signed(select_activation[8 * ch +: 8]) * $signed(select_weight[8 * ch +: 8]);
+      product[ch] <= product_next[ch];
     end
     product_first_tap <= select_first_tap;
     product_last_tap <= select_last_tap;
@@ -498,12 +574,29 @@ module shimla_layer2 (
   logic signed [23:0] sum_bias;
   logic signed [18:0] product_total;
 
+  // eight rows to two, as for the products, with a single carry add at the end
+  logic [SUM_W-1:0] total_rows [8];
+  total_pair_t      total_level1_a;
+  total_pair_t      total_level1_b;
+  total_pair_t      total_level2_a;
+  total_pair_t      total_level2_b;
+  total_pair_t      total_level3;
+  total_pair_t      total_level4;
+
   always_comb begin
-    product_total = '0;
     for (int ch = 0; ch < 8; ch++) begin
-      product_total = product_total + 19'(product[ch]);
+      total_rows[ch] = SUM_W'(product[ch]);
     end
   end
+
+  assign total_level1_a = total_compress(total_rows[0], total_rows[1], total_rows[2]);
+  assign total_level1_b = total_compress(total_rows[3], total_rows[4], total_rows[5]);
+  assign total_level2_a = total_compress(total_level1_a.sum, total_level1_a.carry, total_level1_b.sum);
+  assign total_level2_b = total_compress(total_level1_b.carry, total_rows[6], total_rows[7]);
+  assign total_level3 = total_compress(total_level2_a.sum, total_level2_a.carry, total_level2_b.sum);
+  assign total_level4 = total_compress(total_level3.sum, total_level3.carry, total_level2_b.carry);
+
+  assign product_total = total_level4.sum + total_level4.carry;
 
   shimla_clock_gate u_sum_gate (
     .clk       (clk),
