@@ -59,11 +59,11 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
 
 # placement with the scan chains stitched
 $(RESULTS)/place.sum: FORCE $(RESULTS)/2_floorplan.def
-	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl $(SET_RC_TCL) flow/place.tcl flow/scan.tcl,)
+	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl $(SET_RC_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl,)
 
 $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 	DESIGN_DB=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
-	grep -E "^scan:|utilization|^worst slack|^tns" $(LOGS)/3_place.log
+	grep -E "^scan:|^spares: [0-9]|utilization|^worst slack|^tns" $(LOGS)/3_place.log
 
 # clock tree
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def

@@ -298,3 +298,94 @@ repeaters toward SLVT. After closure an ECO on the routed database swaps cells
 toward RVT until RVT is at least 35% of cells, with setup still met at SS and
 hold at FF. The shares count every standard cell except fill, tap and decap.
 Leakage at TT, 25 C is reported before and after.
+
+Spare cells
+-----------
+
+The block carries spare gates and scan flops for metal-only fixes after
+tape-out. They are placed in nine groups, one in the rows of each unit: layer
+2 with the egress, each lane with its bank's registers and holding registers
+(as the floorplan fences them), layer 1, and the control (ingress and
+sequencer). The window buffer's shared logic gets no group of its own,
+because it lies beside its banks in the lanes' channels. Each group is placed
+at the median place of its unit's cells after the placement with the chains
+in, and is legalized there in a block of about 6 um by 1 um. Along the strip
+the groups lie at most 61 um apart, so that every cell is within 36.1 um of a
+group, and the strip itself is 76 um tall.
+
+Every group holds the same set, all RVT:
+
+==========  =====  ==========================================
+Cell        Count  Use in a fix
+==========  =====  ==========================================
+INVx2       4      an inversion, or a repeater on a new wire
+BUFx2       2      a hold delay, or a repeater
+NAND2x1     3      decode and gating terms
+NOR2x1      3      decode and gating terms
+AND2x2      2      enables
+OR2x2       2      enables
+XOR2x2      2      compares and parity
+AOI21x1     2      a term added to a select or an enable
+OAI21x1     2      a term added to a select or an enable
+MAJx2       1      a carry
+FAx1        1      a bit of an adder
+SDFHx1      2      a register stage or a held bit
+TIELOx1     1      ties the group's inputs
+==========  =====  ==========================================
+
+The mix follows the synthesized netlist, in which inverters, full adders,
+two-input gates and AND-OR cells are the most common cells. Every cell is one
+that ``flow/setup.tcl`` allows. XOR2x2 is used rather than XOR2x1, because it
+is the narrower of the two in the kit and the one that synthesis maps to. No
+clock gate is included, because an ICG without loads would stand in the clock
+tree as a branch with no sinks, and a fix to gating can act on the enable
+with the gates above.
+
+Every input of a spare is tied low to its group's TIELOx1, and every output is
+left unconnected. The gates and tie cells are dont_touch, so that timing
+repair neither resizes nor removes them. The flops are not, because the clock
+tree builder moves their clock pins and stops on a dont_touch flop. The flops
+are created after the scan chains are stitched, so they are in no chain, and
+their D, SI and SE are tied low. Their clock pins hang on ``clk`` as ordinary
+sinks, so that a fix can use a spare flop without a new clock route and with
+its arrival already balanced. A variant with the clock pins tied low was also
+built to the final layout, and it passed sign-off's timing and electrical
+checks as well. The clocked form was kept for the reason above, at the cost
+of 18 more clock sinks. Each group of spare flops counts as a clock unit of
+its own in the tree balancing and in the clock report, because the groups lie
+far apart along the strip. The clock report's gated share and the floorplan
+check's count of scan flops leave the spare flops out. The leakage recovery
+swaps only LVT and SLVT cells, so the RVT spares keep their cells.
+
+Spares are named ``spare_<group>_<cell>_<n>`` (for example
+``spare_lane3_NAND2x1_0``), with the tie cell ``spare_<group>_TIELOx1`` on the
+net ``spare_<group>_tie``. The groups are ``layer2``, ``lane0`` to ``lane5``,
+``layer1`` and ``control``. ``flow/spares.tcl`` places them and prints the
+count, area and spread.
+
+The figures below come from build ``h_spares``, the release tree of commit
+c5f2d04 with the spare cells added, taken to the final layout and its leakage
+recovery ECO. The same tree without spares, built alongside, gave run 17's
+cell count, Vt shares and leakage.
+
+==============================================  ==============================
+Item (build h_spares)                           Value
+==============================================  ==============================
+spare cells, tie cells included                 243 in 9 groups
+spare area                                      28.3 um2, 0.12% of the core
+spare leakage at TT, 25 C, after the ECO        0.03 uW
+spares in the final netlists                    243 of 243, cells unchanged
+setup and hold slack by sign-off                +37.8 ps, +10.0 ps
+SLVT share before and after the ECO             10.8%, 1.4%
+==============================================  ==============================
+
+The spares moved the placement enough that timing repair chose more SLVT cells
+than in run 17 (7.8% before the ECO), and the recovery swapped them back. The
+spares' own leakage is small beside that change.
+
+On that build the scan chains held 7 of 1,253 and 1 of 1,252 flops, the
+equivalence of the placed netlist with the RTL was proved, and the project's
+own checks passed (clock report, Vt shares, scan shift, four-state simulation,
+floorplan check and decap report). Sign-off ran its timing and electrical
+checks only. Its equivalence, rtl and layout checks were not run with the
+spares.

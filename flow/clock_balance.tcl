@@ -1,6 +1,7 @@
-# the clock plan's units: each lane and each bank counts as one, the rest by top-level instance
+# the clock plan's units: each lane and each bank counts as one, the rest by top-level instance, and
+# each group of spare flops as one of its own, since the groups lie far apart along the strip
 proc clock_unit {name} {
-  if {![regexp {^(u_corr\.g_lane\\?\[[0-9]+\\?\]|u_refbuf\.g_bank\\?\[[0-9]+\\?\]|u_[a-z0-9_]+)} $name -> unit]} {
+  if {![regexp {^(u_corr\.g_lane\\?\[[0-9]+\\?\]|u_refbuf\.g_bank\\?\[[0-9]+\\?\]|u_[a-z0-9_]+|spare_[a-z0-9]+)} $name -> unit]} {
     set unit top
   }
   return [string map {\\ {}} $unit]

@@ -20,6 +20,7 @@ foreach region [$block getRegions] {
 
 # placement with the chains in
 global_placement -timing_driven -incremental -density $density
+source $::env(FLOW_DIR)/spares.tcl
 estimate_parasitics -placement
 
 # a buffer at every port, and a buffer tree on scan_en, which the case analysis would else leave unbuffered

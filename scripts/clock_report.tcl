@@ -69,10 +69,10 @@ if {$insertion > $limit_insertion} {
   fail [format "insertion of %.1f ps is over %.0f ps" $insertion $limit_insertion]
 }
 
-# skew within each unit; each lane and each bank counts as a unit of its own
+# skew within each unit; each lane, each bank and each group of spare flops counts as a unit of its own
 set units [dict create]
 dict for {name time} $arrival {
-  if {![regexp {^(u_corr\.g_lane\[[0-9]+\]|u_refbuf\.g_bank\[[0-9]+\]|u_[a-z0-9_]+)} $name -> unit]} {
+  if {![regexp {^(u_corr\.g_lane\[[0-9]+\]|u_refbuf\.g_bank\[[0-9]+\]|u_[a-z0-9_]+|spare_[a-z0-9]+)} $name -> unit]} {
     set unit top
   }
   dict lappend units $unit $name
@@ -130,11 +130,12 @@ if {-$low > $limit_port_spread || $high > $limit_port_spread} {
   fail [format "port registers lie over %.0f ps from the mean" $limit_port_spread]
 }
 
-# flops behind a clock gate, found by walking up the clock net through buffers and inverters
+# flops behind a clock gate, found by walking up the clock net through buffers and inverters; spare
+# flops hang on the ungated tree and are left out
 set gated 0
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr total

@@ -291,9 +291,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lengths $length
 }
+# spare flops are left out of the chains
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
