@@ -7,9 +7,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# the tester holds scan_en high for the whole shift, so only the chains and the clock gates' test path are timed
-set_case_analysis 1 [get_ports scan_en]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -27,6 +24,8 @@ set_load 5 [all_outputs]
 # tester ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# scan_en is left free, so that its change between shift and capture is timed to the scan flops and clock gates
 set inputs [all_inputs -no_clocks]
 
 set_input_delay {*}$outside -max 4000 $inputs

@@ -45,6 +45,7 @@ proc mode_report {mode} {
 }
 
 # the shift mode's worst slacks before the ECO
+unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC)
 mode_report "base shift"
 set shift_setup_floor [expr {min($setup_margin, [worst_slack -max])}]
@@ -64,14 +65,15 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE"} {
     continue
   }
-  set clock_driver 0
+  # a cell on a clock net, as driver or as load, would move the clock's arrival
+  set on_clock 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-      set clock_driver 1
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
     }
   }
-  if {$clock_driver} {
+  if {$on_clock} {
     continue
   }
   lassign [instance_slacks $inst] setup hold
@@ -102,21 +104,41 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   }
 }
 
-# a swap also slows the paths beside it through its load and its edges, so every swap on a path left under the margin is undone
-set undone 0
-while {[worst_slack -max] < $setup_margin} {
-  set before $undone
-  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+# a swap also changes the paths beside it through its load and its edges, so every swap on a path
+# left under a margin, or on a net of that path, is undone, for setup and then for hold
+proc undo_swaps {paths} {
+  global block swapped undone
+  foreach end $paths {
     foreach point [get_property $end points] {
-      set pin [get_full_name [get_property $point pin]]
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      if {[dict exists $swapped $name]} {
-        [$block findInst $name] swapMaster [lindex [dict get $swapped $name] 2]
-        dict unset swapped $name
-        incr undone
+      set pins [list [get_property $point pin]]
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        set pins [concat $pins [get_pins -quiet -of_objects $net]]
+      }
+      foreach pin $pins {
+        set pin [get_full_name $pin]
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $swapped $name]} {
+          [$block findInst $name] swapMaster [lindex [dict get $swapped $name] 2]
+          dict unset swapped $name
+          incr undone
+        }
       }
     }
   }
+}
+
+set undone 0
+while {[worst_slack -max] < $setup_margin} {
+  set before $undone
+  undo_swaps [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
+  if {$undone == $before} {
+    break
+  }
+}
+while {[worst_slack -min] < $func_hold_floor} {
+  set before $undone
+  undo_swaps [find_timing_paths -path_delay min -slack_max $func_hold_floor -group_path_count 1000 -endpoint_path_count 1]
   if {$undone == $before} {
     break
   }
@@ -145,6 +167,7 @@ if {[worst_slack -max] < $func_setup_floor || [worst_slack -min] < $func_hold_fl
 }
 
 # the shift mode's constraints replace the functional ones for its check, and then go back
+unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC)
 mode_report "shift"
 if {[worst_slack -max] < $shift_setup_floor || [worst_slack -min] < $shift_hold_floor} {

@@ -23,8 +23,11 @@ global_placement -timing_driven -incremental -density $density
 source $::env(FLOW_DIR)/spares.tcl
 estimate_parasitics -placement
 
-# a buffer at every port, and a buffer tree on scan_en, which the case analysis would else leave unbuffered
+# a buffer at every port, and a buffer tree on scan_en; the port buffers pass by inputs under case
+# analysis, so the functional case analysis on scan_en is lifted for them
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+read_sdc $::env(SDC)
 repair_design -case_ports
 detailed_placement
 optimize_mirroring

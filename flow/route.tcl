@@ -25,8 +25,8 @@ balance_tree 80
 detailed_placement
 global_route -end_incremental
 
-# scan_en is constant in both modes, so its buffer tree shows no slew to the repair; each electrical
-# repair lifts that case analysis and reads the constraints again after it
+# scan_en is constant in the functional mode, so its buffer tree shows no slew to the repair there;
+# each electrical repair lifts that case analysis and reads the constraints again after it
 proc repair_electrical {} {
   unset_case_analysis [get_ports scan_en]
   repair_design
@@ -44,7 +44,9 @@ estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 
-# the shift mode's constraints replace the functional ones for a hold repair of the chains, and then go back
+# the shift mode's constraints replace the functional ones for a hold repair of the chains and of
+# scan_en, and then go back; the functional case analysis on scan_en is lifted first
+unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 10
 read_sdc $::env(SDC)
