@@ -129,14 +129,17 @@ Timing budgets
 Every input is budgeted to arrive 400 ps after the clock and every output
 must be captured 450 ps after it leaves, both in the functional mode and both
 counted from the mean clock arrival at the macro's registers. In the scan
-shift mode (100 MHz) the budgets are 4 ns. ``scan_en`` is a static signal in
-the functional mode and must be held low there, so the models give it no arc.
+shift mode (100 MHz) the budgets are 4 ns for every port. ``scan_en`` must be
+held low in the functional mode, so the functional models give it no arc. In
+the shift mode it is timed as an input like the others, to the scan enable of
+every scan flop and the test enable of every clock gate, so that its change
+between shift and capture is covered by the shift models.
 
-The tables give, for each port group and corner, what the Liberty model of
-run 17 states at a clock and data transition of 20 ps and a load of 5 fF: the
-setup and hold requirement of an input group against the rising edge at the
-``clk`` pin, and the earliest and latest clock-to-output delay of an output
-group. The tables were produced by ``scripts/views_timing.py``, which
+The tables give, for each port group and corner, what the functional Liberty
+model of run 17 states at a clock and data transition of 20 ps and a load of
+5 fF: the setup and hold requirement of an input group against the rising edge
+at the ``clk`` pin, and the earliest and latest clock-to-output delay of an
+output group. The tables were produced by ``scripts/views_timing.py``, which
 ``make views`` runs, and are copied here from its output. A negative setup
 requirement means that an input may change after the edge at the ``clk`` pin,
 because the clock reaches the registers some 170 to 330 ps later.
@@ -207,6 +210,45 @@ is met, setup at SS and hold at SS and FF. An input that changes as early as
 the clock edge itself (the budget's minimum of 0 ps) still meets hold, by
 70.3 ps at SS and 24.2 ps at FF on ``feat_tdata``.
 
+The shift models time the scan ports against the tester budgets, with inputs
+4 ns after the clock, outputs captured 4 ns before the next edge at 10 ns, and
+the same 30 ps and 8 ps of uncertainty. The figures below come from the shift
+models built from the layout of release 1.0 (run 17), in the same conditions
+as the tables above:
+
+=============  ======  ==========  ========  ===========  ==========  ==================
+Input          Corner  Setup, ps   Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
+=============  ======  ==========  ========  ===========  ==========  ==================
+``scan_en``    SS      1622.3      331.9     4021.2       3930.5      -69.5
+``scan_en``    TT      1051.0      249.6     4664.0       3949.3      -50.7
+``scan_en``    FF      745.0       206.7     5011.0       3956.6      -43.4
+``scan_in``    SS      -50.8       174.5     5694.3       4087.9      87.9
+``scan_in``    TT      -63.9       146.0     5778.8       4052.9      52.9
+``scan_in``    FF      -68.6       132.6     5824.6       4030.7      30.7
+=============  ======  ==========  ========  ===========  ==========  ==================
+
+=============  ======  ============  ==========  ===========  ==========
+Output         Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
+=============  ======  ============  ==========  ===========  ==========
+``scan_out``   SS      440.8         500.8       5739.6       106.3
+``scan_out``   TT      325.0         362.2       5814.7       62.0
+``scan_out``   FF      258.3         284.2       5857.1       36.3
+=============  ======  ============  ==========  ===========  ==========
+
+The requirements of ``scan_in`` and ``scan_out`` equal those of the functional
+models, because a model's arcs do not depend on the period. ``scan_en`` drives
+10,023 scan flops and 138 clock gates through a tree of 436 buffers and
+inverters, and needs 1.6 ns of setup at SS, which is longer than a functional
+period. It is therefore timed at the shift clock only.
+
+``scan_en`` misses hold when it changes at the budget's minimum of 0 ps, by
+69.5 ps at SS and 43.4 ps at FF. Two scan flops of layer 2
+(``window_left[0][16]`` and ``window_center[0][16]``) take their enable from
+the port's own net, ahead of the tree, and the layout of release 1.0 was
+repaired for hold with ``scan_en`` held high in the shift mode, so these paths
+were never repaired. This miss is open, and ``scripts/views_timing.py`` fails
+on it.
+
 Views
 -----
 
@@ -225,9 +267,8 @@ File                                                     Content
                                                          cells as instances and the memories as empty cells
 ``shimla_me.lef``                                        the abstract: size, signal pins, the M7 supply
                                                          straps as VDD and VSS pins, M1 to M7 closed
-``shimla_me_SS.lib``                                     timing at SS (0.63 V, 100 C)
-``shimla_me_TT.lib``                                     timing at TT (0.7 V, 25 C)
-``shimla_me_FF.lib``                                     timing at FF (0.77 V, 0 C)
+``shimla_me_func_SS.lib`` and five more                  the timing models, one for each mode and corner
+                                                         (see below)
 ``shimla_me.v``                                          the final netlist, with scan, without fill, taps
                                                          and decap
 ``shimla_me_SS.spef``, ``_TT.spef``, ``_FF.spef``        parasitics of the final layout
@@ -235,14 +276,32 @@ File                                                     Content
 ``shimla_me.pins``                                       the pin order, a copy of ``flow/shimla_me.pins``
 =======================================================  ===================================================
 
+The six Liberty models share the cell name ``shimla_me``, and each library
+is named after its file (``shimla_me_shift_SS`` and so on). The SoC times each
+mode with that mode's models and SDC.
+
+==========================  =====  ==================  ==========================================
+Model                       Mode   Corner              What it times
+==========================  =====  ==================  ==========================================
+``shimla_me_func_SS.lib``   func   SS (0.63 V, 100 C)  the streams and ``rst_n`` against the
+                                                       1 GHz budgets, with ``scan_en`` held low
+                                                       and given no arc
+``shimla_me_func_TT.lib``   func   TT (0.7 V, 25 C)    as at SS
+``shimla_me_func_FF.lib``   func   FF (0.77 V, 0 C)    as at SS
+``shimla_me_shift_SS.lib``  shift  SS (0.63 V, 100 C)  ``scan_en``, ``scan_in`` and ``scan_out``
+                                                       against the 100 MHz tester budgets, and
+                                                       the other ports with the same budgets
+``shimla_me_shift_TT.lib``  shift  TT (0.7 V, 25 C)    as at SS
+``shimla_me_shift_FF.lib``  shift  FF (0.77 V, 0 C)    as at SS
+==========================  =====  ==================  ==========================================
+
 Each Liberty model is written in a session that loads only its own corner's
 libraries, because with several corners loaded every arc of the model takes
 the slow corner's clock to output, which would hide hold misses at the top
-level. The models are written from the functional constraints with the
+level. Each model is written from its mode's constraints with the
 ``set_driving_cell`` line taken out, because the model would otherwise count
 the input driver into every arc. The SoC's own driver is then timed at the
-top level. The models hold the functional mode only, and the scan shift mode
-is timed by sign-off at the block. The memories have typical views only, so
+top level. The memories have typical views only, so
 every arc through a memory is an estimate. The kit's extraction rules have a
 single process corner, so the three SPEF files hold the same extraction. The
 SDC files are the project's constraints as read on the final layout, so each
@@ -254,6 +313,14 @@ must equal the ECO's, the LEF's size must equal the die of the final DEF and
 of the frozen outline and lie within the limits' die area, every LEF pin must
 stand at its frozen place, and the LEF, each Liberty model and the pin order
 file must name exactly the netlist's ports, with the netlist's directions.
-Each Liberty model must be at its corner's temperature and voltage, each SPEF
-must be of ``shimla_me``, and each SDC must define ``clk`` at its mode's
-period.
+Each Liberty model must be at its corner's temperature and voltage and carry
+its mode and corner in its library name, each SPEF must be of ``shimla_me``,
+and each SDC must define ``clk`` at its mode's period. The functional SDC must
+hold ``scan_en`` at 0, and the shift SDC must leave it free.
+
+``scripts/views_timing.py`` reads all six models. Every pin of a group that a
+mode times (the streams and ``rst_n`` in func, ``scan_en``, ``scan_in`` and
+``scan_out`` in shift) must have its setup and hold arcs, or its earliest and
+latest clock-to-output arcs, and ``scan_en`` must have no arc in a functional
+model. Each group that has arcs is then held to its mode's budgets, setup at
+SS and hold at SS and FF, as the tables above show.

@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -28,4 +29,4 @@ read_sdc $::env(VIEW_SDC)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name shimla_me_$corner -cell_name shimla_me $::env(VIEW_LIB)
+write_timing_model -library_name shimla_me_${mode}_$corner -cell_name shimla_me $::env(VIEW_LIB)

@@ -1,12 +1,14 @@
 VIEWS := build/views
 VIEWS_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 
 # the leakage recovery ECO's layout is the one handed off; VIEWS_SOURCE=build/shimla_me gives the base's views
 VIEWS_SOURCE ?= build/$(DESIGN)_eco
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .pins _func.sdc _shift.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 
 .PHONY: views
 
@@ -44,11 +46,16 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_WORK)/$(DESIGN).spef flow/sd
 	  $(PNR_CMD) flow/sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
 
 # the timing model would count the inputs' driving cell into every arc, so it is written from constraints without one
-$(VIEWS_WORK)/func_undriven.sdc: $(FUNC_SDC) | $(VIEWS_WORK)
+$(VIEWS_WORK)/%_undriven.sdc: constraints/%.sdc | $(VIEWS_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_WORK)/func_undriven.sdc $(VIEWS_WORK)/$(DESIGN).spef $(VIEWS_SOURCE)/6_final.def flow/liberty.tcl
-	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_CORNER=$* VIEW_SDC=$< VIEW_SPEF=$(VIEWS_WORK)/$(DESIGN).spef VIEW_LIB=$@ \
-	  $(PNR_CMD) flow/liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1)
-	grep "^worst slack" $(VIEWS_WORK)/liberty_$*.log
+# one model a mode and corner, named shimla_me_MODE_CORNER.lib
+define view_liberty
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_undriven.sdc $(VIEWS_WORK)/$(DESIGN).spef $(VIEWS_SOURCE)/6_final.def flow/liberty.tcl
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_SPEF=$(VIEWS_WORK)/$(DESIGN).spef \
+	  VIEW_LIB=$$@ $(PNR_CMD) flow/liberty.tcl > $(VIEWS_WORK)/liberty_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/liberty_$(1)_$(2).log; exit 1)
+	grep "^worst slack" $(VIEWS_WORK)/liberty_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(mode),$(corner)))))

@@ -1,4 +1,5 @@
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -10,6 +11,9 @@ views, source_def, source_gds, outline_path, limits_path = sys.argv[1:6]
 # nominal process, temperature and voltage of the kit's corners
 corners = {"SS": (100.0, 0.63), "TT": (25.0, 0.70), "FF": (0.0, 0.77)}
 modes = {"func": 1000.0, "shift": 10000.0}
+
+# scan_en is tied low in func and timed as an input in shift
+scan_en_held = {"func": "0", "shift": None}
 
 failures = []
 
@@ -30,7 +34,7 @@ def digest(path):
 
 
 names = [design + suffix for suffix in [".gds", ".lef", ".v", ".pins"]]
-names += ["%s_%s.lib" % (design, corner) for corner in corners]
+names += ["%s_%s_%s.lib" % (design, mode, corner) for mode, corner in itertools.product(modes, corners)]
 names += ["%s_%s.spef" % (design, corner) for corner in corners]
 names += ["%s_%s.sdc" % (design, mode) for mode in modes]
 missing = [name for name in names if not os.path.isfile(os.path.join(views, name))
@@ -125,27 +129,33 @@ for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", lef, 
     edges.setdefault(edge, []).append((found[0] if edge in ("north", "south") else found[1], name))
 print("views check: LEF pins against the frozen outline of %s" % outline_path)
 
-# Liberty: every port, and the corner's conditions
-for corner, (temperature, voltage) in corners.items():
-    liberty = read("%s_%s.lib" % (design, corner))
+# Liberty, one model a mode and corner: its library name, every port, and the corner's conditions
+for mode, corner in itertools.product(modes, corners):
+    temperature, voltage = corners[corner]
+    model = "%s %s" % (mode, corner)
+    liberty = read("%s_%s_%s.lib" % (design, mode, corner))
+    library = re.search(r'^\s*library\s*\(\s*"?([^")]+)"?\s*\)', liberty, re.M)
+    if not library or library.group(1) != "%s_%s_%s" % (design, mode, corner):
+        fail("%s Liberty is the library %s, not %s_%s_%s" % (model, library.group(1) if library else None, design,
+                                                            mode, corner))
     if not re.search(r'cell\s*\(\s*"?%s"?\s*\)' % design, liberty):
-        fail("%s Liberty has no cell %s" % (corner, design))
+        fail("%s Liberty has no cell %s" % (model, design))
     pins = {}
     for name, body in re.findall(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{(.*?)\}', liberty, re.S):
         direction = re.search(r"direction\s*:\s*(\w+)", body)
         pins[name] = direction.group(1) if direction else ""
     for name in sorted(set(ports) - set(pins)):
-        fail("%s Liberty lacks port %s" % (corner, name))
+        fail("%s Liberty lacks port %s" % (model, name))
     for name in sorted(set(pins) - set(ports)):
-        fail("%s Liberty pin %s is no port of the netlist" % (corner, name))
+        fail("%s Liberty pin %s is no port of the netlist" % (model, name))
     for name in sorted(set(pins) & set(ports)):
         if pins[name] != ports[name]:
-            fail("%s Liberty pin %s is %s, the netlist's port %s" % (corner, name, pins[name], ports[name]))
+            fail("%s Liberty pin %s is %s, the netlist's port %s" % (model, name, pins[name], ports[name]))
     nominal = {key: float(value) for key, value in re.findall(r"nom_(temperature|voltage)\s*:\s*([-\d.]+)", liberty)}
     if nominal.get("temperature") != temperature or nominal.get("voltage") != voltage:
-        fail("%s Liberty is at %s C and %s V, not %s C and %s V" % (corner, nominal.get("temperature"),
+        fail("%s Liberty is at %s C and %s V, not %s C and %s V" % (model, nominal.get("temperature"),
              nominal.get("voltage"), temperature, voltage))
-    print("views check: %s Liberty, %d pins, %s C, %s V" % (corner, len(pins), nominal.get("temperature"),
+    print("views check: %s Liberty, %d pins, %s C, %s V" % (model, len(pins), nominal.get("temperature"),
           nominal.get("voltage")))
 
 # SPEF of this design, and the constraints of each mode
@@ -158,6 +168,10 @@ for mode, period in modes.items():
     clock = re.search(r"create_clock -name clk -period ([\d.]+)", sdc)
     if not clock or float(clock.group(1)) != period:
         fail("%s SDC has no clock clk of %.0f ps" % (mode, period))
+    held = re.findall(r"^set_case_analysis (\S+) \[get_ports \{?scan_en\}?\]", sdc, re.M)
+    if held != ([scan_en_held[mode]] if scan_en_held[mode] else []):
+        fail("%s SDC holds scan_en at %s, not %s" % (mode, " and ".join(held) or "no value",
+                                                     scan_en_held[mode] or "no value"))
 
 # pin order: every port once, and each edge of the LEF in the file's order (west to east, south to north)
 order = []

@@ -1,27 +1,24 @@
 #!/usr/bin/env python3
-"""Port timing of the hand-off Liberty models against the stream budgets.
-
-For each corner's model it gives the setup and hold requirement of each input group, the
-clock-to-output delay of each output group and the clock insertion, all at a clock and data
-transition of 20 ps and a load of 5 fF. It then checks, with the model's own insertion, that an
-input arriving 400 ps after the clock reaches the registers and an output captured 450 ps before
-the next edge meet setup at SS and hold at SS and FF. The latest insertion is taken where it
-hurts setup of inputs and hold of outputs, and the earliest where it hurts the others.
-"""
 import os
 import re
 import sys
 
 DESIGN = "shimla_me"
-PERIOD = 1000.0
 SETUP_UNCERTAINTY = 30.0
 HOLD_UNCERTAINTY = 8.0
-INPUT_BUDGET = 400.0
-OUTPUT_BUDGET = 450.0
 TRANSITION = 20.0
 LOAD = 5.0
 GROUPS = ["feat_tdata", "feat_tuser", "feat_tlast", "feat_tvalid", "feat_tready", "flow_tdata", "flow_tuser",
           "flow_tlast", "flow_tvalid", "flow_tready", "rst_n", "scan_en", "scan_in", "scan_out"]
+STREAMS = ["feat_tdata", "feat_tuser", "feat_tlast", "feat_tvalid", "feat_tready", "flow_tdata", "flow_tuser",
+           "flow_tlast", "flow_tvalid", "flow_tready", "rst_n"]
+
+# period, input and output budgets (ps), the groups that must have arcs, and those held constant
+MODES = {
+    "func": {"period": 1000.0, "input": 400.0, "output": 450.0, "timed": STREAMS, "held": ["scan_en"]},
+    "shift": {"period": 10000.0, "input": 4000.0, "output": 4000.0, "timed": ["scan_en", "scan_in", "scan_out"],
+              "held": []},
+}
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.+\-!\[\]$]+|[(){}:;,]')
 
 
@@ -121,7 +118,9 @@ def group_of(pin):
     return base
 
 
-def corner_figures(path):
+def model_figures(path):
+    if not os.path.isfile(path):
+        raise SystemExit("views timing: FAIL, %s is missing" % path)
     with open(path) as file:
         library = parse(file.read())
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
@@ -132,9 +131,13 @@ def corner_figures(path):
               "input_net_transition": TRANSITION, "total_output_net_capacitance": LOAD}
     figures = {}
     insertion = {}
-    pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
-    for pin in pins:
+    pins = [(pin, pin.attributes.get("direction")) for pin in cells[0].find("pin")]
+    pins += [(pin, pin.attributes.get("direction", bus.attributes.get("direction")))
+             for bus in cells[0].find("bus") for pin in bus.find("pin")]
+    for pin, direction in pins:
         name = pin.args[0]
+        if name != "clk":
+            figures[name] = {"direction": direction}
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type")
             tables = [table for table in timing.groups
@@ -147,7 +150,7 @@ def corner_figures(path):
                 continue
             if name == "clk" or timing.attributes.get("related_pin") != "clk":
                 continue
-            entry = figures.setdefault(group_of(name), {})
+            entry = figures[name]
             if kind in ("setup_rising", "hold_rising"):
                 entry[kind] = max(entry.get(kind, -1e9), max(values))
             elif kind == "rising_edge" and "sdf_cond" in timing.attributes:
@@ -159,41 +162,87 @@ def corner_figures(path):
     return figures, insertion["min_clock_tree_path"], insertion["max_clock_tree_path"]
 
 
+def group_figures(figures):
+    groups = {}
+    for name, entry in figures.items():
+        group = groups.setdefault(group_of(name), {})
+        for kind in ("setup_rising", "hold_rising", "late"):
+            if kind in entry:
+                group[kind] = max(group.get(kind, -1e9), entry[kind])
+        if "early" in entry:
+            group["early"] = min(group.get("early", 1e9), entry["early"])
+    return groups
+
+
+def missing_arcs(figures, group):
+    missing = []
+    for name, entry in sorted(figures.items()):
+        if group_of(name) != group:
+            continue
+        needed = ("setup_rising", "hold_rising") if entry["direction"] == "input" else ("early", "late")
+        missing += ["%s %s" % (name, kind) for kind in needed if kind not in entry]
+    return missing
+
+
 def main():
     views = sys.argv[1]
     failures = 0
     rows = []
-    for corner in ("SS", "TT", "FF"):
-        figures, early_clock, late_clock = corner_figures(os.path.join(views, "%s_%s.lib" % (DESIGN, corner)))
-        print("views timing: %s clock insertion %.1f to %.1f ps" % (corner, early_clock, late_clock))
-        for group in GROUPS:
-            entry = figures.get(group)
-            if not entry:
-                print("views timing: %s %s has no arc in the functional mode" % (corner, group))
-                continue
-            checks = []
-            if "setup_rising" in entry:
-                setup = PERIOD - SETUP_UNCERTAINTY - (late_clock + INPUT_BUDGET + entry["setup_rising"])
-                hold = early_clock + INPUT_BUDGET - entry["hold_rising"] - HOLD_UNCERTAINTY
-                hold_at_zero = early_clock - entry["hold_rising"] - HOLD_UNCERTAINTY
-                checks = [("setup", setup, corner == "SS"), ("hold", hold, corner in ("SS", "FF")),
-                          ("hold at 0 ps", hold_at_zero, corner in ("SS", "FF"))]
-                rows.append((corner, group, "input", entry["setup_rising"], entry["hold_rising"], setup, hold,
-                             hold_at_zero))
-            if "late" in entry:
-                setup = early_clock + PERIOD - SETUP_UNCERTAINTY - OUTPUT_BUDGET - entry["late"]
-                hold = entry["early"] - late_clock - HOLD_UNCERTAINTY
-                checks = [("setup", setup, corner == "SS"), ("hold", hold, corner in ("SS", "FF"))]
-                rows.append((corner, group, "output", entry["early"], entry["late"], setup, hold, None))
-            for name, slack, judged in checks:
-                if judged and slack < 0:
+    for mode, budget in MODES.items():
+        period, input_budget, output_budget = budget["period"], budget["input"], budget["output"]
+        for corner in ("SS", "TT", "FF"):
+            figures, early_clock, late_clock = model_figures(os.path.join(views, "%s_%s_%s.lib" % (DESIGN, mode,
+                                                                                                   corner)))
+            groups = group_figures(figures)
+            print("views timing: %s %s clock insertion %.1f to %.1f ps" % (mode, corner, early_clock, late_clock))
+
+            # every arc on each pin of a group that the mode times or that has arcs, and none where it holds a pin
+            for group in GROUPS:
+                if group in budget["timed"] and not groups.get(group):
                     failures += 1
-                    print("views timing: FAIL %s %s %s slack %.1f ps" % (corner, group, name, slack))
-    print("views timing: corner, group, kind, setup or earliest, hold or latest | slack of setup, hold, hold at 0 ps")
-    for corner, group, kind, first, second, setup, hold, hold_at_zero in rows:
+                    print("views timing: FAIL %s %s %s has no arc" % (mode, corner, group))
+                    continue
+                if group in budget["held"] or not groups.get(group):
+                    continue
+                missing = missing_arcs(figures, group)
+                if missing:
+                    failures += 1
+                    print("views timing: FAIL %s %s %s lacks %d arcs, first %s" % (mode, corner, group, len(missing),
+                                                                                 missing[0]))
+            for group in budget["held"]:
+                if groups.get(group):
+                    failures += 1
+                    print("views timing: FAIL %s %s %s is held constant but has arcs" % (mode, corner, group))
+
+            # the latest insertion where it hurts setup of inputs and hold of outputs, the earliest elsewhere
+            for group in GROUPS:
+                entry = groups.get(group)
+                if not entry:
+                    continue
+                checks = []
+                if "setup_rising" in entry and "hold_rising" in entry:
+                    setup = period - SETUP_UNCERTAINTY - (late_clock + input_budget + entry["setup_rising"])
+                    hold = early_clock + input_budget - entry["hold_rising"] - HOLD_UNCERTAINTY
+                    hold_at_zero = early_clock - entry["hold_rising"] - HOLD_UNCERTAINTY
+                    checks = [("setup", setup, corner == "SS"), ("hold", hold, corner in ("SS", "FF")),
+                              ("hold at 0 ps", hold_at_zero, corner in ("SS", "FF"))]
+                    rows.append((mode, corner, group, "input", entry["setup_rising"], entry["hold_rising"], setup,
+                                 hold, hold_at_zero))
+                if "early" in entry and "late" in entry:
+                    setup = early_clock + period - SETUP_UNCERTAINTY - output_budget - entry["late"]
+                    hold = entry["early"] - late_clock - HOLD_UNCERTAINTY
+                    checks = [("setup", setup, corner == "SS"), ("hold", hold, corner in ("SS", "FF"))]
+                    rows.append((mode, corner, group, "output", entry["early"], entry["late"], setup, hold, None))
+                for name, slack, judged in checks:
+                    if judged and slack < 0:
+                        failures += 1
+                        print("views timing: FAIL %s %s %s %s slack %.1f ps" % (mode, corner, group, name, slack))
+    print("views timing: mode, corner, group, kind, setup or earliest, hold or latest | "
+          "slack of setup, hold, hold at 0 ps")
+    for mode, corner, group, kind, first, second, setup, hold, hold_at_zero in rows:
         last = "%8.1f" % hold_at_zero if hold_at_zero is not None else "%8s" % "-"
-        print("views timing: %s %-11s %-6s %8.1f %8.1f | %8.1f %8.1f %s" % (corner, group, kind, first, second, setup,
-                                                                           hold, last))
+        print("views timing: %-5s %s %-11s %-6s %8.1f %8.1f | %8.1f %8.1f %s" % (mode, corner, group, kind, first,
+                                                                                second, setup, hold, last))
     if failures:
         print("views timing: FAIL, %d checks missed" % failures)
         sys.exit(1)

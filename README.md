@@ -117,9 +117,9 @@ These items stay open:
 - The Liberty models hold the functional mode only. The scan shift mode is
   timed by sign-off at the block and not by the models.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
-and pin order) are built by `make views` into `build/views` and are not
-committed. The integration notes give the data sheet and the port timing
+The hand-off views (GDS, LEF, Liberty for each mode at SS, TT and FF, netlist,
+SPEF, SDC and pin order) are built by `make views` into `build/views` and are
+not committed. The integration notes give the data sheet and the port timing
 that the SoC needs.
 
 ## Documents
