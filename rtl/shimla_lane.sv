@@ -17,10 +17,11 @@ module shimla_lane (
   localparam int TREE_W = 19;
   localparam int SUM_W = 20;
 
-  // each product is a non-negative row sum plus the constant 2^8 - 2^15, with
-  // the sign terms inverted, so the carry-save rows need no sign extension.
-  // the 16 constants of a group are added once, with half 0
-  localparam logic [SUM_W-1:0] GROUP_OFFSET = SUM_W'(2 * CHANNELS * (256 - 32768));
+  // each product is four radix-4 digit rows with their sign bits inverted, so every row is
+  // its value plus 2^9 and needs no sign extension; the rows of a product exceed it by
+  // 2^9 (1 + 4 + 16 + 64), and the 16 excesses of a group are taken off once, with half 0
+  localparam int PRODUCT_EXCESS = 512 * 85;
+  localparam logic [SUM_W-1:0] GROUP_OFFSET = SUM_W'(-2 * CHANNELS * PRODUCT_EXCESS);
 
   typedef struct packed {
     logic [PAIR_W-1:0] sum;
@@ -70,8 +71,8 @@ module shimla_lane (
   logic requant_clk;
 
   logic [63:0] reference_operand;
-  logic [PAIR_W-2:0] pair_sums [PAIRS];
-  logic [PAIR_W-3:0] pair_carries [PAIRS];
+  logic [PAIR_W-1:0] pair_sums [PAIRS];
+  logic [PAIR_W-4:0] pair_carries [PAIRS];
   logic [TREE_W-1:0] tree_sum;
   logic [TREE_W-3:0] tree_carry;
   logic signed [SUM_W-1:0] group_sum;
@@ -148,55 +149,78 @@ module shimla_lane (
     reference_operand <= bank_rdata;
   end
 
-  // two products per channel pair, each reduced to two rows, then the pair to two rows
+  // two products per channel pair, each as four radix-4 digit rows of the reference byte, and
+  // the nine rows of the pair reduced to two; the digits come from the lane's own reference
+  // register, so the shared current register, which has the longer wire, drives only the selects
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    pair_rows_t reduced [2];
-    pair_rows_t level5;
-    pair_rows_t level6;
+    logic [PAIR_W-1:0] rows [9];
+    logic [1:0] last_negative;
+    pair_rows_t level1 [3];
+    pair_rows_t level2_a;
+    pair_rows_t level2_b;
+    pair_rows_t level3;
+    pair_rows_t level4;
 
     for (genvar side = 0; side < 2; side++) begin : g_product
       localparam int CHANNEL = 2 * pair + side;
       logic [7:0] reference_byte;
       logic [7:0] current_byte;
-      logic [PAIR_W-1:0] rows [8];
-      pair_rows_t level1_a;
-      pair_rows_t level1_b;
-      pair_rows_t level2_a;
-      pair_rows_t level2_b;
-      pair_rows_t level3;
+      logic [PAIR_W-1:0] digit_rows [4];
+      logic [3:0] negative;
 
       assign reference_byte = reference_operand[8*CHANNEL +: 8];
       assign current_byte = current[8*CHANNEL +: 8];
 
+      // a digit takes 0, 1 or 2 times the current byte, inverted when negative; the +1 of a
+      // negative digit goes into a free low bit of the next row
       always_comb begin
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          logic [7:0] partial;
-          partial = {8{reference_byte[bit_index]}} & current_byte;
-          if (bit_index == 7) begin
-            partial = partial ^ 8'h7f;
+        for (int digit = 0; digit < 4; digit++) begin
+          logic high;
+          logic middle;
+          logic low;
+          logic [9:0] multiple;
+          high = reference_byte[2*digit+1];
+          middle = reference_byte[2*digit];
+          low = (digit == 0) ? 1'b0 : reference_byte[2*digit-1];
+          if (middle ^ low) begin
+            multiple = {{2{current_byte[7]}}, current_byte};
+          end else if ((high & !middle & !low) | (!high & middle & low)) begin
+            multiple = {current_byte[7], current_byte, 1'b0};
           end else begin
-            partial = partial ^ 8'h80;
+            multiple = '0;
           end
-          rows[bit_index] = PAIR_W'(partial) << bit_index;
+          multiple = multiple ^ {10{high}};
+          multiple[9] = !multiple[9];
+          negative[digit] = high;
+          digit_rows[digit] = PAIR_W'(multiple) << (2 * digit);
+          if (digit > 0) begin
+            digit_rows[digit][2*digit-2] = negative[digit-1];
+          end
         end
       end
 
-      assign level1_a = pair_compress(rows[0], rows[1], rows[2]);
-      assign level1_b = pair_compress(rows[3], rows[4], rows[5]);
-      assign level2_a = pair_compress(level1_a.sum, level1_a.carry, level1_b.sum);
-      assign level2_b = pair_compress(level1_b.carry, rows[6], rows[7]);
-      assign level3 = pair_compress(level2_a.sum, level2_a.carry, level2_b.sum);
-      assign reduced[side] = pair_compress(level3.sum, level3.carry, level2_b.carry);
+      for (genvar digit = 0; digit < 4; digit++) begin : g_row
+        assign rows[4*side+digit] = digit_rows[digit];
+      end
+      assign last_negative[side] = negative[3];
     end
 
-    assign level5 = pair_compress(reduced[0].sum, reduced[0].carry, reduced[1].sum);
-    assign level6 = pair_compress(level5.sum, level5.carry, reduced[1].carry);
+    // the +1 of each product's last digit, both at bit 6
+    assign rows[8] = PAIR_W'({last_negative[0] & last_negative[1], last_negative[0] ^ last_negative[1]}) << 6;
 
-    // the top bit of the sum row and the two low bits of the carry row are always zero and are
-    // not stored; the carry row is stored shifted down by two
+    assign level1[0] = pair_compress(rows[0], rows[1], rows[2]);
+    assign level1[1] = pair_compress(rows[3], rows[4], rows[5]);
+    assign level1[2] = pair_compress(rows[6], rows[7], rows[8]);
+    assign level2_a = pair_compress(level1[0].sum, level1[0].carry, level1[1].sum);
+    assign level2_b = pair_compress(level1[1].carry, level1[2].sum, level1[2].carry);
+    assign level3 = pair_compress(level2_a.sum, level2_a.carry, level2_b.sum);
+    assign level4 = pair_compress(level3.sum, level3.carry, level2_b.carry);
+
+    // the three low bits of the carry row are always zero and are not stored; the carry row is
+    // stored shifted down by three
     always_ff @(posedge product_clk) begin
-      pair_sums[pair] <= level6.sum[PAIR_W-2:0];
-      pair_carries[pair] <= level6.carry[PAIR_W-1:2];
+      pair_sums[pair] <= level4.sum;
+      pair_carries[pair] <= level4.carry[PAIR_W-1:3];
     end
   end
 
@@ -210,7 +234,7 @@ module shimla_lane (
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
       rows[2*pair] = TREE_W'(pair_sums[pair]);
-      rows[2*pair+1] = TREE_W'({pair_carries[pair], 2'b00});
+      rows[2*pair+1] = TREE_W'({pair_carries[pair], 3'b000});
     end
   end
 
