@@ -83,6 +83,7 @@ puts "vt recovery: [llength $candidates] candidates off the clock network"
 
 # most setup slack first, each swap timed at once against every path through the cell
 set swapped [dict create]
+set timing_names [dict create]
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   lassign $candidate inst stem vt setup hold slew
   set original [$inst getMaster]
@@ -98,26 +99,39 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     lassign [instance_slacks $inst] new_setup new_hold
     if {$new_setup >= $setup_margin && $new_hold >= $hold_floor && [output_slew $inst] <= $slew_ceiling} {
       dict set swapped [$inst getName] [list $vt $target $original]
+      dict set timing_names [get_full_name [get_cells [$inst getName]]] [$inst getName]
       break
     }
     $inst swapMaster $original
   }
 }
 
-# a swap also changes the paths beside it through its load and its edges, so every swap on a path
-# left under a margin, or on a net of that path, is undone, for setup and then for hold
+# a swap also changes the paths beside it through its load and its edges, and the timer takes the
+# slowest edge of all inputs of a cell, so every swap on a path left under a margin, on a net of that
+# path or driving another input of its cells, is undone, for setup and then for hold
+# the timer and the database escape the brackets of generated names differently, so a swapped
+# cell is found by the timer's name of it
 proc undo_swaps {paths} {
-  global block swapped undone
+  global block swapped timing_names undone
   foreach end $paths {
     foreach point [get_property $end points] {
       set pins [list [get_property $point pin]]
-      set net [get_nets -quiet -of_objects [get_property $point pin]]
-      if {$net ne ""} {
+      set nets [get_nets -quiet -of_objects [get_property $point pin]]
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+          lappend nets {*}[get_nets -quiet -of_objects $input]
+        }
+      }
+      foreach net $nets {
         set pins [concat $pins [get_pins -quiet -of_objects $net]]
       }
       foreach pin $pins {
-        set pin [get_full_name $pin]
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![dict exists $timing_names [get_full_name $cell]]} {
+          continue
+        }
+        set name [dict get $timing_names [get_full_name $cell]]
         if {[dict exists $swapped $name]} {
           [$block findInst $name] swapMaster [lindex [dict get $swapped $name] 2]
           dict unset swapped $name
@@ -160,6 +174,11 @@ if {[regexp {VIOLATED} $electrical]} {
   puts $electrical
   error "vt recovery: the swaps break an electrical limit"
 }
+
+# the parasitics and constraints are read again, so that the checks below time the whole design anew
+# rather than by the increments of the swaps and their undoing
+read_spef $::env(ECO_SPEF)
+read_sdc $::env(SDC)
 
 mode_report "func"
 if {[worst_slack -max] < $func_setup_floor || [worst_slack -min] < $func_hold_floor} {
