@@ -6,6 +6,13 @@ synth = "build/shimla_me/1_synth.v"
 def = "build/shimla_me/6_final.def"
 gds = "build/shimla_me/6_final.gds"
 
+# standard-cell power on the workload at TT, 1.0 GHz; the memories' Liberty power and their IR
+# allowance are left out, since both rest on typical-only views
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]

@@ -15,6 +15,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tr
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "the ECO only swaps cells between threshold voltages, off the clock network, so nothing is moved or rerouted"
 
+# standard-cell power on the workload at TT, 1.0 GHz; the memories' Liberty power and their IR
+# allowance are left out, since both rest on typical-only views
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
