@@ -203,7 +203,8 @@ proc undo_move {undo} {
 proc candidate_moves {net early} {
   set moves {}
   set driver [clock_driver $net]
-  set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  # no BUFx2, which could leave a leaf of the slower tree over the clock slew limit
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   if {[is_clock_buffer $driver]} {
     foreach master $sizes {
       if {$master ne [[$driver getMaster] getName]} {
@@ -226,7 +227,7 @@ proc candidate_moves {net early} {
       }
     }
     if {$count > 0} {
-      foreach master {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
         lappend moves [list move_insert $net $master [list [expr {$x / $count}] [expr {$y / $count}]]]
       }
     }

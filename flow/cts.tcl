@@ -15,8 +15,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -max_skew 30
+# leaves aim at a slower edge than the libraries' own 42 ps at SS, so that a leaf drives more registers.
+# the builder's clusters and leaf cells change much with the aim and with small moves of the
+# placement (at 55 ps one placement took 513 buffers and the next 708), and the clock's power
+# followed the count of buffers (runs 20 and 21). A tree is therefore built at each aim, each in
+# a session of its own from this placement (flow/cts_aim.tcl), and the one with the fewest buffers
+# is built here. 60 ps at SS is about 44 ps at TT, against the limit of 60 ps
+source $::env(FLOW_DIR)/clock_tree.tcl
+set best_aim 0
+set best_count 0
+set aims [open $::env(CTS_AIMS)]
+foreach line [split [string trim [read $aims]] \n] {
+  lassign $line aim count
+  puts [format "cts: slew aim %d ps, %d clock buffers" $aim $count]
+  if {$best_aim == 0 || $count < $best_count} {
+    set best_aim $aim
+    set best_count $count
+  }
+}
+close $aims
+build_tree $best_aim
+puts [format "cts: tree built at a slew aim of %d ps" $best_aim]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -45,10 +64,14 @@ estimate_parasitics -placement
 
 # timing repair, the only step that may use SLVT
 unset_dont_use $slvt
-repair_timing -setup
+# only the cells of failing paths are changed, because resizing every cell for slack took about
+# 9,000 cells to LVT and SLVT on paths that met, and with them the power of the lanes (run 21)
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 10
 
-# the shift mode's constraints replace the functional ones for a hold repair of the chains, and then go back
+# the shift mode's constraints replace the functional ones for a hold repair of the chains and of
+# scan_en, and then go back; reading them leaves the functional case analysis on scan_en, so it is lifted first
+unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 10
 read_sdc $::env(SDC)
