@@ -157,6 +157,33 @@ while {[worst_slack -min] < $func_hold_floor} {
     break
   }
 }
+
+# edges merge over every input, so a path can still lose a little through cells further back in its
+# cone; every swap in the fan-in cone of an end still under the base's slack is then undone
+proc undo_cones {delay floor} {
+  global block swapped timing_names undone
+  foreach end [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 100 -endpoint_path_count 1] {
+    foreach cell [get_fanin -to [get_property $end endpoint] -only_cells] {
+      set full [get_full_name $cell]
+      if {![dict exists $timing_names $full]} {
+        continue
+      }
+      set name [dict get $timing_names $full]
+      if {[dict exists $swapped $name]} {
+        [$block findInst $name] swapMaster [lindex [dict get $swapped $name] 2]
+        dict unset swapped $name
+        incr undone
+      }
+    }
+  }
+}
+
+if {[worst_slack -max] < $func_setup_floor} {
+  undo_cones max $func_setup_floor
+}
+if {[worst_slack -min] < $func_hold_floor} {
+  undo_cones min $func_hold_floor
+}
 puts "vt recovery: $undone swaps undone on paths under the margin"
 
 set moves [dict create]
