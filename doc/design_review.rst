@@ -4,7 +4,10 @@ SHIMLA-ME design review
 Each finding below gives a failing case in the plan, its severity and its
 fix, which the plan carries. The last column names the test or run that
 covers the finding. A run that has not been made yet is marked open. Items
-R18 and R19 were found after the first layout.
+R18 and R19 were found after the first layout. Items R20 to R24 come from the
+review of release 1.0, and items R25 to R35 from the reviews of the power
+changes of release 1.1, each made by a reviewer who had no part in the change
+and was given the requirements, this plan and the change.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,7 @@ R18 and R19 were found after the first layout.
        levels or about 1,310 ps in RVT.
      - serious
      - No stage deeper than about six full-adder levels in RVT, and the
-       requantizers in two stages.
+       requantizers in two stages (the lanes' in one since release 1.1, R30).
      - synthesis in RVT and LVT, placed WNS at SS and the Vt-share script
        after repair (``runs/``, stage slacks in run 12 on run 11's layout,
        and 7.8% SLVT before recovery and 1.7% after in run 17)
@@ -159,3 +162,129 @@ R18 and R19 were found after the first layout.
        writes by the same formula (interface specification, Arithmetic).
      - bench run ``test=order_illegal`` with ``expect.lanes4.hex``, run by
        ``scripts/lanes_check.sh`` (run 17)
+   * - R20
+     - The data sheet gave sign-off's ``power_mw`` (81.9 mW) as the block's
+       power, which adds the requirements' IR allowance for each memory
+       (34 mW) on top of the memories' own Liberty power (28.4 mW).
+     - minor
+     - The data sheet and README give the standard cells, the memories by
+       their Liberty model and the IR allowance apart.
+     - integration notes, Data sheet, with the figures of the release run
+   * - R21
+     - The hand-off models held the functional mode only, so the SoC could not
+       time ``scan_en`` into 10,023 scan flops and 138 clock gates, nor the
+       chains at 100 MHz.
+     - serious
+     - One model for each mode and corner, and the views checks extended to
+       them.
+     - ``make views`` (views check and views timing, each seen to fail on a
+       cut arc and on a tight budget)
+   * - R22
+     - ``scan_en`` was held at 1 in shift and 0 in func, so its change between
+       shift and capture was timed in neither mode. Timed, it missed hold by
+       65.6 ps at SS on release 1.0, into two layer-2 flops fed ahead of its
+       buffer tree.
+     - serious
+     - The shift mode times ``scan_en`` with the tester budget, and the flow
+       lifts the functional case analysis before each shift-mode repair and
+       before buffering the ports.
+     - sign-off slack and electrical checks in the shift mode (run 19 and the
+       release run)
+   * - R23
+     - Sign-off's rtl check settled 402 of 30,852 compare points by random
+       cycles only, in the products of layers 1 and 2 and layer 2's channel
+       sum, because synthesis builds a multiply from radix-4 digits.
+     - minor
+     - The products and the channel sum are written as AND rows and a
+       carry-save tree.
+     - sign-off rtl check, every register's next state proved (release run)
+   * - R24
+     - The macro carried no spare cells for metal-only fixes.
+     - minor
+     - 243 spare cells in nine groups, one for each unit (design plan, Spare
+       cells).
+     - scan check, four-state check, equivalence of the placed netlist and
+       sign-off on the release run
+   * - R25
+     - The lanes' new carry rows were stored from bit 2 and bit 1 up, the
+       naming that made run 08's rtl check pair 732 registers one bit off.
+     - serious
+     - Every stored row is numbered from bit 0.
+     - sign-off rtl check (release run)
+   * - R26
+     - The unit page still gave ``cur_half`` in cycle ``A`` after the pair
+       register moved to ``A + 2``, so a unit test written from it would
+       multiply bank channels 0 to 7 by current channels 8 to 15.
+     - minor
+     - The unit page gives ``cur_half`` in ``A + 1``.
+     - unit boundaries page, Sequencer to correlation lanes
+   * - R27
+     - ``scripts/paths_report.tcl`` still looked for ``product_sums``, so the
+       six-level product stage, now the lanes' tightest, went unreported.
+     - minor
+     - It reports ``pair_sums``, ``pair_carries``, ``tree_sum`` and
+       ``group_sum``, and fails on a stage that matches no register.
+     - ``scripts/paths_report.tcl`` on the release layout
+   * - R28
+     - Bit 18 of ``tree_sum`` may be always zero (it stayed zero in 22,000
+       random and extreme groups of the radix-4 rows), so 6 flops may be
+       constant.
+     - minor
+     - None: the flops are kept, because no proof covers the rows of release
+       1.1, and the saving would be 6 of 8,822 flops.
+     - none
+   * - R29
+     - The product stage grew to six full-adder levels behind a pair register
+       that drives 16 gate inputs over two lanes, with 44 ps at placement.
+     - minor
+     - None beyond the plan's limit of six levels; the routed runs decide.
+     - sign-off slack at SS (runs 18 to 20 and the release run)
+   * - R30
+     - A one-stage round, shift and saturate in the lanes was estimated at
+       about 1,000 ps at SS, over the 860 ps stage budget.
+     - serious
+     - None: the placed and routed runs met it, with the lanes' requantizer
+       paths at 5 to 15 ps at placement and positive by sign-off.
+     - sign-off slack at SS (run 20 and the release run)
+   * - R31
+     - The static correlation shift crossed the strip from the ingress into
+       every lane's result register in one cycle once ``shift_q`` was gone.
+     - serious
+     - Each lane keeps a copy of the shift (``shift_local``), loaded every
+       cycle.
+     - sign-off slack at SS (release run)
+   * - R32
+     - The plan and R7 still gave two-stage requantizers, and the
+       verification plan's weight beat of ``test=reset_weights`` still waited
+       78 cycles, one more than with the shorter lane.
+     - minor
+     - R7 and the verification plan name the lanes' one-stage requantizer and
+       77 cycles.
+     - this table, and the verification plan
+   * - R33
+     - With the radix-4 digits taken from the current byte, the digit encoder
+       sat behind the shared pair register and its longer wire, which made
+       the path from it about 50 ps longer than with AND rows (780 against
+       726 ps in a lane-only synthesis), and each odd current bit drove the
+       inversion of a whole row, 26 to 32 gate inputs over the lane pair.
+     - serious
+     - The digits come from the lane's own reference register, so the shared
+       register drives only the selects.
+     - sign-off slack at SS (run 21 and the release run)
+   * - R34
+     - The pair's ``rows`` array was written by two ``always_comb`` blocks and
+       a continuous assignment, which the language forbids for a variable
+       written in ``always_comb``.
+     - minor
+     - Each product writes its own four digit rows, which continuous
+       assignments gather.
+     - elaboration of the RTL without warnings
+   * - R35
+     - The model behind the change checked one pair group and only bit 0 of
+       the carry row.
+     - minor
+     - The digit rows were checked over all 65,536 operand pairs, and the pair
+       and group sums over 1.48 million pair rows and 369,633 groups in a
+       simulation of the lane.
+     - none beyond that simulation and the testbench
+

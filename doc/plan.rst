@@ -138,6 +138,39 @@ macros give read data 218 ps after the clock in their typical view, the only
 one the kit ships, so their arcs are derated by 10% at every corner and every
 figure that rests on them is an estimate.
 
+Lane pipeline
+~~~~~~~~~~~~~
+
+A lane takes one group of eight channels a cycle through six register stages,
+so its costs come ``CORR_LATENCY`` = 6 cycles after the half-1 read.
+
+==========  ===============================================  ======================
+Stage       Work                                             Stored per lane
+==========  ===============================================  ======================
+bank read   the memory's access of the address               (in the memory)
+operand     bank data into the reference operand; the        64 reference bits; the
+            current half into the lane pair's register       pair's 64 are shared
+product     each product as four radix-4 digit rows of       4 x (17 + 14) bits
+            the current byte, the nine rows of a channel
+            pair reduced to two in four full-adder levels
+tree        eight rows to two in four levels                 19 + 17 bits
+sum         final add, and the two halves of a pixel         20 bits
+cost        rounding add, shift and saturation               8 bits
+==========  ===============================================  ======================
+
+A digit row takes 0, 1 or 2 times the reference byte, inverted when the digit
+is negative, with its sign bit inverted so that the row is its value plus
+2^9 and needs no sign extension. The +1 of a negative digit goes into a free
+low bit of the next row, and the two last ones of a pair into a ninth row.
+The rows of a product then exceed it by 2^9 (1 + 4 + 16 + 64) = 43,520, and
+the 16 excesses of a group are taken off once, with half 0. Every row is
+non-negative and a pair's rows total at most 119,808, so 17 bits hold them
+without a lost carry. Only the bits that can be one are stored, numbered from
+bit 0. The lane pair's current register is the current operand of both lanes,
+and it drives only their digit encoders. Layers 1 and 2 build their products
+from the same digit rows with a constant row for the excess, and add the two
+rows into an exact 16-bit product in the same stage.
+
 Clocks and budgets
 ------------------
 
@@ -158,7 +191,8 @@ The longest planned paths are the bank read (218 ps plus 10%, then a short
 wire into the lane operand register), the weight read into its register, the
 current-pixel broadcast (a register stage at each lane pair), the lane
 reduction trees, the layer-1 accumulate loop (a 24-bit add and hold mux,
-about 660 ps in RVT) and the requantizers. No stage holds more than about six
+about 660 ps in RVT) and the requantizers (the lanes' in one stage, the
+layers' in two). No stage holds more than about six
 full-adder levels in RVT (about 640 ps), so that the SLVT cells stay for long
 wires.
 
@@ -177,7 +211,14 @@ clock wiring on M4 to M7, 30 ps of skew within a unit, and port registers within
 arrival stays near the mean. The memories' clock pins join the register tree.
 
 The tree is built from the west-edge root with LVT buffers (BUFx4, BUFx8 and
-BUFx12f). Its estimates use the kit's extraction rules, because plain wire
+BUFx12f). Its leaves aim at a slew of 50 to 60 ps at the registers at SS,
+slower than the libraries' own 42 ps, so that a leaf drives more registers
+and the tree needs fewer buffers (about 500 against 700 to 800). The
+builder's clusters change much with the aim and with small moves of the
+placement, so a tree is built at 50, 55 and 60 ps, each in a session of its
+own from the placement, and the one with the fewest buffers is built again
+(run 21). At 60 ps the slew at TT is about 44 ps, against sign-off's limit of
+60 ps. Its estimates use the kit's extraction rules, because plain wire
 values put clock nets of 12 to 29 registers 11 to 21 ps too early and nets of
 one to ten registers 7 to 13 ps too late, against the mean (run 14), and a
 tree balanced on them spread over 35 to 48 ps within the ingress and layer 1
