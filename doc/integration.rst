@@ -5,7 +5,7 @@ SHIMLA-ME is delivered as a hard macro for the SoC floorplan, where it sits
 between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
-figure comes from run 17 in ``runs/`` (release 1.0) unless another run is
+figure comes from run 22 in ``runs/`` (release 1.1) unless another run is
 named, and the views are those
 that ``make views`` builds from the layout of the leakage recovery ECO.
 
@@ -13,7 +13,7 @@ Data sheet
 ----------
 
 =======================================  ================================================  ============================
-Item                                     Value                                             Source, run 17
+Item                                     Value                                             Source, run 22
 =======================================  ================================================  ============================
 outline                                  312.12 um x 78.03 um (24,354.7 um2), 4:1,         views check, LEF against
                                          long edges north and south                        ``flow/shimla_me.outline``
@@ -22,26 +22,37 @@ pins                                     feature stream north (M5), flow stream 
 supply pins                              VDD and VSS straps on M7, 0.544 um wide,          LEF
                                          5.4 um pitch for each rail, full height
 M8 pitch that the 1% drop rests on       at most 18 um for each rail                       sign-off ir
-static drop of the macro's own grid      0.88% VDD, 0.89% VSS (limit 1% per rail)          sign-off ir
-clock insertion, SS (0.63 V, 100 C)      270 to 327 ps                                     Liberty model
-clock insertion, TT (0.7 V, 25 C)        207 to 255 ps                                     Liberty model
-clock insertion, FF (0.77 V, 0 C)        171 to 214 ps                                     Liberty model
-Vt shares before recovery                RVT 84.4%, LVT 7.8%, SLVT 7.8% of 43,351 cells    Vt share report
-Vt shares after recovery (handed off)    RVT 94.7%, LVT 3.6%, SLVT 1.7%                    Vt share report
-leakage at TT, 25 C, standard cells      33.2 uW before, 14.7 uW after recovery            Vt share report
-leakage at TT, 25 C, decap               0.27 uW (28,876 cells, 63.7 pF)                   decap report, estimate
+static drop of the macro's own grid      0.88% VDD, 0.88% VSS (limit 1% per rail)                        sign-off ir
+clock insertion, SS (0.63 V, 100 C)      234 to 287 ps                                          Liberty model
+clock insertion, TT (0.7 V, 25 C)        176 to 220 ps                                          Liberty model
+clock insertion, FF (0.77 V, 0 C)        143 to 181 ps                                          Liberty model
+Vt shares before recovery                RVT 84.0%, LVT 16.0%, SLVT 0.0% of 42,537 cells   Vt share report
+Vt shares after recovery (handed off)    RVT 95.0%, LVT 5.0%, SLVT 0.0%                                         Vt share report
+leakage at TT, 25 C, standard cells      11.6 uW before, 8.6 uW after recovery       Vt share report
+leakage at TT, 25 C, decap               0.28 uW (28,997 cells, 66.3 pF)                   decap report, estimate
 leakage at TT, 25 C, memories            1,289 uW                                          Vt share report, estimate
-power on the workload at TT              81.9 mW before, 81.7 mW after recovery            sign-off power, estimate
+standard cells on the workload at TT     17.38 mW before, 17.28 mW after recovery      sign-off power, ``power_mw``
+                                                                                           less ``macro_power_mw``
+memories on the workload at TT           28.38 mW, 2.84 mW each, read or idle              sign-off power, Liberty
+                                                                                           model, estimate
+memories' allowance in the IR analysis   34.0 mW (4 mW for each 256 x 64, 2 mW for         requirements, for the IR
+                                         each 128 x 64 memory)                             analysis only
+spare cells                              243 in 9 groups, 28.3 um2 (design plan, Spare     ``flow/spares.tcl``
+                                         cells)
 =======================================  ================================================  ============================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
-to the registers, at a clock transition of 20 ps. Three kinds of figure are
+to the registers, at a clock transition of 20 ps. The power of the macro on
+the workload is the standard cells' figure plus the memories' Liberty figure,
+45.7 mW after recovery. Sign-off's ``power_mw`` (79.8 mW) adds to these the
+IR allowance of each memory, which is a figure for the drop analysis and not
+a power, so it is not the macro's power. Three kinds of figure are
 estimates. The memories have typical-only views, so their leakage, their
-power, their share of the IR drop (4 mW for each 256 x 64 and 2 mW for each
-128 x 64 memory, as the requirements count) and every timing arc through a
-memory are estimates. The decap figures come from a simulation of the kit's
-transistor netlists without layout parasitics. The power figure rests on the
-memories' power as well.
+power, their share of the IR drop and every timing arc through a memory are
+estimates. The memories' Liberty model charges every clock edge, read or
+idle, although their enables are low in every cycle in which they neither
+read nor write. The decap figures come from a simulation of the kit's
+transistor netlists without layout parasitics.
 
 Outline and pins
 ----------------
@@ -68,7 +79,7 @@ Signal pins are on M5 (north and south edges, 24 nm by 240 nm) and M4 (west
 edge, 240 nm by 24 nm). Signal and clock routing inside the macro uses M1 to
 M7, so the top level may route over the macro on M8 and M9 only.
 
-The views check of run 17 held the LEF to the outline. The LEF's size equals
+The views check of run 22 held the LEF to the outline. The LEF's size equals
 the frozen die, its area lies within the limits' die area of 24,354 to
 24,355 um2, every one of its 190 signal pins stands on its frozen edge, layer
 and place, and each edge holds the pin order file's ports in that file's
@@ -94,14 +105,14 @@ cross them. The SoC's M8 pitch over the macro must be at most 18 um for each
 rail, so that at least four straps of each rail cross the strip. Of the
 offsets analysed in run 07, the worst puts the first strap 18 um above the
 core's south edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.88% on VDD
-and 0.89% on VSS, at the bottom weight memory (run 17). With the first grid
+and 0.88% on VSS, at the bottom weight memory (run 22). With the first grid
 (M7 straps every 10.8 um) and a pitch of 36 um the block dropped 4.10% on VDD
 and 4.29% on VSS (run 07), so the SoC's M8 pitch over the macro is a condition
 of its use. The SoC's grid above the M7 pins must stay within the
 other 1%.
 
-Decap fills 60% of the free sites inside the macro: 28,876 cells of the kit's
-RVT decap, 63.7 pF in all, with 0.27 uW of leakage at TT, 25 C (run 17). The
+Decap fills 60% of the free sites inside the macro: 28,997 cells of the kit's
+RVT decap, 66.3 pF in all, with 0.28 uW of leakage at TT, 25 C (run 22). The
 rest of the free sites carries fill.
 
 Clock and reset
@@ -110,10 +121,10 @@ Clock and reset
 ``clk`` enters on the west edge and drives one balanced tree inside the macro.
 The ten memories' clock pins hang on the register tree. The top level sees a
 single clock pin with the insertion delay that the timing views state (see the
-data sheet). Routed, the tree reaches its 10,033 sinks at SS between 311 and
-338 ps by the project's clock report, the mean arrival at the port registers
-is 325 ps, and the 177 port registers lie within -13.5 and +10.4 ps of it
-(run 17). The clock report reads the late arrival at each register, with the
+data sheet). Routed, the tree reaches its 8,832 sinks at SS between 272 and
+299 ps by the project's clock report, the mean arrival at the port registers
+is 287.5 ps, and the 177 port registers lie within -5.4 and +6.5 ps of it
+(run 22). The clock report reads the late arrival at each register, with the
 5% late derate of the constraints, so its range lies above the model's, whose
 earliest end carries the early derate.
 
@@ -136,13 +147,13 @@ every scan flop and the test enable of every clock gate, so that its change
 between shift and capture is covered by the shift models.
 
 The tables give, for each port group and corner, what the functional Liberty
-model of run 17 states at a clock and data transition of 20 ps and a load of
+model of run 22 states at a clock and data transition of 20 ps and a load of
 5 fF: the setup and hold requirement of an input group against the rising edge
 at the ``clk`` pin, and the earliest and latest clock-to-output delay of an
 output group. The tables were produced by ``scripts/views_timing.py``, which
 ``make views`` runs, and are copied here from its output. A negative setup
 requirement means that an input may change after the edge at the ``clk`` pin,
-because the clock reaches the registers some 170 to 330 ps later.
+because the clock reaches the registers some 140 to 290 ps later.
 
 Inputs, with the setup and hold requirement at the ``clk`` pin and the slacks
 of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
@@ -150,27 +161,27 @@ of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
 ===============  ======  =========  ========  ===========  ==========  ==================
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``feat_tdata``   SS      -40.6      192.1     284.0        470.3       70.3
-``feat_tdata``   TT      -56.5      159.8     371.5        439.0       39.0
-``feat_tdata``   FF      -61.2      139.1     417.2        424.2       24.2
-``feat_tuser``   SS      -62.5      188.8     306.0        473.6       73.6
-``feat_tuser``   TT      -67.6      156.2     382.5        442.7       42.7
-``feat_tuser``   FF      -67.5      135.0     423.5        428.3       28.3
-``feat_tlast``   SS      -71.7      169.5     315.2        492.9       92.9
-``feat_tlast``   TT      -75.2      145.0     390.1        453.8       53.8
-``feat_tlast``   FF      -75.4      127.9     431.4        435.4       35.4
-``feat_tvalid``  SS      -35.6      176.1     279.1        486.2       86.2
-``feat_tvalid``  TT      -48.6      147.6     363.6        451.3       51.3
-``feat_tvalid``  FF      -55.8      128.3     411.8        434.9       34.9
-``flow_tready``  SS      94.3       155.4     149.2        506.9       106.9
-``flow_tready``  TT      34.5       137.7     280.4        461.1       61.1
-``flow_tready``  FF      5.0        125.5     351.0        437.8       37.8
-``rst_n``        SS      -65.7      178.5     309.2        483.9       83.9
-``rst_n``        TT      -74.7      146.0     389.7        452.9       52.9
-``rst_n``        FF      -75.0      129.1     431.0        434.2       34.2
-``scan_in``      SS      -50.8      174.5     294.3        487.9       87.9
-``scan_in``      TT      -63.9      146.0     378.9        452.9       52.9
-``scan_in``      FF      -68.6      132.6     424.6        430.7       30.7
+``feat_tdata``   SS      -15.6      164.4     298.8        461.6       61.6
+``feat_tdata``   TT      -34.3      135.1     384.7        433.3       33.3
+``feat_tdata``   FF      -39.0      116.9     427.9        418.1       18.0
+``feat_tuser``   SS      -40.7      140.6     323.9        485.4       85.4
+``feat_tuser``   TT      -49.7      117.6     400.1        450.8       50.8
+``feat_tuser``   FF      -47.4      103.9     436.3        431.1       31.0
+``feat_tlast``   SS      -37.8      142.7     321.0        483.3       83.3
+``feat_tlast``   TT      -47.8      118.8     398.2        449.6       49.6
+``feat_tlast``   FF      -47.0      105.6     436.0        429.3       29.3
+``feat_tvalid``  SS      -26.1      150.7     309.3        475.4       75.4
+``feat_tvalid``  TT      -37.0      122.9     387.4        445.5       45.5
+``feat_tvalid``  FF      -39.8      107.6     428.7        427.4       27.4
+``flow_tready``  SS      133.0      137.4     150.2        488.6       88.6
+``flow_tready``  TT      64.8       113.6     285.6        454.8       54.8
+``flow_tready``  FF      32.2       101.5     356.8        433.4       33.4
+``rst_n``        SS      -104.0     203.1     387.2        422.9       22.9
+``rst_n``        TT      -81.1      146.6     431.5        421.8       21.8
+``rst_n``        FF      -67.9      118.0     456.8        417.0       16.9
+``scan_in``      SS      -17.9      143.6     301.1        482.5       82.5
+``scan_in``      TT      -34.9      116.9     385.3        451.5       51.5
+``scan_in``      FF      -40.9      104.8     429.8        430.1       30.1
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 Outputs, with the earliest and latest clock-to-output delay and the slacks of
@@ -179,24 +190,24 @@ an output captured 450 ps before the next edge:
 ===============  ======  ============  ==========  ===========  ==========
 Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``feat_tready``  SS      459.8         495.6       294.7        125.3
-``feat_tready``  TT      337.0         356.3       370.5        73.9
-``feat_tready``  FF      265.9         277.8       413.4        43.9
-``flow_tdata``   SS      425.4         524.7       265.7        90.9
-``flow_tdata``   TT      317.1         378.5       348.4        54.1
-``flow_tdata``   FF      254.7         295.3       396.0        32.7
-``flow_tuser``   SS      424.7         455.2       335.2        90.2
-``flow_tuser``   TT      316.6         335.2       391.6        53.6
-``flow_tuser``   FF      254.3         266.8       424.5        32.3
-``flow_tlast``   SS      426.7         457.5       332.9        92.2
-``flow_tlast``   TT      318.0         336.6       390.2        55.0
-``flow_tlast``   FF      255.3         267.7       423.5        33.3
-``flow_tvalid``  SS      497.7         525.8       264.6        163.2
-``flow_tvalid``  TT      362.4         380.6       346.2        99.3
-``flow_tvalid``  FF      284.7         297.7       393.6        62.7
-``scan_out``     SS      440.8         500.8       289.6        106.3
-``scan_out``     TT      325.0         362.2       364.7        62.0
-``scan_out``     FF      258.3         284.2       407.1        36.3
+``feat_tready``  SS      457.0         487.7       266.3        162.2
+``feat_tready``  TT      326.7         345.8       350.6        99.1
+``feat_tready``  FF      251.9         265.7       397.3        62.9
+``flow_tdata``   SS      384.4         483.3       270.7        89.6
+``flow_tdata``   TT      280.3         340.6       355.8        52.7
+``flow_tdata``   FF      220.2         259.9       403.1        31.1
+``flow_tuser``   SS      403.0         433.9       320.1        108.2
+``flow_tuser``   TT      292.4         309.6       386.8        64.8
+``flow_tuser``   FF      228.6         240.0       423.0        39.6
+``flow_tlast``   SS      407.3         437.8       316.2        112.5
+``flow_tlast``   TT      294.5         312.1       384.3        66.9
+``flow_tlast``   FF      229.7         241.6       421.4        40.6
+``flow_tvalid``  SS      400.6         435.6       318.4        105.8
+``flow_tvalid``  TT      291.3         311.2       385.2        63.7
+``flow_tvalid``  FF      228.4         241.2       421.8        39.3
+``scan_out``     SS      403.7         450.1       303.9        108.9
+``scan_out``     TT      292.8         319.8       376.6        65.2
+``scan_out``     FF      228.9         246.4       416.6        39.9
 ===============  ======  ============  ==========  ===========  ==========
 
 The slacks show that the budgets are met with the model's own insertion. An
@@ -208,46 +219,40 @@ setup and, with the budget's minimum of 0 ps, at the latest insertion for
 hold. The 30 ps and 8 ps of uncertainty are taken off each check. Every check
 is met, setup at SS and hold at SS and FF. An input that changes as early as
 the clock edge itself (the budget's minimum of 0 ps) still meets hold, by
-70.3 ps at SS and 24.2 ps at FF on ``feat_tdata``.
+22.9 ps at SS and 16.9 ps at FF on ``rst_n``, the least of the groups.
 
 The shift models time the scan ports against the tester budgets, with inputs
 4 ns after the clock, outputs captured 4 ns before the next edge at 10 ns, and
 the same 30 ps and 8 ps of uncertainty. The figures below come from the shift
-models built from the layout of release 1.0 (run 17), in the same conditions
-as the tables above:
+models of run 22, in the same conditions as the tables above:
 
-=============  ======  ==========  ========  ===========  ==========  ==================
-Input          Corner  Setup, ps   Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
-=============  ======  ==========  ========  ===========  ==========  ==================
-``scan_en``    SS      1622.3      331.9     4021.2       3930.5      -69.5
-``scan_en``    TT      1051.0      249.6     4664.0       3949.3      -50.7
-``scan_en``    FF      745.0       206.7     5011.0       3956.6      -43.4
-``scan_in``    SS      -50.8       174.5     5694.3       4087.9      87.9
-``scan_in``    TT      -63.9       146.0     5778.8       4052.9      52.9
-``scan_in``    FF      -68.6       132.6     5824.6       4030.7      30.7
-=============  ======  ==========  ========  ===========  ==========  ==================
+===============  ======  =========  ========  ===========  ==========  ==================
+Input            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
+===============  ======  =========  ========  ===========  ==========  ==================
+``scan_en``      SS      1312.3     125.0     4370.9       4101.0      101.0
+``scan_en``      TT      850.9      106.9     4899.5       4061.5      61.5
+``scan_en``      FF      593.7      98.8      5195.3       4036.2      36.2
+``scan_in``      SS      -17.9      143.6     5701.1       4082.5      82.5
+``scan_in``      TT      -34.9      116.9     5785.3       4051.5      51.5
+``scan_in``      FF      -40.9      104.8     5829.8       4030.1      30.1
+===============  ======  =========  ========  ===========  ==========  ==================
 
-=============  ======  ============  ==========  ===========  ==========
-Output         Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
-=============  ======  ============  ==========  ===========  ==========
-``scan_out``   SS      440.8         500.8       5739.6       106.3
-``scan_out``   TT      325.0         362.2       5814.7       62.0
-``scan_out``   FF      258.3         284.2       5857.1       36.3
-=============  ======  ============  ==========  ===========  ==========
+===============  ======  ============  ==========  ===========  ==========
+Output           Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
+===============  ======  ============  ==========  ===========  ==========
+``scan_out``     SS      403.7         450.1       5753.9       108.9
+``scan_out``     TT      292.8         319.8       5826.6       65.2
+``scan_out``     FF      228.9         246.4       5866.6       39.9
+===============  ======  ============  ==========  ===========  ==========
 
 The requirements of ``scan_in`` and ``scan_out`` equal those of the functional
 models, because a model's arcs do not depend on the period. ``scan_en`` drives
-10,023 scan flops and 138 clock gates through a tree of 436 buffers and
-inverters, and needs 1.6 ns of setup at SS, which is longer than a functional
-period. It is therefore timed at the shift clock only.
-
-``scan_en`` misses hold when it changes at the budget's minimum of 0 ps, by
-69.5 ps at SS and 43.4 ps at FF. Two scan flops of layer 2
-(``window_left[0][16]`` and ``window_center[0][16]``) take their enable from
-the port's own net, ahead of the tree, and the layout of release 1.0 was
-repaired for hold with ``scan_en`` held high in the shift mode, so these paths
-were never repaired. This miss is open, and ``scripts/views_timing.py`` fails
-on it.
+every scan flop and clock gate through a buffer tree, and needs 1.3 ns of
+setup at SS, which is longer than a functional period. It is therefore timed
+at the shift clock only. It meets hold when it changes at the budget's minimum
+of 0 ps, by 101.0 ps at SS and 36.2 ps at FF. On the layout of release 1.0,
+which the flow had repaired with ``scan_en`` held high in the shift mode, it
+missed hold by 65.6 ps at SS by sign-off's timing (run 19).
 
 Views
 -----

@@ -281,6 +281,9 @@ utilization at the floorplan               54.5%
 cells of a unit in its rows                32% to 45%
 =========================================  ====================
 
+The power changes of release 1.1 took 1,219 flops out of the frozen outline,
+so its cells fill 53.0% of the core at the floorplan (run 22).
+
 From west to east the strip holds
 
 1. layer 2 with the line buffer and the egress, with the flow pins on the
@@ -339,6 +342,56 @@ repeaters toward SLVT. After closure an ECO on the routed database swaps cells
 toward RVT until RVT is at least 35% of cells, with setup still met at SS and
 hold at FF. The shares count every standard cell except fill, tap and decap.
 Leakage at TT, 25 C is reported before and after.
+
+Power
+-----
+
+Sign-off's power check times the workload's own gate-level activity on the
+final layout at TT. Its ``power_mw`` adds three parts that are read apart
+here: the standard cells, the memories by their Liberty model (2.84 mW each,
+the same whether a memory reads or idles) and the requirements' allowance for
+each memory in the IR analysis (4 mW for each 256 x 64 and 2 mW for each
+128 x 64 memory, 34 mW in all). Release 1.0 read 81.9 mW, of which 19.52 mW
+were standard cells, 28.39 mW the memories' Liberty power and 34.0 mW the
+allowance. The memories' figures are estimates from typical-only views, so the
+goal of the design is on the standard cells alone: at most 16.5 mW on the
+block and on the ECO's layout (``power_mw - macro_power_mw``, a goal in both
+sign-off configurations).
+
+The memories' enables are already low in every cycle in which a memory is
+neither read nor written, which is what a real memory of this kind needs to
+draw little. No clock gate was added in front of them, because its only gain
+would be in the Liberty model's charge per edge.
+
+The standard cells' power went to the flops (8.72 mW in release 1.0), the
+clock network (3.62 mW) and the other cells (7.18 mW). The lanes' flops are
+clocked in 76% of the workload's cycles and cost 1.3 to 2.2 uW each. The
+measures below were taken in that order, each judged on a routed build with
+sign-off's power check.
+
+================================================  ===================================  ======
+Measure                                           Effect                               Run
+================================================  ===================================  ======
+a channel pair's products reduced to one          1,063 fewer flops, 19.52 to          18
+carry-save pair, only bits that can be one        17.36 mW
+stored, and the lane pair's current register
+as the lanes' current operand
+rounding, shift and saturation of a lane in one   156 fewer flops                      20
+stage
+the clock tree's leaves at a slew aim of 50 to    793 to about 500 buffers, clock      20, 21
+60 ps, the aim with the fewest buffers            3.62 to about 2.7 mW
+radix-4 digit rows in the lanes                   lanes 0.35 mW and repair 0.14 mW     21
+                                                  lower
+setup repair of failing paths only                no SLVT cell, 84% RVT before         21
+                                                  recovery
+================================================  ===================================  ======
+
+The goal is not met. The builds of runs 20 and 21 gave 16.64 to 18.12 mW on
+the block, because the tree, the repair and the SLVT share change from one
+placement to the next by 0.4 to 0.8 mW, and the products of layers 1 and 2,
+written as AND rows so that the comparison with the RTL is proved, cost
+0.18 mW more than plain multiplies. The release's figures are given in the
+README and the integration notes.
 
 Spare cells
 -----------

@@ -21,3 +21,17 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 17-release,2026-12-20,a2c3cbb,sign-off (release),11.0,0,9.3,0,0,13295
 17-release-eco,2026-12-20,a2c3cbb,sign-off (release ECO),11.8,0,9.3,0,0,13295
 17-ci,2026-12-20,68a7837,ci (placement),27.7,0,,,,13007
+18-lane-power,2026-12-20,working tree,sign-off (power; slack failed on shift hold),44.0,0,-38.6,,,12805
+19-scan-enable,2026-12-20,working tree,"sign-off (power, slack, electrical)",18.7,0,9.8,,,12803
+20a-requantizer,2026-12-20,working tree,"sign-off (power, slack)",23.7,0,9.0,,,12737
+20b-shift-copy,2026-12-20,working tree,"sign-off (power, slack)",35.1,0,9.2,,,12795
+20c-power-recovery,2026-12-20,working tree,"sign-off (power, slack)",73.5,0,9.5,,,12792
+20d-tree-area,2026-12-20,working tree,"sign-off (power, slack)",25.6,0,9.7,,,12998
+20e-tree-count,2026-12-20,working tree,"sign-off (power, slack)",24.1,0,8.5,,,12946
+21f-radix4-current,2026-12-20,working tree,"sign-off (power, slack)",25.1,0,10.0,,,12855
+21g-radix4-layers,2026-12-20,working tree,"sign-off (rtl, power, slack)",39.9,0,9.5,,,12919
+21h-radix4-reference,2026-12-20,working tree,"sign-off (rtl, power, slack, electrical)",20.0,0,9.8,,,12900
+21i-failing-paths,2026-12-20,working tree,"sign-off (rtl, power, slack, electrical)",29.3,0,9.6,,,12948
+21j-all-cells,2026-12-20,working tree,sign-off (power),,,,,,12935
+22-record,2026-12-20,4381a7e,sign-off (record; power goal open),29.3,0,9.6,0,0,12948
+22-record-eco,2026-12-20,4381a7e,sign-off (record ECO; power goal open),24.8,0,9.6,0,0,12948
