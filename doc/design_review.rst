@@ -169,7 +169,7 @@ and was given the requirements, this plan and the change.
      - minor
      - The data sheet and README give the standard cells, the memories by
        their Liberty model and the IR allowance apart.
-     - integration notes, Data sheet, with the figures of the release run
+     - integration notes, Data sheet, with the figures of run 22
    * - R21
      - The hand-off models held the functional mode only, so the SoC could not
        time ``scan_en`` into 10,023 scan flops and 138 clock gates, nor the
@@ -188,8 +188,8 @@ and was given the requirements, this plan and the change.
      - The shift mode times ``scan_en`` with the tester budget, and the flow
        lifts the functional case analysis before each shift-mode repair and
        before buffering the ports.
-     - sign-off slack and electrical checks in the shift mode (run 19 and the
-       release run)
+     - sign-off slack and electrical checks in the shift mode (runs 19 and
+       22), and views timing of the shift models (run 22)
    * - R23
      - Sign-off's rtl check settled 402 of 30,852 compare points by random
        cycles only, in the products of layers 1 and 2 and layer 2's channel
@@ -197,20 +197,20 @@ and was given the requirements, this plan and the change.
      - minor
      - The products and the channel sum are written as AND rows and a
        carry-save tree.
-     - sign-off rtl check, every register's next state proved (release run)
+     - sign-off rtl check, every register's next state proved (run 22)
    * - R24
      - The macro carried no spare cells for metal-only fixes.
      - minor
      - 243 spare cells in nine groups, one for each unit (design plan, Spare
        cells).
      - scan check, four-state check, equivalence of the placed netlist and
-       sign-off on the release run
+       sign-off in run 22
    * - R25
      - The lanes' new carry rows were stored from bit 2 and bit 1 up, the
        naming that made run 08's rtl check pair 732 registers one bit off.
      - serious
      - Every stored row is numbered from bit 0.
-     - sign-off rtl check (release run)
+     - sign-off rtl check (run 22)
    * - R26
      - The unit page still gave ``cur_half`` in cycle ``A`` after the pair
        register moved to ``A + 2``, so a unit test written from it would
@@ -237,22 +237,23 @@ and was given the requirements, this plan and the change.
      - The product stage grew to six full-adder levels behind a pair register
        that drives 16 gate inputs over two lanes, with 44 ps at placement.
      - minor
-     - None beyond the plan's limit of six levels; the routed runs decide.
-     - sign-off slack at SS (runs 18 to 20 and the release run)
+     - None beyond the plan's limit of six levels; the radix-4 rows of
+       release 1.1 (R33) take four levels.
+     - sign-off slack at SS (runs 18 to 20 and 22)
    * - R30
      - A one-stage round, shift and saturate in the lanes was estimated at
        about 1,000 ps at SS, over the 860 ps stage budget.
      - serious
      - None: the placed and routed runs met it, with the lanes' requantizer
        paths at 5 to 15 ps at placement and positive by sign-off.
-     - sign-off slack at SS (run 20 and the release run)
+     - sign-off slack at SS (runs 20 and 22)
    * - R31
      - The static correlation shift crossed the strip from the ingress into
        every lane's result register in one cycle once ``shift_q`` was gone.
      - serious
      - Each lane keeps a copy of the shift (``shift_local``), loaded every
        cycle.
-     - sign-off slack at SS (release run)
+     - sign-off slack at SS (run 22)
    * - R32
      - The plan and R7 still gave two-stage requantizers, and the
        verification plan's weight beat of ``test=reset_weights`` still waited
@@ -270,7 +271,7 @@ and was given the requirements, this plan and the change.
      - serious
      - The digits come from the lane's own reference register, so the shared
        register drives only the selects.
-     - sign-off slack at SS (run 21 and the release run)
+     - sign-off slack at SS (runs 21 and 22)
    * - R34
      - The pair's ``rows`` array was written by two ``always_comb`` blocks and
        a continuous assignment, which the language forbids for a variable
