@@ -322,7 +322,7 @@ the strip. At that pitch the block dropped 4.1% at the weight column (run 07),
 where three memories and layer 1 draw from a few landing points. The M7 straps were
 halved to a pitch of 5.4 um and the memories' M5 stripes widened, and the M8
 pitch was set at 18 um, four straps of each rail across the 78 um strip. The
-drop is then 0.88% on VDD and 0.89% on VSS (run 17).
+drop is then 0.88% on VDD and 0.89% on VSS (run 17), and 0.88% on both in run 22.
 
 Decap fills 60% of the free sites once the hold repair on the global routes
 is done, and is placed before detailed routing so that the router routes
@@ -481,5 +481,6 @@ On that build the scan chains held 7 of 1,253 and 1 of 1,252 flops, the
 equivalence of the placed netlist with the RTL was proved, and the project's
 own checks passed (clock report, Vt shares, scan shift, four-state simulation,
 floorplan check and decap report). Sign-off ran its timing and electrical
-checks only. Its equivalence, rtl and layout checks were not run with the
-spares.
+checks only on that build. The release build of run 22 carries the same 243
+spares, and there sign-off's whole run passed with them, its equivalence,
+rtl, DRC and LVS checks included.
