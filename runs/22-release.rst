@@ -63,3 +63,20 @@ The flops fell by 1.99 mW and the clock network by 0.91 mW. The other cells
 rose by 0.76 mW: the layers' products written as AND rows for the proof, the
 buffers that the repair hangs on the lanes' shared current register, and the
 hold buffers of the shift mode's scan hops, which the flow now times.
+
+The release run, ``make -k signoff`` with ``--release`` in a clean checkout of
+commit cd09147, whose build inputs are those of 4381a7e, rebuilt the same
+layouts and repeated every figure of the record. Under the release bars the
+open goal counts as a failure, so both verdicts read FAIL, with every other
+check passed and the record matched::
+
+    PASS  record       18 of 18 items passed
+    FAIL  goals        3 of 4 items passed
+            fail cell_power_mw: 17.385 (at most 16.5)
+    SIGNOFF FAIL shimla_me (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL shimla_me-eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+    views check: PASS
+    views timing: PASS
+
+The project's own checks passed on both layouts in both runs.
+

@@ -35,3 +35,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 21j-all-cells,2026-12-20,working tree,sign-off (power),,,,,,12935
 22-record,2026-12-20,4381a7e,sign-off (record; power goal open),29.3,0,9.6,0,0,12948
 22-record-eco,2026-12-20,4381a7e,sign-off (record ECO; power goal open),24.8,0,9.6,0,0,12948
+22-release,2026-12-20,cd09147,sign-off (release; power goal failed),29.3,0,9.6,0,0,12948
+22-release-eco,2026-12-20,cd09147,sign-off (release ECO; power goal failed),24.8,0,9.6,0,0,12948

@@ -37,7 +37,10 @@ ECO passes every check but one in a clean checkout of commit 4381a7e (run
 22): the goal of at most 16.5 mW of standard-cell power on the workload, which
 stands open in `signoff/pending` with its best figure and cause. Every one of
 the project's own checks passes, and the hand-off views were built from the
-ECO's layout and passed their checks.
+ECO's layout and passed their checks. The release run with `--release` on
+commit cd09147, whose build inputs are those of 4381a7e, repeated every
+figure and matched the record, and counts the open goal as a failure there
+(SIGNOFF FAIL with 28 and 29 checks passed).
 
 Release 1.1 cut the standard-cell power on the workload at TT from 19.52 to
 17.38 mW on the block and from 19.30 to 17.28 mW on the handed-off ECO
