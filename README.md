@@ -12,7 +12,8 @@ one for forward and one for backward flow.
 
 This is release 1.1, built from commit 4381a7e (run 22 in `runs/`), a power
 release of the block of release 1.0 (tag `v1.0`). Later commits up to the tag
-`v1.1` change only the documents and the run records.
+`v1.1` change only the documents, the run records and the reasons given in the
+pending list.
 
 ![layout](doc/layout.png)
 
