@@ -115,7 +115,7 @@ after recovery, and the floorplan check on the block's placement), and the
 hand-off views with their checks. The make target stops after the block's
 sign-off while an item is open, so the ECO's sign-off and the views ran as
 `make -k eco-signoff views` in the same checkout. `.ci/run`, which runs
-`make ci`, passed in a fresh clone of 4381a7e. `scripts/lanes_check.sh` ran
+`make ci`, passed in fresh clones of 4381a7e and of 8feeffe. `scripts/lanes_check.sh` ran
 every testbench run at 4 and 5 lanes on the release RTL, and run 22 ran them
 at 6.
 
