@@ -390,8 +390,10 @@ The goal is not met. The builds of runs 20 and 21 gave 16.64 to 18.12 mW on
 the block, because the tree, the repair and the SLVT share change from one
 placement to the next by 0.4 to 0.8 mW, and the products of layers 1 and 2,
 written as AND rows so that the comparison with the RTL is proved, cost
-0.18 mW more than plain multiplies. The release's figures are given in the
-README and the integration notes.
+0.18 mW more than plain multiplies. Release 1.1 (run 22, built from commit 4381a7e) reads
+17.38 mW on the block and 17.28 mW on the ECO's layout, against 19.52 mW and
+19.30 mW for release 1.0 (run 17), and the goal stands open in
+``signoff/pending``.
 
 Spare cells
 -----------
