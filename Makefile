@@ -23,7 +23,7 @@ export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-base project-checks \
-  clock-report vt-share scan-check four-state-check floorplan-check decap-report layout-image FORCE
+  clock-report vt-share scan-check four-state-check floorplan-check decap-report layout-image power-breakdown FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -152,6 +152,15 @@ decap-report: $(RESULTS)/6_final.def
 	  status=$$?; grep "^decap report" $(LOGS)/decap_report.log; exit $$status
 
 project-checks: clock-report vt-share scan-check four-state-check floorplan-check decap-report
+
+# standard-cell power on the workload by unit and class, clock gates' open share and free-running registers,
+# from the power and activity that sign-off's power check wrote
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+power-breakdown: $(RESULTS)/6_final.def
+	BREAKDOWN_DEF=$< BREAKDOWN_POWER=$(SIGNOFF_OUT)/power/instances.tsv BREAKDOWN_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+	  $(OPEN_PNR) scripts/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1; \
+	  status=$$?; grep "^power breakdown" $(LOGS)/power_breakdown.log; exit $$status
 
 # the documents' layout picture, from the final layout, without wires and in sixteen colours
 layout-image: $(RESULTS)/6_final.def
