@@ -12,6 +12,7 @@
     "rtl/shimla_layer2.sv",
     "rtl/shimla_egress.sv",
     "rtl/shimla_requant.sv",
+    "rtl/shimla_product.sv",
     "rtl/shimla_sram_256x64.sv",
     "rtl/shimla_sram_128x64.sv",
     "rtl/shimla_clock_gate.sv"

@@ -33,21 +33,21 @@ module shimla_layer1
   localparam int MEMORIES = weight_memories(LANES);
   localparam int CHANNELS = 8;
   localparam int BIAS_W = 22;
-  localparam int PRODUCT_W = 16;
   localparam int ACC_W = 24;
 
-  // three products of at most 2^14 each still fit 17 bits
-  localparam int PRODUCT_SUM_W = 17;
-
-  // row 0 fills only bits 0 to 7, so it also carries the constant 2^8 - 2^15
-  // (bits 8 and 15 modulo 2^16) that the inverted sign terms of the rows leave out
-  localparam logic [PRODUCT_W-1:0] PRODUCT_OFFSET = 16'h8100;
+  // the rows of a product exceed it by 2^15 - 2^8 and are never negative, so the rows of
+  // a cycle's products add to less than 2^18 and reduce to two vectors of 18 bits that
+  // are kept apart; every vector has the same number of multiply cycles, so the bias
+  // register holds the bias less the excess of a whole vector
+  localparam int PAIR_W = 18;
+  localparam int PRODUCT_EXCESS = 32768 - 256;
+  localparam int VECTOR_EXCESS = 2 * groups_per_vector(LANES) * MEMORIES * PRODUCT_EXCESS;
 
   // cycles after the group's A0 cycle: costs at the lane outputs, and the
   // result at the outputs of this unit
   localparam int CAPTURE = CORR_LATENCY + 1;
   localparam int ITEM_FIRST = CAPTURE + 1;
-  localparam int OUTPUT = CAPTURE + 7;
+  localparam int OUTPUT = CAPTURE + 6;
 
   typedef struct packed {
     logic             flush;
@@ -67,18 +67,18 @@ module shimla_layer1
   } item_t;
 
   typedef struct packed {
-    logic [PRODUCT_W-1:0] sum;
-    logic [PRODUCT_W-1:0] carry;
-  } product_pair_t;
+    logic [PAIR_W-1:0] sum;
+    logic [PAIR_W-1:0] carry;
+  } pair_t;
 
-  // the carry out of the top bit is dropped, as every sum is taken modulo 2^width
-  function automatic product_pair_t product_compress(
-    input logic [PRODUCT_W-1:0] a,
-    input logic [PRODUCT_W-1:0] b,
-    input logic [PRODUCT_W-1:0] c
+  // the vectors never add to 2^18 or more, so the carry dropped at the top is always zero
+  function automatic pair_t compress(
+    input logic [PAIR_W-1:0] a,
+    input logic [PAIR_W-1:0] b,
+    input logic [PAIR_W-1:0] c
   );
-    product_compress.sum = a ^ b ^ c;
-    product_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    compress.sum = a ^ b ^ c;
+    compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   logic reset;
@@ -100,7 +100,7 @@ module shimla_layer1
   logic [MEMORIES-1:0][63:0] weight_rdata;
   logic [MEMORIES-1:0][63:0] weights;
 
-  logic signed [BIAS_W-1:0] bias [CHANNELS];
+  logic [ACC_W-1:0] bias [CHANNELS];
 
   logic [LANES-1:0][7:0] class_cost;
   logic [MEMORIES-1:0][7:0] first_slot;
@@ -111,13 +111,10 @@ module shimla_layer1
   logic multiply_second;
   logic multiply_restart;
 
-  logic signed [PRODUCT_W-1:0] products [MEMORIES][CHANNELS];
+  logic [PAIR_W-1:0] product_sums [CHANNELS];
+  logic [PAIR_W-1:1] product_carries [CHANNELS];
   logic product_valid;
   logic product_restart;
-
-  logic signed [PRODUCT_SUM_W-1:0] product_sums [CHANNELS];
-  logic sum_valid;
-  logic sum_restart;
 
   logic signed [ACC_W-1:0] accumulators [CHANNELS];
   logic requant_enable;
@@ -125,7 +122,6 @@ module shimla_layer1
   logic slot_clk;
   logic second_clk;
   logic product_clk;
-  logic sum_clk;
   logic accumulate_clk;
   logic requant_clk;
 
@@ -370,13 +366,13 @@ module shimla_layer1
       .gated_clk (bias_clk)
     );
 
-    logic signed [BIAS_W-1:0] bias_q;
+    logic [ACC_W-1:0] bias_q;
 
     always_ff @(posedge bias_clk) begin
       if (reset) begin
-        bias_q <= '0;
+        bias_q <= ACC_W'(-VECTOR_EXCESS);
       end else begin
-        bias_q <= cfg_data[BIAS_W-1:0];
+        bias_q <= ACC_W'(signed'(cfg_data[BIAS_W-1:0])) - ACC_W'(VECTOR_EXCESS);
       end
     end
 
@@ -451,45 +447,42 @@ module shimla_layer1
 
   // written out as AND rows and a carry-save tree, because synthesis builds a plain
   // multiply from radix-4 digits, which the comparison of the netlist with the RTL can't prove
-  for (genvar slot = 0; slot < MEMORIES; slot++) begin : g_slot
-    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-      logic [7:0] cost_operand;
-      logic [7:0] weight_operand;
-      logic [PRODUCT_W-1:0] rows [8];
-      product_pair_t level1_a;
-      product_pair_t level1_b;
-      product_pair_t level2_a;
-      product_pair_t level2_b;
-      product_pair_t level3;
-      product_pair_t level4;
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    logic [PAIR_W-1:0] partial_sums [MEMORIES];
+    logic [PAIR_W-1:0] partial_carries [MEMORIES];
+    pair_t total;
 
-      assign cost_operand = multiply_cost[slot];
-      assign weight_operand = weights[slot][8*channel +: 8];
+    for (genvar slot = 0; slot < MEMORIES; slot++) begin : g_slot
+      shimla_product #(
+        .WIDTH (PAIR_W)
+      ) u_product (
+        .multiplier   (multiply_cost[slot]),
+        .multiplicand (weights[slot][8*channel +: 8]),
+        .sum          (partial_sums[slot]),
+        .carry        (partial_carries[slot])
+      );
+    end
 
-      always_comb begin
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          logic [7:0] partial;
-          partial = {8{cost_operand[bit_index]}} & weight_operand;
-          if (bit_index == 7) begin
-            partial = partial ^ 8'h7f;
-          end else begin
-            partial = partial ^ 8'h80;
-          end
-          rows[bit_index] = PRODUCT_W'(partial) << bit_index;
-        end
-        rows[0] = rows[0] | PRODUCT_OFFSET;
-      end
+    // the products' vectors to two
+    if (MEMORIES == 2) begin : g_two
+      pair_t level1;
 
-      assign level1_a = product_compress(rows[0], rows[1], rows[2]);
-      assign level1_b = product_compress(rows[3], rows[4], rows[5]);
-      assign level2_a = product_compress(level1_a.sum, level1_a.carry, level1_b.sum);
-      assign level2_b = product_compress(level1_b.carry, rows[6], rows[7]);
-      assign level3 = product_compress(level2_a.sum, level2_a.carry, level2_b.sum);
-      assign level4 = product_compress(level3.sum, level3.carry, level2_b.carry);
+      assign level1 = compress(partial_sums[0], partial_carries[0], partial_sums[1]);
+      assign total = compress(level1.sum, level1.carry, partial_carries[1]);
+    end else begin : g_three
+      pair_t level1_a;
+      pair_t level1_b;
+      pair_t level2;
 
-      always_ff @(posedge product_clk) begin
-        products[slot][channel] <= level4.sum + level4.carry;
-      end
+      assign level1_a = compress(partial_sums[0], partial_carries[0], partial_sums[1]);
+      assign level1_b = compress(partial_carries[1], partial_sums[2], partial_carries[2]);
+      assign level2 = compress(level1_a.sum, level1_a.carry, level1_b.sum);
+      assign total = compress(level2.sum, level2.carry, level1_b.carry);
+    end
+
+    always_ff @(posedge product_clk) begin
+      product_sums[channel] <= total.sum;
+      product_carries[channel] <= total.carry[PAIR_W-1:1];
     end
   end
 
@@ -497,47 +490,25 @@ module shimla_layer1
     if (reset) begin
       product_valid <= 1'b0;
       product_restart <= 1'b0;
-      sum_valid <= 1'b0;
-      sum_restart <= 1'b0;
     end else begin
       product_valid <= multiply_first | multiply_second;
       product_restart <= multiply_restart;
-      sum_valid <= product_valid;
-      sum_restart <= product_restart;
     end
   end
 
-  // sum of the W products of each channel
-  shimla_clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (product_valid),
-    .scan_en   (scan_en),
-    .gated_clk (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      logic signed [PRODUCT_SUM_W-1:0] total;
-      total = '0;
-      for (int slot = 0; slot < MEMORIES; slot++) begin
-        total = total + PRODUCT_SUM_W'(products[slot][channel]);
-      end
-      product_sums[channel] <= total;
-    end
-  end
-
-  // accumulate; the bias is the restart value, so the loop stays one add and one mux
+  // accumulate; the bias is the restart value, so the loop stays one carry-save row, one add and one mux
   shimla_clock_gate u_accumulate_gate (
     .clk       (clk),
-    .enable    (sum_valid),
+    .enable    (product_valid),
     .scan_en   (scan_en),
     .gated_clk (accumulate_clk)
   );
 
   always_ff @(posedge accumulate_clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      accumulators[channel] <= (sum_restart ? ACC_W'(bias[channel]) : accumulators[channel])
-                             + ACC_W'(product_sums[channel]);
+      accumulators[channel] <= (product_restart ? bias[channel] : accumulators[channel])
+                             + ACC_W'(product_sums[channel])
+                             + ACC_W'({product_carries[channel], 1'b0});
     end
   end
 
@@ -559,6 +530,11 @@ module shimla_layer1
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !capture |-> cost_valid == '0);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) group_valid && !vector_flush |=> !(group_valid && !vector_flush));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(weight_write & weight_read)));
+
+  // the bias register's excess holds only if every vector runs its groups in order
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) capture |-> captured.first == (captured.index == 5'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   capture |-> captured.last == (captured.index == 5'(groups_per_vector(LANES) - 1)));
 
   // requantize at the end of the vector
   assign requant_enable = (item_valid[OUTPUT-2] & !item_line[OUTPUT-2].flush)

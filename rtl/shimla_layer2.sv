@@ -38,25 +38,11 @@ module shimla_layer2 (
   } prep_state_t;
 
   typedef struct packed {
-    logic [PRODUCT_W-1:0] sum;
-    logic [PRODUCT_W-1:0] carry;
-  } product_pair_t;
-
-  typedef struct packed {
     logic [SUM_W-1:0] sum;
     logic [SUM_W-1:0] carry;
   } total_pair_t;
 
   // the carry out of the top bit is dropped, as every sum is taken modulo 2^width
-  function automatic product_pair_t product_compress(
-    input logic [PRODUCT_W-1:0] a,
-    input logic [PRODUCT_W-1:0] b,
-    input logic [PRODUCT_W-1:0] c
-  );
-    product_compress.sum = a ^ b ^ c;
-    product_compress.carry = ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
   function automatic total_pair_t total_compress(
     input logic [SUM_W-1:0] a,
     input logic [SUM_W-1:0] b,
@@ -506,41 +492,20 @@ module shimla_layer2 (
   // written out as AND rows and a carry-save tree, because synthesis builds a plain
   // multiply from radix-4 digits, which the comparison of the netlist with the RTL can't prove
   for (genvar ch = 0; ch < 8; ch++) begin : g_product
-    logic [7:0]           activation;
-    logic [7:0]           weight_byte;
-    logic [PRODUCT_W-1:0] rows [8];
-    product_pair_t        level1_a;
-    product_pair_t        level1_b;
-    product_pair_t        level2_a;
-    product_pair_t        level2_b;
-    product_pair_t        level3;
-    product_pair_t        level4;
+    logic [PRODUCT_W-1:0] partial_sum;
+    logic [PRODUCT_W-1:0] partial_carry;
 
-    assign activation = select_activation[8 * ch +: 8];
-    assign weight_byte = select_weight[8 * ch +: 8];
+    shimla_product #(
+      .WIDTH  (PRODUCT_W),
+      .OFFSET (PRODUCT_OFFSET)
+    ) u_product (
+      .multiplier   (select_activation[8 * ch +: 8]),
+      .multiplicand (select_weight[8 * ch +: 8]),
+      .sum          (partial_sum),
+      .carry        (partial_carry)
+    );
 
-    always_comb begin
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        logic [7:0] partial;
-        partial = {8{activation[bit_index]}} & weight_byte;
-        if (bit_index == 7) begin
-          partial = partial ^ 8'h7f;
-        end else begin
-          partial = partial ^ 8'h80;
-        end
-        rows[bit_index] = PRODUCT_W'(partial) << bit_index;
-      end
-      rows[0] = rows[0] | PRODUCT_OFFSET;
-    end
-
-    assign level1_a = product_compress(rows[0], rows[1], rows[2]);
-    assign level1_b = product_compress(rows[3], rows[4], rows[5]);
-    assign level2_a = product_compress(level1_a.sum, level1_a.carry, level1_b.sum);
-    assign level2_b = product_compress(level1_b.carry, rows[6], rows[7]);
-    assign level3 = product_compress(level2_a.sum, level2_a.carry, level2_b.sum);
-    assign level4 = product_compress(level3.sum, level3.carry, level2_b.carry);
-
-    assign product_next[ch] = level4.sum + level4.carry;
+    assign product_next[ch] = partial_sum + partial_carry;
   end
 
   shimla_clock_gate u_product_gate (
