@@ -625,17 +625,27 @@ module shimla_layer2 (
     shift_local <= shift;
   end
 
+  // the requantizer's stages load only for a finished sum, and hold in between
+  logic requant_clock;
+
+  shimla_clock_gate u_requant_gate (
+    .clk       (clk),
+    .enable    (acc_done | round_valid),
+    .scan_en   (scan_en),
+    .gated_clk (requant_clock)
+  );
+
   shimla_requant #(
     .IN_W  (ACC_W),
     .OUT_W (16)
   ) u_requant (
-    .clk    (clk),
+    .clk    (requant_clock),
     .value  (acc),
     .shift  (shift_local),
     .result (result)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge requant_clock) begin
     round_vertical <= acc_vertical;
     round_output_first <= acc_output_first;
     round_output_last <= acc_output_last;
