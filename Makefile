@@ -154,11 +154,11 @@ decap-report: $(RESULTS)/6_final.def
 project-checks: clock-report vt-share scan-check four-state-check floorplan-check decap-report
 
 # standard-cell power on the workload by unit and class, clock gates' open share and free-running registers,
-# from the power and activity that sign-off's power check wrote
+# from the layout, power and activity that sign-off's power check read and wrote
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-power-breakdown: $(RESULTS)/6_final.def
-	BREAKDOWN_DEF=$< BREAKDOWN_POWER=$(SIGNOFF_OUT)/power/instances.tsv BREAKDOWN_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+power-breakdown:
+	BREAKDOWN_DEF=$(SIGNOFF_OUT)/layout/final.def BREAKDOWN_POWER=$(SIGNOFF_OUT)/power/instances.tsv BREAKDOWN_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
 	  $(OPEN_PNR) scripts/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1; \
 	  status=$$?; grep "^power breakdown" $(LOGS)/power_breakdown.log; exit $$status
 
