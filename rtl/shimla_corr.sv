@@ -6,7 +6,8 @@ module shimla_corr #(
   input  logic                   scan_en,
   input  logic [LANES-1:0]       lane_read,
   input  logic                   read_half,
-  input  logic [63:0]            cur_half,
+  input  logic                   pixel_load,
+  input  logic [127:0]           pixel,
   input  logic [LANES-1:0][63:0] bank_rdata,
   input  logic [4:0]             shift,
   output logic [LANES-1:0][7:0]  cost,
@@ -17,7 +18,8 @@ module shimla_corr #(
 
   logic reset;
   logic [LANES-1:0] read_q;
-  logic [PAIRS-1:0][63:0] pair_current;
+  logic pixel_load_q;
+  logic [PAIRS-1:0][127:0] pair_current;
 
   always_ff @(posedge clk) begin
     reset <= !rst_west_n;
@@ -26,32 +28,28 @@ module shimla_corr #(
   always_ff @(posedge clk) begin
     if (reset) begin
       read_q <= '0;
+      pixel_load_q <= 1'b0;
     end else begin
       read_q <= lane_read;
+      pixel_load_q <= pixel_load;
     end
   end
 
-  // current pixel half, one register per lane pair, which is the current operand of both lanes;
-  // it loads with the lanes' reference operands, a cycle after the read
+  // the whole current pixel, one register per lane pair, loaded once a vector with the lanes'
+  // first reference operands; the pixel queue's head holds it from the vector's first read
+  // until its last, so the register needs no stage in between, and each lane picks its half
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic pair_read;
     logic current_clk;
-
-    if (2 * pair + 1 < LANES) begin : g_both
-      assign pair_read = read_q[2*pair] | read_q[2*pair+1];
-    end else begin : g_single
-      assign pair_read = read_q[2*pair];
-    end
 
     shimla_clock_gate u_current_gate (
       .clk       (clk),
-      .enable    (pair_read),
+      .enable    (pixel_load_q),
       .scan_en   (scan_en),
       .gated_clk (current_clk)
     );
 
     always_ff @(posedge current_clk) begin
-      pair_current[pair] <= cur_half;
+      pair_current[pair] <= pixel;
     end
   end
 

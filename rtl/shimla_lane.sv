@@ -4,7 +4,7 @@ module shimla_lane (
   input  logic        scan_en,
   input  logic        read,
   input  logic        read_half,
-  input  logic [63:0] current,
+  input  logic [127:0] current,
   input  logic [63:0] bank_rdata,
   input  logic [4:0]  shift,
   output logic [7:0]  cost,
@@ -71,6 +71,7 @@ module shimla_lane (
   logic requant_clk;
 
   logic [63:0] reference_operand;
+  logic [63:0] current_half;
   logic [PAIR_W-1:0] pair_sums [PAIRS];
   logic [PAIR_W-4:0] pair_carries [PAIRS];
   logic [TREE_W-1:0] tree_sum;
@@ -144,14 +145,17 @@ module shimla_lane (
     .gated_clk (requant_clk)
   );
 
-  // reference operand; the current operand is the lane pair's register, loaded in the same cycle
+  // reference operand, and the current pixel's half of the same read from the lane pair's register
   always_ff @(posedge operand_clk) begin
     reference_operand <= bank_rdata;
   end
 
+  assign current_half = operand_half ? current[127:64] : current[63:0];
+
   // two products per channel pair, each as four radix-4 digit rows of the reference byte, and
   // the nine rows of the pair reduced to two; the digits come from the lane's own reference
   // register, so the shared current register, which has the longer wire, drives only the selects
+  // through the half multiplexer
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic [PAIR_W-1:0] rows [9];
     logic [1:0] last_negative;
@@ -169,7 +173,7 @@ module shimla_lane (
       logic [3:0] negative;
 
       assign reference_byte = reference_operand[8*CHANNEL +: 8];
-      assign current_byte = current[8*CHANNEL +: 8];
+      assign current_byte = current_half[8*CHANNEL +: 8];
 
       // a digit takes 0, 1 or 2 times the current byte, inverted when negative; the +1 of a
       // negative digit goes into a free low bit of the next row

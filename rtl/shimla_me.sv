@@ -73,7 +73,7 @@ module shimla_me
 
   logic [LANES-1:0]        lane_read;
   logic                    read_half;
-  logic [63:0]             cur_half;
+  logic                    pixel_load;
   logic [LANES-1:0][7:0]   cost;
   logic [LANES-1:0]        cost_valid;
   logic                    group_valid;
@@ -146,7 +146,6 @@ module shimla_me
     .queue_phase      (queue_phase),
     .queue_row_first  (queue_row_first),
     .queue_flush      (queue_flush),
-    .queue_pixel      (queue_pixel),
     .queue_pop        (queue_pop),
     .hold_valid       (hold_valid),
     .hold_older       (hold_older),
@@ -159,7 +158,7 @@ module shimla_me
     .access_half      (access_half),
     .lane_read        (lane_read),
     .read_half        (read_half),
-    .cur_half         (cur_half),
+    .pixel_load       (pixel_load),
     .group_valid      (group_valid),
     .group_index      (group_index),
     .group_phase      (group_phase),
@@ -198,7 +197,8 @@ module shimla_me
     .scan_en    (scan_en),
     .lane_read  (lane_read),
     .read_half  (read_half),
-    .cur_half   (cur_half),
+    .pixel_load (pixel_load),
+    .pixel      (queue_pixel),
     .bank_rdata (bank_rdata),
     .shift      (cfg_shift_corr),
     .cost       (cost),

@@ -13,7 +13,6 @@ module shimla_sequencer
   input  logic [1:0][2:0]       queue_phase,
   input  logic [1:0]            queue_row_first,
   input  logic [1:0]            queue_flush,
-  input  logic [127:0]          queue_pixel,
   output logic                  queue_pop,
 
   input  logic [LANES-1:0]      hold_valid,
@@ -29,7 +28,7 @@ module shimla_sequencer
 
   output logic [LANES-1:0]      lane_read,
   output logic                  read_half,
-  output logic [63:0]           cur_half,
+  output logic                  pixel_load,
 
   output logic                  group_valid,
   output logic [4:0]            group_index,
@@ -472,46 +471,22 @@ module shimla_sequencer
   // lane and layer-1 control, in the cycle the bank pins see the address
 
   logic output_clock;
-  logic pixel_clock;
-  logic half_clock;
-  logic [63:0] pixel_half;
   logic group_previous;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_read <= '0;
       read_half <= 1'b0;
+      pixel_load <= 1'b0;
       group_valid <= 1'b0;
       group_previous <= 1'b0;
     end else begin
       lane_read <= issue_read;
       read_half <= slot_phase;
+      pixel_load <= !slot_phase && word_slot.valid && !word_slot.flush && word_slot.first;
       group_valid <= !slot_phase && word_slot.valid;
       group_previous <= group_valid;
     end
-  end
-
-  shimla_clock_gate u_pixel_gate (
-    .clk       (clk),
-    .enable    (issue_read != '0),
-    .scan_en   (scan_en),
-    .gated_clk (pixel_clock)
-  );
-
-  always_ff @(posedge pixel_clock) begin
-    pixel_half <= slot_phase ? queue_pixel[127:64] : queue_pixel[63:0];
-  end
-
-  // a second stage, so that the lane pairs' registers load with the bank data
-  shimla_clock_gate u_half_gate (
-    .clk       (clk),
-    .enable    (lane_read != '0),
-    .scan_en   (scan_en),
-    .gated_clk (half_clock)
-  );
-
-  always_ff @(posedge half_clock) begin
-    cur_half <= pixel_half;
   end
 
   shimla_clock_gate u_output_gate (
