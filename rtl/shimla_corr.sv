@@ -17,7 +17,6 @@ module shimla_corr #(
   localparam int PAIRS = (LANES + 1) / 2;
 
   logic reset;
-  logic [LANES-1:0] read_q;
   logic pixel_load_q;
   logic [PAIRS-1:0][127:0] pair_current;
 
@@ -27,10 +26,8 @@ module shimla_corr #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_q <= '0;
       pixel_load_q <= 1'b0;
     end else begin
-      read_q <= lane_read;
       pixel_load_q <= pixel_load;
     end
   end

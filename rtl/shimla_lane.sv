@@ -100,7 +100,7 @@ module shimla_lane (
       read_q <= read;
       read_half_q <= read_half;
       operand_valid <= read_q;
-      operand_half <= read_half_q;
+      operand_half <= read_q ? read_half_q : operand_half;
       product_valid <= operand_valid;
       product_half <= operand_half;
       tree_valid <= product_valid;
@@ -150,6 +150,7 @@ module shimla_lane (
     reference_operand <= bank_rdata;
   end
 
+  // the half flag holds between reads, so that the rows stay still while the lane is idle
   assign current_half = operand_half ? current[127:64] : current[63:0];
 
   // two products per channel pair, each as four radix-4 digit rows of the reference byte, and

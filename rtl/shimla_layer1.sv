@@ -111,8 +111,8 @@ module shimla_layer1
   logic multiply_second;
   logic multiply_restart;
 
-  logic [PAIR_W-1:0] product_sums [CHANNELS];
-  logic [PAIR_W-1:1] product_carries [CHANNELS];
+  logic [PAIR_W-2:0] product_sums [CHANNELS];
+  logic [PAIR_W-3:0] product_carries [CHANNELS];
   logic product_valid;
   logic product_restart;
 
@@ -480,9 +480,11 @@ module shimla_layer1
       assign total = compress(level2.sum, level2.carry, level1_b.carry);
     end
 
+    // the sum vector never reaches bit 17 and the carry vector's bits 0 and 1 are always
+    // zero, so those are not stored, and the stored carry bits are numbered from 0
     always_ff @(posedge product_clk) begin
-      product_sums[channel] <= total.sum;
-      product_carries[channel] <= total.carry[PAIR_W-1:1];
+      product_sums[channel] <= total.sum[PAIR_W-2:0];
+      product_carries[channel] <= total.carry[PAIR_W-1:2];
     end
   end
 
@@ -508,7 +510,7 @@ module shimla_layer1
     for (int channel = 0; channel < CHANNELS; channel++) begin
       accumulators[channel] <= (product_restart ? bias[channel] : accumulators[channel])
                              + ACC_W'(product_sums[channel])
-                             + ACC_W'({product_carries[channel], 1'b0});
+                             + ACC_W'({product_carries[channel], 2'b00});
     end
   end
 
@@ -531,10 +533,17 @@ module shimla_layer1
   assert property (@(posedge clk) disable iff (reset !== 1'b0) group_valid && !vector_flush |=> !(group_valid && !vector_flush));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(weight_write & weight_read)));
 
-  // the bias register's excess holds only if every vector runs its groups in order
+  // the bias register's excess holds only if every vector captures its groups 0 to G - 1, one
+  // every two cycles, with nothing in between
   assert property (@(posedge clk) disable iff (reset !== 1'b0) capture |-> captured.first == (captured.index == 5'd0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    capture |-> captured.last == (captured.index == 5'(groups_per_vector(LANES) - 1)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   capture && !captured.first && !$past(reset, 1) && !$past(reset, 2)
+                   |-> $past(capture, 2) && captured.index == $past(captured.index, 2) + 5'd1);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   $past(capture && !captured.last, 2) && !$past(reset, 1) && !$past(reset, 2)
+                   |-> capture && !captured.first);
 
   // requantize at the end of the vector
   assign requant_enable = (item_valid[OUTPUT-2] & !item_line[OUTPUT-2].flush)
