@@ -32,13 +32,17 @@ Signal             Width  Cycle   Meaning
 =================  =====  ======  =========================================================
 lane_read          N      A       lane ``i`` reads its bank in this cycle
 read_half          1      A       0 for channels 0 to 7, 1 for channels 8 to 15
-cur_half           64     A + 1   the same half of the current pixel
+pixel_load         1      A       the first read of a vector; the lane pairs' registers
+                                  take ``queue_pixel`` at the end of cycle ``A + 2``
 bank_rdata[i]      64     A + 1   read data of bank ``i`` (from ``shimla_refbuf``)
 cost[i]            8      A1 + L  cost of lane ``i`` for the group, register output
 cost_valid[i]      1      A1 + L  lane ``i`` was active in the group
 =================  =====  ======  =========================================================
 
-``L`` is ``CORR_LATENCY``. The correlation shift ``s0`` is a static input.
+``L`` is ``CORR_LATENCY``. The correlation shift ``s0`` is a static input. The head
+of the ingress's pixel queue changes only at a pop, with a vector's last read, or
+at an entry into an empty queue, so it holds the vector's pixel from its first
+read until its last.
 
 Sequencer to layer 1
 --------------------

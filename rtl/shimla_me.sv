@@ -272,4 +272,10 @@ module shimla_me
     .out_taken   (out_taken)
   );
 
+  // the lane pairs take the current pixel two cycles after a vector's first read, so the
+  // queue's head must hold it from that read on
+  assert property (@(posedge clk) disable iff (rst_west_n !== 1'b1)
+                   $past(rst_west_n, 1) && $past(rst_west_n, 2) && (pixel_load || $past(pixel_load))
+                   |-> $stable(queue_pixel));
+
 endmodule
