@@ -82,6 +82,8 @@ Sum                               Largest magnitude                           Bi
 ================================  ==========================================  ======
 16-channel correlation            16 x 2^14 = 262,144                         20
 layer-1 accumulator with bias     81 x 2^14 + 2^21 = 3,424,256                24
+layer-1 product rows of a cycle   3 x (2^14 + 2^15 - 2^8) = 146,688           17, 16
+layer-1 bias register, 6 lanes    -2^21 - 2,731,008 = -4,828,160              24
 layer-2 accumulator with bias     72 x 2^14 + 2^23 = 9,568,256                25
 ================================  ==========================================  ======
 
@@ -148,8 +150,8 @@ so its costs come ``CORR_LATENCY`` = 6 cycles after the half-1 read.
 Stage       Work                                             Stored per lane
 ==========  ===============================================  ======================
 bank read   the memory's access of the address               (in the memory)
-operand     bank data into the reference operand; the        64 reference bits; the
-            current half into the lane pair's register       pair's 64 are shared
+operand     bank data into the reference operand, with the   64 reference bits; the
+            half flag that picks the current pixel's half    pair's 128 are shared
 product     each product as four radix-4 digit rows of       4 x (17 + 14) bits
             the current byte, the nine rows of a channel
             pair reduced to two in four full-adder levels
@@ -166,10 +168,27 @@ The rows of a product then exceed it by 2^9 (1 + 4 + 16 + 64) = 43,520, and
 the 16 excesses of a group are taken off once, with half 0. Every row is
 non-negative and a pair's rows total at most 119,808, so 17 bits hold them
 without a lost carry. Only the bits that can be one are stored, numbered from
-bit 0. The lane pair's current register is the current operand of both lanes,
-and it drives only their digit encoders. Layers 1 and 2 build their products
-from the same digit rows with a constant row for the excess, and add the two
-rows into an exact 16-bit product in the same stage.
+bit 0.
+
+The lane pair's current register holds the whole current pixel. It loads once
+a vector, straight from the head of the ingress's pixel queue, in the cycle in
+which the lanes load their first reference operands, because the head keeps
+the vector's pixel from its first read until its last. Each lane picks the
+half of its reference word through its own 64-bit multiplexer, which drives
+only the lane's digit selects. Before release 1.2 the sequencer registered the
+half of every read twice and the pair register loaded it at every read, so
+that 64 wires along the strip and 320 flops changed every cycle.
+
+Layer 1 builds each product from eight AND rows with inverted sign terms
+(``shimla_product``), which total the product plus 2^15 - 2^8. The rows of a
+channel's three products reduce to two 18-bit vectors in seven full-adder
+levels without a carry add, and those two are registered. The accumulate
+adds both to the running sum through one carry-save row, one 24-bit add and
+the restart multiplexer. Every vector has exactly ``2 G`` multiply cycles of
+``W`` products, so the bias register holds the bias less the excess of a whole
+vector (2,731,008 at 6 lanes). Layer 2 uses the same product module with its
+excess as a constant in the free bits of row 0, and adds the two vectors into
+an exact 16-bit product in the same stage.
 
 Clocks and budgets
 ------------------
@@ -189,9 +208,10 @@ left for logic, wire and setup                     860
 
 The longest planned paths are the bank read (218 ps plus 10%, then a short
 wire into the lane operand register), the weight read into its register, the
-current-pixel broadcast (a register stage at each lane pair), the lane
-reduction trees, the layer-1 accumulate loop (a 24-bit add and hold mux,
-about 660 ps in RVT) and the requantizers (the lanes' in one stage, the
+current-pixel broadcast (from the pixel queue's head to a register at each
+lane pair), the lane
+reduction trees, the layer-1 accumulate loop (a carry-save row, a 24-bit add and the restart
+multiplexer) and the requantizers (the lanes' in one stage, the
 layers' in two). No stage holds more than about six
 full-adder levels in RVT (about 640 ps), so that the SLVT cells stay for long
 wires.

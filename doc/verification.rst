@@ -206,7 +206,7 @@ stream with the case's ``expect.hex``.
    * - ``+test=reset_weights``
      - a reset just after a layer-1 weight beat, then a reload; then a weight beat behind one
        running vector and a reset at each delay from 0 to 99 cycles after its acceptance, which
-       spans the 77 cycles until it is applied at 6 lanes (78 before the lanes' latency fell by one), each followed by a full reload and a stripe whose
+       spans the wait of under 80 cycles until it is applied at 6 lanes, each followed by a full reload and a stripe whose
        first outputs are settled and checked
      - R5
    * - ``+test=uniform``
