@@ -5,9 +5,10 @@ Each finding below gives a failing case in the plan, its severity and its
 fix, which the plan carries. The last column names the test or run that
 covers the finding. A run that has not been made yet is marked open. Items
 R18 and R19 were found after the first layout. Items R20 to R24 come from the
-review of release 1.0, and items R25 to R35 from the reviews of the power
-changes of release 1.1, each made by a reviewer who had no part in the change
-and was given the requirements, this plan and the change.
+review of release 1.0, items R25 to R35 from the reviews of the power
+changes of release 1.1, and items R36 to R43 from the reviews of release 1.2's
+layer-1 products and lane pair register, each made by a reviewer who had no
+part in the change and was given the requirements, this plan and the change.
 
 .. list-table::
    :header-rows: 1
@@ -288,4 +289,70 @@ and was given the requirements, this plan and the change.
        and group sums over 1.48 million pair rows and 369,633 groups in a
        simulation of the lane.
      - none beyond that simulation and the testbench
-
+   * - R36
+     - Layer 1's stored carry vector was numbered from bit 1, the form that
+       failed run 08. The rtl check of a netlist of the change, run on its
+       floorplan, found 312 of 8,578 registers' next states different from
+       the RTL (the stored carries and the accumulators above bit 0).
+     - serious
+     - The stored carry bits are numbered from 0, and the same check then
+       passed.
+     - sign-off's rtl check (run 25)
+   * - R37
+     - The bias register's reset value now holds the excess of a vector
+       (-2,731,008 at 4 and 6 lanes, -3,316,224 at 5). A reset value of 0
+       puts every vector after a reset 2,731,008 off, yet every bench run
+       passes, because each one writes all eight biases after every reset.
+     - minor
+     - None in the design. A case with resets at 0, 3, 9 and 17 cycles into
+       a vector and no bias write after them passed at 4, 5 and 6 lanes and
+       failed on the wrong reset value. The testbench and its cases are
+       locked, so the case is not in the repository.
+     - none in the testbench; a gap
+   * - R38
+     - Bit 17 of the stored sum vector and bit 1 of the carry vector can
+       never be one, so 16 of the 280 new flops were constant.
+     - minor
+     - They are not stored.
+     - synthesis netlist and the rtl check (run 25)
+   * - R39
+     - The first assertions checked only that ``first`` goes with group 0 and
+       ``last`` with group ``G - 1``. A vector with groups 0, 1, 2, 2, 3 to 13
+       passes them and takes off one excess too few.
+     - minor
+     - Two more assertions: each capture but the first follows one two cycles
+       earlier with the index less one, and each capture but the last is
+       followed by one two cycles later. A copy with the wrong step failed
+       the bench.
+     - every bench run
+   * - R40
+     - The plan, the unit page and the verification plan still described the
+       product-sum stage and the 64-bit current half.
+     - minor
+     - All three updated.
+     - this table, the plan, ``doc/units.rst`` and ``doc/verification.rst``
+   * - R41
+     - In a netlist of the change without layout, the layer-1 accumulate loop
+       took 815.3 ps against 795.3 ps before, and the new path from
+       ``cfg_data`` through the excess subtraction into the bias register
+       missed by 42.1 ps, behind one inverter with 25 loads.
+     - minor
+     - None in the RTL; layout repair buffers the inverter's net.
+     - sign-off slack at SS (run 25)
+   * - R42
+     - The pair register takes the pixel from the queue's head two cycles
+       after the first read, with no stage between. A copy that loads one
+       cycle earlier failed the bench, so the margin is exactly one cycle.
+     - minor
+     - An assertion holds the head still from a vector's first read until
+       the pair registers have loaded. A copy whose head loads at every entry
+       failed it.
+     - every bench run
+   * - R43
+     - The placer puts the pair registers of pairs 0 and 2 about 60 to 75 um
+       from their lanes, toward the middle of the strip, so the wire to the
+       lanes falls in the product stage.
+     - minor
+     - None. The product stage met timing with the half multiplexer folded
+       into the digit selects.
+     - sign-off slack at SS (run 25)

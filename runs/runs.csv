@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 22-record-eco,2026-12-20,4381a7e,sign-off (record ECO; power goal open),24.8,0,9.6,0,0,12948
 22-release,2026-12-20,cd09147,sign-off (release; power goal failed),29.3,0,9.6,0,0,12948
 22-release-eco,2026-12-20,cd09147,sign-off (release ECO; power goal failed),24.8,0,9.6,0,0,12948
+23a-layer1-pairs,2026-12-20,d9986a1,sign-off (power and slack),22.2,0,9.0,,,
+23b-current-pixel,2026-12-20,57af842,sign-off (power and slack),21.5,0,9.7,,,
+23c-half-flag,2026-12-20,2898fb6,sign-off (power and slack),35.1,0,9.7,,,
