@@ -160,7 +160,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 power-breakdown:
 	BREAKDOWN_DEF=$(SIGNOFF_OUT)/layout/final.def BREAKDOWN_POWER=$(SIGNOFF_OUT)/power/instances.tsv BREAKDOWN_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
 	  $(OPEN_PNR) scripts/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1; \
-	  status=$$?; grep "^power breakdown" $(LOGS)/power_breakdown.log; exit $$status
+	  status=$$?; grep -E "^(power breakdown|buffer report)" $(LOGS)/power_breakdown.log; exit $$status
 
 # the documents' layout picture, from the final layout, without wires and in sixteen colours
 layout-image: $(RESULTS)/6_final.def

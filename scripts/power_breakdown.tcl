@@ -306,3 +306,75 @@ foreach register [lsort [dict keys $free]] {
 }
 puts [format "power breakdown: %d flops behind a gate, %d on the free clock; their outputs change in %.1f%% of the cycles in which they are clocked" \
   $gated $free_count [expr {100.0 * $changed_cycles / $clocked_cycles}]]
+
+# repair and hold buffers by the pins that they feed through other buffers, so that the hold buffers
+# of the shift mode's scan hops, which toggle with their flop in the functional mode, stand apart
+proc load_kind {iterm} {
+  set cell [$iterm getInst]
+  set master [$cell getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {$pin eq "SI"} {
+    return "scan hops"
+  } elseif {$pin eq "SE"} {
+    return "scan enable"
+  } elseif {[$master isBlock]} {
+    return "memory inputs"
+  } elseif {[string match ICG* [$master getName]]} {
+    return "clock gate enables"
+  } elseif {[is_flop $master]} {
+    return "flop data"
+  }
+  return "logic"
+}
+
+proc buffer_loads {inst} {
+  set kinds [dict create]
+  set front [list $inst]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach buffer $front {
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        dict set kinds "output ports" 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && ![is_clock_cell $cell]} {
+          lappend next $cell
+        } else {
+          dict set kinds [load_kind $iterm] 1
+        }
+      }
+    }
+    set front $next
+  }
+  set kinds [dict keys $kinds]
+  if {[llength $kinds] == 1} {
+    return [lindex $kinds 0]
+  } elseif {"scan hops" in $kinds || "scan enable" in $kinds} {
+    return "scan and functional"
+  }
+  return "several functional"
+}
+
+set buffer_sums [dict create]
+set buffer_counts [dict create]
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![regexp {^(rebuffer|hold|split|input|output)\d} $name -> prefix] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set key [list $prefix [buffer_loads $inst]]
+  dict set buffer_sums $key [expr {[dict exists $buffer_sums $key] ? [dict get $buffer_sums $key] + [dict get $power $name] : [dict get $power $name]}]
+  dict incr buffer_counts $key
+}
+puts [format "buffer report: %-10s %-22s %6s %9s" buffers loads cells mW]
+foreach key [lsort -index 0 [lsort -index 1 [dict keys $buffer_sums]]] {
+  puts [format "buffer report: %-10s %-22s %6d %9.4f" {*}$key [dict get $buffer_counts $key] [expr {[dict get $buffer_sums $key] * 1e3}]]
+}
