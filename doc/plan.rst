@@ -267,6 +267,16 @@ is open during shift. Gates sit on each lane, on the layer-1 and layer-2
 register groups, on the layer-2 weights and the configuration registers and on
 the ingress holding registers. The target is 90% of the flops behind a gate.
 
+The chains are stitched after the first placement, so that each hop joins two
+flops of the same clock gate wherever it can. A hop between two gates shares
+little of the clock path, and the derate on the rest needs a hold buffer in the
+shift mode, which then toggles with its flop in the functional mode. The flops
+of each gate form one run, in an order that keeps the hops short, and the
+ungated flops are taken in spans of 20 um along the strip. The runs are strung
+from west to east and cut into the 8 chains, and each chain runs from its east
+end back towards the west, so that the longer of its two wires to the west edge
+is the one from ``scan_in``, which is still in the functional mode.
+
 Floorplan
 ---------
 

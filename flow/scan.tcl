@@ -41,42 +41,131 @@ proc scan_swap_flops {} {
   puts "scan: $count flops swapped to SDFH"
 }
 
-# chains are cut into equal bands across the strip, and each chain runs east along the lower half
-# of its band and back west along the upper half, so that both ends stay near the west edge
+# a hop between flops under different clock gates shares only the top of their clock paths, and the
+# skew and derate below needed hold buffers in the shift mode (1,306 of 3,088 such hops in run 22,
+# against 3 of 5,252 under one gate). So each gate's flops are taken in one run, and the ungated
+# flops in spans of the strip 20 um wide, which lie on different branches
+proc scan_clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  lassign [$inst getLocation] x
+  set span [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return "clock [expr {$x / $span}]"
+}
+
+# a short path through one group from the flop nearest to x, y: nearest neighbours, then 2-opt
+proc scan_path {flops x y} {
+  set path {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $flops {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend path [lindex $flops $best]
+    lassign [lindex $flops $best] - x y
+    set flops [lreplace $flops $best $best]
+  }
+
+  set count [llength $path]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      lassign [lindex $path $i] - ax ay
+      lassign [lindex $path $i+1] - bx by
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        lassign [lindex $path $j] - cx cy
+        set old [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set new [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $path $j+1] - dx dy
+          set old [expr {$old + abs($cx - $dx) + abs($cy - $dy)}]
+          set new [expr {$new + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$new < $old} {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $j]] [lrange $path $j+1 end]]
+          lassign [lindex $path $i+1] - bx by
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $path
+}
+
+# the groups are strung from west to east by their mean x and the string is cut into equal chains.
+# each chain then runs from its east end back towards the west, so that the longer of its two wires
+# to the west edge is the one from scan_in, which stays still in the functional mode
 proc scan_stitch_chains {chains} {
   set block [ord::get_db_block]
-  set placed {}
+  set groups [dict create]
   foreach inst [scan_flops] {
     lassign [$inst getLocation] x y
-    lappend placed [list $inst $x $y]
+    dict lappend groups [scan_clock_group $inst] [list $inst $x $y]
   }
-  set total [llength $placed]
-  set placed [lsort -integer -index 2 $placed]
 
+  set centres {}
+  dict for {group flops} $groups {
+    set sum 0
+    foreach item $flops {
+      incr sum [lindex $item 1]
+    }
+    lappend centres [list $group [expr {double($sum) / [llength $flops]}]]
+  }
+  set order {}
+  set x 0
+  set y [[$block getDieArea] yCenter]
+  foreach entry [lsort -real -index 1 $centres] {
+    set group [lindex $entry 0]
+    foreach item [scan_path [dict get $groups $group] $x $y] {
+      lappend order [linsert $item end $group]
+    }
+    lassign [lindex $order end] - x y
+  }
+  puts "scan: [dict size $groups] clock groups"
+
+  set total [llength $order]
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-    set band [lrange $placed $start [expr {$start + $length - 1}]]
+    set segment [lreverse [lrange $order $start [expr {$start + $length - 1}]]]
     incr start $length
-
-    set half [expr {$length / 2}]
-    set outbound [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inbound [lsort -integer -decreasing -index 1 [lrange $band $half end]]
 
     set previous [$block findNet "scan_in\[$chain\]"]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
       [$block findBTerm "scan_in\[$chain\]"] connect $previous
     }
-    foreach item [concat $outbound $inbound] {
-      set inst [lindex $item 0]
+    set crossings 0
+    set last_group ""
+    foreach item $segment {
+      lassign $item inst - - group
+      if {$last_group ne "" && $group ne $last_group} {
+        incr crossings
+      }
+      set last_group $group
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
     scan_connect_output [$block findBTerm "scan_out\[$chain\]"] $previous
-    puts "scan: chain $chain holds $length flops"
+    puts "scan: chain $chain holds $length flops and changes clock group $crossings times"
   }
   scan_remove_dangling
 }
