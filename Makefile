@@ -65,21 +65,12 @@ $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 	DESIGN_DB=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 	grep -E "^scan:|^spares: [0-9]|utilization|^worst slack|^tns" $(LOGS)/3_place.log
 
-# clock tree, built first at each slew aim in sessions of their own, then at the aim with the fewest buffers
-CTS_AIMS := 50 55 60
-
+# clock tree, planned below a trunk that the tree builder adds
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
-	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/cts_aim.tcl flow/clock_tree.tcl flow/clock_balance.tcl,aims=$(CTS_AIMS))
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl,)
 
 $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
-	for aim in $(CTS_AIMS); do \
-	  CTS_AIM=$$aim DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts_aim.tcl > $(LOGS)/4_cts_aim_$$aim.log 2>&1 \
-	    || (tail -20 $(LOGS)/4_cts_aim_$$aim.log; exit 1) || exit 1; \
-	done
-	cat $(foreach aim,$(CTS_AIMS),$(LOGS)/4_cts_aim_$(aim).log) | sed -n 's/^cts aim: //p' > $(RESULTS)/cts_aims.txt
-	test $$(wc -l < $(RESULTS)/cts_aims.txt) -eq $(words $(CTS_AIMS))
-	CTS_AIMS=$(RESULTS)/cts_aims.txt DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
-	  || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 	grep -E "^cts:|^clock balance: (start|end)|^worst slack|^tns" $(LOGS)/4_cts.log
 
 # routing

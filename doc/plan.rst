@@ -230,15 +230,22 @@ clock wiring on M4 to M7, 30 ps of skew within a unit, and port registers within
 (the skid buffer and the egress output stage) are ungated so that their
 arrival stays near the mean. The memories' clock pins join the register tree.
 
-The tree is built from the west-edge root with LVT buffers (BUFx4, BUFx8 and
-BUFx12f). Its leaves aim at a slew of 50 to 60 ps at the registers at SS,
-slower than the libraries' own 42 ps, so that a leaf drives more registers
-and the tree needs fewer buffers (about 500 against 700 to 800). The
-builder's clusters change much with the aim and with small moves of the
-placement, so a tree is built at 50, 55 and 60 ps, each in a session of its
-own from the placement, and the one with the fewest buffers is built again
-(run 21). At 60 ps the slew at TT is about 44 ps, against sign-off's limit of
-60 ps. Its estimates use the kit's extraction rules, because plain wire
+The tree is planned from the floorplan and built once. Every register sees
+the same stages below a trunk: a tap, its clock gate, the gate's driver and
+a leaf. Each clock gate is placed at the centre of the registers that it
+drives, with the gate's driver beside it. The placer leaves the gates beside
+their enables, on average 23 um from that centre and up to 58 um (run 23).
+The ungated registers (the port registers, the reset stages and the spare
+flops) are gathered in groups of up to four leaves along the strip, and each
+group hangs on a BUFx4 that stands in for a gate, so that these registers see
+the same stages. The taps feed the gates and the stand-ins. The tree builder
+adds only the trunk, from the west-edge pin along the strip to the taps, and
+balances it. The levels below the trunk are kept from it, and their sizes
+come from the derivation below, not from the builder's clustering, which
+changed by up to 50% with the slew aim or a small move of the placement
+(runs 20 to 22).
+
+Its estimates use the kit's extraction rules, because plain wire
 values put clock nets of 12 to 29 registers 11 to 21 ps too early and nets of
 one to ten registers 7 to 13 ps too late, against the mean (run 14), and a
 tree balanced on them spread over 35 to 48 ps within the ingress and layer 1
@@ -249,6 +256,52 @@ greedy pass then evens out each unit by resizing, delaying or re-feeding the
 clock nets of its earliest and latest registers. It runs on the placement with
 a goal of 18 ps and again on the global routes with a goal of 22 ps, ahead of
 hold repair, and leaves the rest of the 30 ps to routing.
+
+Clock tree sizes
+~~~~~~~~~~~~~~~~
+
+Clock slew at the registers must stay under 60 ps at TT. The leaves aim at
+50 ps at their output at SS and leave about 10 ps for the wire to the farthest
+register, so the slew at a register stays under 60 ps at SS, which is about
+40 ps at TT. The figures below come from the kit's SS Liberty of the LVT
+buffers at an input slew of 40 ps.
+
+=============================================  ==========================
+Item                                           Value
+=============================================  ==========================
+leaf, BUFx8, output slew 50 ps at SS           28 fF
+clock pin of an SDFHx1                         0.45 fF at SS, 0.48 at TT
+clock wire per register on a leaf              about 0.25 fF
+registers per leaf                             40
+span of a leaf's registers (half perimeter)    at most 35 um
+light leaf, BUFx4, up to 17 registers          12 fF, delay 50 ps at SS
+clock gate, ICGx1, output slew 60 ps at SS     3.9 fF, one driver
+tap, BUFx16f, output slew 55 ps at SS          58 fF
+load of a gate on a tap, pin and wire          3.8 fF, 15 gates a tap
+span of a tap's gates                          at most 80 um
+=============================================  ==========================
+
+The wire per register follows from the register density. On the release
+placement the units hold 0.32 to 0.38 registers per um2 in the lanes, 0.45 in
+the sequencer, 0.51 in the ingress, 0.52 in layer 1 and 0.78 in layer 2
+(registers over the 5 um squares that hold them). Each unit's rows are shared
+by 3 to 33 groups of registers, one for each clock gate and one ungated, so the registers of one gate stand at about 0.1 to
+0.2 per um2, and 40 of them cover about 270 um2, a square of about 16 um. A
+Steiner tree over 40 points in that square is about 0.7 sqrt(40 x 270) =
+72 um, or 13 fF at 0.18 fF per um on the clock layers, which is 0.32 fF per
+register. The leaf nets of the release tree measured 0.20 to 0.30 fF per
+register. A register then loads its leaf with about 0.70 fF, and 28 fF
+takes 40 of them, within a span of about 2 x 16 = 32 um, rounded up to
+35 um. A cluster with fewer registers, which is the remainder of a gate's
+registers or the whole of a small gate, gets a BUFx4 up to 12 fF, whose
+delay there (about 50 ps at SS) matches that of a full BUFx8 leaf.
+
+A clock gate's own output drives only 3.9 fF within the slew, so it drives one
+buffer beside it, a BUFx4 for one or two leaves and a BUFx8 for more, which in
+turn drives the leaves. The 138 gates stand about 0.006 per um2 over the
+strip, which gives each about 1.7 fF of wire on a tap besides its 2.1 fF pin.
+A BUFx16f tap then takes 15 gates, and the 138 gates and 11 stand-ins need 14
+taps. A tap's gates span at most 80 um, about the height of the strip.
 
 Reset
 -----

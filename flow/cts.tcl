@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 # the layers that routing gives the clock, by which the tree builder prices its trunks
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_tree.tcl
 
 # the memories leave the clock net for the build, so that they join the register tree after it
 set memory_clocks {}
@@ -15,27 +16,76 @@ foreach inst [$block getInsts] {
   }
 }
 
-# leaves aim at a slower edge than the libraries' own 42 ps at SS, so that a leaf drives more registers.
-# the builder's clusters and leaf cells change much with the aim and with small moves of the
-# placement (at 55 ps one placement took 513 buffers and the next 708), and the clock's power
-# followed the count of buffers (runs 20 and 21). A tree is therefore built at each aim, each in
-# a session of its own from this placement (flow/cts_aim.tcl), and the one with the fewest buffers
-# is built here. 60 ps at SS is about 44 ps at TT, against the limit of 60 ps
-source $::env(FLOW_DIR)/clock_tree.tcl
-set best_aim 0
-set best_count 0
-set aims [open $::env(CTS_AIMS)]
-foreach line [split [string trim [read $aims]] \n] {
-  lassign $line aim count
-  puts [format "cts: slew aim %d ps, %d clock buffers" $aim $count]
-  if {$best_aim == 0 || $count < $best_count} {
-    set best_aim $aim
-    set best_count $count
+# each clock gate stands at the centre of its registers, so that its branch starts where its
+# registers are; the placer left the gates beside their enables, 23 um from the centre on average
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  lassign [sinks_centre [clock_sinks [[$inst findITerm GCLK] getNet]]] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+detailed_placement
+
+# leaves and drivers behind every gate
+set plan_index 0
+set plan_buffers {}
+set leaves 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    incr leaves [plan_domain $net [clock_sinks $net]]
+    incr gates
   }
 }
-close $aims
-build_tree $best_aim
-puts [format "cts: tree built at a slew aim of %d ps" $best_aim]
+
+# the ungated registers in groups along the strip, each group behind a buffer that stands in for a gate
+set clock [[$block findBTerm clk] getNet]
+set registers {}
+foreach sink [clock_sinks $clock] {
+  if {![string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+    lappend registers $sink
+  }
+}
+set count [expr {int(ceil([llength $registers] * $flop_load / ($leaf_load * $stand_in_leaves)))}]
+set groups [split_sinks $registers $count [expr {$tap_span * $dbu}]]
+foreach group $groups {
+  set stand_in [plan_buffer BUFx4_ASAP7_75t_L $clock [lmap sink $group {lindex $sink 0}] [sinks_centre $group]]
+  incr leaves [plan_domain $stand_in [clock_sinks $stand_in]]
+}
+
+# taps on the gates and stand-ins, counted at their pin and a share of wire each
+set sinks [clock_sinks $clock]
+set taps [split_sinks $sinks [expr {int(ceil([llength $sinks] * $tap_sink_load / $tap_load))}] [expr {$tap_span * $dbu}]]
+foreach tap $taps {
+  plan_buffer BUFx16f_ASAP7_75t_L $clock [lmap sink $tap {lindex $sink 0}] [sinks_centre $tap]
+}
+detailed_placement
+foreach buffer $plan_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+puts [format "cts: %d leaves behind %d gates and %d stand-ins, %d taps, %d planned buffers" \
+  $leaves $gates [llength $groups] [llength $taps] [llength $plan_buffers]]
+
+# the trunk from the west-edge pin to the taps; the levels below stay as planned
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets clk -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30 -max_slew 60
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    incr count
+  }
+}
+puts [format "cts: %d clock buffers, %d of them in the trunk" $count [expr {$count - [llength $plan_buffers]}]]
+
+# dont_touch kept the planned levels from the tree builder only; the balance below resizes them
+foreach buffer $plan_buffers {
+  unset_dont_touch [get_cells [$buffer getName]]
+}
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -57,8 +107,8 @@ foreach {pin original} $memory_clocks {
 global_connect
 repair_clock_nets
 
-# the tree builder balances gated branches against the rest only coarsely, so small gated groups
-# came 30 ps early in their unit; the goal leaves 12 ps of the plan's 30 for routing
+# the planned levels spread 20 to 55 ps within a unit, from the loads and wires of its leaves and
+# drivers (run 23); the goal leaves 12 ps of the plan's 30 for routing
 balance_tree 80
 estimate_parasitics -placement
 
