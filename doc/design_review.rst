@@ -231,9 +231,22 @@ part in the change and was given the requirements, this plan and the change.
        random and extreme groups of the radix-4 rows), so 6 flops may be
        constant.
      - minor
-     - None: the flops are kept, because no proof covers the rows of release
-       1.1, and the saving would be 6 of 8,822 flops.
-     - none
+     - None: the bit can be one, so the flops stay. An exact enumeration
+       (``scripts/tree_bit.c``), written from the lane's bit-level
+       expressions, builds the nine rows of a channel pair for all 2^32
+       reference and current byte pairs. It confirms that every pair's stored
+       sum and carry rows add up to its two products plus their excess, with
+       the three low carry bits zero. Bit 18 of the tree's sum row depends only
+       on bits 15 and up of the eight stored rows, which the program derives
+       from the tree's full-adder levels, and those bits take 6 patterns per
+       pair. The four pairs take disjoint operands, so all 1,296 choices of one
+       pattern per pair are reachable, and some give a one. One such group has
+       the reference bytes 97, 96, -124, -128, 0, 32, 0, 32 against the current
+       bytes 96, 96, -128, -128, -128, -128, -128, -128 (rows totalling
+       390,752), and a simulation of the lane's RTL on that group stores bit 18
+       as one.
+     - ``scripts/tree_bit.c 18`` (a witness, exit 1), and the lane's RTL
+       simulated on that witness
    * - R29
      - The product stage grew to six full-adder levels behind a pair register
        that drives 16 gate inputs over two lanes, with 44 ps at placement.
