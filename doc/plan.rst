@@ -160,9 +160,9 @@ sum         final add, and the two halves of a pixel         20 bits
 cost        rounding add, shift and saturation               8 bits
 ==========  ===============================================  ======================
 
-A digit row takes 0, 1 or 2 times the reference byte, inverted when the digit
-is negative, with its sign bit inverted so that the row is its value plus
-2^9 and needs no sign extension. The +1 of a negative digit goes into a free
+A radix-4 digit of the reference byte selects 0, 1 or 2 times the current
+byte for its row, inverted when the digit is negative, with its sign bit
+inverted so that the row is its value plus 2^9 and needs no sign extension. The +1 of a negative digit goes into a free
 low bit of the next row, and the two last ones of a pair into a ninth row.
 The rows of a product then exceed it by 2^9 (1 + 4 + 16 + 64) = 43,520, and
 the 16 excesses of a group are taken off once, with half 0. Every row is
