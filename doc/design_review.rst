@@ -240,13 +240,14 @@ part in the change and was given the requirements, this plan and the change.
        on bits 15 and up of the eight stored rows, which the program derives
        from the tree's full-adder levels, and those bits take 6 patterns per
        pair. The four pairs take disjoint operands, so all 1,296 choices of one
-       pattern per pair are reachable, and some give a one. One such group has
-       the reference bytes 97, 96, -124, -128, 0, 32, 0, 32 against the current
-       bytes 96, 96, -128, -128, -128, -128, -128, -128 (rows totalling
-       390,752), and a simulation of the lane's RTL on that group stores bit 18
-       as one.
-     - ``scripts/tree_bit.c 18`` (a witness, exit 1), and the lane's RTL
-       simulated on that witness
+       pattern per pair are reachable, and 48 of them give a one. One such
+       group has the reference bytes 96, 96, -128, -128, 0, 32, 0, 32 against
+       the current bytes 96, 96, -128, -128, 0, -128, 0, -128 in channels 0 to
+       7 (rows totalling 391,168), and a simulation of the lane's RTL on that
+       group stores bit 18 as one.
+     - ``scripts/tree_bit.c`` built with ``cc -O2 -fopenmp`` and run with
+       the argument 18 (a witness, exit 1), and the lane's RTL simulated on
+       that witness
    * - R29
      - The product stage grew to six full-adder levels behind a pair register
        that drives 16 gate inputs over two lanes, with 44 ps at placement.

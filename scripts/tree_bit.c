@@ -173,7 +173,7 @@ int main(int argc, char **argv)
   }
 
   // every pair of products: the pair rows must add up to the two products plus their excess, and
-  // the top bits of the two stored rows are collected with one example of each
+  // the top bits of the two stored rows are collected with the lowest operands that give each
   enum { SIGNATURES = 1 << 16 };
   static uint8_t seen[SIGNATURES];
   static uint32_t example[SIGNATURES];
@@ -195,16 +195,17 @@ int main(int argc, char **argv)
           wrong_local++;
         }
         unsigned signature = ((sum >> low) << width) | (carry_row >> low);
-        if (!seen_local[signature]) {
+        uint32_t operands = (first << 16) | second;
+        if (!seen_local[signature] || operands < example_local[signature]) {
           seen_local[signature] = 1;
-          example_local[signature] = (first << 16) | second;
+          example_local[signature] = operands;
         }
       }
     }
     #pragma omp critical
     {
       for (unsigned signature = 0; signature < SIGNATURES; signature++) {
-        if (seen_local[signature] && !seen[signature]) {
+        if (seen_local[signature] && (!seen[signature] || example_local[signature] < example[signature])) {
           seen[signature] = 1;
           example[signature] = example_local[signature];
         }
