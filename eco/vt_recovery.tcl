@@ -55,11 +55,13 @@ mode_report "base func"
 set func_setup_floor [expr {min($setup_margin, [worst_slack -max])}]
 set func_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
 
-# candidates: LVT and SLVT cells off the clock network; fill and taps stay as they are
+# candidates: LVT cells off the clock network; fill and taps stay as they are. SLVT cells stay
+# too, because sign-off's frozen check took each SLVT cell swapped to RVT or LVT for a removed
+# cell (run 25), and the 7 SLVT cells of release 1.2 are far below the limit
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem vt]} {
+  if {![regexp {^(.*_ASAP7_75t_)(L)$} [$master getName] -> stem vt]} {
     continue
   }
   if {[$master getType] ne "CORE"} {
@@ -89,8 +91,7 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   set original [$inst getMaster]
   set hold_floor [expr {min($hold_margin, $hold)}]
   set slew_ceiling [expr {max($slew_limit, $slew)}]
-  set targets [expr {$vt eq "SL" ? {R L} : {R}}]
-  foreach target $targets {
+  foreach target {R} {
     set master [$db findMaster ${stem}$target]
     if {$master eq "NULL"} {
       continue
