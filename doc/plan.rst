@@ -234,7 +234,7 @@ The tree is planned from the floorplan and built once. Every register sees
 the same stages below a trunk: a tap, its clock gate, the gate's driver and
 a leaf. Each clock gate is placed at the centre of the registers that it
 drives, with the gate's driver beside it. The placer leaves the gates beside
-their enables, on average 23 um from that centre and up to 58 um (run 23).
+their enables, on average 23 um from that centre and up to 58 um (run 24).
 The ungated registers (the port registers, the reset stages and the spare
 flops) are gathered in groups of up to four leaves along the strip, and each
 group hangs on a BUFx4 that stands in for a gate, so that these registers see
@@ -298,10 +298,12 @@ delay there (about 50 ps at SS) matches that of a full BUFx8 leaf.
 
 A clock gate's own output drives only 3.9 fF within the slew, so it drives one
 buffer beside it, a BUFx4 for one or two leaves and a BUFx8 for more, which in
-turn drives the leaves. The 138 gates stand about 0.006 per um2 over the
-strip, which gives each about 1.7 fF of wire on a tap besides its 2.1 fF pin.
-A BUFx16f tap then takes 15 gates, and the 138 gates and 11 stand-ins need 14
-taps. A tap's gates span at most 80 um, about the height of the strip.
+turn drives the leaves. The 138 gates of release 1.1 stood about 0.006 per
+um2 over the strip, which gives each about 1.7 fF of wire on a tap besides its
+2.1 fF pin. A BUFx16f tap then takes 15 gates, and a tap's gates span at most
+80 um, about the height of the strip. In release 1.2 the 135 gates and 14
+stand-ins hang on 15 taps, the leaves number 448, and the tree builder adds 7
+buffers of trunk from the west-edge pin (run 25).
 
 Reset
 -----
@@ -467,16 +469,28 @@ radix-4 digit rows in the lanes                   lanes 0.35 mW and repair 0.14 
                                                   lower
 setup repair of failing paths only                no SLVT cell, 84% RVT before         21
                                                   recovery
+layer 1's three products of a channel kept as     234 fewer flops, layer 1 4.68 to     23
+one carry-save pair, with no product-sum stage    4.11 mW
+the whole current pixel in each lane pair's       lane pairs and sequencer 2.11 to     23
+register, loaded once a vector, each lane's       1.11 mW, lanes 0.28 mW higher
+half picked by a multiplexer that holds between
+reads
+layer 2's requantizer clocked for finished sums   47 flops no longer free-running      23
+only
+scan chains stitched by clock gate                hold buffers on scan hops 1,438 to   24
+                                                  68, 0.04 mW
+the clock tree planned below a trunk from the     clock 2.58 to 2.43 mW, the same      24
+floorplan, built once                             within 0.8% on a moved placement
 ================================================  ===================================  ======
 
-The goal is not met. The builds of runs 20 and 21 gave 16.64 to 18.12 mW on
-the block, because the tree, the repair and the SLVT share change from one
-placement to the next by 0.4 to 0.8 mW, and the products of layers 1 and 2,
-written as AND rows so that the comparison with the RTL is proved, cost
-0.18 mW more than plain multiplies. Release 1.1 (run 22, built from commit 4381a7e) reads
-17.38 mW on the block and 17.28 mW on the ECO's layout, against 19.52 mW and
-19.30 mW for release 1.0 (run 17), and the goal stands open in
-``signoff/pending``.
+Release 1.1 (run 22, built from commit 4381a7e) read 17.38 mW on the block
+and 17.28 mW on the ECO's layout and missed the goal, because its clock tree
+was picked among builds whose power differed by 0.4 to 0.8 mW. Release 1.2
+started from a breakdown of that figure by unit and class
+(``make power-breakdown``), in which layer 1 (4.68 mW) and the current pixel's
+path through the sequencer and the lane pairs (2.11 mW) stood out, and took
+those first. Release 1.2 (run 25) reads 16.03 mW on the block and
+15.91 mW on the ECO's layout, and meets the goal.
 
 Spare cells
 -----------

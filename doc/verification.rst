@@ -237,7 +237,12 @@ Known weaknesses
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level
-run can see, and they stay as survivors:
+run can see, and they stay as survivors. Run 25 drew the last two of the list
+below again and, in place of the first, the reset value of the correlation
+unit's ``pixel_load_q`` set to 1. The lane pair registers then take the pixel
+queue's head once just after a reset ends, before any vector has read a bank,
+and the first read of every vector loads them again two cycles before its
+operands are used, so the extra load is never seen.
 
 * The clock pin of the layer-1 requantizer's clock gate
   (``u_layer1.u_requant_gate``) inverted. The two requantizer stages then load
@@ -250,7 +255,7 @@ run can see, and they stay as survivors:
   for timing analysis, and only a gate-level simulation with delays could show
   it at the ports.
 * The reset value of ``product_valid`` in layer 1 set to 1. Layer 1 then adds
-  one stale product sum to its accumulators just after its reset ends. The first
+  one stale product pair to its accumulators just after its reset ends. The first
   group of every vector loads the accumulators from the bias, and no vector
   reaches layer 1 that soon after a reset, so the stale sum is never
   requantized.

@@ -44,11 +44,10 @@ spares                 0.022      0.022      0.022      0.022
 clock trunk            0.626      0.669      0.645      0.678
 flops                  6.733      6.239      5.638      5.611
 clock network          2.709      2.616      2.381      2.580
-repair and hold        1.278      1.283      1.375      1.278
-buffers
+repair buffers         1.278      1.283      1.375      1.278
 other logic            6.664      6.675      7.337      6.686
 standard cells         17.385     16.813     16.731     16.154
-clock buffers          527        497        504        522
+tree-stage buffers     527        497        504        522
 flops, spares aside    8,804      8,570      8,630      8,614
 setup at SS            +29.3 ps   +22.2 ps   +21.5 ps   +35.1 ps
 hold at SS and FF      +9.6 ps    +9.0 ps    +9.7 ps    +9.7 ps
