@@ -489,7 +489,7 @@ was picked among builds whose power differed by 0.4 to 0.8 mW. Release 1.2
 started from a breakdown of that figure by unit and class
 (``make power-breakdown``), in which layer 1 (4.68 mW) and the current pixel's
 path through the sequencer and the lane pairs (2.11 mW) stood out, and took
-those first. Release 1.2 (run 25) reads 16.03 mW on the block and
+those first. Release 1.2 (run 25, built from commit 3631af9) reads 16.03 mW on the block and
 15.91 mW on the ECO's layout, and meets the goal.
 
 Spare cells

@@ -20,6 +20,21 @@ queue's head, and each lane picks its half through its own multiplexer
 (commit 57af842). Layer 2's requantizer is clocked only for a finished sum
 (commit 71d09f0).
 
+The repair buffers that moved from build to build in release 1.1 sat on the
+pair registers' outputs. Each pair flop drove an inverter that fed 19 to 29
+gate inputs in two lanes, up to 123 um away, and on run 22's layout 319
+buffers (0.34 mW) hung on these nets and on the wires to them. All of them
+came from the design-rule repair inside the timing-driven placement, not from
+setup repair. A pair flop sits between one source and about 20 sinks, so no
+force fixes its place, which follows the first placement of each netlist, and
+the buffers then freeze that state. Moving the spare groups left them as they
+were, since the spares are placed later, but every change of the netlist gave
+a new set. A fence that held the pair registers with their lanes cut the
+buffers on their outputs from 282 to 59, yet moved the long wire to their
+inputs, for a net gain of 0.07 mW. With the whole pixel held a vector, these
+nets change once a vector instead of in every cycle, so their buffers, where
+the placement puts them, cost almost nothing (lane pairs 0.04 mW in build c).
+
 Build b showed the lanes 1.0 mW higher than build a. Each lane's half flag
 toggled in every cycle, idle ones too, so the multiplexers moved the digit
 rows while the lane had nothing to do. The flag now holds between reads

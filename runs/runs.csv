@@ -40,3 +40,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23a-layer1-pairs,2026-12-20,d9986a1,sign-off (power and slack),22.2,0,9.0,,,
 23b-current-pixel,2026-12-20,57af842,sign-off (power and slack),21.5,0,9.7,,,
 23c-half-flag,2026-12-20,2898fb6,sign-off (power and slack),35.1,0,9.7,,,
+24d-chains-by-gate,2026-12-20,08280c3,sign-off (power and slack),24.5,0,11.8,,,
+24e-planned-tree,2026-12-20,fe53ff1,sign-off (power and slack),36.5,0,11.2,,,
+24-stability-moved-spares,2026-12-20,9924228 with the spares one row higher,sign-off (power and slack),34.4,0,11.3,,,
+25-record,2026-12-20,9924228,sign-off (record; goals failed on the stale pending row),36.5,0,11.2,0,0,12833
+25-record-eco-first,2026-12-20,9924228,sign-off (record ECO; frozen failed on SLVT swaps; stopped),,,,,,
+25-record-eco,2026-12-20,a3ec5f1,sign-off (record ECO; goals failed on the stale pending row),23.5,0,11.2,0,0,12833
