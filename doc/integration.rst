@@ -5,7 +5,7 @@ SHIMLA-ME is delivered as a hard macro for the SoC floorplan, where it sits
 between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
-figure comes from run 22 in ``runs/`` (release 1.1) unless another run is
+figure comes from run 25 in ``runs/`` (release 1.2) unless another run is
 named, and the views are those
 that ``make views`` builds from the layout of the leakage recovery ECO.
 
@@ -13,7 +13,7 @@ Data sheet
 ----------
 
 =======================================  ================================================  ============================
-Item                                     Value                                             Source, run 22
+Item                                     Value                                             Source, run 25
 =======================================  ================================================  ============================
 outline                                  312.12 um x 78.03 um (24,354.7 um2), 4:1,         views check, LEF against
                                          long edges north and south                        ``flow/shimla_me.outline``
@@ -23,17 +23,17 @@ supply pins                              VDD and VSS straps on M7, 0.544 um wide
                                          5.4 um pitch for each rail, full height
 M8 pitch that the 1% drop rests on       at most 18 um for each rail                       sign-off ir
 static drop of the macro's own grid      0.88% VDD, 0.88% VSS (limit 1% per rail)                        sign-off ir
-clock insertion, SS (0.63 V, 100 C)      234 to 287 ps                                          Liberty model
-clock insertion, TT (0.7 V, 25 C)        176 to 220 ps                                          Liberty model
-clock insertion, FF (0.77 V, 0 C)        143 to 181 ps                                          Liberty model
-Vt shares before recovery                RVT 84.0%, LVT 16.0%, SLVT 0.0% of 42,537 cells   Vt share report
-Vt shares after recovery (handed off)    RVT 95.0%, LVT 5.0%, SLVT 0.0%                                         Vt share report
-leakage at TT, 25 C, standard cells      11.6 uW before, 8.6 uW after recovery       Vt share report
-leakage at TT, 25 C, decap               0.28 uW (28,997 cells, 66.3 pF)                   decap report, estimate
+clock insertion, SS (0.63 V, 100 C)      314 to 384 ps                                          Liberty model
+clock insertion, TT (0.7 V, 25 C)        229 to 285 ps                                          Liberty model
+clock insertion, FF (0.77 V, 0 C)        182 to 234 ps                                          Liberty model
+Vt shares before recovery                RVT 80.9%, LVT 19.0%, SLVT 0.0% of 41,971 cells   Vt share report
+Vt shares after recovery (handed off)    RVT 94.7%, LVT 5.2%, SLVT 0.0%                    Vt share report
+leakage at TT, 25 C, standard cells      11.6 uW before, 8.1 uW after recovery             Vt share report
+leakage at TT, 25 C, decap               0.28 uW (28,220 cells, 67.1 pF)                   decap report, estimate
 leakage at TT, 25 C, memories            1,289 uW                                          Vt share report, estimate
-standard cells on the workload at TT     17.38 mW before, 17.28 mW after recovery      sign-off power, ``power_mw``
+standard cells on the workload at TT     16.03 mW before, 15.91 mW after recovery          sign-off power, ``power_mw``
                                                                                            less ``macro_power_mw``
-memories on the workload at TT           28.38 mW, 2.84 mW each, read or idle              sign-off power, Liberty
+memories on the workload at TT           28.43 mW, 2.84 mW each, read or idle              sign-off power, Liberty
                                                                                            model, estimate
 memories' allowance in the IR analysis   34.0 mW (4 mW for each 256 x 64, 2 mW for         requirements, for the IR
                                          each 128 x 64 memory)                             analysis only
@@ -44,7 +44,7 @@ spare cells                              243 in 9 groups, 28.3 um2 (design plan,
 The clock insertion is the range of the model's clock tree paths from ``clk``
 to the registers, at a clock transition of 20 ps. The power of the macro on
 the workload is the standard cells' figure plus the memories' Liberty figure,
-45.7 mW after recovery. Sign-off's ``power_mw`` (79.8 mW) adds to these the
+44.3 mW after recovery. Sign-off's ``power_mw`` (78.3 mW) adds to these the
 IR allowance of each memory, which is a figure for the drop analysis and not
 a power, so it is not the macro's power. Three kinds of figure are
 estimates. The memories have typical-only views, so their leakage, their
@@ -79,7 +79,7 @@ Signal pins are on M5 (north and south edges, 24 nm by 240 nm) and M4 (west
 edge, 240 nm by 24 nm). Signal and clock routing inside the macro uses M1 to
 M7, so the top level may route over the macro on M8 and M9 only.
 
-The views check of run 22 held the LEF to the outline. The LEF's size equals
+The views check of run 25 held the LEF to the outline. The LEF's size equals
 the frozen die, its area lies within the limits' die area of 24,354 to
 24,355 um2, every one of its 190 signal pins stands on its frozen edge, layer
 and place, and each edge holds the pin order file's ports in that file's
@@ -105,14 +105,14 @@ cross them. The SoC's M8 pitch over the macro must be at most 18 um for each
 rail, so that at least four straps of each rail cross the strip. Of the
 offsets analysed in run 07, the worst puts the first strap 18 um above the
 core's south edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.88% on VDD
-and 0.88% on VSS, at the bottom weight memory (run 22). With the first grid
+and 0.88% on VSS, at the bottom weight memory (run 25). With the first grid
 (M7 straps every 10.8 um) and a pitch of 36 um the block dropped 4.10% on VDD
 and 4.29% on VSS (run 07), so the SoC's M8 pitch over the macro is a condition
 of its use. The SoC's grid above the M7 pins must stay within the
 other 1%.
 
-Decap fills 60% of the free sites inside the macro: 28,997 cells of the kit's
-RVT decap, 66.3 pF in all, with 0.28 uW of leakage at TT, 25 C (run 22). The
+Decap fills 60% of the free sites inside the macro: 28,220 cells of the kit's
+RVT decap, 67.1 pF in all, with 0.28 uW of leakage at TT, 25 C (run 25). The
 rest of the free sites carries fill.
 
 Clock and reset
@@ -121,10 +121,10 @@ Clock and reset
 ``clk`` enters on the west edge and drives one balanced tree inside the macro.
 The ten memories' clock pins hang on the register tree. The top level sees a
 single clock pin with the insertion delay that the timing views state (see the
-data sheet). Routed, the tree reaches its 8,832 sinks at SS between 272 and
-299 ps by the project's clock report, the mean arrival at the port registers
-is 287.5 ps, and the 177 port registers lie within -5.4 and +6.5 ps of it
-(run 22). The clock report reads the late arrival at each register, with the
+data sheet). Routed, the tree reaches its 8,642 sinks at SS between 357 and
+400 ps by the project's clock report, the mean arrival at the port registers
+is 380.0 ps, and the 177 port registers lie within -5.9 and +5.9 ps of it
+(run 25). The clock report reads the late arrival at each register, with the
 5% late derate of the constraints, so its range lies above the model's, whose
 earliest end carries the early derate.
 
@@ -147,13 +147,13 @@ every scan flop and the test enable of every clock gate, so that its change
 between shift and capture is covered by the shift models.
 
 The tables give, for each port group and corner, what the functional Liberty
-model of run 22 states at a clock and data transition of 20 ps and a load of
+model of run 25 states at a clock and data transition of 20 ps and a load of
 5 fF: the setup and hold requirement of an input group against the rising edge
 at the ``clk`` pin, and the earliest and latest clock-to-output delay of an
 output group. The tables were produced by ``scripts/views_timing.py``, which
 ``make views`` runs, and are copied here from its output. A negative setup
 requirement means that an input may change after the edge at the ``clk`` pin,
-because the clock reaches the registers some 140 to 290 ps later.
+because the clock reaches the registers some 180 to 385 ps later.
 
 Inputs, with the setup and hold requirement at the ``clk`` pin and the slacks
 of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
@@ -161,27 +161,27 @@ of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
 ===============  ======  =========  ========  ===========  ==========  ==================
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``feat_tdata``   SS      -15.6      164.4     298.8        461.6       61.6
-``feat_tdata``   TT      -34.3      135.1     384.7        433.3       33.3
-``feat_tdata``   FF      -39.0      116.9     427.9        418.1       18.0
-``feat_tuser``   SS      -40.7      140.6     323.9        485.4       85.4
-``feat_tuser``   TT      -49.7      117.6     400.1        450.8       50.8
-``feat_tuser``   FF      -47.4      103.9     436.3        431.1       31.0
-``feat_tlast``   SS      -37.8      142.7     321.0        483.3       83.3
-``feat_tlast``   TT      -47.8      118.8     398.2        449.6       49.6
-``feat_tlast``   FF      -47.0      105.6     436.0        429.3       29.3
-``feat_tvalid``  SS      -26.1      150.7     309.3        475.4       75.4
-``feat_tvalid``  TT      -37.0      122.9     387.4        445.5       45.5
-``feat_tvalid``  FF      -39.8      107.6     428.7        427.4       27.4
-``flow_tready``  SS      133.0      137.4     150.2        488.6       88.6
-``flow_tready``  TT      64.8       113.6     285.6        454.8       54.8
-``flow_tready``  FF      32.2       101.5     356.8        433.4       33.4
-``rst_n``        SS      -104.0     203.1     387.2        422.9       22.9
-``rst_n``        TT      -81.1      146.6     431.5        421.8       21.8
-``rst_n``        FF      -67.9      118.0     456.8        417.0       16.9
-``scan_in``      SS      -17.9      143.6     301.1        482.5       82.5
-``scan_in``      TT      -34.9      116.9     385.3        451.5       51.5
-``scan_in``      FF      -40.9      104.8     429.8        430.1       30.1
+``feat_tdata``   SS      -94.1      241.8     279.9        464.0       64.0
+``feat_tdata``   TT      -91.1      183.7     375.9        437.5       37.5
+``feat_tdata``   FF      -83.5      150.9     419.1        423.4       23.4
+``feat_tuser``   SS      -115.7     234.4     301.5        471.4       71.4
+``feat_tuser``   TT      -93.5      180.0     378.3        441.2       41.2
+``feat_tuser``   FF      -80.5      147.1     416.1        427.2       27.2
+``feat_tlast``   SS      -116.9     222.6     302.6        483.3       83.3
+``feat_tlast``   TT      -95.0      169.9     379.9        451.3       51.3
+``feat_tlast``   FF      -81.5      141.1     417.1        433.2       33.2
+``feat_tvalid``  SS      -95.5      239.6     281.2        466.2       66.2
+``feat_tvalid``  TT      -77.6      179.3     362.5        441.9       41.9
+``feat_tvalid``  FF      -67.3      146.8     402.9        427.5       27.5
+``flow_tready``  SS      87.5       197.4     98.3         508.4       108.4
+``flow_tready``  TT      35.3       160.7     249.6        460.5       60.5
+``flow_tready``  FF      10.8       141.1     324.9        433.2       33.2
+``rst_n``        SS      -104.6     221.6     290.3        484.2       84.2
+``rst_n``        TT      -89.1      164.8     374.0        456.4       56.4
+``rst_n``        FF      -80.2      132.7     415.8        441.6       41.6
+``scan_in``      SS      -32.7      278.7     218.5        427.2       27.2
+``scan_in``      TT      -31.9      196.1     316.7        425.1       25.1
+``scan_in``      FF      -25.4      154.8     361.0        419.5       19.5
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 Outputs, with the earliest and latest clock-to-output delay and the slacks of
@@ -190,24 +190,24 @@ an output captured 450 ps before the next edge:
 ===============  ======  ============  ==========  ===========  ==========
 Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``feat_tready``  SS      457.0         487.7       266.3        162.2
-``feat_tready``  TT      326.7         345.8       350.6        99.1
-``feat_tready``  FF      251.9         265.7       397.3        62.9
-``flow_tdata``   SS      384.4         483.3       270.7        89.6
-``flow_tdata``   TT      280.3         340.6       355.8        52.7
-``flow_tdata``   FF      220.2         259.9       403.1        31.1
-``flow_tuser``   SS      403.0         433.9       320.1        108.2
-``flow_tuser``   TT      292.4         309.6       386.8        64.8
-``flow_tuser``   FF      228.6         240.0       423.0        39.6
-``flow_tlast``   SS      407.3         437.8       316.2        112.5
-``flow_tlast``   TT      294.5         312.1       384.3        66.9
-``flow_tlast``   FF      229.7         241.6       421.4        40.6
-``flow_tvalid``  SS      400.6         435.6       318.4        105.8
-``flow_tvalid``  TT      291.3         311.2       385.2        63.7
-``flow_tvalid``  FF      228.4         241.2       421.8        39.3
-``scan_out``     SS      403.7         450.1       303.9        108.9
-``scan_out``     TT      292.8         319.8       376.6        65.2
-``scan_out``     FF      228.9         246.4       416.6        39.9
+``feat_tready``  SS      524.9         564.4       269.4        132.6
+``feat_tready``  TT      372.8         395.0       354.2        79.6
+``feat_tready``  FF      286.1         300.5       401.8        43.7
+``flow_tdata``   SS      483.1         594.9       239.0        90.9
+``flow_tdata``   TT      350.2         419.3       329.9        57.0
+``flow_tdata``   FF      274.2         320.7       381.6        31.8
+``flow_tuser``   SS      472.7         499.4       334.4        80.5
+``flow_tuser``   TT      342.0         358.0       391.3        48.8
+``flow_tuser``   FF      267.5         278.0       424.3        25.2
+``flow_tlast``   SS      483.4         514.6       319.2        91.2
+``flow_tlast``   TT      350.5         369.6       379.6        57.4
+``flow_tlast``   FF      275.1         287.7       414.6        32.7
+``flow_tvalid``  SS      494.7         530.2       303.6        102.5
+``flow_tvalid``  TT      358.5         379.7       369.6        65.3
+``flow_tvalid``  FF      281.2         294.7       407.6        38.9
+``scan_out``     SS      487.7         778.1       55.8         95.5
+``scan_out``     TT      352.1         537.9       211.3        59.0
+``scan_out``     FF      275.2         408.8       293.5        32.9
 ===============  ======  ============  ==========  ===========  ==========
 
 The slacks show that the budgets are met with the model's own insertion. An
@@ -219,38 +219,38 @@ setup and, with the budget's minimum of 0 ps, at the latest insertion for
 hold. The 30 ps and 8 ps of uncertainty are taken off each check. Every check
 is met, setup at SS and hold at SS and FF. An input that changes as early as
 the clock edge itself (the budget's minimum of 0 ps) still meets hold, by
-22.9 ps at SS and 16.9 ps at FF on ``rst_n``, the least of the groups.
+27.2 ps at SS and 19.5 ps at FF on ``scan_in``, the least of the groups.
 
 The shift models time the scan ports against the tester budgets, with inputs
 4 ns after the clock, outputs captured 4 ns before the next edge at 10 ns, and
 the same 30 ps and 8 ps of uncertainty. The figures below come from the shift
-models of run 22, in the same conditions as the tables above:
+models of run 25, in the same conditions as the tables above:
 
 ===============  ======  =========  ========  ===========  ==========  ==================
 Input            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``scan_en``      SS      1312.3     125.0     4370.9       4101.0      101.0
-``scan_en``      TT      850.9      106.9     4899.5       4061.5      61.5
-``scan_en``      FF      593.7      98.8      5195.3       4036.2      36.2
-``scan_in``      SS      -17.9      143.6     5701.1       4082.5      82.5
-``scan_in``      TT      -34.9      116.9     5785.3       4051.5      51.5
-``scan_in``      FF      -40.9      104.8     5829.8       4030.1      30.1
+``scan_en``      SS      928.9      216.7     4656.9       4089.2      89.2
+``scan_en``      TT      615.9      161.3     5068.9       4060.0      59.9
+``scan_en``      FF      444.8      138.8     5290.9       4035.4      35.4
+``scan_in``      SS      -32.7      278.7     5618.5       4027.2      27.2
+``scan_in``      TT      -31.9      196.1     5716.7       4025.1      25.1
+``scan_in``      FF      -25.4      154.8     5761.0       4019.5      19.5
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 ===============  ======  ============  ==========  ===========  ==========
 Output           Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``scan_out``     SS      403.7         450.1       5753.9       108.9
-``scan_out``     TT      292.8         319.8       5826.6       65.2
-``scan_out``     FF      228.9         246.4       5866.6       39.9
+``scan_out``     SS      487.7         778.1       5505.8       95.5
+``scan_out``     TT      352.1         537.9       5661.3       59.0
+``scan_out``     FF      275.2         408.8       5743.5       32.9
 ===============  ======  ============  ==========  ===========  ==========
 
 The requirements of ``scan_in`` and ``scan_out`` equal those of the functional
 models, because a model's arcs do not depend on the period. ``scan_en`` drives
-every scan flop and clock gate through a buffer tree, and needs 1.3 ns of
-setup at SS, which is longer than a functional period. It is therefore timed
-at the shift clock only. It meets hold when it changes at the budget's minimum
-of 0 ps, by 101.0 ps at SS and 36.2 ps at FF. On the layout of release 1.0,
+every scan flop and clock gate through a buffer tree, and needs 0.93 ns of
+setup at SS, nearly a functional period. It is therefore timed at the shift
+clock only. It meets hold when it changes at the budget's minimum of 0 ps, by
+89.2 ps at SS and 35.4 ps at FF. On the layout of release 1.0,
 which the flow had repaired with ``scan_en`` held high in the shift mode, it
 missed hold by 65.6 ps at SS by sign-off's timing (run 19).
 

@@ -46,3 +46,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 25-record,2026-12-20,9924228,sign-off (record; goals failed on the stale pending row),36.5,0,11.2,0,0,12833
 25-record-eco-first,2026-12-20,9924228,sign-off (record ECO; frozen failed on SLVT swaps; stopped),,,,,,
 25-record-eco,2026-12-20,a3ec5f1,sign-off (record ECO; goals failed on the stale pending row),23.5,0,11.2,0,0,12833
+25-release,2026-12-20,3631af9,sign-off (release; SIGNOFF PASS),36.5,0,11.2,0,0,12833
+25-release-eco,2026-12-20,3631af9,sign-off (release ECO; SIGNOFF PASS),23.5,0,11.2,0,0,12833
