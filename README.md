@@ -117,8 +117,8 @@ placement, routing, power grid, static IR drop, power, DRC and LVS), then the
 project's own checks (clock report, scan shift through all 8 chains,
 four-state simulation and decap report on both layouts, Vt shares before and
 after recovery, and the floorplan check on the block's placement), and the
-hand-off views with their checks. `.ci/run`, which runs `make ci`, passed in a
-fresh clone of 931f923 (6 min 56 s). `scripts/lanes_check.sh` ran every
+hand-off views with their checks. `.ci/run`, which runs `make ci`, passed in fresh
+clones of 931f923 (6 min 56 s) and of 1ec6fc8 (5 min 13 s). `scripts/lanes_check.sh` ran every
 testbench run at 4, 5 and 6 lanes on the RTL of commits d9986a1 and 57af842,
 and the bench of run 25 ran them at 6 on the release RTL.
 
