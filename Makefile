@@ -3,8 +3,19 @@ THREADS ?= 8
 LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/shimla_me.sv)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# the speed grade: LEVEL=shimla_me (1.0 GHz) or LEVEL=shimla_me_1200, one top module and RTL for both
 DESIGN := shimla_me
-RESULTS := build/$(DESIGN)
+LEVEL ?= $(DESIGN)
+LEVELS := shimla_me shimla_me_1200
+RESULTS := build/$(LEVEL)
+
+# the functional period in ps, from the grade's locked limits; the constraints read it
+CLOCK_PERIOD := $(shell python3 -c 'import sys, tomllib; clocks = tomllib.load(open(sys.argv[1], "rb"))["timing"]["clock"]; \
+  print(round(1000 * [clock["period_ns"] for clock in clocks if "func" in clock["modes"]][0]))' signoff/$(LEVEL).limits.toml)
+ifeq ($(CLOCK_PERIOD),)
+$(error no functional period in signoff/$(LEVEL).limits.toml)
+endif
+export CLOCK_PERIOD
 LOGS := $(RESULTS)/logs
 SYNTH_DIR := $(abspath $(RESULTS)/synth)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -22,7 +33,7 @@ export PIN_ORDER OUTLINE
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-base project-checks \
+.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-grade signoff-base project-checks \
   clock-report vt-share scan-check four-state-check floorplan-check decap-report layout-image power-breakdown FORCE
 .DELETE_ON_ERROR:
 
@@ -42,7 +53,7 @@ final: $(RESULTS)/6_final.gds
 
 # synthesis
 $(RESULTS)/synth.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,lanes=$(LANES))
+	$(call content_sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,lanes=$(LANES) period=$(CLOCK_PERIOD))
 
 $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum
 	$(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -51,7 +62,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum
 
 # floorplan, scan flops, memories, taps, grid and pins
 $(RESULTS)/floorplan.sum: FORCE $(RESULTS)/1_synth.v
-	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) $(OUTLINE) flow/outline.tcl flow/setup.tcl $(SET_RC_TCL) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER))
+	$(call content_sum,$(RESULTS)/1_synth.v $(FUNC_SDC) $(PIN_ORDER) $(OUTLINE) flow/outline.tcl flow/setup.tcl $(SET_RC_TCL) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl,lanes=$(LANES) line=$(LINE_BUFFER) period=$(CLOCK_PERIOD))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
 	SYNTH_NETLIST=$(RESULTS)/1_synth.v $(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
@@ -59,7 +70,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/floorplan.sum
 
 # placement with the scan chains stitched
 $(RESULTS)/place.sum: FORCE $(RESULTS)/2_floorplan.def
-	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl $(SET_RC_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl,)
+	$(call content_sum,$(RESULTS)/2_floorplan.def $(FUNC_SDC) flow/setup.tcl $(SET_RC_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl,period=$(CLOCK_PERIOD))
 
 $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 	DESIGN_DB=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
@@ -67,7 +78,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 
 # clock tree, planned below a trunk that the tree builder adds
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
-	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl,)
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl,period=$(CLOCK_PERIOD))
 
 $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
@@ -75,7 +86,7 @@ $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 
 # routing
 $(RESULTS)/route.sum: FORCE $(RESULTS)/4_cts.def
-	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/route.tcl $(POST_DETAIL_ROUTE_TCL),)
+	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/route.tcl $(POST_DETAIL_ROUTE_TCL),period=$(CLOCK_PERIOD))
 
 $(RESULTS)/5_route.def: $(RESULTS)/route.sum $(RESULTS)/4_cts.def
 	DESIGN_DB=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
@@ -146,7 +157,7 @@ project-checks: clock-report vt-share scan-check four-state-check floorplan-chec
 
 # standard-cell power on the workload by unit and class, clock gates' open share and free-running registers,
 # from the layout, power and activity that sign-off's power check read and wrote
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 power-breakdown:
 	BREAKDOWN_DEF=$(SIGNOFF_OUT)/layout/final.def BREAKDOWN_POWER=$(SIGNOFF_OUT)/power/instances.tsv BREAKDOWN_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
@@ -163,11 +174,14 @@ layout-image: $(RESULTS)/6_final.def
 # sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
 SIGNOFF_ARGS ?= --release
 
-# the block, then the leakage recovery ECO on its routed database, then the hand-off views
-signoff: signoff-base eco-signoff views
+# each grade in turn: the block, then the leakage recovery ECO on its routed database, then the hand-off views
+signoff:
+	status=0; for level in $(LEVELS); do $(MAKE) -k LEVEL=$$level signoff-grade || status=1; done; exit $$status
+
+signoff-grade: signoff-base eco-signoff views
 
 signoff-base: $(RESULTS)/6_final.gds
-	-signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
+	-signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) -k project-checks
 	grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log
 
@@ -185,7 +199,7 @@ equivalence: $(RESULTS)/3_place.def
 	$(EQUIV_RECIPE)
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out build/signoff/$(LEVEL)_early
 
 # the checks of every landing
 ci:

@@ -1,5 +1,5 @@
-# clk
-create_clock -name clk -period 1000 [get_ports clk]
+# clk, at the speed grade's period in ps (1000 or 833), which the flow and sign-off both set
+create_clock -name clk -period $::env(CLOCK_PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,6 +1,6 @@
-ECO_RESULTS := build/$(DESIGN)_eco
+ECO_RESULTS := build/$(LEVEL)_eco
 ECO_LOGS := $(ECO_RESULTS)/logs
-ECO_SCRATCH := build/eco
+ECO_SCRATCH := build/$(LEVEL)_eco_scratch
 
 .PHONY: eco eco-vt-share eco-checks eco-signoff
 
@@ -42,6 +42,6 @@ eco-checks: $(ECO_RESULTS)/6_final.def
 	  -o $(ECO_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report
 
 eco-signoff: eco
-	-signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SCRATCH)/signoff -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
+	-signoff run signoff/$(LEVEL)_eco.toml --out $(ECO_SCRATCH)/signoff -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
 	$(MAKE) -k eco-checks
 	grep -q "^SIGNOFF PASS" $(ECO_LOGS)/signoff.log

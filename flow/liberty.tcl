@@ -29,4 +29,4 @@ read_sdc $::env(VIEW_SDC)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name shimla_me_${mode}_$corner -cell_name shimla_me $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_LEVEL)_${mode}_$corner -cell_name shimla_me $::env(VIEW_LIB)

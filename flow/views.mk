@@ -1,48 +1,48 @@
-VIEWS := build/views
+VIEWS := build/views/$(LEVEL)
 VIEWS_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-# the leakage recovery ECO's layout is the one handed off; VIEWS_SOURCE=build/shimla_me gives the base's views
-VIEWS_SOURCE ?= build/$(DESIGN)_eco
+# the leakage recovery ECO's layout is the one handed off; VIEWS_SOURCE=build/LEVEL gives the base's views
+VIEWS_SOURCE ?= build/$(LEVEL)_eco
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .pins _func.sdc _shift.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v .pins _func.sdc _shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(mode)_$(corner).lib))
 
 .PHONY: views
 
 views: $(VIEW_FILES)
-	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(DESIGN).limits.toml
-	python3 scripts/views_timing.py $(VIEWS) > $(VIEWS_WORK)/views_timing.log; status=$$?; cat $(VIEWS_WORK)/views_timing.log; exit $$status
+	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(LEVEL).limits.toml $(LEVEL)
+	python3 scripts/views_timing.py $(VIEWS) signoff/$(LEVEL).limits.toml $(LEVEL) > $(VIEWS_WORK)/views_timing.log; status=$$?; cat $(VIEWS_WORK)/views_timing.log; exit $$status
 
 $(VIEWS_WORK):
 	mkdir -p $@
 
-$(VIEWS)/$(DESIGN).gds: $(VIEWS_SOURCE)/6_final.gds | $(VIEWS_WORK)
+$(VIEWS)/$(LEVEL).gds: $(VIEWS_SOURCE)/6_final.gds | $(VIEWS_WORK)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(VIEWS_SOURCE)/6_final.def | $(VIEWS_WORK)
+$(VIEWS)/$(LEVEL).v: $(VIEWS_SOURCE)/6_final.def | $(VIEWS_WORK)
 	cp $(VIEWS_SOURCE)/6_final.v $@
 
-$(VIEWS)/$(DESIGN).pins: $(PIN_ORDER) | $(VIEWS_WORK)
+$(VIEWS)/$(LEVEL).pins: $(PIN_ORDER) | $(VIEWS_WORK)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(VIEWS_SOURCE)/6_final.def flow/abstract.tcl | $(VIEWS_WORK)
+$(VIEWS)/$(LEVEL).lef: $(VIEWS_SOURCE)/6_final.def flow/abstract.tcl | $(VIEWS_WORK)
 	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_LEF=$@ $(PNR_CMD) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/abstract.log; exit 1)
 
 # the kit's extraction rules have a single process corner, so the three corners share one extraction
-$(VIEWS_WORK)/$(DESIGN).spef: $(VIEWS_SOURCE)/6_final.def flow/extract.tcl | $(VIEWS_WORK)
+$(VIEWS_WORK)/$(LEVEL).spef: $(VIEWS_SOURCE)/6_final.def flow/extract.tcl | $(VIEWS_WORK)
 	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb SPEF_OUT=$@ $(PNR_CMD) flow/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/extract.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_WORK)/$(DESIGN).spef
+$(VIEWS)/$(LEVEL)_%.spef: $(VIEWS_WORK)/$(LEVEL).spef
 	cp $< $@
 
 # each mode's constraints as read on the final layout, so that the port budgets need no helper of the sign-off
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_WORK)/$(DESIGN).spef flow/sdc.tcl
-	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb SDC=$< VIEW_SPEF=$(VIEWS_WORK)/$(DESIGN).spef VIEW_SDC=$@ \
+$(VIEWS)/$(LEVEL)_%.sdc: constraints/%.sdc $(VIEWS_WORK)/$(LEVEL).spef flow/sdc.tcl
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb SDC=$< VIEW_SPEF=$(VIEWS_WORK)/$(LEVEL).spef VIEW_SDC=$@ \
 	  $(PNR_CMD) flow/sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
 
 # the timing model would count the inputs' driving cell into every arc, so it is written from constraints without one
@@ -52,9 +52,9 @@ $(VIEWS_WORK)/%_undriven.sdc: constraints/%.sdc | $(VIEWS_WORK)
 
 # one model a mode and corner, named shimla_me_MODE_CORNER.lib
 define view_liberty
-$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_undriven.sdc $(VIEWS_WORK)/$(DESIGN).spef $(VIEWS_SOURCE)/6_final.def flow/liberty.tcl
-	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_SPEF=$(VIEWS_WORK)/$(DESIGN).spef \
-	  VIEW_LIB=$$@ $(PNR_CMD) flow/liberty.tcl > $(VIEWS_WORK)/liberty_$(1)_$(2).log 2>&1 \
+$(VIEWS)/$(LEVEL)_$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_undriven.sdc $(VIEWS_WORK)/$(LEVEL).spef $(VIEWS_SOURCE)/6_final.def flow/liberty.tcl
+	DESIGN_DB=$(VIEWS_SOURCE)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_SPEF=$(VIEWS_WORK)/$(LEVEL).spef \
+	  VIEW_LIB=$$@ VIEW_LEVEL=$(LEVEL) $(PNR_CMD) flow/liberty.tcl > $(VIEWS_WORK)/liberty_$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/liberty_$(1)_$(2).log; exit 1)
 	grep "^worst slack" $(VIEWS_WORK)/liberty_$(1)_$(2).log
 endef

@@ -5,12 +5,15 @@ import re
 import sys
 import tomllib
 
+# the module is shimla_me in both speed grades, and the files are named after the grade
 design = "shimla_me"
-views, source_def, source_gds, outline_path, limits_path = sys.argv[1:6]
+views, source_def, source_gds, outline_path, limits_path, level = sys.argv[1:7]
 
 # nominal process, temperature and voltage of the kit's corners
 corners = {"SS": (100.0, 0.63), "TT": (25.0, 0.70), "FF": (0.0, 0.77)}
-modes = {"func": 1000.0, "shift": 10000.0}
+with open(limits_path, "rb") as file:
+    clocks = tomllib.load(file)["timing"]["clock"]
+modes = {mode: round(1000.0 * [clock["period_ns"] for clock in clocks if mode in clock["modes"]][0], 1) for mode in ["func", "shift"]}
 
 # scan_en is tied low in func and timed as an input in shift
 scan_en_held = {"func": "0", "shift": None}
@@ -33,10 +36,10 @@ def digest(path):
         return hashlib.sha256(file.read()).hexdigest()
 
 
-names = [design + suffix for suffix in [".gds", ".lef", ".v", ".pins"]]
-names += ["%s_%s_%s.lib" % (design, mode, corner) for mode, corner in itertools.product(modes, corners)]
-names += ["%s_%s.spef" % (design, corner) for corner in corners]
-names += ["%s_%s.sdc" % (design, mode) for mode in modes]
+names = [level + suffix for suffix in [".gds", ".lef", ".v", ".pins"]]
+names += ["%s_%s_%s.lib" % (level, mode, corner) for mode, corner in itertools.product(modes, corners)]
+names += ["%s_%s.spef" % (level, corner) for corner in corners]
+names += ["%s_%s.sdc" % (level, mode) for mode in modes]
 missing = [name for name in names if not os.path.isfile(os.path.join(views, name))
            or os.path.getsize(os.path.join(views, name)) == 0]
 for name in missing:
@@ -45,11 +48,11 @@ if missing:
     sys.exit(1)
 
 # the delivered GDS is the signed-off one
-if digest(os.path.join(views, design + ".gds")) != digest(source_gds):
+if digest(os.path.join(views, level + ".gds")) != digest(source_gds):
     fail("the GDS differs from %s" % source_gds)
 
 # ports of the netlist, bit by bit, with their directions
-netlist = read(design + ".v")
+netlist = read(level + ".v")
 module = re.search(r"module %s \((.*?)\);(.*?)\n\n" % design, netlist, re.S)
 ports = {}
 for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);",
@@ -62,7 +65,7 @@ for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\
 print("views check: netlist has %d port bits" % len(ports))
 
 # LEF: size of the die and one pin for each port, supplies aside
-lef = read(design + ".lef")
+lef = read(level + ".lef")
 size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef)
 die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", open(source_def).read())
 units = re.search(r"UNITS DISTANCE MICRONS (\d+)", open(source_def).read())
@@ -133,10 +136,10 @@ print("views check: LEF pins against the frozen outline of %s" % outline_path)
 for mode, corner in itertools.product(modes, corners):
     temperature, voltage = corners[corner]
     model = "%s %s" % (mode, corner)
-    liberty = read("%s_%s_%s.lib" % (design, mode, corner))
+    liberty = read("%s_%s_%s.lib" % (level, mode, corner))
     library = re.search(r'^\s*library\s*\(\s*"?([^")]+)"?\s*\)', liberty, re.M)
-    if not library or library.group(1) != "%s_%s_%s" % (design, mode, corner):
-        fail("%s Liberty is the library %s, not %s_%s_%s" % (model, library.group(1) if library else None, design,
+    if not library or library.group(1) != "%s_%s_%s" % (level, mode, corner):
+        fail("%s Liberty is the library %s, not %s_%s_%s" % (model, library.group(1) if library else None, level,
                                                             mode, corner))
     if not re.search(r'cell\s*\(\s*"?%s"?\s*\)' % design, liberty):
         fail("%s Liberty has no cell %s" % (model, design))
@@ -160,11 +163,11 @@ for mode, corner in itertools.product(modes, corners):
 
 # SPEF of this design, and the constraints of each mode
 for corner in corners:
-    spef = read("%s_%s.spef" % (design, corner))
+    spef = read("%s_%s.spef" % (level, corner))
     if not re.search(r'^\*DESIGN\s+"?%s"?\s*$' % design, spef, re.M):
         fail("%s SPEF is not of %s" % (corner, design))
 for mode, period in modes.items():
-    sdc = read("%s_%s.sdc" % (design, mode))
+    sdc = read("%s_%s.sdc" % (level, mode))
     clock = re.search(r"create_clock -name clk -period ([\d.]+)", sdc)
     if not clock or float(clock.group(1)) != period:
         fail("%s SDC has no clock clk of %.0f ps" % (mode, period))
@@ -177,7 +180,7 @@ for mode, period in modes.items():
 order = []
 sections = {}
 section = None
-for line in read(design + ".pins").splitlines():
+for line in read(level + ".pins").splitlines():
     line = line.split("#")[0].strip()
     if not line:
         continue

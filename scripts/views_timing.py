@@ -2,6 +2,7 @@
 import os
 import re
 import sys
+import tomllib
 
 DESIGN = "shimla_me"
 SETUP_UNCERTAINTY = 30.0
@@ -13,10 +14,10 @@ GROUPS = ["feat_tdata", "feat_tuser", "feat_tlast", "feat_tvalid", "feat_tready"
 STREAMS = ["feat_tdata", "feat_tuser", "feat_tlast", "feat_tvalid", "feat_tready", "flow_tdata", "flow_tuser",
            "flow_tlast", "flow_tvalid", "flow_tready", "rst_n"]
 
-# period, input and output budgets (ps), the groups that must have arcs, and those held constant
+# input and output budgets (ps), the groups that must have arcs, and those held constant; the period is the grade's
 MODES = {
-    "func": {"period": 1000.0, "input": 400.0, "output": 450.0, "timed": STREAMS, "held": ["scan_en"]},
-    "shift": {"period": 10000.0, "input": 4000.0, "output": 4000.0, "timed": ["scan_en", "scan_in", "scan_out"],
+    "func": {"period": None, "input": 400.0, "output": 450.0, "timed": STREAMS, "held": ["scan_en"]},
+    "shift": {"period": None, "input": 4000.0, "output": 4000.0, "timed": ["scan_en", "scan_in", "scan_out"],
               "held": []},
 }
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.+\-!\[\]$]+|[(){}:;,]')
@@ -185,13 +186,17 @@ def missing_arcs(figures, group):
 
 
 def main():
-    views = sys.argv[1]
+    views, limits_path, level = sys.argv[1:4]
+    with open(limits_path, "rb") as file:
+        clocks = tomllib.load(file)["timing"]["clock"]
+    for mode in MODES:
+        MODES[mode]["period"] = round(1000.0 * [clock["period_ns"] for clock in clocks if mode in clock["modes"]][0], 1)
     failures = 0
     rows = []
     for mode, budget in MODES.items():
         period, input_budget, output_budget = budget["period"], budget["input"], budget["output"]
         for corner in ("SS", "TT", "FF"):
-            figures, early_clock, late_clock = model_figures(os.path.join(views, "%s_%s_%s.lib" % (DESIGN, mode,
+            figures, early_clock, late_clock = model_figures(os.path.join(views, "%s_%s_%s.lib" % (level, mode,
                                                                                                    corner)))
             groups = group_figures(figures)
             print("views timing: %s %s clock insertion %.1f to %.1f ps" % (mode, corner, early_clock, late_clock))

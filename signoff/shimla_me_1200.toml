@@ -1,0 +1,16 @@
+include = ["signoff/shimla_me_1200.limits.toml", "signoff/block.toml"]
+
+# the 1.2 GHz speed grade, from the same RTL; its power goal is in the locked limits
+[files]
+synth = "build/shimla_me_1200/1_synth.v"
+def = "build/shimla_me_1200/6_final.def"
+gds = "build/shimla_me_1200/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
