@@ -6,28 +6,35 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
+threads=${THREADS:-8}
 
 step() {
   local name=$1
+  local start=$SECONDS
   shift
   echo "== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "ci: $name passed"
+    echo "ci: $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "ci: $name FAILED"
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
   fi
 }
 
 step model python3 -m unittest discover -s model
 step cases python3 model/make_cases.py --check
-step function signoff run signoff/shimla_me.toml --only lock,design,bench,coverage,mutants
+step function signoff run signoff/shimla_me.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/shimla_me_function
 step flow make ci-flow
 step equivalence make equivalence
 step early make early
 
+# the 1.2 GHz grade shares the RTL and testbench checked above, so only its limits, placement and early sign-off run
+step grade_lock signoff run signoff/shimla_me_1200.toml --only lock -j "$threads" --out build/signoff/shimla_me_1200_lock
+step grade_flow make LEVEL=shimla_me_1200 ci-flow
+step grade_early make LEVEL=shimla_me_1200 early
+
 [ -n "$failures" ] && echo "failed:$failures"
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
