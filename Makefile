@@ -33,7 +33,7 @@ export PIN_ORDER OUTLINE
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
-.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-grade signoff-base project-checks \
+.PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-grade signoff-base lef-compare project-checks \
   clock-report vt-share scan-check four-state-check floorplan-check decap-report layout-image power-breakdown FORCE
 .DELETE_ON_ERROR:
 
@@ -176,9 +176,14 @@ SIGNOFF_ARGS ?= --release
 
 # each grade in turn: the block, then the leakage recovery ECO on its routed database, then the hand-off views
 signoff:
-	status=0; for level in $(LEVELS); do $(MAKE) -k LEVEL=$$level signoff-grade || status=1; done; exit $$status
+	status=0; for level in $(LEVELS); do $(MAKE) -k LEVEL=$$level signoff-grade || status=1; done; \
+	  $(MAKE) lef-compare || status=1; exit $$status
 
 signoff-grade: signoff-base eco-signoff views
+
+# either grade must fit the same slot in the SoC, so their LEFs agree in outline and pins
+lef-compare:
+	python3 scripts/lef_compare.py build/views/shimla_me/shimla_me.lef build/views/shimla_me_1200/shimla_me_1200.lef
 
 signoff-base: $(RESULTS)/6_final.gds
 	-signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
