@@ -176,8 +176,8 @@ versions and which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, testbench, coverage and mutants, the flow to placement, equivalence of the placed netlist with the RTL, and the early sign-off |
-| `make signoff` | rebuilds the block to GDS, signs off the block and the leakage recovery ECO with the release bars, runs the project's own checks on both, and builds and checks the hand-off views; it stops after a verdict other than SIGNOFF PASS, and `make -k signoff` goes on |
+| `make ci` | the test command: model checks, testbench, coverage and mutants, the flow to placement, equivalence of the placed netlist with the RTL, and the early sign-off, then the 1.2 GHz grade's lock check, flow to placement and early sign-off. Each step prints its time. |
+| `make signoff` | for each grade, rebuilds the block to GDS, signs off the block and the leakage recovery ECO with the release bars, runs the project's own checks on both, and builds and checks the hand-off views. It then compares the two grades' LEFs (`make lef-compare`). A grade that fails does not stop the other, and the target fails if either grade or the comparison fails. |
 | `make power-breakdown SIGNOFF_OUT=DIR` | the standard-cell power on the workload by unit and class, each clock gate's open share and the free-running registers, from a sign-off run's power check in DIR |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage of the flow each, redone only when its inputs change |
 | `make views` | the hand-off views from the ECO's layout, with their checks |
