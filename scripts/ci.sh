@@ -30,8 +30,9 @@ step flow make ci-flow
 step equivalence make equivalence
 step early make early
 
-# the 1.2 GHz grade shares the RTL and testbench checked above, so only its limits, placement and early sign-off run
-step grade_lock signoff run signoff/shimla_me_1200.toml --only lock -j "$threads" --out build/signoff/shimla_me_1200_lock
+# the 1.2 GHz grade shares the RTL and testbench checked above, so only its limits, placement and early sign-off run;
+# the design check rides with the lock check, which judges nothing in a checkout without the locked files
+step grade_lock signoff run signoff/shimla_me_1200.toml --only lock,design -j "$threads" --out build/signoff/shimla_me_1200_lock
 step grade_flow make LEVEL=shimla_me_1200 ci-flow
 step grade_early make LEVEL=shimla_me_1200 early
 

@@ -6,6 +6,11 @@ if {[info exists ::env(CLASSES_SPEF)]} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   read_spef -corner slow $::env(CLASSES_SPEF)
+} elseif {[info exists ::env(CLASSES_TREE)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }
