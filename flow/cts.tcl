@@ -114,9 +114,7 @@ estimate_parasitics -placement
 
 # timing repair, the only step that may use SLVT
 unset_dont_use $slvt
-# only the cells of failing paths are changed, because resizing every cell for slack took about
-# 9,000 cells to LVT and SLVT on paths that met, and with them the power of the lanes (run 21)
-repair_timing -setup -few_cells
+repair_setup
 repair_timing -hold -hold_margin 10
 
 # the shift mode's constraints replace the functional ones for a hold repair of the chains and of

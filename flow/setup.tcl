@@ -47,3 +47,15 @@ if {[info exists ::env(SET_RC_TCL)]} {
 } else {
   source $platform/setRC.tcl
 }
+
+# setup repair by the grade: at 1.0 GHz only the cells of failing paths are changed, because resizing
+# every cell for slack took about 9,000 cells to LVT and SLVT on paths that met (run 21); at 1.2 GHz
+# that repair made no move, since its worst ends are clock gate enables behind long wires, so every
+# cell may be sized and buffered there, with no change of threshold voltage (run 26)
+proc repair_setup {} {
+  if {$::env(CLOCK_PERIOD) < 1000} {
+    repair_timing -setup -skip_vt_swap
+  } else {
+    repair_timing -setup -few_cells
+  }
+}
