@@ -72,10 +72,11 @@ class Stream:
     def config(self, target, address, data, tuser=0, tlast=0, upper=0):
         self.beat(BEAT_CONFIG | tuser, tlast, config_word(target, address, data) | upper << 76)
 
-    def load(self, configuration):
+    def load(self, configuration, layer1_biases=True):
         self.config(TARGET_SHIFTS, 0, shift_word(configuration.shifts))
-        for j, bias in enumerate(configuration.bias1):
-            self.config(TARGET_BIAS1, j, bias & 0x3FFFFF)
+        if layer1_biases:
+            for j, bias in enumerate(configuration.bias1):
+                self.config(TARGET_BIAS1, j, bias & 0x3FFFFF)
         for d, weights in enumerate(configuration.weight1):
             self.config(TARGET_WEIGHT1, d, pack_bytes(weights))
         for address, weights in enumerate(configuration.weight2):
@@ -369,6 +370,71 @@ def case_reset_weights():
     return stream
 
 
+RESET_BIAS_DELAYS = range(0, 45, 4)
+
+# every cost is 0 at a correlation shift of 31, so a layer-1 output is its channel's bias itself
+ZERO_COST_SHIFTS = (31, 0, 0)
+
+
+def case_reset_bias():
+    rng = random.Random(1414)
+    configuration = random_configuration(rng)
+    stream = Stream()
+
+    # the layer-1 biases are never written after a reset, so every vector after one adds their reset value
+    stream.load(configuration, layer1_biases=False)
+    stream.extend(bias_stripes(rng))
+
+    # nonzero biases, then a reset at each delay after a current pixel, before the output it completes
+    order = full_rate_order(2)
+    for delay in RESET_BIAS_DELAYS:
+        stream.load(random_configuration(rng))
+        beats = stripe_beats(random_rows(rng, 2, CURRENT_COLUMNS), random_rows(rng, 10, REFERENCE_COLUMNS), order)
+        stream.extend(cut_after(beats, order, (BEAT_CURRENT, 1, 2)))
+        stream.settle()
+        stream.extend([beats[order.index((BEAT_CURRENT, 1, 3))]])
+        stream.reset(delay)
+        stream.load(configuration, layer1_biases=False)
+        stream.extend(bias_stripes(rng))
+
+    check_bias_visible(configuration)
+    return stream
+
+
+def bias_stripes(rng):
+    # a stripe at the configured shifts, then one whose costs are all 0, with no shift after layer 1
+    records = stripe_beats(random_rows(rng, 2, CURRENT_COLUMNS), random_rows(rng, 10, REFERENCE_COLUMNS),
+                           full_rate_order(2))
+    change = Stream()
+    change.config(TARGET_SHIFTS, 0, shift_word(ZERO_COST_SHIFTS))
+    records += change.records
+    records += stripe_beats(random_rows(rng, 1, CURRENT_COLUMNS), random_rows(rng, 9, REFERENCE_COLUMNS),
+                            full_rate_order(1))
+    return records
+
+
+def check_bias_visible(configuration):
+    # a bias register that is one step off, or far enough off to saturate layer 1, on one channel or on all of
+    # them, must change the flow of a zero-cost stripe; its pixels do not matter
+    rng = random.Random(1415)
+    stripe = stripe_beats(random_rows(rng, 1, CURRENT_COLUMNS), random_rows(rng, 9, REFERENCE_COLUMNS),
+                          full_rate_order(1))
+
+    def flow(errors):
+        stream = Stream()
+        stream.load(configuration, layer1_biases=False)
+        stream.config(TARGET_SHIFTS, 0, shift_word(ZERO_COST_SHIFTS))
+        for channel, error in errors:
+            stream.config(TARGET_BIAS1, channel, error & 0x3FFFFF)
+        return predict(stream.records + stripe, BLOCK_LANES)
+
+    clean = flow([])
+    for error in (1, -1, INT8_MAX, INT8_MIN):
+        for channels in [(channel,) for channel in range(8)] + [range(8)]:
+            errors = [(channel, error) for channel in channels]
+            assert flow(errors) != clean, f"bias error {error} on channels {list(channels)} not seen"
+
+
 def case_uniform():
     rng = random.Random(808)
     configuration = random_configuration(rng)
@@ -554,6 +620,7 @@ CASE_LIST = [
     ("reset_ingress", case_reset_ingress, None),
     ("reset_egress", case_reset_egress, None),
     ("reset_weights", case_reset_weights, None),
+    ("reset_bias", case_reset_bias, None),
     ("uniform", case_uniform, check_uniform),
     ("malformed", case_malformed, None),
     ("extremes", case_extremes, None),
