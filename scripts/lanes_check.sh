@@ -5,8 +5,20 @@ cd "$(dirname "$0")/.."
 jobs=${JOBS:-2}
 failed=0
 
-# bench runs
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# bench runs, and the runs of the same testbench that the sign-off configuration adds
+mapfile -t runs < <(python3 - <<'END'
+import json
+import tomllib
+
+bench = json.load(open("design.json"))["bench"]
+runs = list(bench["plusargs"])
+with open("signoff/block.toml", "rb") as handle:
+    for extra in tomllib.load(handle).get("extra_bench", []):
+        if extra["top"] == bench["top"]:
+            runs += extra["plusargs"]
+print("\n".join(runs))
+END
+)
 if [ ${#runs[@]} -eq 0 ]; then
   echo "lanes_check: no bench runs in design.json"
   exit 1

@@ -2,6 +2,13 @@
 # the scan ports and the IR analysis's feed points
 design = "design.json"
 
+# design.json holds the twelve runs that a bench may have, so the run of the bias register's reset
+# value, on the same testbench, stands here
+[[extra_bench]]
+top = "shimla_me_tb"
+files = ["tb/shimla_me_tb.sv"]
+plusargs = ["+test=reset_bias"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
