@@ -315,14 +315,19 @@ part in the change and was given the requirements, this plan and the change.
    * - R37
      - The bias register's reset value now holds the excess of a vector
        (-2,731,008 at 4 and 6 lanes, -3,316,224 at 5). A reset value of 0
-       puts every vector after a reset 2,731,008 off, yet every bench run
-       passes, because each one writes all eight biases after every reset.
+       puts every vector after a reset 2,731,008 off, yet every run of
+       ``design.json`` passes, because each one writes all eight biases after
+       every reset.
      - minor
-     - None in the design. A case with resets at 0, 3, 9 and 17 cycles into
-       a vector and no bias write after them passed at 4, 5 and 6 lanes and
-       failed on the wrong reset value. The testbench and its cases are
-       locked, so the case is not in the repository.
-     - none in the testbench; a gap
+     - None in the design. The case ``reset_bias`` writes no layer-1 bias
+       after any reset, and its stripes of zero costs show a register that
+       is one step off.
+     - bench run ``test=reset_bias``, an extra bench of the sign-off
+       configuration, at 4, 5 and 6 lanes; it failed on copies of the RTL
+       with a reset value of 0, of another lane count's excess, one step
+       off, and with the reset left out of the register's clock enable.
+       Sign-off's bench check does not make it (verification plan, Known
+       weaknesses).
    * - R38
      - Bit 17 of the stored sum vector and bit 1 of the carry vector can
        never be one, so 16 of the 280 new flops were constant.

@@ -165,8 +165,11 @@ gives the frame time together with the steady-state figure.
 Runs
 ----
 
-The runs below are those of ``design.json``. Each compares the whole flow
-stream with the case's ``expect.hex``.
+The runs below are those of ``design.json`` and, last, one run of the same
+testbench that the sign-off configuration adds as an extra bench
+(``signoff/block.toml``), because ``design.json`` already holds the twelve runs
+that a bench may have. Each compares the whole flow stream with the case's
+``expect.hex``.
 
 .. list-table::
    :header-rows: 1
@@ -223,17 +226,33 @@ stream with the case's ``expect.hex``.
    * - ``+test=backpressure +pause=40 +seed=7``
      - heavy pauses on both streams and the stability of the flow stream
      - none
+   * - ``+test=reset_bias`` (extra bench)
+     - the layer-1 biases are never written after a reset, so every vector after one adds the bias
+       register's reset value. The testbench's own reset is followed by a load of everything else
+       and two stripes. Then come twelve resets, each after a load with nonzero biases and each
+       followed by the same reload and stripes. They have delays of 0 to 44 cycles after a current
+       pixel, and at 4, 5 and 6 lanes each takes hold before the output that the pixel completes has
+       left the block. The second stripe of each pair has a correlation shift of 31 and no later
+       shift, so every cost is 0 and every layer-1 output equals its channel's bias. A bias register
+       one step off on any channel then changes each flow vector of that stripe, which the generator
+       confirms with the model.
+     - R37
 
-``scripts/lanes_check.sh`` repeats every run on a copy of the RTL with
-``LANES`` set to 4, 5 and 6 (R11, R15), or to the counts given as arguments,
-and requires a workload figure of at most 42, 34 and 28 cycles per vector.
-Where an order outside the legal one makes the result depend on the lane
-count, or where the case holds a throughput limit, the case also holds a file
-such as ``expect.lanes4.hex``, and the script uses it in place of
-``expect.hex``.
+``scripts/lanes_check.sh`` repeats every run, the extra bench's included, on a
+copy of the RTL with ``LANES`` set to 4, 5 and 6 (R11, R15), or to the counts
+given as arguments, and requires a workload figure of at most 42, 34 and 28
+cycles per vector. Where an order outside the legal one makes the result
+depend on the lane count, or where the case holds a throughput limit, the case
+also holds a file such as ``expect.lanes4.hex``, and the script uses it in
+place of ``expect.hex``.
 
 Known weaknesses
 ----------------
+
+Sign-off's bench check makes only the runs of ``design.json``, so the run
+``+test=reset_bias`` is not among its items. The command's help names the
+extra bench only for the coverage and mutant checks, and not at a release, so
+at a release the run is made only by ``scripts/lanes_check.sh``, on the RTL.
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level

@@ -138,10 +138,11 @@ Known weaknesses:
   weaknesses) explains why no cycle-level run at the ports can see them.
 - The comparisons of the netlists with the RTL hold `scan_en` at 0 and leave
   the scan outputs out. The scan path is covered by the scan shift check.
-- The reset value of layer 1's bias register now carries the excess of a
-  vector's product rows. No testbench run checks it, because every run writes
-  all eight biases after each reset, and the testbench and its cases are
-  locked (design review R37).
+- The reset value of layer 1's bias register carries the excess of a
+  vector's product rows. The testbench run that checks it, `+test=reset_bias`,
+  is an extra bench of the sign-off configuration, because `design.json`
+  already holds twelve runs. Sign-off's bench check does not make it, and at a
+  release only `scripts/lanes_check.sh` does (design review R37).
 - Sign-off's frozen check took the swap of an SLVT cell to RVT or LVT for a
   removed cell, so the leakage recovery leaves the 7 SLVT cells of the block
   as they are (run 25).
