@@ -56,8 +56,8 @@ set func_setup_floor [expr {min($setup_margin, [worst_slack -max])}]
 set func_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
 
 # candidates: LVT cells off the clock network; fill and taps stay as they are. SLVT cells stay
-# too, because sign-off's frozen check took each SLVT cell swapped to RVT or LVT for a removed
-# cell (run 25), and the 7 SLVT cells of release 1.2 are far below the limit
+# too, because sign-off's frozen check calls each SLVT cell swapped to RVT or LVT removed, although
+# only its master changes (run 27), and the 7 SLVT cells of release 1.2 are far below the limit
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -1,4 +1,4 @@
-26 SLVT swaps in the leakage recovery
+27 SLVT swaps in the leakage recovery
 =====================================
 
 The first record run of release 1.2's leakage recovery ECO swapped the 7 SLVT
@@ -89,7 +89,7 @@ which nothing fails must be removed. When SLVT swaps are allowed again, as
 the plan (Vt plan) intends, the check's fault stands in ``signoff/pending``
 with this row::
 
-    shimla_me-eco:frozen:logic  tool: calls the 7 cells swapped from SLVT to RVT or LVT removed and flags the 8,614 flops after them, while its own figures count 0 removed and 5,802 resized and its start.v and final.v differ only in those masters (run 26)
+    shimla_me-eco:frozen:logic  tool: calls the 7 cells swapped from SLVT to RVT or LVT removed and flags the 8,614 flops after them, while its own figures count 0 removed and 5,802 resized and its start.v and final.v differ only in those masters (run 27)
 
 Figures
 -------

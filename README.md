@@ -143,9 +143,12 @@ Known weaknesses:
   is an extra bench of the sign-off configuration, because `design.json`
   already holds twelve runs. Sign-off's bench check does not make it, and at a
   release only `scripts/lanes_check.sh` does (design review R37).
-- Sign-off's frozen check took the swap of an SLVT cell to RVT or LVT for a
-  removed cell, so the leakage recovery leaves the 7 SLVT cells of the block
-  as they are (run 25).
+- Sign-off's frozen check calls a cell swapped from SLVT to RVT or LVT
+  removed, and fails every flop after it, although the swap changes only the
+  cell's master and the check's own figures count no cell removed (run 27).
+  The leakage recovery therefore leaves SLVT cells as they are. Neither grade
+  needs it, since the 1.0 GHz grade closes with 7 SLVT cells and the 1.2 GHz
+  grade with none.
 - Layer 2's clock spread (25.4 ps against 30 ps) is the planned tree's
   tightest, and on release 1.1's netlist the same tree missed it by 6.3 ps
   (run 24).
