@@ -14,3 +14,7 @@ vars = { CLOCK_PERIOD = "833" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the workload's activity at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
