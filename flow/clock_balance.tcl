@@ -1,3 +1,6 @@
+# as many registers as the plan's light leaf holds (12 fF at 0.7 fF each)
+set ::balance_light_loads 17
+
 # the clock plan's units: each lane and each bank counts as one, the rest by top-level instance, and
 # each group of spare flops as one of its own, since the groups lie far apart along the strip
 proc clock_unit {name} {
@@ -203,8 +206,19 @@ proc undo_move {undo} {
 proc candidate_moves {net early} {
   set moves {}
   set driver [clock_driver $net]
-  # no BUFx2, which could leave a leaf of the slower tree over the clock slew limit
+  # no BUFx2, which could leave a leaf of the slower tree over the clock slew limit, and a BUFx4 only
+  # on a net as light as the plan's light leaf, since one on 38 registers put their slew at 61 ps at TT
+  # (run 26)
   set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $::balance_light_loads} {
+    set sizes [lrange $sizes 1 end]
+  }
   if {[is_clock_buffer $driver]} {
     foreach master $sizes {
       if {$master ne [[$driver getMaster] getName]} {
