@@ -59,8 +59,14 @@ module shimla_refbuf #(
       .gated_clk (data_clock)
     );
 
+    // the half select toggles every cycle along the whole strip, so it reaches the 64 multiplexers
+    // only in a write, the one cycle in which the register takes their output
+    logic write_high;
+
+    assign write_high = write_enable[b] && access_half;
+
     always_ff @(posedge data_clock) begin
-      bank_write_data <= access_half ? write_pixel[b][127:64] : write_pixel[b][63:0];
+      bank_write_data <= write_high ? write_pixel[b][127:64] : write_pixel[b][63:0];
     end
 
     shimla_sram_256x64 u_bank (
