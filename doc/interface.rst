@@ -256,6 +256,17 @@ tuser[0]      the vector is ``F(0, 0)``, the first of a stripe
 tlast         the vector is ``F(31, y)``, the last of a row
 ============  ============================================================
 
+``flow_tvalid``, ``flow_tdata``, ``flow_tuser`` and ``flow_tlast`` come from
+registers and do not depend on ``flow_tready`` in the same cycle. At an edge at
+which a vector moves, the next waiting vector is offered in the following
+cycle, so a receiver that holds ``flow_tready`` high takes one vector in every
+cycle while vectors are waiting. The block holds at most four vectors that are
+complete and not yet taken, and it starts no vector whose outputs would not
+fit. Back-pressure therefore stops the pipeline and then the feature stream,
+and never drops or reorders a vector. ``flow_tready`` reaches only the
+output registers of the egress, where it chooses between values that are
+formed from registers.
+
 Reset
 -----
 
@@ -264,7 +275,8 @@ is sampled low and ``F`` the first later edge at which it is sampled high. From
 edge ``E + 2`` until edge ``F + 2`` every unit is in reset: ``feat_tready`` and
 ``flow_tvalid`` are low in every cycle that follows one of those edges. The
 reset discards every beat that has been accepted but not yet applied, every
-vector and output in progress and every vector waiting in the output queue.
+vector and output in progress and every vector waiting for the flow stream,
+the offered one included.
 It returns the counters to 0, the shifts, biases and layer-2 weights to 0, and
 leaves the layer-1 weights unloaded. The contents of the reference window
 are undefined after a reset, so the stream must write every reference pixel

@@ -55,7 +55,8 @@ layer 1                       ``ceil(N / 2)`` weight memories, ``8 ceil(N / 2)``
                               multipliers, eight 24-bit accumulators, bias, requantizer
 layer 2                       line buffer, 3x3 window, 144 weights in flops, 8
                               multipliers, requantizer
-egress                        four-entry output queue
+egress                        output queue of two entries, skid register and port
+                              register, four vectors in all
 ============================  =========================================================
 
 Reference window banking
@@ -227,8 +228,9 @@ balanced tree. The farthest sink is about 320 um from a west-edge root, so the
 plan allows at most 450 ps of insertion delay at SS with LVT clock buffers and
 clock wiring on M4 to M7, 30 ps of skew within a unit, and port registers within
 30 ps of the mean arrival (sign-off allows 50 ps). The registers at the ports
-(the skid buffer and the egress output stage) are ungated so that their
-arrival stays near the mean. The memories' clock pins join the register tree.
+(the ingress skid buffer, and the egress skid and port registers) are ungated
+so that their arrival stays near the mean. The memories' clock pins join the
+register tree.
 
 The tree is planned from the floorplan and built once. Every register sees
 the same stages below a trunk: a tap, its clock gate, the gate's driver and

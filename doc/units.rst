@@ -99,10 +99,99 @@ out_first    1      the output is ``F(0, 0)``
 out_last     1      the output is ``F(31, y)``
 ===========  =====  ==================================================
 
-The egress queue holds ``OUT_DEPTH`` (4) vectors and never refuses an output,
-because the sequencer starts a vector or flush step only when the queue has
-room for every output that started work will produce. ``out_taken`` pulses once
-for each vector that leaves on the flow stream and returns one credit.
+The egress holds ``OUT_DEPTH`` (4) vectors and never refuses an output,
+because the sequencer starts a vector or flush step only when the egress has
+room for every output that started work will produce. ``out_taken`` pulses in
+the cycle after each edge at which a vector moves on the flow stream, and
+returns one credit.
+
+Egress
+------
+
+The egress keeps the outputs of layer 2 in a queue of two entries, a skid
+register and the port register, which drives ``flow_tdata``, ``flow_tuser``,
+``flow_tlast`` and ``flow_tvalid``. The head of the queue leaves whenever the
+skid register is empty. At that edge it goes to the port register if the port
+register is free, and to the skid register otherwise. The port register is
+free when ``flow_tvalid`` is low or ``flow_tready`` is high. A free port register
+takes the skid register's vector when there is one, because that vector is
+older than the head, and the head otherwise. So the port register always takes
+the oldest waiting vector.
+
+The queue's pop, pointers and count therefore depend only on registers. The
+skid register copies the head at every pop, and its flag ``skid_valid`` records
+whether it must keep the copy. ``flow_tready`` reaches only the port register,
+``skid_valid`` and ``out_taken``, 37 flops in all. For each of them the RTL forms
+two candidates from registers, one for ``flow_tready`` high (``ready_next``) and
+one for low (``waiting_next``), and ``flow_tready`` selects between them at the
+flop. The candidates are kept as nets, so that synthesis does not fold the
+choice back into an enable computed after ``flow_tready``. Its path is then the
+buffering of its 37 loads and one multiplexer. This matters at the 1.2 GHz
+grade, where ``flow_tready`` keeps about 403 ps after its 400 ps input budget
+and the 30 ps of setup uncertainty.
+
+The next state follows from the registers and ``flow_tready``, where ``vector``
+stands for ``{flow_tuser, flow_tlast, flow_tdata}``::
+
+    offer         = skid_valid or count > 0
+    pop           = count > 0 and not skid_valid
+    port_source   = skid if skid_valid, else the head
+    port_free     = not flow_tvalid or flow_tready
+    vector'       = port_source if offer and port_free, else vector
+    skid_valid'   = offer and not port_free
+    flow_tvalid'  = offer or not port_free
+    out_taken'    = flow_tvalid and flow_tready
+
+==============================================  ====  ==========  ============================================
+Register                                        Bits  Clock gate  Contents
+==============================================  ====  ==========  ============================================
+``reset_n``                                     1     none        the unit's registered reset
+``g_entry[i].value``, ``i`` of 0 and 1          34    one each    ``{out_first, out_last, out_data}``, written
+                                                                  at a push to the entry
+``write_pointer``                               1     none        entry of the next push
+``read_pointer``                                1     none        entry at the head of the queue
+``count``                                       2     none        vectors in the queue, 0 to 2
+``skid``                                        34    none        the head, copied at every pop
+``skid_valid``                                  1     none        the skid register holds a vector
+``flow_tdata``, ``flow_tuser``, ``flow_tlast``  34    none        the offered vector
+``flow_tvalid``                                 1     none        the port register holds a vector
+``out_taken``                                   1     none        a vector moved at the previous edge
+==============================================  ====  ==========  ============================================
+
+The skid and port registers stay ungated, as every register at a port does,
+so that their clock arrival stays near the mean.
+
+Throughput. With ``flow_tready`` held high the port register is free at every
+edge, so the skid register stays empty and one vector moves in every cycle
+while vectors are waiting. After a stall the skid register's vector goes to
+the port register first, and the queue pops again from the next cycle on, so
+every cycle with ``flow_tready`` high moves a vector as long as one is waiting.
+
+Latency. A vector that layer 2 gives with ``out_valid`` in cycle ``t`` is written
+to a queue entry at the end of cycle ``t``. When nothing else waits it moves to
+the port register at the end of cycle ``t + 1``, so ``flow_tvalid`` is high from
+cycle ``t + 2``. The egress of release 1.2, three queue entries ahead of the port
+register with ``flow_tready`` in the pop, had the same latency. Both take the
+oldest waiting vector into a free port register and hold four vectors, so the
+flow stream is the same, cycle for cycle, under any pattern of ``flow_tready``.
+
+Capacity. The egress holds at most four vectors, two in the queue and one each
+in the skid and port registers. The credits bound the vectors in layer 2 and
+the egress that have not yet moved to four, and a credit returns only in the
+cycle after its vector moved, so a push into a full queue always comes with a
+pop.
+
+Reset. While ``reset_n`` is low, ``count``, both pointers, ``skid_valid``,
+``flow_tvalid``, ``flow_tuser``, ``flow_tlast`` and ``out_taken`` are cleared and
+no output is pushed. Every vector in the queue, the skid register and the port
+register is discarded, and ``flow_tvalid`` is low after every edge at which
+``reset_n`` is low. The queue entries, ``skid`` and ``flow_tdata`` are not
+cleared, and their bits are not used again before they are written.
+
+Assertions in ``shimla_egress`` check that a push into a full queue comes with a
+pop (``queue_overflow``), that the skid register holds a vector only while the
+port register does (``skid_behind_port``), and that an offered vector holds
+until it is taken (``port_held``).
 
 Configuration
 -------------
