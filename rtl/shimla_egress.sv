@@ -16,8 +16,10 @@ module shimla_egress
   output logic        out_taken
 );
 
-  // the port register is the last of the OUT_DEPTH entries
-  localparam int ENTRIES = OUT_DEPTH - 1;
+  // the skid and port registers are the last two of the OUT_DEPTH entries
+  localparam int ENTRIES = OUT_DEPTH - 2;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   logic reset_n;
 
@@ -25,34 +27,31 @@ module shimla_egress
     reset_n <= rst_west_n;
   end
 
-  // queue ahead of the port register
+  // queue ahead of the skid and port registers
 
-  logic [33:0] entry [ENTRIES];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
-  logic [2:0]  count_kept;
-  logic [2:0]  count_loaded;
-  logic        push;
-  logic        load;
-  logic [33:0] head;
+  logic [33:0]             entry [ENTRIES];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    push;
+  logic                    pop;
+  logic [33:0]             head;
+  logic                    skid_valid;
 
   assign push = out_valid && reset_n;
-  assign load = count != 3'd0 && (!flow_tvalid || flow_tready);
 
-  // the pointer never reaches 3, and that read gives zero rather than passing the end of the entries
+  // the head leaves whenever the skid register is empty, because one of the skid and port
+  // registers can then take it; so flow_tready never reaches the pointers or the count
+  assign pop = count != '0 && !skid_valid;
+
   always_comb begin
     head = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (read_pointer == 2'(i)) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
         head = entry[i];
       end
     end
   end
-
-  // flow_tready arrives late in the cycle, so both counts are formed ahead of it
-  assign count_kept = count + 3'(push);
-  assign count_loaded = count_kept - 3'd1;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        entry_clock;
@@ -60,7 +59,7 @@ module shimla_egress
 
     shimla_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_pointer == 2'(i)),
+      .enable    (push && write_pointer == POINTER_BITS'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
@@ -79,43 +78,80 @@ module shimla_egress
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (load) begin
-        read_pointer <= (read_pointer == 2'(ENTRIES - 1)) ? 2'd0 : read_pointer + 2'd1;
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= load ? count_loaded : count_kept;
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n)
-    push && count == 3'(ENTRIES) |-> load);
+  // skid register
+  // it takes every pop, and is marked full only when the port register was not free for it
 
-  // port register
-  // ungated, so that its clock arrival stays near the mean of the tree
+  logic [33:0] skid;
+  logic        offer;
+  logic [33:0] port_source;
+
+  assign offer = skid_valid || count != '0;
+  assign port_source = skid_valid ? skid : head;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      flow_tdata <= head[31:0];
+    if (pop) begin
+      skid <= head;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port register, skid flag and credit return
+  // both candidates for their next values are formed from registers, and flow_tready only
+  // chooses between them; the candidates are kept as nets, so that synthesis does not fold
+  // the choice back into an enable that is computed after flow_tready
+
+  typedef struct packed {
+    logic        taken;
+    logic        skid_valid;
+    logic        valid;
+    logic [33:0] vector;
+  } port_next_t;
+
+  logic [33:0]          port_value;
+  (* keep *) port_next_t ready_next;
+  (* keep *) port_next_t waiting_next;
+
+  assign port_value = {flow_tuser, flow_tlast, flow_tdata};
+
+  always_comb begin
+    ready_next.taken = flow_tvalid;
+    ready_next.skid_valid = 1'b0;
+    ready_next.valid = offer;
+    ready_next.vector = offer ? port_source : port_value;
+    waiting_next.taken = 1'b0;
+    waiting_next.skid_valid = offer && flow_tvalid;
+    waiting_next.valid = offer || flow_tvalid;
+    waiting_next.vector = (offer && !flow_tvalid) ? port_source : port_value;
+
+    // the reset acts in the candidates too, so that it adds no gate after flow_tready
     if (!reset_n) begin
-      flow_tvalid <= 1'b0;
-      flow_tuser <= 1'b0;
-      flow_tlast <= 1'b0;
-      out_taken <= 1'b0;
-    end else begin
-      if (load) begin
-        flow_tvalid <= 1'b1;
-        flow_tuser <= head[33];
-        flow_tlast <= head[32];
-      end else if (flow_tready) begin
-        flow_tvalid <= 1'b0;
-      end
-      out_taken <= flow_tvalid && flow_tready;
+      ready_next = {5'b00000, port_value[31:0]};
+      waiting_next = {5'b00000, port_value[31:0]};
     end
   end
+
+  always_ff @(posedge clk) begin
+    {out_taken, skid_valid, flow_tvalid, flow_tuser, flow_tlast, flow_tdata} <= flow_tready ? ready_next : waiting_next;
+  end
+
+  // checks
+
+  // the sequencer's credits keep every output within the queue, skid and port registers
+  queue_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    push && count == COUNT_BITS'(ENTRIES) |-> pop);
+
+  skid_behind_port: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    skid_valid |-> flow_tvalid);
+
+  port_held: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    flow_tvalid && !flow_tready |=> flow_tvalid && $stable({flow_tdata, flow_tuser, flow_tlast}));
 
 endmodule
