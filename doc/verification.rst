@@ -262,7 +262,7 @@ operands are used, so the extra load is never seen.
 * The spacing of flush steps in the sequencer (``flush_gap``, one step per 18
   cycles of layer 2) removed. Flush steps are then issued as fast as the output
   credits allow. The credits already bound the outputs in flight to the four
-  entries of the output queue, and the layer-2 input queue holds four items, so
+  vectors that the egress holds, and the layer-2 input queue holds four items, so
   no output is lost or reordered, and the outputs still leave at the rate of
   layer 2. Only the flush entry leaves the pixel queue a few cycles earlier, and
   the testbench sets no lower bound on latency.
