@@ -264,8 +264,8 @@ cycle while vectors are waiting. The block holds at most four vectors that are
 complete and not yet taken, and it starts no vector whose outputs would not
 fit. Back-pressure therefore stops the pipeline and then the feature stream,
 and never drops or reorders a vector. ``flow_tready`` reaches only the
-output registers of the egress, where it chooses between values that are
-formed from registers.
+registers of the flow stream and two flags of the egress, and at each of them
+it chooses between values that are formed from registers.
 
 Reset
 -----
