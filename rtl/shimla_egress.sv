@@ -151,7 +151,8 @@ module shimla_egress
   skid_behind_port: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     skid_valid |-> flow_tvalid);
 
+  // the reset sampled with the stall keeps a one-cycle reset, which clears flow_tvalid, out of the check
   port_held: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    flow_tvalid && !flow_tready |=> flow_tvalid && $stable({flow_tdata, flow_tuser, flow_tlast}));
+    reset_n && flow_tvalid && !flow_tready |=> flow_tvalid && $stable({flow_tdata, flow_tuser, flow_tlast}));
 
 endmodule
