@@ -375,3 +375,69 @@ part in the change and was given the requirements, this plan and the change.
      - None. The product stage met timing with the half multiplexer folded
        into the digit selects.
      - sign-off slack at SS (run 25)
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan of the 1.2 GHz grade and its limits were reviewed against the
+budgets by a reviewer who had no part in them. Items 1.2-R18 to 1.2-R20 are
+that review's findings, numbered as the plan numbers them. Item 1.2-R21 comes
+from the review of the egress change that 1.2-R19 asked for, made by another
+reviewer with the requirements, the plan and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1.2-R18
+     - Every current of the IR analysis rises by about 1.2 at 1.2 GHz, so
+       the 0.88% of release 1.2 becomes about 1.05% against the block's 1%.
+       The grade's first layout read 1.04% on VDD and 1.05% on VSS at the
+       bottom weight memory.
+     - serious
+     - A stronger grid where the drop is worst, under the same M7 pins and
+       SoC M8 condition; the integration notes give the grade's analysis
+       power.
+     - sign-off ir on release 1.2's layout with the grade's limits, then on
+       the grade's layout (run 28)
+   * - 1.2-R19
+     - With the port budgets held in ns an input keeps 403 ps, and
+       ``flow_tready``, which enabled the egress output stage, its pointers
+       and count, failed by 66 ps on release 1.2's routed layout at
+       0.833 ns.
+     - serious
+     - A skid register between the egress queue and the port register. The
+       queue pops on registered state alone, and ``flow_tready`` only chooses
+       the next value of 37 output flops (design plan, Units; unit
+       description, Egress).
+     - the grade's sign-off timing in the functional mode, and the locked
+       testbench's back-pressure and reset runs on the changed egress, at
+       both grades (run 31)
+   * - 1.2-R20
+     - The grade named the 25% SLVT ceiling while the project holds SLVT
+       under 20% at closure, and the leakage recovery leaves SLVT cells as
+       they are, so what closure uses is handed off.
+     - minor
+     - SLVT under 20% at closure at both grades. The grade's setup repair
+       sizes and buffers without a change of threshold voltage and uses no
+       SLVT cell.
+     - Vt share report on the grade's closure and ECO layouts (runs 26 and
+       31)
+   * - 1.2-R21
+     - The egress assertion ``port_held`` failed falsely when a one-cycle
+       reset met a stalled vector. Its disable condition reads the reset
+       after the edge, when it is high again, while the reset rightly clears
+       ``flow_tvalid``. The four-state simulator showed it in the locked
+       testbench with ``+test=reset_egress +hold_before_reset=300
+       +reset_cycles=1``, and the sign-off bench, whose resets last five
+       cycles, did not.
+     - minor
+     - The stall is sampled with the reset (``reset_n && flow_tvalid &&
+       !flow_tready``).
+     - the same four-state run, with no failure of ``port_held``
+

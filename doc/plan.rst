@@ -494,6 +494,54 @@ path through the sequencer and the lane pairs (2.11 mW) stood out, and took
 those first. Release 1.2 (run 25, built from commit 3631af9) reads 16.03 mW on the block and
 15.91 mW on the ECO's layout, and meets the goal.
 
+Speed grade 1.2 GHz
+-------------------
+
+The block has a second speed grade, ``shimla_me_1200``, for SoCs that clock
+the flow path at 1.2 GHz. It is built from the same RTL, outline, pin order,
+memories, modes and flow as ``shimla_me`` (``make LEVEL=shimla_me_1200``), so
+either grade fits the same slot. The constraints are one set for both: the
+functional clock's period comes from the grade's limits (1000 or 833 ps), and
+nothing else in them differs. Uncertainty, OCV, hold at FF, scan and clock
+gating are as for 1.0 GHz. A register-to-register stage at SS has
+
+=================================================  ========
+Item                                               ps
+=================================================  ========
+period                                             833
+setup uncertainty                                  -30
+derate (10% unshared clock, 5% data path)          -70
+skew within a unit                                 -30
+left for logic, wire and setup                     703
+=================================================  ========
+
+The port budgets stay at 400 ps in and 450 ps out, because the neighbours'
+own delays do not change with the grade. An input pin then keeps 403 ps to its
+first register and an output 353 ps from its last, against 570 and 520 ps at
+1.0 GHz. Every input already goes straight into a register, but
+``flow_tready`` enabled the egress's port register, pointers and count and
+missed by 66 ps on release 1.2's layout (run 26). A skid register now stands
+between the egress queue and the port register, so ``flow_tready`` only picks
+the next value of 37 output flops (unit description, Egress).
+
+At 0.833 ns release 1.2's layout missed by 110 to 140 ps in every deep stage:
+the lane reduction, final add and requantizer, layer 1's products and
+accumulation, and layer 2 (run 26). Synthesis at the grade's period puts
+about a quarter of the cells in LVT and brings its placement within 15 ps.
+The rest is closed by the setup repair behind the tree, which at this grade
+sizes and buffers every cell on failing paths without a change of threshold
+voltage, because the repair of failing cells only, as at 1.0 GHz, made no move
+when its worst ends were clock gate enables behind long wires. That leaves
+SLVT unused at closure. No stage boundary moved.
+
+The goal for the grade's standard-cell power on the workload is 19.8 mW, the
+1.0 GHz goal of 16.5 mW at the same energy per cycle (16.5 pJ). The memories'
+allowance in the IR analysis scales with the access rate to 4.8 mW for each
+256 x 64 and 2.4 mW for each 128 x 64 memory (40.8 mW in all), and the
+standard cells draw about 19 mW, so the drop grows by about 1.2 over the
+1.0 GHz figure. The block's limit of 1% per rail is met inside the block,
+under the same M7 pins and the same M8 condition (Power grid and IR drop).
+
 Spare cells
 -----------
 
