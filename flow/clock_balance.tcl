@@ -214,13 +214,14 @@ proc candidate_moves {net early} {
   }
 
   if {$early} {
-    # a buffer among the loads delays them all by about its own delay
+    # a buffer among the loads delays them all by about its own delay; it stands at their clock
+    # pins, since a memory's origin lies far from its clock pin
     set x 0
     set y 0
     set count 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] lx ly
+        lassign [$iterm getAvgXY] found lx ly
         incr x $lx
         incr y $ly
         incr count
