@@ -34,7 +34,7 @@ export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-grade signoff-base project-checks \
-  clock-report vt-share scan-check four-state-check floorplan-check decap-report layout-image power-breakdown FORCE
+  clock-report vt-share scan-check four-state-check floorplan-check density-report decap-report layout-image power-breakdown FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -147,6 +147,11 @@ four-state-check: $(RESULTS)/6_final.def $(SIM_CELLS)
 floorplan-check: $(RESULTS)/3_place.def
 	$(PNR_CMD) scripts/floorplan_check.tcl > $(LOGS)/floorplan_check.log 2>&1; \
 	  status=$$?; grep "^floorplan" $(LOGS)/floorplan_check.log; exit $$status
+
+# cell density of the placement in bins of about 10 um, and in a box DENSITY_BOX="x0 y0 x1 y1" (um) if given
+density-report: $(RESULTS)/3_place.def
+	DENSITY_DEF=$< $(if $(DENSITY_BOX),DENSITY_BOX="$(DENSITY_BOX)") $(OPEN_PNR) scripts/density_report.tcl > $(LOGS)/density_report.log 2>&1; \
+	  status=$$?; sed -n '/^density report/,$$p' $(LOGS)/density_report.log; exit $$status
 
 # decap capacitance and leakage at TT, 25 C, from the kit's transistor netlists
 decap-report: $(RESULTS)/6_final.def
