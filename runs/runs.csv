@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 25-record-eco,2026-12-20,a3ec5f1,sign-off (record ECO; goals failed on the stale pending row),23.5,0,11.2,0,0,12833
 25-release,2026-12-20,3631af9,sign-off (release; SIGNOFF PASS),36.5,0,11.2,0,0,12833
 25-release-eco,2026-12-20,3631af9,sign-off (release ECO; SIGNOFF PASS),23.5,0,11.2,0,0,12833
+26-branch-delay-tree,2026-12-20,75e1228,route (flow's estimate; clock report and sign-off's power check),17.8,0,11.0,,0,
