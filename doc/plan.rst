@@ -415,6 +415,39 @@ flush with the south edge. Neighbours either face each other across at least
 on the west edge at mid-height. The
 weight column (three memories of 21.6 um) needs 64.8 um of the core's height.
 
+The placer spreads cells only until no bin of the placement stands over its
+density target of 62% (``flow/place.tcl``), and the middle rows, between the
+weight column and bank 2, hold 2,433 um2 of cells in 6,021 um2 of rows (40%)
+in release 1.2's placement. About a third of those rows therefore stays
+empty. In release 1.2 they lie where no pin pulls, far from the feature pins
+on the north edge (124 um to 207 um) and from the weight memories' pins, which
+face east at 124 um. The south-east corner, from 180 um to bank 2 and up to
+30 um, holds 10 um2 of cells in 700 um2 of rows (1%), and the strip's lowest
+10 um are nearly empty too (``make density-report``). The corner stands behind bank 2, whose pins face lane 2, so lanes 2 and 3 would
+reach it only around the memory, and the first placement's fences keep them
+in their channel. Layer 1's product and accumulation stages stand beside it,
+and a lower target moves them in. Placed again at 0.833 ns from release 1.2's
+floorplan, in three draws of the placer, the placement timing
+(``scripts/timing_classes.tcl``, before the clock tree and repair) was:
+
+=========================================  =========================  =========================
+Item (three draws)                         Target 62%                 Target 50%
+=========================================  =========================  =========================
+cells in the south-east corner             2%, 35%, 51%               20%, 20%, 21%
+worst setup slack                          -49.0, -30.9, -36.7 ps     -22.2, -16.3, -27.4 ps
+total negative slack                       -875, -558, -1,022 ps      -352, -232, -597 ps
+layer 1 products                           -49.0, -13.7, -10.0 ps     -3.6, +2.6, -16.5 ps
+layer 1 accumulation                       -30.9, -30.9, -31.4 ps     -15.2, -16.3, -11.2 ps
+lanes' final add                           -34.1, -25.1, -36.7 ps     -16.4, -7.5, -27.4 ps
+lanes' reduction                           -1.6, +14.0, -8.2 ps       -16.5, +4.7, -2.1 ps
+=========================================  =========================  =========================
+
+At 62% the corner fills with the sequencer in two draws of three and stays
+empty in the third, so it is slack of the target, not a pull of the
+floorplan. The target stays at 62% until a routed build of both grades shows
+whether the gain outlasts the clock tree and repair, and what the longer wires
+cost in power (run 26).
+
 Power grid and IR drop
 ----------------------
 
