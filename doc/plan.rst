@@ -230,19 +230,20 @@ clock wiring on M4 to M7, 30 ps of skew within a unit, and port registers within
 (the skid buffer and the egress output stage) are ungated so that their
 arrival stays near the mean. The memories' clock pins join the register tree.
 
-The tree is planned from the floorplan and built once. Every register sees
-the same kind of stages below a trunk: a tap, its clock gate, a driver of the
-gate and a leaf. Each clock gate is placed at the centre of the registers that
-it drives, with its drivers beside it. The placer leaves the gates beside
-their enables, on average 23 um from that centre and up to 58 um (run 24).
-The ungated registers (the port registers, the reset stages and the spare
-flops) are gathered in groups of up to four leaves along the strip, and each
-group hangs on a BUFx4 that stands in for a gate, so that these registers see
-the same stages. The taps feed the gates and the stand-ins. The tree builder
-adds only the trunk, from the west-edge pin along the strip to the taps. The
-levels below the trunk are kept from it, and their sizes come from the
-derivation below, not from the builder's clustering, which changed by up to
-50% with the slew aim or a small move of the placement (runs 20 to 22).
+The tree is planned from the floorplan and built once. Every register sees the
+same kind of stages below a trunk: a tap, its clock gate, the delay buffers
+that the gate may take, a driver of the gate and a leaf. Each clock gate is
+placed at the centre of the registers that it drives, with its drivers beside
+it. The placer leaves the gates beside their enables, on average 23 um from
+that centre and up to 58 um (run 24). The ungated registers (the port
+registers, the reset stages and the spare flops) are gathered in groups of up
+to four leaves along the strip, and each group hangs on a BUFx4 that stands in
+for a gate, so that these registers see the same stages. The taps feed the
+gates and the stand-ins. The tree builder adds only the trunk, from the
+west-edge pin along the strip to the taps. The levels below the trunk are kept
+from it, and their sizes come from the derivation below, not from the
+builder's clustering, which changed by up to 50% with the slew aim or a small
+move of the placement (runs 20 to 22).
 
 Every branch, from a gate's clock input to its registers, is built to one
 delay. A gate's registers are split into the fewest leaves of equal size that

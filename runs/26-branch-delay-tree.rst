@@ -17,29 +17,30 @@ two window stages              64 each    7 (1 to 16)          BUFx8, 7, 78 um  
 four queue entries             71 each    2 (35 or 36)         BUFx4, 2, 16 um       382.5-396.1
 sum, accumulator, requantizer  28 to 50   4 or 5 (3 to 25)     BUFx8, 4-5, 45-62 um  379.5-391.5
 two bias words                 24 each    1                    BUFx4, 1, 1 um        374.5-386.8
-ungated, six stand-ins         2 to 17    1 to 6               BUFx4 or BUFx8        373.4-392.5
+ungated, seven stand-ins       2 to 17    1 to 6               BUFx4 or BUFx8        373.4-392.5
 =============================  =========  ===================  ====================  ===========
 
-The gates stand at the centres of their registers, between 4 um and 52 um
-east of the west edge. The weight registers spread over 60 um by 30 um of
-the north half, each gate's 64 flops over 82 to 92 um of half perimeter, and
-the window over 43 um by 39 um. The earliest registers were a stand-in's 16
-and the light leaves of 4 to 8 registers, the latest the window, the two
-window stages and the weight leaves that the greedy pass had delayed.
+The gates stand at the centres of their registers, between 4 um and 52 um east
+of the west edge. The weight registers spread over 60 um by 30 um of the north
+half, each gate's 64 flops over 82 to 92 um of half perimeter, and the window
+over 43 um by 39 um. The earliest registers (373 to 375 ps) hung on one
+stand-in and on single leaves of the select and weight registers, and the
+latest (over 395 ps) lay in the window, the two window stages and the weight
+leaves that the greedy pass had delayed.
 
 The tree as planned, before the greedy pass, spread over 53.7 ps in layer 2
 (347.0 to 400.8 ps on the placement's estimate), and the pass needed 80 moves
-at the tree stage and 70 on the global routes to bring it to 23.5 ps. The
-late end was the window. Its single driver carried 15 leaves over 116 um of
-wire and took 43 ps against 27 ps for a driver of one leaf, its leaves
-reached their inputs 9.7 ps apart, and its full BUFx8 leaves took 53 to 55 ps
-against 35 ps for the 24 registers of a bias word. Leaves of up to 7
-registers on BUFx4 took 35 ps on average, and leaves of 16 took 50 ps. Over the
-whole block the branches from a gate's clock input to its registers ran from
-82 to 135 ps. In the routed layout the trunk reached three of layer 2's taps
-at 225.4 to 225.8 ps and the three that also fed lanes 0 and 1, bank 0 and
-the egress at 243.1 to 247.1 ps. The tree builder balances whole taps, and
-cannot even out the branches within a tap.
+at the tree stage and 70 on the global routes to bring it to 23.5 ps. The late
+end was the window. Its single driver carried 15 leaves over 116 um of wire
+and took 43 ps against 27 ps for a driver of one leaf, its leaves reached
+their inputs 9.7 ps apart, and its full BUFx8 leaves took 53 to 55 ps against
+35 ps for the 24 registers of a bias word. Leaves of up to 7 registers on
+BUFx4 took 35 ps on average, and leaves of 16 took 50 ps. Over the whole block
+the branches from a gate's clock input to its registers ran from 82 to 135 ps.
+In the routed layout the trunk reached three of layer 2's taps at 225.4 to
+225.8 ps and the three that also fed lanes 0 and 1, bank 0 and the egress at
+243.1 to 247.1 ps. The tree builder balances whole taps, and cannot even out
+the branches within a tap.
 
 The change
 ----------
@@ -49,14 +50,13 @@ are split into the fewest equal leaves within the leaf's load and span, and
 every eight leaves get a driver beside the gate. Each driver and then each
 leaf takes the size, BUFx2 to BUFx8 and BUFx2 to BUFx12f, that brings its
 branch nearest the common delay, within 60 ps of slew at the leaves' inputs
-and 55 ps at the registers. Every branch but the window's was still short
-of the window's 137.5 ps after that, so 218 BUFx2 delay buffers went after
-the gates and the sizes were chosen again. After the trunk each tap takes the
+and 55 ps at the registers. Every branch but the window's was still short of
+the window's 137.5 ps after that, so 218 BUFx2 delay buffers went after the
+gates and the sizes were chosen again. After the trunk each tap takes the
 size, BUFx8 to BUFx24, that brings its registers nearest one arrival. The
 greedy pass stays for the rest. Its delay buffers had stood at the origins of
-their loads, which put up to 49 um of clock wire between a buffer and a
-weight memory's clock pin, and now stand at the loads' clock pins (commit
-1eecbaf).
+their loads, which put up to 49 um of clock wire between a buffer and a weight
+memory's clock pin, and now stand at the loads' clock pins (commit 1eecbaf).
 
 Two variants were built and dropped. Four leaves a driver put four drivers on
 the window's gate, whose ICGx1 then took 64 ps instead of 29 ps. Taps kept to
@@ -66,9 +66,9 @@ lane 3 at 29.9 ps and the ingress at 29.7 ps.
 Results
 -------
 
-Both layouts are routed from release 1.2's netlist and placement at 4
-threads; the new one is the build of commit 75e1228 in this run. Spread
-within each unit at SS from ``make clock-report``, in ps:
+Both layouts are routed from release 1.2's netlist and placement at 4 threads;
+the new one is the build of commit 75e1228 in this run. Spread within each
+unit at SS from ``make clock-report``, in ps:
 
 =======================  ============  ============
 Unit                     Release 1.2   Run 26
@@ -104,47 +104,47 @@ The power figures are sign-off's power check on each layout (``signoff run
 --only power``, which passed) and ``make power-breakdown``; the memories'
 figures rest on their typical-only Liberty and are estimates.
 
-Layer 2 gained 5.9 ps, and its earliest and latest registers now both lie
-in the two window stages, whose leaves hold 1 to 8 registers. Layer 1 lost
-6.2 ps. Its branches met within 17.6 ps after the tree stage, but one tap
-stands west of the weight column and feeds the gate of weight memory 1's
-output register east of it. On the global routes layer 1 spread over 29.1 ps,
-and in the routed layout that register's 64 flops arrive at 375.9 to
-384.0 ps against 357.0 to 373.2 ps for the rest of layer 1, because their
-tap's input is 24 to 29 ps later than the other taps' of layer 1. The greedy
-pass found no move that helped. The port
-registers now reach 11.7 ps before the mean, within the plan's 30 ps.
+Layer 2 gained 5.9 ps, and its earliest and latest registers now both lie in
+the two window stages, whose leaves hold 1 to 8 registers. Layer 1 lost 6.2
+ps. Its branches met within 17.6 ps after the tree stage, but one tap stands
+west of the weight column and feeds the gate of weight memory 1's output
+register east of it. On the global routes layer 1 spread over 29.1 ps, and in
+the routed layout that register's 64 flops arrive at 375.9 to 384.0 ps against
+357.0 to 373.2 ps for the rest of layer 1, because their tap's input is 24 to
+29 ps later than the other taps' of layer 1. The greedy pass found no move
+that helped. The port registers now reach 11.7 ps before the mean, within the
+plan's 30 ps.
 
 The delay buffers and the extra leaves cost 0.18 mW of clock power, and the
-standard cells stand 0.22 mW under the goal of 16.5 mW instead of 0.47 mW.
-At the 1.2 GHz grade the same energy per cycle would give about 19.54 mW
-against 19.8 mW, an estimate that was not built. The even split makes many small leaves where a gate's registers lie
-far apart (bank 0's write data has 33 leaves of 2 registers, and the leaves
-number 564 against 448). A split into as many equal leaves as the halving
-gave (448 leaves) left bank 2, lane 2, the lane pairs and the ingress at 72
-to 76 ps as planned, and was dropped.
+standard cells stand 0.22 mW under the goal of 16.5 mW instead of 0.47 mW. At
+the 1.2 GHz grade the same energy per cycle would give about 19.54 mW against
+19.8 mW, an estimate that was not built. The even split makes many small
+leaves where a gate's registers lie far apart (bank 0's write data has 33
+leaves of 2 registers, and the leaves number 564 against 448). A split into as
+many equal leaves as the halving gave (448 leaves) left bank 2, lane 2, the
+lane pairs and the ingress at 72 to 76 ps as planned, and was dropped.
 
 The empty rows of the middle
 ----------------------------
 
 The placement's density (``make density-report`` on release 1.2's
 ``3_place.def``) reaches 67% in bins of 10 um, about the placer's target of
-62%. The middle rows hold 2,433 um2 of cells in 6,021 um2 of rows
-(40%, 44% in the north half and 36% in the south), the south-east corner from
-180 um to bank 2 and up to 30 um holds 10 um2 in 700 um2, and lanes 2 and 3's
-channel holds 594 um2 in 1,203 um2, most of it in its north half. Release
-1.2's placement, placed for 1.0 ns and timed at 0.833 ns, had a worst setup
-slack of -159.2 ps (layer 1's products -159.2, layer 2 -159.0, lanes' final
-add -115.9 and layer 1's accumulation -115.2 ps). The placement was run again from release 1.2's floorplan at 0.833 ns, with the target at 62%
-and at 50% and the placer's seed at its default, 2 and 3. The plan
-(Floorplan) gives the results. The target of 50% gave the better worst and
-total slack in each draw, but the figures stop before the clock tree and
-repair, so the target was not changed.
+62%. The middle rows hold 2,433 um2 of cells in 6,021 um2 of rows (40%, 44% in
+the north half and 36% in the south), the south-east corner from 180 um to
+bank 2 and up to 30 um holds 10 um2 in 700 um2, and lanes 2 and 3's channel
+holds 594 um2 in 1,203 um2, most of it in its north half. Release 1.2's
+placement, placed for 1.0 ns and timed at 0.833 ns, had a worst setup slack of
+-159.2 ps (layer 1's products -159.2, layer 2 -159.0, lanes' final add -115.9
+and layer 1's accumulation -115.2 ps). The placement was run again from
+release 1.2's floorplan at 0.833 ns, with the target at 62% and at 50% and the
+placer's seed at its default, 2 and 3. The plan (Floorplan) gives the results.
+The target of 50% gave the better worst and total slack in each draw, but the
+figures stop before the clock tree and repair, so the target was not changed.
 
 Not run
 -------
 
-Sign-off's slack, clocks and electrical checks did not run on the new
-layout, so its setup and hold are the flow's estimates. Neither did the 1.2
-GHz grade's build, the leakage recovery ECO, equivalence, the scan and
-four-state checks, or the IR check, whose currents rise with the clock power.
+Sign-off's slack, clocks and electrical checks did not run on the new layout,
+so its setup and hold are the flow's estimates. Neither did the 1.2 GHz
+grade's build, the leakage recovery ECO, equivalence, the scan and four-state
+checks, or the IR check, whose currents rise with the clock power.
