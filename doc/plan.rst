@@ -259,7 +259,7 @@ then spread over 54 ps before the greedy pass below, because its window's
 576 registers hung on one driver of 15 leaves while a bias word's 24 registers
 had a leaf of their own.
 
-Its estimates use the kit's extraction rules, because plain wire
+The tree's estimates use the kit's extraction rules, because plain wire
 values put clock nets of 12 to 29 registers 11 to 21 ps too early and nets of
 one to ten registers 7 to 13 ps too late, against the mean (run 14), and a
 tree balanced on them spread over 35 to 48 ps within the ingress and layer 1
