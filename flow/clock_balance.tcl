@@ -1,4 +1,4 @@
-# as many registers as the plan's light leaf holds (12 fF at 0.7 fF each)
+# registers that a BUFx4 drives within the leaves' slew (12 fF at 0.7 fF each)
 set ::balance_light_loads 17
 
 # the clock plan's units: each lane and each bank counts as one, the rest by top-level instance, and
@@ -207,8 +207,7 @@ proc candidate_moves {net early} {
   set moves {}
   set driver [clock_driver $net]
   # no BUFx2, which could leave a leaf of the slower tree over the clock slew limit, and a BUFx4 only
-  # on a net as light as the plan's light leaf, since one on 38 registers put their slew at 61 ps at TT
-  # (run 26)
+  # on a net of that many registers, since one on 38 registers put their slew at 61 ps at TT (run 26)
   set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set loads 0
   foreach iterm [$net getITerms] {
@@ -228,13 +227,14 @@ proc candidate_moves {net early} {
   }
 
   if {$early} {
-    # a buffer among the loads delays them all by about its own delay
+    # a buffer among the loads delays them all by about its own delay; it stands at their clock
+    # pins, since a memory's origin lies far from its clock pin
     set x 0
     set y 0
     set count 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] lx ly
+        lassign [$iterm getAvgXY] found lx ly
         incr x $lx
         incr y $ly
         incr count
