@@ -232,36 +232,22 @@ clock wiring on M4 to M7, 30 ps of skew within a unit, and port registers within
 so that their arrival stays near the mean. The memories' clock pins join the
 register tree.
 
-The tree is planned from the floorplan and built once. Every register sees the
-same kind of stages below a trunk: a tap, its clock gate, the delay buffers
-that the gate may take, a driver of the gate and a leaf. Each clock gate is
-placed at the centre of the registers that it drives, with its drivers beside
-it. The placer leaves the gates beside their enables, on average 23 um from
-that centre and up to 58 um (run 24). The ungated registers (the port
-registers, the reset stages and the spare flops) are gathered in groups of up
-to four leaves along the strip, and each group hangs on a BUFx4 that stands in
-for a gate, so that these registers see the same stages. The taps feed the
-gates and the stand-ins. The tree builder adds only the trunk, from the
-west-edge pin along the strip to the taps. The levels below the trunk are kept
-from it, and their sizes come from the derivation below, not from the
-builder's clustering, which changed by up to 50% with the slew aim or a small
-move of the placement (runs 20 to 22).
+The tree is planned from the floorplan and built once. Every register sees
+the same stages below a trunk: a tap, its clock gate, the gate's driver and
+a leaf. Each clock gate is placed at the centre of the registers that it
+drives, with the gate's driver beside it. The placer leaves the gates beside
+their enables, on average 23 um from that centre and up to 58 um (run 24).
+The ungated registers (the port registers, the reset stages and the spare
+flops) are gathered in groups of up to four leaves along the strip, and each
+group hangs on a BUFx4 that stands in for a gate, so that these registers see
+the same stages. The taps feed the gates and the stand-ins. The tree builder
+adds only the trunk, from the west-edge pin along the strip to the taps, and
+balances it. The levels below the trunk are kept from it, and their sizes
+come from the derivation below, not from the builder's clustering, which
+changed by up to 50% with the slew aim or a small move of the placement
+(runs 20 to 22).
 
-Every branch, from a gate's clock input to its registers, is built to one
-delay. A gate's registers are split into the fewest leaves of equal size that
-meet the leaf's load and span, and every eight leaves get a driver. Each
-driver and then each leaf takes the size that brings its branch nearest the
-common delay. A branch that its sizes still leave short of the longest by
-more than half a delay buffer gets BUFx2 delay buffers after its gate, and the
-sizes are chosen again. Once the trunk is built, each tap takes the size that
-brings its registers nearest one arrival. The sizes are tried one buffer at a
-time on the placement's estimate. In release 1.2 the drivers and leaves took
-two sizes by load, and the branches spread from 82 to 135 ps (run 30). Layer 2
-then spread over 54 ps before the greedy pass below, because its window's
-576 registers hung on one driver of 15 leaves while a bias word's 24 registers
-had a leaf of their own.
-
-The tree's estimates use the kit's extraction rules, because plain wire
+Its estimates use the kit's extraction rules, because plain wire
 values put clock nets of 12 to 29 registers 11 to 21 ps too early and nets of
 one to ten registers 7 to 13 ps too late, against the mean (run 14), and a
 tree balanced on them spread over 35 to 48 ps within the ingress and layer 1
@@ -290,13 +276,8 @@ clock pin of an SDFHx1                         0.45 fF at SS, 0.48 at TT
 clock wire per register on a leaf              about 0.25 fF
 registers per leaf                             40
 span of a leaf's registers (half perimeter)    at most 35 um
-leaf sizes, by branch delay                    BUFx2 to BUFx12f
-slew at a register, at most                    55 ps at SS
-clock gate, ICGx1, output slew 60 ps at SS     3.9 fF
-leaves on one driver                           at most 8
-driver sizes, by branch delay                  BUFx2 to BUFx8
-slew at a leaf's input, at most                60 ps at SS
-delay buffer after a gate, BUFx2               taken as 20 ps
+light leaf, BUFx4, up to 17 registers          12 fF, delay 50 ps at SS
+clock gate, ICGx1, output slew 60 ps at SS     3.9 fF, one driver
 tap, BUFx16f, output slew 55 ps at SS          58 fF
 load of a gate on a tap, pin and wire          3.8 fF, 15 gates a tap
 span of a tap's gates                          at most 80 um
@@ -313,27 +294,18 @@ Steiner tree over 40 points in that square is about 0.7 sqrt(40 x 270) =
 register. The leaf nets of the release tree measured 0.20 to 0.30 fF per
 register. A register then loads its leaf with about 0.70 fF, and 28 fF
 takes 40 of them, within a span of about 2 x 16 = 32 um, rounded up to
-35 um. The leaves of one gate are equal, so that a gate whose registers are
-spread out, such as a layer-2 weight register of 64 flops over 60 um, gets
-five leaves of 12 or 13 registers rather than leaves of 16, 8, 4 and 2, whose
-delays differed by up to 15 ps. A gate whose registers lie far apart still
-gets many small leaves: bank 0's write data has 33 leaves of 2 registers.
+35 um. A cluster with fewer registers, which is the remainder of a gate's
+registers or the whole of a small gate, gets a BUFx4 up to 12 fF, whose
+delay there (about 50 ps at SS) matches that of a full BUFx8 leaf.
 
-A clock gate's own output drives only 3.9 fF within the slew, so it drives
-drivers beside it, which in turn drive the leaves. With four leaves a driver
-the window's gate drove four drivers and took 64 ps instead of about 29 ps, so
-a driver takes up to eight leaves. Ten gates have more than one driver, the
-window two and bank 0's write data five. The sizes in the table cover about
-20 ps of the branches' spread. The window's branch is the longest, so every
-other gate takes one to three delay buffers.
-
-The 138 gates of release 1.1 stood about 0.006 per um2 over the strip, which
-gives each about 1.7 fF of wire on a tap besides its 2.1 fF pin. A BUFx16f tap then takes 15 gates, and a tap's gates span at most
+A clock gate's own output drives only 3.9 fF within the slew, so it drives one
+buffer beside it, a BUFx4 for one or two leaves and a BUFx8 for more, which in
+turn drives the leaves. The 138 gates of release 1.1 stood about 0.006 per
+um2 over the strip, which gives each about 1.7 fF of wire on a tap besides its
+2.1 fF pin. A BUFx16f tap then takes 15 gates, and a tap's gates span at most
 80 um, about the height of the strip. In release 1.2 the 135 gates and 14
 stand-ins hang on 15 taps, the leaves number 448, and the tree builder adds 7
-buffers of trunk from the west-edge pin (run 25). With the branches built to
-one delay there are 564 leaves, 165 drivers and 218 delay buffers, and the
-builder adds 9 buffers of trunk (run 30).
+buffers of trunk from the west-edge pin (run 25).
 
 Reset
 -----
@@ -449,7 +421,7 @@ At 62% the corner fills with the sequencer in two draws of three and stays
 empty in the third, so it is slack of the target, not a pull of the
 floorplan. The target stays at 62% until a routed build of both grades shows
 whether the gain outlasts the clock tree and repair, and what the longer wires
-cost in power (run 30).
+cost in power (run 26).
 
 Power grid and IR drop
 ----------------------

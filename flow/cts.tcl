@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_tree.tcl
-source $::env(FLOW_DIR)/clock_balance.tcl
 
 # the memories leave the clock net for the build, so that they join the register tree after it
 set memory_clocks {}
@@ -33,8 +32,6 @@ detailed_placement
 # leaves and drivers behind every gate
 set plan_index 0
 set plan_buffers {}
-set plan_drivers {}
-set plan_leaves {}
 set leaves 0
 set gates 0
 foreach inst [$block getInsts] {
@@ -63,53 +60,9 @@ foreach group $groups {
 # taps on the gates and stand-ins, counted at their pin and a share of wire each
 set sinks [clock_sinks $clock]
 set taps [split_sinks $sinks [expr {int(ceil([llength $sinks] * $tap_sink_load / $tap_load))}] [expr {$tap_span * $dbu}]]
-set plan_taps {}
 foreach tap $taps {
   plan_buffer BUFx16f_ASAP7_75t_L $clock [lmap sink $tap {lindex $sink 0}] [sinks_centre $tap]
-  lappend plan_taps [lindex $plan_buffers end]
 }
-
-# every branch from its gate to its registers is brought to one delay, on a propagated clock
-# whose trunk a strong driver at the pin stands in for
-set_propagated_clock [get_clocks clk]
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports clk]
-estimate_parasitics -placement
-set plan_roots [dict create]
-foreach sink $sinks {
-  dict set plan_roots [[lindex $sink 0] getInst] 1
-}
-
-set leaf_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set driver_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-puts [format "cts: gates to registers at %.1f ps by the drivers, none more than %.1f ps off" \
-  {*}[size_level $plan_drivers $driver_masters gate $driver_slew]]
-lassign [size_level $plan_leaves $leaf_masters gate $leaf_slew] aim miss
-puts [format "cts: gates to registers at %.1f ps by the leaves, none more than %.1f ps off" $aim $miss]
-
-# a branch that its sizes leave short of the longest by more than half a buffer's delay takes
-# delay buffers after its gate
-set delays [dict create]
-dict for {root flag} $plan_roots {
-  dict set delays $root [lindex [branch_delay $root own] 0]
-}
-set longest [tcl::mathfunc::max {*}[dict values $delays]]
-set padded 0
-dict for {root delay} $delays {
-  set net [[clock_output_pin $root] getNet]
-  for {set step [expr {round(($longest - $delay) / $pad_delay)}]} {$step > 0} {incr step -1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    set net [plan_buffer BUFx2_ASAP7_75t_L $net $loads [$root getLocation]]
-    incr padded
-  }
-}
-puts [format "cts: branches %.1f to %.1f ps, %d delay buffers" [tcl::mathfunc::min {*}[dict values $delays]] $longest $padded]
-puts [format "cts: gates to registers at %.1f ps by the drivers, none more than %.1f ps off" \
-  {*}[size_level $plan_drivers $driver_masters gate $driver_slew]]
-puts [format "cts: gates to registers at %.1f ps by the leaves, none more than %.1f ps off" \
-  {*}[size_level $plan_leaves $leaf_masters gate $leaf_slew]]
-unset_propagated_clock [get_clocks clk]
-read_sdc $::env(SDC)
-
 detailed_placement
 foreach buffer $plan_buffers {
   set_dont_touch [get_cells [$buffer getName]]
@@ -134,17 +87,13 @@ foreach buffer $plan_buffers {
   unset_dont_touch [get_cells [$buffer getName]]
 }
 
-# the taps even out what the trunk leaves between them
-set tap_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-puts [format "cts: registers at %.1f ps by the taps, none more than %.1f ps off" \
-  {*}[size_level $plan_taps $tap_masters pin $driver_slew]]
-
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # each memory hangs on a buffer of its own from the ungated tree, whose feed, place and size are
 # chosen by the spread of the memory's unit; on a leaf net itself its 25 fF made the memory 50 ps late
+source $::env(FLOW_DIR)/clock_balance.tcl
 set ::balance_goal 18.0
 set ::balance_port_goal 20.0
 set ::balance_ceiling 420.0
@@ -158,8 +107,8 @@ foreach {pin original} $memory_clocks {
 global_connect
 repair_clock_nets
 
-# the planned levels spread up to 23 ps within a unit (run 30); the goal leaves 12 ps of the
-# plan's 30 for routing
+# the planned levels spread 20 to 55 ps within a unit, from the loads and wires of its leaves and
+# drivers (run 23); the goal leaves 12 ps of the plan's 30 for routing
 balance_tree 80
 estimate_parasitics -placement
 
