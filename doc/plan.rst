@@ -257,7 +257,9 @@ feed net, place and size are chosen to keep its unit's spread smallest. A
 greedy pass then evens out each unit by resizing, delaying or re-feeding the
 clock nets of its earliest and latest registers. It runs on the placement with
 a goal of 18 ps and again on the global routes with a goal of 22 ps, ahead of
-hold repair, and leaves the rest of the 30 ps to routing.
+hold repair, and leaves the rest of the 30 ps to routing. The pass gives a
+BUFx4 only to a clock net of at most 17 registers, since one on 38 registers
+put their slew at 61 ps at TT (run 26).
 
 Clock tree sizes
 ~~~~~~~~~~~~~~~~
@@ -298,9 +300,15 @@ takes 40 of them, within a span of about 2 x 16 = 32 um, rounded up to
 registers or the whole of a small gate, gets a BUFx4 up to 12 fF, whose
 delay there (about 50 ps at SS) matches that of a full BUFx8 leaf.
 
-A clock gate's own output drives only 3.9 fF within the slew, so it drives one
+A clock gate's own output drives only 3.9 fF within the slew, so it drives a
 buffer beside it, a BUFx4 for one or two leaves and a BUFx8 for more, which in
-turn drives the leaves. The 138 gates of release 1.1 stood about 0.006 per
+turn drives the leaves. A driver takes at most eight neighbouring leaves, and
+a gate with more gets a driver for each group. Layer 2 held the widest spread
+of release 1.2 (54 ps before the greedy pass, 25.4 ps routed), because its
+window's 576 registers hung on one BUFx8 of 15 leaves over 116 um of wire and
+arrived last, while a bias word's 24 registers on a leaf of their own arrived
+first (run 30). Two drivers of eight leaves or fewer put the window's gate at
+about 29 ps, where four took it to 64 ps. The 138 gates of release 1.1 stood about 0.006 per
 um2 over the strip, which gives each about 1.7 fF of wire on a tap besides its
 2.1 fF pin. A BUFx16f tap then takes 15 gates, and a tap's gates span at most
 80 um, about the height of the strip. In release 1.2 the 135 gates and 14
@@ -421,7 +429,7 @@ At 62% the corner fills with the sequencer in two draws of three and stays
 empty in the third, so it is slack of the target, not a pull of the
 floorplan. The target stays at 62% until a routed build of both grades shows
 whether the gain outlasts the clock tree and repair, and what the longer wires
-cost in power (run 26).
+cost in power (run 30).
 
 Power grid and IR drop
 ----------------------

@@ -148,3 +148,24 @@ Sign-off's slack, clocks and electrical checks did not run on the new layout,
 so its setup and hold are the flow's estimates. Neither did the 1.2 GHz
 grade's build, the leakage recovery ECO, equivalence, the scan and four-state
 checks, or the IR check, whose currents rise with the clock power.
+Not taken
+---------
+
+The branch-delay tree was then built on release 1.3's netlists (the egress
+skid register and the write-data select), from their own placements at 8
+threads. There one branch came out far longer than the rest, and every other
+gate was padded toward it::
+
+    1.0 GHz:  cts: branches 86.3 to 238.8 ps, 922 delay buffers
+              clock balance: start, 820.3 ps over the goals; u_layer1 72.1, u_layer2 37.8, ...
+              worst slack max -97.7   (after the tree stage's repair)
+    1.2 GHz:  cts: branches 86.8 to 146.3 ps, 294 delay buffers
+              cts: 1113 clock buffers, 10 of them in the trunk
+
+Against 633 clock buffers and a widest unit of 54 ps before the balance pass
+with the tree of release 1.2, the padding follows the single longest branch
+of each placement, so its cost and spread move with the placement as the
+leaf clustering of release 1.1 did. The release keeps release 1.2's tree and
+the balance pass; the delay buffers of the balance now stand at their loads'
+clock pins (commit 1eecbaf), and the cause that this run found for layer 2's
+spread stands in the plan (Clocks and budgets).
