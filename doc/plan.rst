@@ -300,15 +300,15 @@ takes 40 of them, within a span of about 2 x 16 = 32 um, rounded up to
 registers or the whole of a small gate, gets a BUFx4 up to 12 fF, whose
 delay there (about 50 ps at SS) matches that of a full BUFx8 leaf.
 
-A clock gate's own output drives only 3.9 fF within the slew, so it drives a
+A clock gate's own output drives only 3.9 fF within the slew, so it drives one
 buffer beside it, a BUFx4 for one or two leaves and a BUFx8 for more, which in
-turn drives the leaves. A driver takes at most eight neighbouring leaves, and
-a gate with more gets a driver for each group. Layer 2 held the widest spread
-of release 1.2 (54 ps before the greedy pass, 25.4 ps routed), because its
-window's 576 registers hung on one BUFx8 of 15 leaves over 116 um of wire and
-arrived last, while a bias word's 24 registers on a leaf of their own arrived
-first (run 30). Two drivers of eight leaves or fewer put the window's gate at
-about 29 ps, where four took it to 64 ps. The 138 gates of release 1.1 stood about 0.006 per
+turn drives the leaves. Layer 2 holds the widest spread of the planned levels
+(54 ps before the greedy pass on release 1.2, 25.4 ps routed), because its
+window's 576 registers hang on one BUFx8 of 15 leaves over 116 um of wire and
+arrive last, while a bias word's 24 registers on a leaf of their own arrive
+first (run 30). Two changes of the plan that aimed at that cause were tried
+and not taken, because each made the spreads of the other units worse on
+release 1.3's netlists (run 30), so the greedy pass still closes layer 2. The 138 gates of release 1.1 stood about 0.006 per
 um2 over the strip, which gives each about 1.7 fF of wire on a tap besides its
 2.1 fF pin. A BUFx16f tap then takes 15 gates, and a tap's gates span at most
 80 um, about the height of the strip. In release 1.2 the 135 gates and 14

@@ -3,7 +3,6 @@
 set leaf_load 28.0
 set leaf_span 35.0
 set light_load 12.0
-set driver_leaves 8
 set flop_load 0.70
 set tap_load 58.0
 set tap_span 80.0
@@ -66,21 +65,14 @@ proc plan_buffer {master input loads location} {
 
 # a driver at the centre of the registers and a leaf on each cluster; a light leaf gets a BUFx4,
 # whose delay at its load comes closer to that of a full BUFx8 leaf
-# a driver takes at most eight leaves, the neighbours that the halving leaves side by side, since
-# layer 2's window of 15 leaves on one driver over 116 um of wire was its latest branch (run 30)
 proc plan_domain {net sinks} {
   set count [expr {int(ceil([llength $sinks] * $::flop_load / $::leaf_load))}]
   set clusters [split_sinks $sinks $count [expr {$::leaf_span * $::dbu}]]
-  set groups [expr {int(ceil([llength $clusters] / double($::driver_leaves)))}]
-  set size [expr {int(ceil([llength $clusters] / double($groups)))}]
-  for {set first 0} {$first < [llength $clusters]} {incr first $size} {
-    set group [lrange $clusters $first [expr {$first + $size - 1}]]
-    set driver [expr {[llength $group] <= 2 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
-    set feed [plan_buffer $driver $net {} [sinks_centre [concat {*}$group]]]
-    foreach cluster $group {
-      set leaf [expr {[llength $cluster] * $::flop_load <= $::light_load ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
-      plan_buffer $leaf $feed [lmap sink $cluster {lindex $sink 0}] [sinks_centre $cluster]
-    }
+  set driver [expr {[llength $clusters] <= 2 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+  set feed [plan_buffer $driver $net {} [sinks_centre $sinks]]
+  foreach cluster $clusters {
+    set leaf [expr {[llength $cluster] * $::flop_load <= $::light_load ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    plan_buffer $leaf $feed [lmap sink $cluster {lindex $sink 0}] [sinks_centre $cluster]
   }
   return [llength $clusters]
 }

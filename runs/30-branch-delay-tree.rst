@@ -169,3 +169,15 @@ leaf clustering of release 1.1 did. The release keeps release 1.2's tree and
 the balance pass; the delay buffers of the balance now stand at their loads'
 clock pins (commit 1eecbaf), and the cause that this run found for layer 2's
 spread stands in the plan (Clocks and budgets).
+
+A narrower change then gave each group of at most eight neighbouring leaves a
+driver of its own, which splits only the window's 15 leaves, with the rest of
+release 1.2's plan kept. On release 1.3's 1.2 GHz placement the tree builder
+then built a trunk of 3 buffers instead of 6, and before the balance pass the
+units spread far wider than without the change::
+
+    with a driver per eight leaves:  clock balance: start, 1019.5 ps over the goals; u_layer1 95.7, u_layer2 94.1, ... u_corr.g_lane[1] 68.4
+    without (release 1.2's plan):    clock balance: start, 339.9 ps over the goals; u_layer1 40.9, u_layer2 49.2, ... u_corr.g_lane[1] 27.3
+
+Its cause was not found in the time, and it is not taken either. Layer 2's
+spread therefore stays the greedy pass's to close, as in release 1.2.
