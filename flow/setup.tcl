@@ -48,14 +48,11 @@ if {[info exists ::env(SET_RC_TCL)]} {
   source $platform/setRC.tcl
 }
 
-# setup repair by the grade: at 1.0 GHz only the cells of failing paths are changed, because resizing
-# every cell for slack took about 9,000 cells to LVT and SLVT on paths that met (run 21); at 1.2 GHz
-# that repair made no move, since its worst ends are clock gate enables behind long wires, so every
-# cell may be sized and buffered there, with no change of threshold voltage (run 26)
+# setup repair sizes and buffers the cells of failing paths without a change of threshold voltage;
+# the repair of a few cells at a time, which release 1.2 used so that resizing for slack would not
+# take thousands of cells on met paths to LVT and SLVT (run 21), made no move at all once its worst
+# ends were clock gate enables behind long wires, at 1.2 GHz (run 26) and on release 1.3's netlist
+# at 1.0 GHz (-100.3 ps)
 proc repair_setup {} {
-  if {$::env(CLOCK_PERIOD) < 1000} {
-    repair_timing -setup -skip_vt_swap
-  } else {
-    repair_timing -setup -few_cells
-  }
+  repair_timing -setup -skip_vt_swap
 }
