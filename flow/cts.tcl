@@ -108,8 +108,9 @@ global_connect
 repair_clock_nets
 
 # the planned levels spread 20 to 55 ps within a unit, from the loads and wires of its leaves and
-# drivers (run 23); the goal leaves 12 ps of the plan's 30 for routing
-balance_tree 80
+# drivers (run 23); the goal leaves 12 ps of the plan's 30 for routing. The pass ends when no move
+# helps, and 80 rounds cut it short at 1.2 GHz with layer 2 still at 41.5 ps (run 30)
+balance_tree 200
 estimate_parasitics -placement
 
 # timing repair, the only step that may use SLVT
