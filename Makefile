@@ -178,6 +178,8 @@ layout-image: $(RESULTS)/6_final.def
 
 # sign-off of the final layout, then the project's own checks; only SIGNOFF PASS and every check passing sign off
 SIGNOFF_ARGS ?= --release
+# sign-off's own jobs, apart from the flow's threads, which the builds' results depend on
+SIGNOFF_JOBS ?= $(THREADS)
 
 # each grade in turn: the block, then the leakage recovery ECO on its routed database, then the hand-off views
 signoff:
@@ -191,7 +193,7 @@ lef-compare:
 	python3 scripts/lef_compare.py build/views/shimla_me/shimla_me.lef build/views/shimla_me_1200/shimla_me_1200.lef
 
 signoff-base: $(RESULTS)/6_final.gds
-	-signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
+	-signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) -k project-checks
 	grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log
 

@@ -42,6 +42,6 @@ eco-checks: $(ECO_RESULTS)/6_final.def
 	  -o $(ECO_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report
 
 eco-signoff: eco
-	-signoff run signoff/$(LEVEL)_eco.toml --out $(ECO_SCRATCH)/signoff -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
+	-signoff run signoff/$(LEVEL)_eco.toml --out $(ECO_SCRATCH)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
 	$(MAKE) -k eco-checks
 	grep -q "^SIGNOFF PASS" $(ECO_LOGS)/signoff.log
