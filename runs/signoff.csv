@@ -2,32 +2,64 @@ name,figure,value
 shimla_me,bench_cycles,13614
 shimla_me,bench_cycles_per_vector,28
 shimla_me,bench_stripe_overhead_cycles,1164
-shimla_me,cell_area_um2,6833.79
-shimla_me,cell_power_mw,16.0347
+shimla_me,cell_area_um2,6842.8
+shimla_me,cell_power_mw,15.528
 shimla_me,core_area_um2,23516.7
 shimla_me,die_area_um2,24354.7
 shimla_me,excepted_endpoints,0
 shimla_me,exceptions,1
-shimla_me,hold_slack_ns,0.01117
+shimla_me,hold_slack_ns,0.010547
 shimla_me,period_ns,1
-shimla_me,power_mw,78.4673
-shimla_me,setup_slack_ns,0.036486
-shimla_me,synth_cells,36387
-shimla_me,timed_endpoints,44997
-shimla_me,wire_length_um,310313
+shimla_me,power_mw,77.9629
+shimla_me,setup_slack_ns,0.048306
+shimla_me,synth_cells,36690
+shimla_me,timed_endpoints,44984
+shimla_me,wire_length_um,307419
 shimla_me-eco,bench_cycles,13614
 shimla_me-eco,bench_cycles_per_vector,28
 shimla_me-eco,bench_stripe_overhead_cycles,1164
-shimla_me-eco,cell_area_um2,6833.79
-shimla_me-eco,cell_power_mw,15.9079
+shimla_me-eco,cell_area_um2,6842.8
+shimla_me-eco,cell_power_mw,15.4543
 shimla_me-eco,core_area_um2,23516.7
 shimla_me-eco,die_area_um2,24354.7
 shimla_me-eco,excepted_endpoints,0
 shimla_me-eco,exceptions,1
-shimla_me-eco,hold_slack_ns,0.01117
+shimla_me-eco,hold_slack_ns,0.010547
 shimla_me-eco,period_ns,1
-shimla_me-eco,power_mw,78.3404
-shimla_me-eco,setup_slack_ns,0.023536
-shimla_me-eco,synth_cells,36387
-shimla_me-eco,timed_endpoints,44997
-shimla_me-eco,wire_length_um,310313
+shimla_me-eco,power_mw,77.8892
+shimla_me-eco,setup_slack_ns,0.024682
+shimla_me-eco,synth_cells,36690
+shimla_me-eco,timed_endpoints,44984
+shimla_me-eco,wire_length_um,307419
+shimla_me_1200,bench_cycles,13614
+shimla_me_1200,bench_cycles_per_vector,28
+shimla_me_1200,bench_stripe_overhead_cycles,1164
+shimla_me_1200,cell_area_um2,6949.69
+shimla_me_1200,cell_power_mw,19.0965
+shimla_me_1200,core_area_um2,23516.7
+shimla_me_1200,die_area_um2,24354.7
+shimla_me_1200,excepted_endpoints,0
+shimla_me_1200,exceptions,1
+shimla_me_1200,hold_slack_ns,0.009191
+shimla_me_1200,period_ns,0.833
+shimla_me_1200,power_mw,93.781
+shimla_me_1200,setup_slack_ns,0.01547
+shimla_me_1200,synth_cells,37508
+shimla_me_1200,timed_endpoints,44984
+shimla_me_1200,wire_length_um,308569
+shimla_me_1200-eco,bench_cycles,13614
+shimla_me_1200-eco,bench_cycles_per_vector,28
+shimla_me_1200-eco,bench_stripe_overhead_cycles,1164
+shimla_me_1200-eco,cell_area_um2,6949.69
+shimla_me_1200-eco,cell_power_mw,18.9345
+shimla_me_1200-eco,core_area_um2,23516.7
+shimla_me_1200-eco,die_area_um2,24354.7
+shimla_me_1200-eco,excepted_endpoints,0
+shimla_me_1200-eco,exceptions,1
+shimla_me_1200-eco,hold_slack_ns,0.009191
+shimla_me_1200-eco,period_ns,0.833
+shimla_me_1200-eco,power_mw,93.619
+shimla_me_1200-eco,setup_slack_ns,0.01547
+shimla_me_1200-eco,synth_cells,37508
+shimla_me_1200-eco,timed_endpoints,44984
+shimla_me_1200-eco,wire_length_um,308569
