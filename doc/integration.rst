@@ -5,46 +5,75 @@ SHIMLA-ME is delivered as a hard macro for the SoC floorplan, where it sits
 between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
-figure comes from run 25 in ``runs/`` (release 1.2) unless another run is
-named, and the views are those
-that ``make views`` builds from the layout of the leakage recovery ECO.
+figure comes from run 32 in ``runs/`` (release 1.3) unless another run is
+named, and the views are those that ``make views`` builds from the layout of
+each grade's leakage recovery ECO.
+
+Speed grades
+------------
+
+The macro comes in two speed grades, built from the same RTL, outline, pin
+order, memories and flow. Their LEFs agree in outline, signal pins and supply
+pins (``make lef-compare``), so either grade fits the same slot, and the
+SoC picks the grade by the clock of its flow path.
+
+==================  ====================  ==================  ===========================
+Grade               SoC clock             Period at SS        Views
+==================  ====================  ==================  ===========================
+``shimla_me``       up to 1.0 GHz         1.000 ns            ``build/views/shimla_me``
+``shimla_me_1200``  up to 1.2 GHz         0.833 ns            ``build/views/shimla_me_1200``
+==================  ====================  ==================  ===========================
+
+The port budgets are the same in ns for both grades (400 ps in, 450 ps out),
+and so are the M8 condition of the IR analysis, the scan shift mode and the
+reset. The 1.2 GHz grade draws more power, and its IR analysis counts 4.8 mW
+for each 256 x 64 memory and 2.4 mW for each 128 x 64 memory (Power).
 
 Data sheet
 ----------
 
-=======================================  ================================================  ============================
-Item                                     Value                                             Source, run 25
-=======================================  ================================================  ============================
-outline                                  312.12 um x 78.03 um (24,354.7 um2), 4:1,         views check, LEF against
-                                         long edges north and south                        ``flow/shimla_me.outline``
-pins                                     feature stream north (M5), flow stream south      views check
-                                         (M5), clock, reset and scan west (M4)
-supply pins                              VDD and VSS straps on M7, 0.544 um wide,          LEF
-                                         5.4 um pitch for each rail, full height
-M8 pitch that the 1% drop rests on       at most 18 um for each rail                       sign-off ir
-static drop of the macro's own grid      0.88% VDD, 0.88% VSS (limit 1% per rail)                        sign-off ir
-clock insertion, SS (0.63 V, 100 C)      314 to 384 ps                                          Liberty model
-clock insertion, TT (0.7 V, 25 C)        229 to 285 ps                                          Liberty model
-clock insertion, FF (0.77 V, 0 C)        182 to 234 ps                                          Liberty model
-Vt shares before recovery                RVT 80.9%, LVT 19.0%, SLVT 0.0% of 41,971 cells   Vt share report
-Vt shares after recovery (handed off)    RVT 94.7%, LVT 5.2%, SLVT 0.0%                    Vt share report
-leakage at TT, 25 C, standard cells      11.6 uW before, 8.1 uW after recovery             Vt share report
-leakage at TT, 25 C, decap               0.28 uW (28,220 cells, 67.1 pF)                   decap report, estimate
-leakage at TT, 25 C, memories            1,289 uW                                          Vt share report, estimate
-standard cells on the workload at TT     16.03 mW before, 15.91 mW after recovery          sign-off power, ``power_mw``
-                                                                                           less ``macro_power_mw``
-memories on the workload at TT           28.43 mW, 2.84 mW each, read or idle              sign-off power, Liberty
-                                                                                           model, estimate
-memories' allowance in the IR analysis   34.0 mW (4 mW for each 256 x 64, 2 mW for         requirements, for the IR
-                                         each 128 x 64 memory)                             analysis only
-spare cells                              243 in 9 groups, 28.3 um2 (design plan, Spare     ``flow/spares.tcl``
-                                         cells)
-=======================================  ================================================  ============================
+=======================================  ===========================  ===========================  ==========================
+Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)  Source, run 32
+=======================================  ===========================  ===========================  ==========================
+outline                                  312.12 um x 78.03 um         the same                     views check, LEF against
+                                         (24,354.7 um2), 4:1, long                                 ``flow/shimla_me.outline``
+                                         edges north and south
+pins                                     feature stream north (M5),   the same                     views check, LEF compare
+                                         flow stream south (M5),
+                                         clock, reset and scan west
+                                         (M4)
+supply pins                              VDD and VSS straps on M7,    the same                     LEF compare
+                                         0.544 um wide, 5.4 um
+                                         pitch, full height
+M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                     sign-off ir
+static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                        sign-off ir
+clock insertion, SS (0.63 V, 100 C)      275 to 345 ps                231 to 316 ps                Liberty model
+clock insertion, TT (0.7 V, 25 C)        208 to 261 ps                173 to 240 ps                Liberty model
+clock insertion, FF (0.77 V, 0 C)        170 to 216 ps                140 to 197 ps                Liberty model
+standard cells                           41,802                       42,570                       Vt share report
+Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,        Vt share report
+                                         SLVT 0.0%                    SLVT 0.0%
+Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,        Vt share report
+                                         SLVT 0.0%                    SLVT 0.0%
+leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW      Vt share report
+                                         after recovery               after recovery
+leakage at TT, 25 C, decap               0.28 uW (28,063 cells,       0.28 uW (28,408 cells,       decap report, estimate
+                                         67.1 pF)                     66.1 pF)
+leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                     Vt share report, estimate
+standard cells on the workload at TT     15.53 mW before, 15.45 mW    19.10 mW before, 18.93 mW    sign-off power, ``power_mw``
+                                         after recovery               after recovery               less ``macro_power_mw``
+memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each        sign-off power, Liberty
+                                                                                                   model, estimate
+memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a    limits, for the IR
+                                         memory)                      memory)                      analysis only
+spare cells                              243 in 9 groups, 28.3 um2    the same                     ``flow/spares.tcl``
+=======================================  ===========================  ===========================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
 to the registers, at a clock transition of 20 ps. The power of the macro on
 the workload is the standard cells' figure plus the memories' Liberty figure,
-44.3 mW after recovery. Sign-off's ``power_mw`` (78.3 mW) adds to these the
+43.9 mW after recovery at 1.0 GHz and 52.8 mW at 1.2 GHz. Sign-off's
+``power_mw`` (77.9 and 93.6 mW) adds to these the
 IR allowance of each memory, which is a figure for the drop analysis and not
 a power, so it is not the macro's power. Three kinds of figure are
 estimates. The memories have typical-only views, so their leakage, their
@@ -79,7 +108,7 @@ Signal pins are on M5 (north and south edges, 24 nm by 240 nm) and M4 (west
 edge, 240 nm by 24 nm). Signal and clock routing inside the macro uses M1 to
 M7, so the top level may route over the macro on M8 and M9 only.
 
-The views check of run 25 held the LEF to the outline. The LEF's size equals
+The views check of run 32 held each grade's LEF to the outline. The LEF's size equals
 the frozen die, its area lies within the limits' die area of 24,354 to
 24,355 um2, every one of its 190 signal pins stands on its frozen edge, layer
 and place, and each edge holds the pin order file's ports in that file's
@@ -104,15 +133,21 @@ measured from the M7 pins with the supply fed only where the SoC's M8 straps
 cross them. The SoC's M8 pitch over the macro must be at most 18 um for each
 rail, so that at least four straps of each rail cross the strip. Of the
 offsets analysed in run 07, the worst puts the first strap 18 um above the
-core's south edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um), and it gives 0.88% on VDD
-and 0.88% on VSS, at the bottom weight memory (run 25). With the first grid
-(M7 straps every 10.8 um) and a pitch of 36 um the block dropped 4.10% on VDD
-and 4.29% on VSS (run 07), so the SoC's M8 pitch over the macro is a condition
-of its use. The SoC's grid above the M7 pins must stay within the
-other 1%.
+core's south edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um). There the
+1.0 GHz grade drops 0.72% and the 1.2 GHz grade 0.86%, at the middle weight
+memory (run 32). The 1.2 GHz grade's analysis counts 19.1 mW of standard
+cells, 33.9 mW of the memories' Liberty power and 4.8 mW for each 256 x 64
+and 2.4 mW for each 128 x 64 memory (40.8 mW), against 15.5, 28.4 and 34.0 mW
+at 1.0 GHz. The south weight memory has a grid of its own and the core's M5
+stripes stand every 2.7 um, because release 1.2's grid read 1.05% on the
+1.2 GHz grade's currents (run 28). With the first grid (M7 straps every
+10.8 um) and a pitch of 36 um the block dropped 4.10% on VDD and 4.29% on VSS
+(run 07), so the SoC's M8 pitch over the macro is a condition of its use for
+either grade. The SoC's grid above the M7 pins must stay within the other 1%.
 
-Decap fills 60% of the free sites inside the macro: 28,220 cells of the kit's
-RVT decap, 67.1 pF in all, with 0.28 uW of leakage at TT, 25 C (run 25). The
+Decap fills 60% of the free sites inside the macro: 28,063 cells of the kit's
+RVT decap at 1.0 GHz and 28,408 at 1.2 GHz, about 67 pF in all, with 0.28 uW of
+leakage at TT, 25 C (run 32). The
 rest of the free sites carries fill.
 
 Clock and reset
@@ -121,12 +156,13 @@ Clock and reset
 ``clk`` enters on the west edge and drives one balanced tree inside the macro.
 The ten memories' clock pins hang on the register tree. The top level sees a
 single clock pin with the insertion delay that the timing views state (see the
-data sheet). Routed, the tree reaches its 8,642 sinks at SS between 357 and
-400 ps by the project's clock report, the mean arrival at the port registers
-is 380.0 ps, and the 177 port registers lie within -5.9 and +5.9 ps of it
-(run 25). The clock report reads the late arrival at each register, with the
-5% late derate of the constraints, so its range lies above the model's, whose
-earliest end carries the early derate.
+data sheet). Routed, the tree reaches its 8,640 sinks at SS between 310 and
+346 ps at 1.0 GHz and between 257 and 318 ps at 1.2 GHz by the project's
+clock report, and the 173 port registers lie within -8.5 and +9.3 ps and
+within -5.9 and +22.3 ps of the mean arrival (run 32). The clock report reads
+the late arrival at each register, with the 5% late derate of the
+constraints, so its range lies above the model's, whose earliest end carries
+the early derate.
 
 ``rst_n`` is synchronous and active low. It must meet the same 400 ps input
 budget as the streams, and it is registered at the west edge before it fans
@@ -147,7 +183,7 @@ every scan flop and the test enable of every clock gate, so that its change
 between shift and capture is covered by the shift models.
 
 The tables give, for each port group and corner, what the functional Liberty
-model of run 25 states at a clock and data transition of 20 ps and a load of
+model of the 1.0 GHz grade in run 32 states at a clock and data transition of 20 ps and a load of
 5 fF: the setup and hold requirement of an input group against the rising edge
 at the ``clk`` pin, and the earliest and latest clock-to-output delay of an
 output group. The tables were produced by ``scripts/views_timing.py``, which
@@ -161,27 +197,27 @@ of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
 ===============  ======  =========  ========  ===========  ==========  ==================
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``feat_tdata``   SS      -94.1      241.8     279.9        464.0       64.0
-``feat_tdata``   TT      -91.1      183.7     375.9        437.5       37.5
-``feat_tdata``   FF      -83.5      150.9     419.1        423.4       23.4
-``feat_tuser``   SS      -115.7     234.4     301.5        471.4       71.4
-``feat_tuser``   TT      -93.5      180.0     378.3        441.2       41.2
-``feat_tuser``   FF      -80.5      147.1     416.1        427.2       27.2
-``feat_tlast``   SS      -116.9     222.6     302.6        483.3       83.3
-``feat_tlast``   TT      -95.0      169.9     379.9        451.3       51.3
-``feat_tlast``   FF      -81.5      141.1     417.1        433.2       33.2
-``feat_tvalid``  SS      -95.5      239.6     281.2        466.2       66.2
-``feat_tvalid``  TT      -77.6      179.3     362.5        441.9       41.9
-``feat_tvalid``  FF      -67.3      146.8     402.9        427.5       27.5
-``flow_tready``  SS      87.5       197.4     98.3         508.4       108.4
-``flow_tready``  TT      35.3       160.7     249.6        460.5       60.5
-``flow_tready``  FF      10.8       141.1     324.9        433.2       33.2
-``rst_n``        SS      -104.6     221.6     290.3        484.2       84.2
-``rst_n``        TT      -89.1      164.8     374.0        456.4       56.4
-``rst_n``        FF      -80.2      132.7     415.8        441.6       41.6
-``scan_in``      SS      -32.7      278.7     218.5        427.2       27.2
-``scan_in``      TT      -31.9      196.1     316.7        425.1       25.1
-``scan_in``      FF      -25.4      154.8     361.0        419.5       19.5
+``feat_tdata``   SS      -48.1      203.1     273.0        463.9       63.9
+``feat_tdata``   TT      -62.2      165.4     371.1        434.7       34.7
+``feat_tdata``   FF      -64.0      144.9     417.5        416.7       16.7
+``feat_tuser``   SS      -82.1      202.9     307.0        464.1       64.1
+``feat_tuser``   TT      -79.4      162.5     388.3        437.5       37.5
+``feat_tuser``   FF      -74.9      142.2     428.4        419.4       19.4
+``feat_tlast``   SS      -100.5     203.0     325.4        463.9       63.9
+``feat_tlast``   TT      -89.8      164.2     398.8        435.8       35.8
+``feat_tlast``   FF      -82.5      142.7     436.0        418.9       18.9
+``feat_tvalid``  SS      -78.2      204.9     303.1        462.0       62.0
+``feat_tvalid``  TT      -76.9      164.2     385.8        435.9       35.9
+``feat_tvalid``  FF      -72.8      143.6     426.3        417.9       17.9
+``flow_tready``  SS      113.7      145.1     111.2        521.8       121.8
+``flow_tready``  TT      44.9       130.7     264.0        469.3       69.3
+``flow_tready``  FF      9.7        123.0     343.8        438.6       38.6
+``rst_n``        SS      -56.2      173.8     281.1        493.1       93.1
+``rst_n``        TT      -65.5      140.7     374.4        459.3       59.3
+``rst_n``        FF      -66.6      123.8     420.1        437.7       37.7
+``scan_in``      SS      33.9       251.1     191.0        415.8       15.8
+``scan_in``      TT      3.4        183.8     305.5        416.2       16.2
+``scan_in``      FF      -12.4      149.9     366.0        411.6       11.6
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 Outputs, with the earliest and latest clock-to-output delay and the slacks of
@@ -190,24 +226,24 @@ an output captured 450 ps before the next edge:
 ===============  ======  ============  ==========  ===========  ==========
 Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``feat_tready``  SS      524.9         564.4       269.4        132.6
-``feat_tready``  TT      372.8         395.0       354.2        79.6
-``feat_tready``  FF      286.1         300.5       401.8        43.7
-``flow_tdata``   SS      483.1         594.9       239.0        90.9
-``flow_tdata``   TT      350.2         419.3       329.9        57.0
-``flow_tdata``   FF      274.2         320.7       381.6        31.8
-``flow_tuser``   SS      472.7         499.4       334.4        80.5
-``flow_tuser``   TT      342.0         358.0       391.3        48.8
-``flow_tuser``   FF      267.5         278.0       424.3        25.2
-``flow_tlast``   SS      483.4         514.6       319.2        91.2
-``flow_tlast``   TT      350.5         369.6       379.6        57.4
-``flow_tlast``   FF      275.1         287.7       414.6        32.7
-``flow_tvalid``  SS      494.7         530.2       303.6        102.5
-``flow_tvalid``  TT      358.5         379.7       369.6        65.3
-``flow_tvalid``  FF      281.2         294.7       407.6        38.9
-``scan_out``     SS      487.7         778.1       55.8         95.5
-``scan_out``     TT      352.1         537.9       211.3        59.0
-``scan_out``     FF      275.2         408.8       293.5        32.9
+``feat_tready``  SS      621.3         672.8       122.1        268.1
+``feat_tready``  TT      445.5         475.6       252.4        176.4
+``feat_tready``  FF      346.0         365.0       324.6        121.5
+``flow_tdata``   SS      439.0         537.8       257.1        85.9
+``flow_tdata``   TT      324.7         385.6       342.4        55.6
+``flow_tdata``   FF      259.2         299.0       390.5        34.7
+``flow_tuser``   SS      448.2         480.2       314.7        95.0
+``flow_tuser``   TT      330.2         350.0       378.0        61.1
+``flow_tuser``   FF      263.1         276.3       413.2        38.6
+``flow_tlast``   SS      439.6         472.3       322.7        86.5
+``flow_tlast``   TT      325.2         345.2       382.8        56.1
+``flow_tlast``   FF      259.9         273.1       416.4        35.4
+``flow_tvalid``  SS      442.3         476.8       318.1        89.1
+``flow_tvalid``  TT      326.9         348.0       380.0        57.8
+``flow_tvalid``  FF      261.0         274.9       414.6        36.5
+``scan_out``     SS      460.5         679.2       115.7        107.4
+``scan_out``     TT      337.2         484.8       243.3        68.1
+``scan_out``     FF      266.7         371.2       318.3        42.2
 ===============  ======  ============  ==========  ===========  ==========
 
 The slacks show that the budgets are met with the model's own insertion. An
@@ -219,48 +255,105 @@ setup and, with the budget's minimum of 0 ps, at the latest insertion for
 hold. The 30 ps and 8 ps of uncertainty are taken off each check. Every check
 is met, setup at SS and hold at SS and FF. An input that changes as early as
 the clock edge itself (the budget's minimum of 0 ps) still meets hold, by
-27.2 ps at SS and 19.5 ps at FF on ``scan_in``, the least of the groups.
+15.8 ps at SS and 11.6 ps at FF on ``scan_in``, the least of the groups.
 
 The shift models time the scan ports against the tester budgets, with inputs
 4 ns after the clock, outputs captured 4 ns before the next edge at 10 ns, and
 the same 30 ps and 8 ps of uncertainty. The figures below come from the shift
-models of run 25, in the same conditions as the tables above:
+models of the 1.0 GHz grade in run 32, in the same conditions as the tables above:
 
 ===============  ======  =========  ========  ===========  ==========  ==================
 Input            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``scan_en``      SS      928.9      216.7     4656.9       4089.2      89.2
-``scan_en``      TT      615.9      161.3     5068.9       4060.0      59.9
-``scan_en``      FF      444.8      138.8     5290.9       4035.4      35.4
-``scan_in``      SS      -32.7      278.7     5618.5       4027.2      27.2
-``scan_in``      TT      -31.9      196.1     5716.7       4025.1      25.1
-``scan_in``      FF      -25.4      154.8     5761.0       4019.5      19.5
+``scan_en``      SS      1471.8     158.4     4153.1       4108.5      108.5
+``scan_en``      TT      971.0      138.9     4737.9       4061.1      61.1
+``scan_en``      FF      701.8      125.5     5051.7       4036.1      36.1
+``scan_in``      SS      33.9       251.1     5591.0       4015.8      15.8
+``scan_in``      TT      3.4        183.8     5705.5       4016.2      16.2
+``scan_in``      FF      -12.4      149.9     5765.9       4011.6      11.6
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 ===============  ======  ============  ==========  ===========  ==========
 Output           Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``scan_out``     SS      487.7         778.1       5505.8       95.5
-``scan_out``     TT      352.1         537.9       5661.3       59.0
-``scan_out``     FF      275.2         408.8       5743.5       32.9
+``scan_out``     SS      460.5         679.2       5565.7       107.4
+``scan_out``     TT      337.2         484.8       5693.3       68.1
+``scan_out``     FF      266.7         371.2       5768.3       42.2
 ===============  ======  ============  ==========  ===========  ==========
 
 The requirements of ``scan_in`` and ``scan_out`` equal those of the functional
 models, because a model's arcs do not depend on the period. ``scan_en`` drives
-every scan flop and clock gate through a buffer tree, and needs 0.93 ns of
-setup at SS, nearly a functional period. It is therefore timed at the shift
+every scan flop and clock gate through a buffer tree, and needs 1.47 ns of
+setup at SS, more than a functional period. It is therefore timed at the shift
 clock only. It meets hold when it changes at the budget's minimum of 0 ps, by
-89.2 ps at SS and 35.4 ps at FF. On the layout of release 1.0,
+108.5 ps at SS and 36.1 ps at FF. On the layout of release 1.0,
 which the flow had repaired with ``scan_en`` held high in the shift mode, it
 missed hold by 65.6 ps at SS by sign-off's timing (run 19).
+
+The 1.2 GHz grade's functional models, in the same conditions, with the
+budgets counted against 833 ps. ``flow_tready`` meets setup by 2.2 ps at SS,
+the least of the groups, since the egress's skid register leaves it one
+multiplexer into 37 flops (run 31); before that change it missed by 66 ps on
+release 1.2's layout (run 26). Its shift models equal the 1.0 GHz grade's in
+their budgets.
+
+===============  ======  =========  ========  ===========  ==========  ==================
+Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
+===============  ======  =========  ========  ===========  ==========  ==================
+``feat_tdata``   SS      -5.7       159.8     92.7         463.3       63.3
+``feat_tdata``   TT      -31.4      131.6     194.2        433.8       33.8
+``feat_tdata``   FF      -44.2      115.9     250.4        416.4       16.4
+``feat_tuser``   SS      -20.3      141.7     107.3        481.4       81.4
+``feat_tuser``   TT      -33.4      118.0     196.2        447.3       47.3
+``feat_tuser``   FF      -37.2      106.1     243.4        426.2       26.2
+``feat_tlast``   SS      -15.4      118.0     102.5        505.0       105.0
+``feat_tlast``   TT      -32.4      103.9     195.2        461.4       61.4
+``feat_tlast``   FF      -37.8      96.8      244.0        435.5       35.5
+``feat_tvalid``  SS      -15.4      138.7     102.5        484.4       84.4
+``feat_tvalid``  TT      -31.1      115.3     193.9        450.0       50.0
+``feat_tvalid``  FF      -37.9      101.9     244.0        430.5       30.5
+``flow_tready``  SS      84.8       153.6     2.2          469.5       69.5
+``flow_tready``  TT      40.8       123.3     122.1        442.0       42.0
+``flow_tready``  FF      19.6       106.9     186.6        425.4       25.4
+``rst_n``        SS      -15.8      124.6     102.8        498.5       98.5
+``rst_n``        TT      -36.6      107.2     199.5        458.1       58.1
+``rst_n``        FF      -44.0      96.9      250.1        435.4       35.4
+``scan_in``      SS      14.8       200.5     72.1         422.6       22.6
+``scan_in``      TT      -6.9       142.8     169.8        422.5       22.5
+``scan_in``      FF      -11.1      114.2     217.2        418.1       18.1
+===============  ======  =========  ========  ===========  ==========  ==================
+
+===============  ======  ============  ==========  ===========  ==========
+Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
+===============  ======  ============  ==========  ===========  ==========
+``feat_tready``  SS      505.3         554.3       29.8         181.3
+``feat_tready``  TT      365.6         398.5       127.8        117.5
+``feat_tready``  FF      286.7         310.7       182.6        81.8
+``flow_tdata``   SS      409.3         520.9       63.2         85.3
+``flow_tdata``   TT      295.5         364.5       161.8        47.4
+``flow_tdata``   FF      230.7         276.6       216.7        25.9
+``flow_tuser``   SS      405.5         435.5       148.5        81.5
+``flow_tuser``   TT      293.2         310.4       215.9        45.1
+``flow_tuser``   FF      229.3         240.4       252.9        24.4
+``flow_tlast``   SS      405.8         431.2       152.8        81.8
+``flow_tlast``   TT      292.4         308.2       218.1        44.3
+``flow_tlast``   FF      227.9         238.6       254.7        23.1
+``flow_tvalid``  SS      411.0         439.6       144.4        87.0
+``flow_tvalid``  TT      295.7         313.0       213.3        47.6
+``flow_tvalid``  FF      230.2         241.7       251.7        25.4
+``scan_out``     SS      434.6         561.1       23.0         110.6
+``scan_out``     TT      310.6         405.0       121.3        62.5
+``scan_out``     FF      239.1         315.8       177.5        34.3
+===============  ======  ============  ==========  ===========  ==========
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the layout
-of the leakage recovery ECO (``build/shimla_me_eco/``), which is the layout that
+``make views`` writes the hand-off views into ``build/views/LEVEL/`` from the layout
+of the grade's leakage recovery ECO (``build/LEVEL_eco/``), which is the layout that
 is handed off, and then checks them with ``scripts/views_check.py`` and
-``scripts/views_timing.py``. ``make views VIEWS_SOURCE=build/shimla_me`` writes
+``scripts/views_timing.py``, for the grade that ``LEVEL`` names
+(``make views LEVEL=shimla_me_1200``). ``make views VIEWS_SOURCE=build/LEVEL`` writes
 the same views from the layout before recovery. The ECO swaps cells between
 threshold voltages only, so both layouts have the same outline, pins,
 placement and wires.
@@ -281,15 +374,17 @@ File                                                     Content
 ``shimla_me.pins``                                       the pin order, a copy of ``flow/shimla_me.pins``
 =======================================================  ===================================================
 
-The six Liberty models share the cell name ``shimla_me``, and each library
-is named after its file (``shimla_me_shift_SS`` and so on). The SoC times each
+The files of the 1.2 GHz grade are named ``shimla_me_1200.gds`` and so on.
+The six Liberty models of either grade share the cell name ``shimla_me``, and
+each library is named after its file (``shimla_me_shift_SS``,
+``shimla_me_1200_shift_SS`` and so on). The SoC times each
 mode with that mode's models and SDC.
 
 ==========================  =====  ==================  ==========================================
 Model                       Mode   Corner              What it times
 ==========================  =====  ==================  ==========================================
 ``shimla_me_func_SS.lib``   func   SS (0.63 V, 100 C)  the streams and ``rst_n`` against the
-                                                       1 GHz budgets, with ``scan_en`` held low
+                                                       grade's budgets, with ``scan_en`` held low
                                                        and given no arc
 ``shimla_me_func_TT.lib``   func   TT (0.7 V, 25 C)    as at SS
 ``shimla_me_func_FF.lib``   func   FF (0.77 V, 0 C)    as at SS

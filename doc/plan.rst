@@ -464,6 +464,8 @@ Vt plan
 -------
 
 Synthesis maps to RVT and LVT, with flops in RVT and clock buffers in LVT.
+The setup repair sizes and buffers cells without a change of threshold
+voltage, so neither grade closes with more than three SLVT cells (run 26).
 SLVT is allowed only in timing repair and must stay under 20% of cells at
 closure, below the 25% ceiling, because long runs along the strip pull
 repeaters toward SLVT. After closure an ECO on the routed database swaps cells
@@ -524,6 +526,8 @@ scan chains stitched by clock gate                hold buffers on scan hops 1,43
                                                   68, 0.04 mW
 the clock tree planned below a trunk from the     clock 2.58 to 2.43 mW, the same      24
 floorplan, built once                             within 0.8% on a moved placement
+the banks' write-data select seen only in a       window buffer 1.28 to 0.47 mW at     29
+write, not toggling along the strip every cycle   1.2 GHz
 ================================================  ===================================  ======
 
 Release 1.1 (run 22, built from commit 4381a7e) read 17.38 mW on the block
@@ -533,7 +537,10 @@ started from a breakdown of that figure by unit and class
 (``make power-breakdown``), in which layer 1 (4.68 mW) and the current pixel's
 path through the sequencer and the lane pairs (2.11 mW) stood out, and took
 those first. Release 1.2 (run 25, built from commit 3631af9) reads 16.03 mW on the block and
-15.91 mW on the ECO's layout, and meets the goal.
+15.91 mW on the ECO's layout, and meets the goal. Release 1.3 (run 32, built
+from commit e65ba93) reads 15.53 and 15.45 mW at 1.0 GHz, and 19.10 and
+18.93 mW at 1.2 GHz against that grade's goal of 19.8 mW, which is 15.5 and
+15.9 pJ a cycle.
 
 Speed grade 1.2 GHz
 -------------------

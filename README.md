@@ -10,10 +10,15 @@ Features arrive on a 128-bit AXI4-Stream on the north edge and flow vectors
 leave on a 32-bit AXI4-Stream on the south edge. The SoC places two copies,
 one for forward and one for backward flow.
 
-This is release 1.2, built from commit 3631af9 (run 25 in `runs/`), the
-second power release of the block of release 1.0 (tag `v1.0`; release 1.1 is
-tag `v1.1`). Later commits up to the tag `v1.2` change only the documents and
-the run records.
+The block comes in two speed grades from one RTL, one set of constraints and
+one flow: `shimla_me` for 1.0 GHz and `shimla_me_1200` for 1.2 GHz at SS.
+Both have the same outline, pins, memories and supply pins, so the SoC can
+place either one in the same slot.
+
+This is release 1.3, built from commit e65ba93 (run 32 in `runs/`), the first
+release with both grades. Release 1.2 is tag `v1.2`, release 1.1 `v1.1` and
+release 1.0 `v1.0`. Later commits up to the tag `v1.3` change only the
+documents and the run records.
 
 ![layout](doc/layout.png)
 
@@ -33,107 +38,110 @@ and a vector takes 28 cycles instead of 42.
 
 ## Status
 
-The block is signed off. In a clean checkout of commit 3631af9,
-`make -k signoff` with the release bars rebuilt the block to GDS and gave
-SIGNOFF PASS for the block (29 checks passed) and for its leakage recovery
-ECO (30 checks passed), each matching every recorded figure (18 of 18). Every
-one of the project's own checks passed on both layouts, the hand-off views
-passed their checks, and the make target ended with status 0 (run 25). The
-power goal is met, and nothing stands in `signoff/pending`.
+The 1.0 GHz grade is signed off, and the 1.2 GHz grade is not. Both grades
+passed every sign-off check that the record runs of run 32 made (bench, size,
+placement, power, IR drop, slack, clocks, electrical, exceptions, constrained,
+routing and goals, and frozen on the ECOs), and the project's own checks
+passed on the 1.0 GHz grade. The 1.2 GHz grade misses one target of the plan
+that sign-off does not measure: the project's clock report reads skews within
+a unit of 33.5 ps in layer 2, 31.4 ps in the ingress, 31.2 ps in layer 1 and
+30.5 ps in lane 3 against the plan's 30 ps, while sign-off's clocks check
+passes. Three tries on layer 2's spread missed (run 30), and the row stands
+in `signoff/pending`. RELEASE_VERDICT
 
-Release 1.2 cut the standard-cell power on the workload at TT from 17.38 to
-16.03 mW on the block and from 17.28 to 15.91 mW on the handed-off ECO
-layout, which meets the goal of at most 16.5 mW. A breakdown of release 1.1's
-power by unit and class (`make power-breakdown`) named the causes. Layer 1
-now keeps the three products of a channel as one carry-save pair, without a
-stage of product sums. Each lane pair's register holds the whole current
-pixel for a vector instead of a half that changed every cycle. The clock tree
-is planned below a trunk from the floorplan and built once, and it came out
-within 0.8% in buffers and 0.1% in clock power on a placement with the spare
-cells moved (run 24). The scan chains are stitched by clock gate, which took
-the hold buffers on scan hops from 1,438 to 86 (design plan, Power and Clock
-tree sizes).
+Release 1.3 adds the 1.2 GHz grade and changes the block for both grades:
 
-After leakage recovery, which is the layout handed off, 94.7% of the
-41,971 standard cells are RVT, 5.2% LVT and 0.0% SLVT (80.9%, 19.0% and
-0.0% before recovery).
+- The egress has a skid register between its queue and the port register, so
+  that `flow_tready` only picks the next value of 37 output flops (run 31,
+  design review 1.2-R19 and 1.2-R21).
+- The reference banks' write-data multiplexers see the half select only in a
+  write. The select toggled in every cycle along the whole strip, and this
+  took the window buffer from 1.28 to 0.47 mW at 1.2 GHz (run 29).
+- The south weight memory has a grid of its own and the core's M5 stripes
+  stand every 2.7 um, which took the 1.2 GHz grade's drop from 1.05% to
+  0.86% (run 28, design review 1.2-R18).
+- Setup repair sizes and buffers without a change of threshold voltage at
+  both grades, since the repair of a few cells at a time made no move once
+  its worst ends were clock gate enables behind long wires (run 26). Neither
+  grade needs SLVT (design review 1.2-R20).
+- The tree's balance keeps a BUFx4 off any clock net of more than 17
+  registers, and runs until no move helps (runs 26 and 30).
+
+After leakage recovery, which is the layout handed off, 95.7% of the 1.0 GHz
+grade's 41,802 standard cells are RVT, 4.3% LVT and 0.0% SLVT (87.2%, 12.8%
+and 0.0% before), and 87.4% of the 1.2 GHz grade's 42,570 cells are RVT,
+12.6% LVT and 0.0% SLVT (72.5%, 27.4% and 0.0% before).
 
 ## Targets and results
 
-Every figure comes from run 25, the release run of commit 3631af9:
-`make -k signoff` with `--release` in a clean checkout, which rebuilt the
-block to GDS, signed off the block and the leakage recovery ECO on its routed
-database, ran the project's own checks on both, built and checked the hand-off
-views, and matched every figure of the record that clean checkouts of commits
-9924228 (block) and a3ec5f1 (ECO) had written.
+Every figure comes from run 32 on commit e65ba93: the record runs of sign-off
+(`--record`, on the checks named above) on the block and ECO of each grade,
+and the project's own checks on the same layouts. FIGURES_NOTE
 
-| Target | Limit | Measured | Commit and run |
+| Target | Limit | 1.0 GHz (`shimla_me`) | 1.2 GHz (`shimla_me_1200`) |
 |---|---|---|---|
-| Sign-off verdict, block | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 3631af9, run 25 |
-| Sign-off verdict, leakage recovery ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 3631af9, run 25 |
-| Standard-cell power on the workload at TT (goal) | at most 16.5 mW | 16.03 mW, then 15.91 mW after the ECO | 3631af9, run 25 |
-| Memories' power by their Liberty model | reported | 28.43 mW (estimate) | 3631af9, run 25 |
-| Memories' allowance in the IR analysis | 4 mW and 2 mW a memory | 34.0 mW, for the IR drop only | 3631af9, run 25 |
-| Outline | 24,354 to 24,355 um2, 4:1 | 312.12 um x 78.03 um, 24,355 um2 by sign-off | 3631af9, run 25 |
-| Throughput | at most 42 cycles per vector | 28.00 | 3631af9, run 25, bench `test=workload` |
-| Testbench, RTL and netlists | 12 runs pass | 12 of 12, gatesim 24 of 24 | 3631af9, run 25 |
-| Coverage | 90% of lines and branches | 99.2% and 98.1% | 3631af9, run 25 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 3631af9, run 25 |
-| Netlist against the RTL | every compare point | 8,614 of 8,614 registers' next states proved | 3631af9, run 25 |
-| Setup slack at SS, func and shift | at least 0 | +36.5 ps, +23.5 ps after the ECO | 3631af9, run 25 |
-| Hold slack at SS and FF, func and shift | at least 0 | +11.2 ps, +11.2 ps after the ECO | 3631af9, run 25 |
-| Clock insertion at SS | at most 450 ps | 357 to 400 ps by the clock report | 3631af9, run 25 |
-| Port registers about the mean arrival | within 30 ps | -5.9 to +5.9 ps | 3631af9, run 25 |
-| Skew within a unit (plan) | at most 30 ps | 25.4 ps (layer 2) | 3631af9, run 25 |
-| Clock slew at the registers, TT | at most 60 ps | 49.8 ps | 3631af9, run 25 |
-| Flops behind a clock gate | at least 90% | 95.2% | 3631af9, run 25 |
-| Static IR drop, block share | at most 1% per rail | 0.88% VDD, 0.88% VSS | 3631af9, run 25 |
-| SLVT share | at most 20% at closure, 25% after recovery | 0.0% (7 cells), then 0.0% | 3631af9, run 25 |
-| RVT share after recovery | at least 35% | 80.9%, then 94.7% | 3631af9, run 25 |
-| Leakage at TT, 25 C, standard cells | reported | 11.6 uW, then 8.1 uW | 3631af9, run 25 |
-| Leakage at TT, 25 C, decap | reported | 0.28 uW, 67.1 pF in 28,220 cells (estimate) | 3631af9, run 25 |
-| Utilization at the floorplan | 54% when the outline was frozen | 52.7% | 3631af9, run 25 |
-| Scan | 8 chains within one flop | 6 of 1,077 and 2 of 1,076 flops, each shifted through | 3631af9, run 25 |
-| Spare cells | a planned set in every unit | 243 cells, 28.3 um2, in 9 groups | 3631af9, run 25 |
-| Hand-off views | every port at its frozen place, budgets met in both modes | views check and views timing pass for the six models | 3631af9, run 25 |
-| DRC, LVS, routing | no violation | no violation, and 21,851 markers in rules that stock blocks break not judged | 3631af9, run 25 |
+| Sign-off verdict, block and ECO | SIGNOFF PASS | VERDICT_A | VERDICT_B |
+| Standard-cell power on the workload at TT (goal) | at most 16.5 mW and 19.8 mW | 15.53 mW, then 15.45 mW after the ECO | 19.10 mW, then 18.93 mW after the ECO |
+| Energy per cycle, standard cells | reported | 15.5 pJ | 15.9 pJ |
+| Memories' allowance in the IR analysis | 4 and 2 mW, 4.8 and 2.4 mW a memory | 34.0 mW | 40.8 mW |
+| Outline | 24,354 to 24,355 um2, 4:1 | 312.12 um x 78.03 um | the same |
+| Throughput | at most 42 cycles per vector | 28.00 | 28.00 |
+| Testbench on the RTL | 12 runs pass | 12 of 12 | 12 of 12 |
+| Setup slack at SS, func and shift | at least 0 | +48.3 ps, +24.7 ps after the ECO | +15.5 ps, +15.5 ps after the ECO |
+| Hold slack at SS and FF, func and shift | at least 0 | +10.5 ps, +10.5 ps after the ECO | +9.2 ps, +9.2 ps after the ECO |
+| Clock insertion at SS | at most 450 ps | 310 to 346 ps by the clock report | 257 to 318 ps |
+| Port registers about the mean arrival | within 30 ps | -8.5 to +9.3 ps | -5.9 to +22.3 ps |
+| Skew within a unit (plan) | at most 30 ps | 25.4 ps (layer 2) | 33.5 ps (layer 2), missed |
+| Clock slew at the registers, TT | at most 60 ps | 38.3 ps | 39.7 ps |
+| Flops behind a clock gate | at least 90% | 94.8% | 94.8% |
+| Static IR drop, block share | at most 1% per rail | 0.72% | 0.86% |
+| SLVT share | at most 20% at closure | 0.0% (2 cells), then 0.0% | 0.0% (3 cells), then 0.0% |
+| RVT share after recovery | at least 35% | 87.2%, then 95.7% | 72.5%, then 87.4% |
+| Leakage at TT, 25 C, standard cells | reported | 10.2 uW, then 7.9 uW | 14.4 uW, then 10.3 uW |
+| Leakage at TT, 25 C, decap | reported | 0.28 uW, 67.1 pF (estimate) | 0.28 uW, 66.1 pF (estimate) |
+| Scan | 8 chains within one flop | 4 of 1,077 and 4 of 1,076 flops, each shifted through | the same |
+| Four-state simulation | no unknown control output | 0 in 200 cycles | 0 in 200 cycles |
+| LEFs of the two grades | equal outline, pins and supply pins | LEF_COMPARE | |
 
-Sign-off's `power_mw` (78.5 mW) is not the block's power: it adds the
-requirements' IR allowance for each memory (34.0 mW) to the memories' own
-Liberty power (28.43 mW) and the standard cells (16.03 mW). The memories'
-Liberty charges every clock edge, read or idle, so their figure is an
-estimate, as are their leakage (1.29 mW at TT, 25 C) and timing, which come
-from typical-only views. The decap figures come from the kit's transistor
-netlists without layout parasitics and are estimates too. The IR figure
-rests on an M8 pitch of at most 18 um over the macro, which the integration
-notes (Power) state as a condition for the SoC.
+Sign-off's `power_mw` (77.96 mW at 1.0 GHz, 93.78 mW at 1.2 GHz) is not the
+block's power: it adds the requirements' IR allowance for each memory to the
+memories' own Liberty power and the standard cells. The memories' Liberty
+charges every clock edge, read or idle, so their figure is an estimate, as are
+their leakage (1.29 mW at TT, 25 C) and timing, which come from typical-only
+views. The decap figures come from the kit's transistor netlists without
+layout parasitics and are estimates too. The IR figures rest on an M8 pitch of
+at most 18 um over the macro, which the integration notes (Power) state as a
+condition for the SoC, the same for both grades.
 
 ## What was run and what is open
 
-Run 25 ran the whole sign-off of the block and of the ECO (testbench on the
-RTL and both netlists, coverage, mutants, equivalence, crossings, timing in
-both modes at SS, TT and FF with extracted parasitics, electrical limits,
-placement, routing, power grid, static IR drop, power, DRC and LVS), then the
-project's own checks (clock report, scan shift through all 8 chains,
-four-state simulation and decap report on both layouts, Vt shares before and
-after recovery, and the floorplan check on the block's placement), and the
-hand-off views with their checks. `.ci/run`, which runs `make ci`, passed in fresh
-clones of 931f923 (6 min 56 s) and of 1ec6fc8 (5 min 13 s). `scripts/lanes_check.sh` ran every
-testbench run at 4, 5 and 6 lanes on the RTL of commits d9986a1 and 57af842,
-and the bench of run 25 ran them at 6 on the release RTL.
+Run 32 first recorded each grade's block and ECO with sign-off's bench, size,
+placement, power, IR, slack, clocks, electrical, exceptions, constrained,
+routing and goals checks (and frozen on the ECOs), and ran the project's own
+checks (clock report, scan shift through all 8 chains, four-state simulation,
+decap report, Vt shares before and after recovery, floorplan check) on the
+same layouts. RELEASE_RUN `scripts/lanes_check.sh` ran every testbench run,
+`reset_bias` included, at 4, 5 and 6 lanes on the RTL with the skid register
+(commits 2ea17f6 and 4bf4402). CI_RUN
 
-Some checks ran in part, as sign-off's notes state. DRC ran the kit's deck on
-52 of the die's 256 windows, drawn by sign-off, and 21,851 markers in 12 rules
-that stock blocks also break were not judged. LVS traced the GDS's metal and
-vias to the cells' pins, because the kit has no LVS deck, and the memories
-were taken as their LEF pins. The memories' timing, power and IR share rest on
+Some checks ran in part, as sign-off's notes state. DRC runs the kit's deck on
+52 of the die's 256 windows, drawn by sign-off, and markers in rules that
+stock blocks also break are not judged. LVS traces the GDS's metal and vias
+to the cells' pins, because the kit has no LVS deck, and the memories are
+taken as their LEF pins. The memories' timing, power and IR share rest on
 their typical-only views. Not run at all: antenna checks (the kit has no
-antenna rules), timing of the macro inside the SoC
-(flat or with the models), dynamic IR drop and electromigration, and any test
-pattern generation beyond the scan shift check.
+antenna rules), timing of the macro inside the SoC (flat or with the models),
+dynamic IR drop and electromigration, and any test pattern generation beyond
+the scan shift check.
 
 Known weaknesses:
 
+- The 1.2 GHz grade's clock spreads within four units exceed the plan's
+  30 ps by 0.5 to 3.5 ps (`signoff/pending`). Layer 2's cause was found (its
+  window's 576 registers on one driver of 15 leaves over 116 um, against
+  lighter branches), but both changes of the tree's plan that aimed at it
+  made the other units worse, and the balance ends with no helping move
+  (run 30).
 - Three mutants survive (run 25), and the verification plan (Known
   weaknesses) explains why no cycle-level run at the ports can see them.
 - The comparisons of the netlists with the RTL hold `scan_en` at 0 and leave
@@ -147,16 +155,20 @@ Known weaknesses:
   removed, and fails every flop after it, although the swap changes only the
   cell's master and the check's own figures count no cell removed (run 27).
   The leakage recovery therefore leaves SLVT cells as they are. Neither grade
-  needs it, since the 1.0 GHz grade closes with 7 SLVT cells and the 1.2 GHz
-  grade with none.
-- Layer 2's clock spread (25.4 ps against 30 ps) is the planned tree's
-  tightest, and on release 1.1's netlist the same tree missed it by 6.3 ps
-  (run 24).
+  needs it, since each closes with two or three SLVT cells.
+- In the four-state simulator a one-cycle reset at power-on fires the
+  assertions `read_or_write`, `credits_bounded` and `one_access` at the second
+  edge, because they read registers whose reset has not yet acted; the
+  sign-off bench's resets last five cycles and do not reach it (run 31).
+- The record runs of run 32 were made in the working build, whose stages were
+  kept by hand (`make -o`) while flow scripts changed in ways that do not touch
+  them; the release run rebuilds every stage from a clean checkout.
 
 The hand-off views (GDS, LEF, Liberty for each mode at SS, TT and FF, netlist,
-SPEF, SDC and pin order) are built by `make views` into `build/views` and are
-not committed. The integration notes give the data sheet and the port timing
-that the SoC needs.
+SPEF, SDC and pin order) are built by `make views` into
+`build/views/shimla_me` and `build/views/shimla_me_1200` and are not
+committed. The integration notes give the data sheet and the port timing that
+the SoC needs for each grade.
 
 ## Documents
 
