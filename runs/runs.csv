@@ -48,8 +48,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 25-record-eco,2026-12-20,a3ec5f1,sign-off (record ECO; goals failed on the stale pending row),23.5,0,11.2,0,0,12833
 25-release,2026-12-20,3631af9,sign-off (release; SIGNOFF PASS),36.5,0,11.2,0,0,12833
 25-release-eco,2026-12-20,3631af9,sign-off (release ECO; SIGNOFF PASS),23.5,0,11.2,0,0,12833
-27-slvt-swaps,2026-12-20,8eda4ce,ECO with SLVT swaps (frozen only; logic failed on sign-off's fault),,,,,,
-30-branch-delay-tree,2026-12-20,75e1228,route (flow's estimate on release 1.2; not taken: 922 delay buffers on release 1.3),17.8,0,11.0,,0,
 26-timing-picture-1200,2026-12-20,e455b9c,sign-off slack and clocks (1.2 GHz; clock slew failed at 61 ps),19.8,0,9.7,0,0,
+27-slvt-swaps,2026-12-20,8eda4ce,ECO with SLVT swaps (frozen only; logic failed on sign-off's fault),,,,,,
+28-ir-grid,2026-12-20,ce102dd,route and sign-off ir (release 1.2's netlist; 0.856% at 1.2 GHz),20.3,0,9.7,0,0,
 29-grade-power,2026-12-20,865abc1,sign-off slack and power (1.2 GHz; 19.14 mW),21.5,0,11.4,0,0,
+30-branch-delay-tree,2026-12-20,75e1228,route (flow's estimate on release 1.2; not taken: 922 delay buffers on release 1.3),17.8,0,11.0,,0,
 31-egress-skid,2026-12-20,1c74a50,placement (1.2 GHz; flow_tready +178.8 ps),,,,,,
