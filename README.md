@@ -121,8 +121,10 @@ routing and goals checks (and frozen on the ECOs), and ran the project's own
 checks (clock report, scan shift through all 8 chains, four-state simulation,
 decap report, Vt shares before and after recovery, floorplan check) on the
 same layouts. RELEASE_RUN `scripts/lanes_check.sh` ran every testbench run,
-`reset_bias` included, at 4, 5 and 6 lanes on the RTL with the skid register
-(commits 2ea17f6 and 4bf4402). CI_RUN
+`reset_bias` included, at 4, 5 and 6 lanes on the release RTL, and all
+passed. `.ci/run`, which runs `make ci`,
+passed in a fresh clone of e65ba93 in 15 min 4 s at 4 threads, beside the
+release run.
 
 Some checks ran in part, as sign-off's notes state. DRC runs the kit's deck on
 52 of the die's 256 windows, drawn by sign-off, and markers in rules that
@@ -149,8 +151,9 @@ Known weaknesses:
 - The reset value of layer 1's bias register carries the excess of a
   vector's product rows. The testbench run that checks it, `+test=reset_bias`,
   is an extra bench of the sign-off configuration, because `design.json`
-  already holds twelve runs. Sign-off's bench check does not make it, and at a
-  release only `scripts/lanes_check.sh` does (design review R37).
+  already holds twelve runs. Sign-off's bench check does not make it; its
+  coverage check counts it, and `scripts/lanes_check.sh` runs it at 4, 5 and
+  6 lanes (design review R37).
 - Sign-off's frozen check calls a cell swapped from SLVT to RVT or LVT
   removed, and fails every flop after it, although the swap changes only the
   cell's master and the check's own figures count no cell removed (run 27).
