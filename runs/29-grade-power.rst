@@ -25,7 +25,10 @@ the multiplexers' outputs, which followed it at the data pins of the gated
 write registers. The registers take that output only in a write. The select
 now reaches a bank's multiplexers only in a write (``write_high`` in
 ``rtl/shimla_refbuf.sv``, commit 865abc1), so the value that a register takes
-is unchanged and the long net drives 12 pins. The testbench passed 12 of 12
+is unchanged and the long net drives 12 pins. This is the net whose
+buffers release 1.2 proposed to save with a copy of the phase flag at each
+bank; taking its load away saved more. Gating the skid buffer's input
+register, the other measure that release 1.2 left untried, was not needed. The testbench passed 12 of 12
 runs on it.
 
 Each build went to GDS at 8 threads and through sign-off's power and slack
