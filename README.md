@@ -47,7 +47,11 @@ that sign-off does not measure: the project's clock report reads skews within
 a unit of 33.5 ps in layer 2, 31.4 ps in the ingress, 31.2 ps in layer 1 and
 30.5 ps in lane 3 against the plan's 30 ps, while sign-off's clocks check
 passes. Three tries on layer 2's spread missed (run 30), and the row stands
-in `signoff/pending`. RELEASE_VERDICT
+in `signoff/pending`. The release run of the 1.0 GHz grade (`make -k signoff`
+with the release bars in a clean checkout of e65ba93) gave SIGNOFF PASS for
+the block (29 checks) and the ECO (30 checks), with every recorded figure
+matched; the 1.2 GHz grade's part of that run had not ended when this was
+written.
 
 Release 1.3 adds the 1.2 GHz grade and changes the block for both grades:
 
@@ -68,7 +72,7 @@ Release 1.3 adds the 1.2 GHz grade and changes the block for both grades:
   registers, and runs until no move helps (runs 26 and 30).
 
 After leakage recovery, which is the layout handed off, 95.7% of the 1.0 GHz
-grade's 41,802 standard cells are RVT, 4.3% LVT and 0.0% SLVT (87.2%, 12.8%
+grade's 41,918 standard cells are RVT, 4.3% LVT and 0.0% SLVT (87.2%, 12.8%
 and 0.0% before), and 87.4% of the 1.2 GHz grade's 42,570 cells are RVT,
 12.6% LVT and 0.0% SLVT (72.5%, 27.4% and 0.0% before).
 
@@ -76,32 +80,38 @@ and 0.0% before), and 87.4% of the 1.2 GHz grade's 42,570 cells are RVT,
 
 Every figure comes from run 32 on commit e65ba93: the record runs of sign-off
 (`--record`, on the checks named above) on the block and ECO of each grade,
-and the project's own checks on the same layouts. FIGURES_NOTE
+and the project's own checks on the same layouts. The 1.0 GHz column gives the
+release run's own figures, which lie within sign-off's record tolerance of the
+record runs'.
 
 | Target | Limit | 1.0 GHz (`shimla_me`) | 1.2 GHz (`shimla_me_1200`) |
 |---|---|---|---|
-| Sign-off verdict, block and ECO | SIGNOFF PASS | VERDICT_A | VERDICT_B |
-| Standard-cell power on the workload at TT (goal) | at most 16.5 mW and 19.8 mW | 15.53 mW, then 15.45 mW after the ECO | 19.10 mW, then 18.93 mW after the ECO |
-| Energy per cycle, standard cells | reported | 15.5 pJ | 15.9 pJ |
+| Sign-off verdict, block and ECO | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks passed, record 18 of 18 | not yet run at the release |
+| Standard-cell power on the workload at TT (goal) | at most 16.5 mW and 19.8 mW | 15.58 mW, then 15.51 mW after the ECO | 19.10 mW, then 18.93 mW after the ECO |
+| Energy per cycle, standard cells | reported | 15.6 pJ | 15.9 pJ |
 | Memories' allowance in the IR analysis | 4 and 2 mW, 4.8 and 2.4 mW a memory | 34.0 mW | 40.8 mW |
 | Outline | 24,354 to 24,355 um2, 4:1 | 312.12 um x 78.03 um | the same |
 | Throughput | at most 42 cycles per vector | 28.00 | 28.00 |
 | Testbench on the RTL | 12 runs pass | 12 of 12 | 12 of 12 |
-| Setup slack at SS, func and shift | at least 0 | +48.3 ps, +24.7 ps after the ECO | +15.5 ps, +15.5 ps after the ECO |
-| Hold slack at SS and FF, func and shift | at least 0 | +10.5 ps, +10.5 ps after the ECO | +9.2 ps, +9.2 ps after the ECO |
-| Clock insertion at SS | at most 450 ps | 310 to 346 ps by the clock report | 257 to 318 ps |
-| Port registers about the mean arrival | within 30 ps | -8.5 to +9.3 ps | -5.9 to +22.3 ps |
-| Skew within a unit (plan) | at most 30 ps | 25.4 ps (layer 2) | 33.5 ps (layer 2), missed |
-| Clock slew at the registers, TT | at most 60 ps | 38.3 ps | 39.7 ps |
+| Testbench on the netlists | every run on both netlists | gatesim 24 of 24 | not yet run at the release |
+| Coverage | 90% of lines and branches | 99.2% and 98.1% | not yet run at the release |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | not yet run at the release |
+| Netlist against the RTL | every compare point | equiv 6 of 6 items | not yet run at the release |
+| Setup slack at SS, func and shift | at least 0 | +48.3 ps, +23.8 ps after the ECO | +15.5 ps, +15.5 ps after the ECO |
+| Hold slack at SS and FF, func and shift | at least 0 | +11.8 ps, +11.8 ps after the ECO | +9.2 ps, +9.2 ps after the ECO |
+| Clock insertion at SS | at most 450 ps | 308 to 345 ps by the clock report | 257 to 318 ps |
+| Port registers about the mean arrival | within 30 ps | -7.7 to +10.1 ps | -5.9 to +22.3 ps |
+| Skew within a unit (plan) | at most 30 ps | 22.9 ps (layer 2) | 33.5 ps (layer 2), missed |
+| Clock slew at the registers, TT | at most 60 ps | 39.5 ps | 39.7 ps |
 | Flops behind a clock gate | at least 90% | 94.8% | 94.8% |
 | Static IR drop, block share | at most 1% per rail | 0.72% | 0.86% |
 | SLVT share | at most 20% at closure | 0.0% (2 cells), then 0.0% | 0.0% (3 cells), then 0.0% |
 | RVT share after recovery | at least 35% | 87.2%, then 95.7% | 72.5%, then 87.4% |
 | Leakage at TT, 25 C, standard cells | reported | 10.2 uW, then 7.9 uW | 14.4 uW, then 10.3 uW |
-| Leakage at TT, 25 C, decap | reported | 0.28 uW, 67.1 pF (estimate) | 0.28 uW, 66.1 pF (estimate) |
+| Leakage at TT, 25 C, decap | reported | 0.28 uW, 67.0 pF (estimate) | 0.28 uW, 66.1 pF (estimate) |
 | Scan | 8 chains within one flop | 4 of 1,077 and 4 of 1,076 flops, each shifted through | the same |
 | Four-state simulation | no unknown control output | 0 in 200 cycles | 0 in 200 cycles |
-| LEFs of the two grades | equal outline, pins and supply pins | LEF_COMPARE | |
+| LEFs of the two grades | equal outline, pins and supply pins | pass on the record builds' views | |
 
 Sign-off's `power_mw` (77.96 mW at 1.0 GHz, 93.78 mW at 1.2 GHz) is not the
 block's power: it adds the requirements' IR allowance for each memory to the
@@ -120,7 +130,8 @@ placement, power, IR, slack, clocks, electrical, exceptions, constrained,
 routing and goals checks (and frozen on the ECOs), and ran the project's own
 checks (clock report, scan shift through all 8 chains, four-state simulation,
 decap report, Vt shares before and after recovery, floorplan check) on the
-same layouts. RELEASE_RUN `scripts/lanes_check.sh` ran every testbench run,
+same layouts. Then `make -k signoff` with the release bars ran in a clean
+checkout of e65ba93. `scripts/lanes_check.sh` ran every testbench run,
 `reset_bias` included, at 4, 5 and 6 lanes on the release RTL, and all
 passed. `.ci/run`, which runs `make ci`,
 passed in a fresh clone of e65ba93 in 15 min 4 s at 4 threads, beside the
