@@ -107,3 +107,19 @@ limits and workload period. The grade's own closure will move cells and
 change their power. Every figure rests on the memories' typical-only views and
 allowances, so the drops are estimates. Only the ir and slack checks ran, and
 DRC, LVS and the rest of sign-off did not.
+
+Feed offsets
+------------
+
+The feed points of ``signoff/block.toml`` put the first M8 strap at y =
+19.06 um, the worst offset of run 07. On the 1.2 GHz grade's currents that is
+no longer the worst for every memory: release 1.2's layout read 0.956% on VDD
+and 1.023% on VSS with the straps at y = 8.5 um (+18 k). This change, which is
+the grid of release 1.3, swept over five offsets on release 1.2's netlist,
+peaked at 0.946% at y = 8.5 um, at the middle weight memory, so it holds the
+1% at every offset sampled. A later grid, with M6 every 2.7 um over all three
+weight memories and their M5 as before (commit 5e66bb0, branch only), read
+0.851% and 0.815% at y = 19.06 um and at most 0.644% at three other offsets,
+with setup at +30.6 ps at 1.0 GHz; it came after release 1.3 was built and is
+not in it. The offset was sampled, not swept finely.
+
