@@ -452,6 +452,14 @@ halved to a pitch of 5.4 um and the memories' M5 stripes widened, and the M8
 pitch was set at 18 um, four straps of each rail across the 78 um strip. The
 drop is then 0.88% on VDD and 0.89% on VSS (run 17), and 0.88% on both in run 22.
 
+At 1.2 GHz every current rises by about 1.2, and release 1.2's grid read
+1.05% at the south weight memory, which stands wholly below the first M8
+strap and takes its current through the M6 crossings next to the landing
+points (run 28). That memory has a grid of its own, with M6 stripes every
+2.7 um and M5 stripes of 0.408 um, and the core's M5 stripes stand every
+2.7 um instead of 5.4 um, which also serves the row ends beside the memories.
+Release 1.3 drops 0.72% at 1.0 GHz and 0.86% at 1.2 GHz (run 32).
+
 Decap fills 60% of the free sites once the hold repair on the global routes
 is done, and is placed before detailed routing so that the router routes
 around it. The remaining 40% stays free for the hold repair on the extracted
