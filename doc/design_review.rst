@@ -424,8 +424,8 @@ reviewer with the requirements, the plan and the change.
        they are, so what closure uses is handed off.
      - minor
      - SLVT under 20% at closure at both grades. The grade's setup repair
-       sizes and buffers without a change of threshold voltage and uses no
-       SLVT cell.
+       sizes and buffers without a change of threshold voltage, and the
+       grade closes with one SLVT cell.
      - Vt share report on the grade's closure and ECO layouts (runs 26 and
        31)
    * - 1.2-R21

@@ -47,20 +47,20 @@ supply pins                              VDD and VSS straps on M7,    the same  
                                          pitch, full height
 M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                     sign-off ir
 static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                        sign-off ir
-clock insertion, SS (0.63 V, 100 C)      275 to 345 ps                231 to 316 ps                Liberty model
-clock insertion, TT (0.7 V, 25 C)        208 to 261 ps                173 to 240 ps                Liberty model
-clock insertion, FF (0.77 V, 0 C)        170 to 216 ps                140 to 197 ps                Liberty model
-standard cells                           41,802                       42,570                       Vt share report
+clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                Liberty model
+clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                Liberty model
+clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                Liberty model
+standard cells                           41,918                       42,570                       Vt share report
 Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,        Vt share report
                                          SLVT 0.0%                    SLVT 0.0%
 Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,        Vt share report
                                          SLVT 0.0%                    SLVT 0.0%
 leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW      Vt share report
                                          after recovery               after recovery
-leakage at TT, 25 C, decap               0.28 uW (28,063 cells,       0.28 uW (28,408 cells,       decap report, estimate
-                                         67.1 pF)                     66.1 pF)
+leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,       decap report, estimate
+                                         67.0 pF)                     66.3 pF)
 leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                     Vt share report, estimate
-standard cells on the workload at TT     15.53 mW before, 15.45 mW    19.10 mW before, 18.93 mW    sign-off power, ``power_mw``
+standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW    sign-off power, ``power_mw``
                                          after recovery               after recovery               less ``macro_power_mw``
 memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each        sign-off power, Liberty
                                                                                                    model, estimate
@@ -147,8 +147,8 @@ either grade. At the 1.2 GHz grade's currents the worst of five offsets
 sampled on release 1.2's netlist with this grid put the first strap at
 y = 8.5 um and read 0.946% (run 28), still within the 1%. The SoC's grid above the M7 pins must stay within the other 1%.
 
-Decap fills 60% of the free sites inside the macro: 28,063 cells of the kit's
-RVT decap at 1.0 GHz and 28,408 at 1.2 GHz, about 67 pF in all, with 0.28 uW of
+Decap fills 60% of the free sites inside the macro: 27,971 cells of the kit's
+RVT decap at 1.0 GHz and 28,035 at 1.2 GHz, about 67 pF in all, with 0.28 uW of
 leakage at TT, 25 C (run 32). The
 rest of the free sites carries fill.
 
@@ -158,9 +158,9 @@ Clock and reset
 ``clk`` enters on the west edge and drives one balanced tree inside the macro.
 The ten memories' clock pins hang on the register tree. The top level sees a
 single clock pin with the insertion delay that the timing views state (see the
-data sheet). Routed, the tree reaches its 8,640 sinks at SS between 310 and
-346 ps at 1.0 GHz and between 257 and 318 ps at 1.2 GHz by the project's
-clock report, and the 173 port registers lie within -8.5 and +9.3 ps and
+data sheet). Routed, the tree reaches its 8,640 sinks at SS between 308 and
+345 ps at 1.0 GHz and between 257 and 318 ps at 1.2 GHz by the project's
+clock report, and the 173 port registers lie within -7.7 and +10.1 ps and
 within -5.9 and +22.3 ps of the mean arrival (run 32). The clock report reads
 the late arrival at each register, with the 5% late derate of the
 constraints, so its range lies above the model's, whose earliest end carries
@@ -199,27 +199,27 @@ of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
 ===============  ======  =========  ========  ===========  ==========  ==================
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``feat_tdata``   SS      -48.1      203.1     273.0        463.9       63.9
-``feat_tdata``   TT      -62.2      165.4     371.1        434.7       34.7
-``feat_tdata``   FF      -64.0      144.9     417.5        416.7       16.7
-``feat_tuser``   SS      -82.1      202.9     307.0        464.1       64.1
-``feat_tuser``   TT      -79.4      162.5     388.3        437.5       37.5
-``feat_tuser``   FF      -74.9      142.2     428.4        419.4       19.4
-``feat_tlast``   SS      -100.5     203.0     325.4        463.9       63.9
-``feat_tlast``   TT      -89.8      164.2     398.8        435.8       35.8
-``feat_tlast``   FF      -82.5      142.7     436.0        418.9       18.9
-``feat_tvalid``  SS      -78.2      204.9     303.1        462.0       62.0
-``feat_tvalid``  TT      -76.9      164.2     385.8        435.9       35.9
-``feat_tvalid``  FF      -72.8      143.6     426.3        417.9       17.9
-``flow_tready``  SS      113.7      145.1     111.2        521.8       121.8
-``flow_tready``  TT      44.9       130.7     264.0        469.3       69.3
-``flow_tready``  FF      9.7        123.0     343.8        438.6       38.6
-``rst_n``        SS      -56.2      173.8     281.1        493.1       93.1
-``rst_n``        TT      -65.5      140.7     374.4        459.3       59.3
-``rst_n``        FF      -66.6      123.8     420.1        437.7       37.7
-``scan_in``      SS      33.9       251.1     191.0        415.8       15.8
-``scan_in``      TT      3.4        183.8     305.5        416.2       16.2
-``scan_in``      FF      -12.4      149.9     366.0        411.6       11.6
+``feat_tdata``   SS      -47.5      195.5     273.6        469.0       69.0
+``feat_tdata``   TT      -62.2      161.3     372.2        437.1       37.1
+``feat_tdata``   FF      -64.3      140.9     420.0        419.6       19.6
+``feat_tuser``   SS      -51.7      177.7     277.8        486.8       86.8
+``feat_tuser``   TT      -63.1      147.5     373.1        450.9       50.9
+``feat_tuser``   FF      -63.0      130.8     418.7        429.7       29.7
+``feat_tlast``   SS      -74.3      176.4     300.3        488.1       88.1
+``feat_tlast``   TT      -74.3      146.7     384.3        451.6       51.7
+``feat_tlast``   FF      -71.2      131.2     426.9        429.2       29.2
+``feat_tvalid``  SS      -50.5      184.9     276.5        479.6       79.6
+``feat_tvalid``  TT      -57.7      150.3     367.6        448.0       48.0
+``feat_tvalid``  FF      -58.6      131.7     414.3        428.8       28.8
+``flow_tready``  SS      101.0      143.0     125.1        521.6       121.6
+``flow_tready``  TT      41.7       129.8     268.2        468.6       68.6
+``flow_tready``  FF      12.3       122.2     343.4        438.2       38.2
+``rst_n``        SS      -70.0      179.5     296.1        485.0       85.0
+``rst_n``        TT      -76.6      147.0     386.6        451.4       51.4
+``rst_n``        FF      -77.1      127.2     432.8        433.3       33.3
+``scan_in``      SS      26.4       240.5     199.7        424.1       24.1
+``scan_in``      TT      -1.2       174.8     311.2        423.6       23.6
+``scan_in``      FF      -18.0      141.4     373.7        419.0       19.0
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 Outputs, with the earliest and latest clock-to-output delay and the slacks of
@@ -228,24 +228,24 @@ an output captured 450 ps before the next edge:
 ===============  ======  ============  ==========  ===========  ==========
 Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``feat_tready``  SS      621.3         672.8       122.1        268.1
-``feat_tready``  TT      445.5         475.6       252.4        176.4
-``feat_tready``  FF      346.0         365.0       324.6        121.5
-``flow_tdata``   SS      439.0         537.8       257.1        85.9
-``flow_tdata``   TT      324.7         385.6       342.4        55.6
-``flow_tdata``   FF      259.2         299.0       390.5        34.7
-``flow_tuser``   SS      448.2         480.2       314.7        95.0
-``flow_tuser``   TT      330.2         350.0       378.0        61.1
-``flow_tuser``   FF      263.1         276.3       413.2        38.6
-``flow_tlast``   SS      439.6         472.3       322.7        86.5
-``flow_tlast``   TT      325.2         345.2       382.8        56.1
-``flow_tlast``   FF      259.9         273.1       416.4        35.4
-``flow_tvalid``  SS      442.3         476.8       318.1        89.1
-``flow_tvalid``  TT      326.9         348.0       380.0        57.8
-``flow_tvalid``  FF      261.0         274.9       414.6        36.5
-``scan_out``     SS      460.5         679.2       115.7        107.4
-``scan_out``     TT      337.2         484.8       243.3        68.1
-``scan_out``     FF      266.7         371.2       318.3        42.2
+``feat_tready``  SS      620.6         672.0       120.5        268.6
+``feat_tready``  TT      444.8         474.9       251.4        176.7
+``feat_tready``  FF      345.0         364.1       324.3        122.7
+``flow_tdata``   SS      434.9         541.3       251.2        82.9
+``flow_tdata``   TT      321.3         387.0       339.4        53.3
+``flow_tdata``   FF      256.4         299.7       388.8        34.0
+``flow_tuser``   SS      445.3         477.3       315.3        93.4
+``flow_tuser``   TT      327.9         347.8       378.5        59.8
+``flow_tuser``   FF      261.3         274.5       414.0        39.0
+``flow_tlast``   SS      435.2         467.7       324.9        83.2
+``flow_tlast``   TT      321.9         341.9       384.4        53.9
+``flow_tlast``   FF      257.3         270.5       417.9        35.0
+``flow_tvalid``  SS      438.1         472.8       319.7        86.2
+``flow_tvalid``  TT      323.9         345.0       381.4        55.8
+``flow_tvalid``  FF      258.6         272.7       415.8        36.3
+``scan_out``     SS      456.2         682.0       110.5        104.2
+``scan_out``     TT      333.5         481.2       245.1        65.4
+``scan_out``     FF      263.4         365.4       323.0        41.1
 ===============  ======  ============  ==========  ===========  ==========
 
 The slacks show that the budgets are met with the model's own insertion. An
@@ -257,7 +257,7 @@ setup and, with the budget's minimum of 0 ps, at the latest insertion for
 hold. The 30 ps and 8 ps of uncertainty are taken off each check. Every check
 is met, setup at SS and hold at SS and FF. An input that changes as early as
 the clock edge itself (the budget's minimum of 0 ps) still meets hold, by
-15.8 ps at SS and 11.6 ps at FF on ``scan_in``, the least of the groups.
+24.1 ps at SS and 19.0 ps at FF on ``scan_in``, the least of the groups.
 
 The shift models time the scan ports against the tester budgets, with inputs
 4 ns after the clock, outputs captured 4 ns before the next edge at 10 ns, and
@@ -267,28 +267,28 @@ models of the 1.0 GHz grade in run 32, in the same conditions as the tables abov
 ===============  ======  =========  ========  ===========  ==========  ==================
 Input            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``scan_en``      SS      1471.8     158.4     4153.1       4108.5      108.5
-``scan_en``      TT      971.0      138.9     4737.9       4061.1      61.1
-``scan_en``      FF      701.8      125.5     5051.7       4036.1      36.1
-``scan_in``      SS      33.9       251.1     5591.0       4015.8      15.8
-``scan_in``      TT      3.4        183.8     5705.5       4016.2      16.2
-``scan_in``      FF      -12.4      149.9     5765.9       4011.6      11.6
+``scan_en``      SS      1379.2     156.9     4246.9       4107.6      107.6
+``scan_en``      TT      913.5      137.9     4796.5       4060.4      60.4
+``scan_en``      FF      663.7      124.8     5092.0       4035.7      35.7
+``scan_in``      SS      26.4       240.5     5599.7       4024.1      24.1
+``scan_in``      TT      -1.2       174.8     5711.2       4023.6      23.6
+``scan_in``      FF      -18.0      141.4     5773.7       4019.0      19.0
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 ===============  ======  ============  ==========  ===========  ==========
 Output           Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``scan_out``     SS      460.5         679.2       5565.7       107.4
-``scan_out``     TT      337.2         484.8       5693.3       68.1
-``scan_out``     FF      266.7         371.2       5768.3       42.2
+``scan_out``     SS      456.2         682.0       5560.5       104.2
+``scan_out``     TT      333.5         481.2       5695.1       65.4
+``scan_out``     FF      263.4         365.4       5773.0       41.1
 ===============  ======  ============  ==========  ===========  ==========
 
 The requirements of ``scan_in`` and ``scan_out`` equal those of the functional
 models, because a model's arcs do not depend on the period. ``scan_en`` drives
-every scan flop and clock gate through a buffer tree, and needs 1.47 ns of
+every scan flop and clock gate through a buffer tree, and needs 1.38 ns of
 setup at SS, more than a functional period. It is therefore timed at the shift
 clock only. It meets hold when it changes at the budget's minimum of 0 ps, by
-108.5 ps at SS and 36.1 ps at FF. On the layout of release 1.0,
+107.6 ps at SS and 35.7 ps at FF. On the layout of release 1.0,
 which the flow had repaired with ``scan_en`` held high in the shift mode, it
 missed hold by 65.6 ps at SS by sign-off's timing (run 19).
 

@@ -473,7 +473,7 @@ Vt plan
 
 Synthesis maps to RVT and LVT, with flops in RVT and clock buffers in LVT.
 The setup repair sizes and buffers cells without a change of threshold
-voltage, so neither grade closes with more than three SLVT cells (run 26).
+voltage, so the grades close with no SLVT cell and with one (run 32).
 SLVT is allowed only in timing repair and must stay under 20% of cells at
 closure, below the 25% ceiling, because long runs along the strip pull
 repeaters toward SLVT. After closure an ECO on the routed database swaps cells
@@ -588,7 +588,7 @@ The rest is closed by the setup repair behind the tree, which at this grade
 sizes and buffers every cell on failing paths without a change of threshold
 voltage, because the repair of failing cells only, as at 1.0 GHz, made no move
 when its worst ends were clock gate enables behind long wires. That leaves
-SLVT unused at closure. No stage boundary moved.
+one SLVT cell at closure. No stage boundary moved.
 
 The goal for the grade's standard-cell power on the workload is 19.8 mW, the
 1.0 GHz goal of 16.5 mW at the same energy per cycle (16.5 pJ). The memories'

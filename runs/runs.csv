@@ -54,3 +54,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 29-grade-power,2026-12-20,865abc1,sign-off slack and power (1.2 GHz; 19.14 mW),21.5,0,11.4,0,0,
 30-branch-delay-tree,2026-12-20,75e1228,route (flow's estimate on release 1.2; not taken: 922 delay buffers on release 1.3),17.8,0,11.0,,0,
 31-egress-skid,2026-12-20,1c74a50,placement (1.2 GHz; flow_tready +178.8 ps),,,,,,
+32-release,2026-12-21,e65ba93,sign-off (release 1.0 GHz; SIGNOFF PASS),48.3,0,11.8,0,0,12855
+32-release-eco,2026-12-21,e65ba93,sign-off (release 1.0 GHz ECO; SIGNOFF PASS),23.8,0,11.8,0,0,12855
+32-release-1200,2026-12-21,e65ba93,sign-off (release 1.2 GHz; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
+32-release-1200-eco,2026-12-21,e65ba93,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949

@@ -38,20 +38,20 @@ and a vector takes 28 cycles instead of 42.
 
 ## Status
 
-The 1.0 GHz grade is signed off, and the 1.2 GHz grade is not. Both grades
-passed every sign-off check that the record runs of run 32 made (bench, size,
-placement, power, IR drop, slack, clocks, electrical, exceptions, constrained,
-routing and goals, and frozen on the ECOs), and the project's own checks
-passed on the 1.0 GHz grade. The 1.2 GHz grade misses one target of the plan
-that sign-off does not measure: the project's clock report reads skews within
-a unit of 33.5 ps in layer 2, 31.4 ps in the ingress, 31.2 ps in layer 1 and
-30.5 ps in lane 3 against the plan's 30 ps, while sign-off's clocks check
-passes. Three tries on layer 2's spread missed (run 30), and the row stands
-in `signoff/pending`. The release run of the 1.0 GHz grade (`make -k signoff`
-with the release bars in a clean checkout of e65ba93) gave SIGNOFF PASS for
-the block (29 checks) and the ECO (30 checks), with every recorded figure
-matched; the 1.2 GHz grade's part of that run had not ended when this was
-written.
+The 1.0 GHz grade is signed off, and the 1.2 GHz grade is not. In a clean
+checkout of commit e65ba93, `make -k signoff` with the release bars rebuilt
+both grades to GDS with their ECOs and gave SIGNOFF PASS for all four
+configurations: `shimla_me` (29 checks), `shimla_me-eco` (30),
+`shimla_me_1200` (29) and `shimla_me_1200-eco` (30), each matching every
+recorded figure (18 of 18). The hand-off views of both grades passed their
+checks, and the two grades' LEFs agree (run 32). Every project check passed
+on the 1.0 GHz grade's two layouts. On the 1.2 GHz grade's two layouts the
+clock report misses one target of the plan that sign-off does not measure:
+skews within a unit of 33.5 ps in layer 2, 31.4 ps in the ingress, 31.2 ps in
+layer 1 and 30.5 ps in lane 3 against the plan's 30 ps, while sign-off's
+clocks check passes. Three tries on layer 2's spread missed (run 30), so the
+rows stand in `signoff/pending`, and the make target ended with status 2 on
+that check alone.
 
 Release 1.3 adds the 1.2 GHz grade and changes the block for both grades:
 
@@ -66,8 +66,8 @@ Release 1.3 adds the 1.2 GHz grade and changes the block for both grades:
   0.86% (run 28, design review 1.2-R18).
 - Setup repair sizes and buffers without a change of threshold voltage at
   both grades, since the repair of a few cells at a time made no move once
-  its worst ends were clock gate enables behind long wires (run 26). Neither
-  grade needs SLVT (design review 1.2-R20).
+  its worst ends were clock gate enables behind long wires (run 26). The
+  grades close with no SLVT cell and with one (design review 1.2-R20).
 - The tree's balance keeps a BUFx4 off any clock net of more than 17
   registers, and runs until no move helps (runs 26 and 30).
 
@@ -80,23 +80,24 @@ and 0.0% before), and 87.4% of the 1.2 GHz grade's 42,570 cells are RVT,
 
 Every figure comes from run 32 on commit e65ba93: the record runs of sign-off
 (`--record`, on the checks named above) on the block and ECO of each grade,
-and the project's own checks on the same layouts. The 1.0 GHz column gives the
-release run's own figures, which lie within sign-off's record tolerance of the
-record runs'.
+and the project's own checks on the same layouts, and the release run above.
+The 1.2 GHz grade's release layout equals its record build byte for byte. The
+1.0 GHz column gives the release run's own figures, which lie within
+sign-off's record tolerance of the record run's.
 
 | Target | Limit | 1.0 GHz (`shimla_me`) | 1.2 GHz (`shimla_me_1200`) |
 |---|---|---|---|
-| Sign-off verdict, block and ECO | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks passed, record 18 of 18 | not yet run at the release |
+| Sign-off verdict, block and ECO | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks passed, record 18 of 18 | SIGNOFF PASS, 29 and 30 checks passed, record 18 of 18 |
 | Standard-cell power on the workload at TT (goal) | at most 16.5 mW and 19.8 mW | 15.58 mW, then 15.51 mW after the ECO | 19.10 mW, then 18.93 mW after the ECO |
 | Energy per cycle, standard cells | reported | 15.6 pJ | 15.9 pJ |
 | Memories' allowance in the IR analysis | 4 and 2 mW, 4.8 and 2.4 mW a memory | 34.0 mW | 40.8 mW |
 | Outline | 24,354 to 24,355 um2, 4:1 | 312.12 um x 78.03 um | the same |
 | Throughput | at most 42 cycles per vector | 28.00 | 28.00 |
 | Testbench on the RTL | 12 runs pass | 12 of 12 | 12 of 12 |
-| Testbench on the netlists | every run on both netlists | gatesim 24 of 24 | not yet run at the release |
-| Coverage | 90% of lines and branches | 99.2% and 98.1% | not yet run at the release |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | not yet run at the release |
-| Netlist against the RTL | every compare point | equiv 6 of 6 items | not yet run at the release |
+| Testbench on the netlists | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 |
+| Coverage | 90% of lines and branches | 99.2% and 98.1% | 99.2% and 98.1% |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 |
+| Netlist against the RTL | every compare point | equiv 6 of 6 items | equiv 6 of 6 items |
 | Setup slack at SS, func and shift | at least 0 | +48.3 ps, +23.8 ps after the ECO | +15.5 ps, +15.5 ps after the ECO |
 | Hold slack at SS and FF, func and shift | at least 0 | +11.8 ps, +11.8 ps after the ECO | +9.2 ps, +9.2 ps after the ECO |
 | Clock insertion at SS | at most 450 ps | 308 to 345 ps by the clock report | 257 to 318 ps |
@@ -105,13 +106,13 @@ record runs'.
 | Clock slew at the registers, TT | at most 60 ps | 39.5 ps | 39.7 ps |
 | Flops behind a clock gate | at least 90% | 94.8% | 94.8% |
 | Static IR drop, block share | at most 1% per rail | 0.72% | 0.86% |
-| SLVT share | at most 20% at closure | 0.0% (2 cells), then 0.0% | 0.0% (3 cells), then 0.0% |
+| SLVT share | at most 20% at closure | 0.0% (no cell), then 0.0% | 0.0% (1 cell), then 0.0% |
 | RVT share after recovery | at least 35% | 87.2%, then 95.7% | 72.5%, then 87.4% |
 | Leakage at TT, 25 C, standard cells | reported | 10.2 uW, then 7.9 uW | 14.4 uW, then 10.3 uW |
-| Leakage at TT, 25 C, decap | reported | 0.28 uW, 67.0 pF (estimate) | 0.28 uW, 66.1 pF (estimate) |
+| Leakage at TT, 25 C, decap | reported | 0.28 uW, 67.0 pF (estimate) | 0.28 uW, 66.3 pF (estimate) |
 | Scan | 8 chains within one flop | 4 of 1,077 and 4 of 1,076 flops, each shifted through | the same |
 | Four-state simulation | no unknown control output | 0 in 200 cycles | 0 in 200 cycles |
-| LEFs of the two grades | equal outline, pins and supply pins | pass on the record builds' views | |
+| LEFs of the two grades | equal outline, pins and supply pins | `make lef-compare` passes: 190 signal and 2 supply pins agree | |
 
 Sign-off's `power_mw` (77.96 mW at 1.0 GHz, 93.78 mW at 1.2 GHz) is not the
 block's power: it adds the requirements' IR allowance for each memory to the
@@ -131,7 +132,12 @@ routing and goals checks (and frozen on the ECOs), and ran the project's own
 checks (clock report, scan shift through all 8 chains, four-state simulation,
 decap report, Vt shares before and after recovery, floorplan check) on the
 same layouts. Then `make -k signoff` with the release bars ran in a clean
-checkout of e65ba93. `scripts/lanes_check.sh` ran every testbench run,
+checkout of e65ba93: for each grade the whole sign-off of the block and of
+the ECO (testbench on the RTL and both netlists, coverage, mutants,
+equivalence, crossings, timing in both modes at SS, TT and FF with extracted
+parasitics, electrical limits, placement, routing, power grid, static IR
+drop, power, DRC and LVS), the project's own checks on both layouts, the
+hand-off views with their checks, and the LEF comparison. `scripts/lanes_check.sh` ran every testbench run,
 `reset_bias` included, at 4, 5 and 6 lanes on the release RTL, and all
 passed. `.ci/run`, which runs `make ci`,
 passed in a fresh clone of e65ba93 in 15 min 4 s at 4 threads, beside the
@@ -169,14 +175,17 @@ Known weaknesses:
   removed, and fails every flop after it, although the swap changes only the
   cell's master and the check's own figures count no cell removed (run 27).
   The leakage recovery therefore leaves SLVT cells as they are. Neither grade
-  needs it, since each closes with two or three SLVT cells.
+  needs it, since the 1.0 GHz grade closes with no SLVT cell and the 1.2 GHz
+  grade with one.
 - In the four-state simulator a one-cycle reset at power-on fires the
   assertions `read_or_write`, `credits_bounded` and `one_access` at the second
   edge, because they read registers whose reset has not yet acted; the
   sign-off bench's resets last five cycles and do not reach it (run 31).
 - The record runs of run 32 were made in the working build, whose stages were
   kept by hand (`make -o`) while flow scripts changed in ways that do not touch
-  them; the release run rebuilds every stage from a clean checkout.
+  them. The release run rebuilt every stage from a clean checkout; its 1.2 GHz
+  layout equals the record build, and its 1.0 GHz layout differs a little
+  while matching every recorded figure.
 
 The hand-off views (GDS, LEF, Liberty for each mode at SS, TT and FF, netlist,
 SPEF, SDC and pin order) are built by `make views` into
