@@ -32,42 +32,42 @@ for each 256 x 64 memory and 2.4 mW for each 128 x 64 memory (Power).
 Data sheet
 ----------
 
-=======================================  ===========================  ===========================  ==========================
-Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)  Source, run 32
-=======================================  ===========================  ===========================  ==========================
-outline                                  312.12 um x 78.03 um         the same                     views check, LEF against
-                                         (24,354.7 um2), 4:1, long                                 ``flow/shimla_me.outline``
+=======================================  ===========================  =============================  ==========================
+Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   Source, run 32
+=======================================  ===========================  =============================  ==========================
+outline                                  312.12 um x 78.03 um         the same                       views check, LEF against
+                                         (24,354.7 um2), 4:1, long                                   ``flow/shimla_me.outline``
                                          edges north and south
-pins                                     feature stream north (M5),   the same                     views check, LEF compare
+pins                                     feature stream north (M5),   the same                       views check, LEF compare
                                          flow stream south (M5),
                                          clock, reset and scan west
                                          (M4)
-supply pins                              VDD and VSS straps on M7,    the same                     LEF compare
+supply pins                              VDD and VSS straps on M7,    the same                       LEF compare
                                          0.544 um wide, 5.4 um
                                          pitch, full height
-M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                     sign-off ir
-static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                        sign-off ir
-clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                Liberty model
-clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                Liberty model
-clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                Liberty model
-standard cells                           41,918                       42,570                       Vt share report
-Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,        Vt share report
+M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                       sign-off ir
+static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          sign-off ir
+clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  Liberty model
+clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  Liberty model
+clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  Liberty model
+standard cells                           41,918                       42,570                         Vt share report
+Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          Vt share report
                                          SLVT 0.0%                    SLVT 0.0%
-Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,        Vt share report
+Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,          Vt share report
                                          SLVT 0.0%                    SLVT 0.0%
-leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW      Vt share report
+leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        Vt share report
                                          after recovery               after recovery
-leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,       decap report, estimate
+leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         decap report, estimate
                                          67.0 pF)                     66.3 pF)
-leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                     Vt share report, estimate
-standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW    sign-off power, ``power_mw``
-                                         after recovery               after recovery               less ``macro_power_mw``
-memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each        sign-off power, Liberty
-                                                                                                   model, estimate
-memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a    limits, for the IR
-                                         memory)                      memory)                      analysis only
-spare cells                              243 in 9 groups, 28.3 um2    the same                     ``flow/spares.tcl``
-=======================================  ===========================  ===========================  ==========================
+leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       Vt share report, estimate
+standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      sign-off power, ``power_mw``
+                                         after recovery               after recovery                 less ``macro_power_mw``
+memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          sign-off power, Liberty
+                                                                                                     model, estimate
+memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      limits, for the IR
+                                         memory)                      memory)                        analysis only
+spare cells                              243 in 9 groups, 28.3 um2    the same                       ``flow/spares.tcl``
+=======================================  ===========================  =============================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
 to the registers, at a clock transition of 20 ps. The power of the macro on
