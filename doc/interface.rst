@@ -119,7 +119,8 @@ tdata[127:76]  ignored
 Target  Item          Address       Data
 ======  ============  ============  ===================================================
 0       shifts        ignored       [4:0] correlation shift ``s0``, [12:8] layer-1
-                                    shift ``s1``, [20:16] layer-2 shift ``s2``
+                                    shift ``s1``, [20:16] layer-2 shift ``s2``,
+                                    [24] ``stripe_last`` (packet ECO)
 1       layer-1 bias  channel 0-7   [21:0] signed bias ``b1[ch]``
 2       layer-1       displacement  byte ``j`` is ``w1[d][j]``, the signed weight of
         weights       ``d`` 0-80    displacement ``d`` for output channel ``j``
@@ -132,7 +133,7 @@ Target  Item          Address       Data
 A beat whose address is out of range for its target is dropped. Bits of the
 data field that are not listed are ignored.
 
-After reset the shifts, biases and layer-2 weights are 0. The layer-1 weights
+After reset the shifts, biases, layer-2 weights and ``stripe_last`` are 0. The layer-1 weights
 are unloaded after every reset, and a vector that reads an unloaded weight
 gives an undefined result, so the whole configuration is reloaded after every
 reset.
@@ -253,8 +254,22 @@ Field         Meaning
 tdata[15:0]   ``F(x, y)[0]``, the horizontal component, signed, 1/16 pixel
 tdata[31:16]  ``F(x, y)[1]``, the vertical component, signed, 1/16 pixel
 tuser[0]      the vector is ``F(0, 0)``, the first of a stripe
-tlast         the vector is ``F(31, y)``, the last of a row
+tlast         the vector ends a packet (below)
 ============  ============================================================
+
+The flow stream is cut into packets by ``flow_tlast``. While ``stripe_last`` is
+0 every row is a packet, and ``flow_tlast`` marks ``F(31, y)`` of every row.
+While it is 1 a stripe is one packet, and ``flow_tlast`` marks only the
+stripe's last vector. That is ``F(31, H - 1)`` of a stripe ended by the beat
+with ``tuser[3]``, or ``F(31, y)`` of the last complete row ``y`` of a stripe
+that a ``tuser[2]`` beat flushes. Like the shifts, the field governs every
+vector that belongs to a beat after the configuration beat that writes it, so
+``F(31, y - 1)``, which belongs to current pixel ``(31, y)``, follows the value
+written before that pixel. ``flow_tuser``, ``flow_tdata`` and the order of the
+vectors do not depend on the field.
+
+The field exists in the layouts built with the packet ECO. The design of
+release 1.3 ignores bit 24, which gives the packets of ``stripe_last`` = 0.
 
 ``flow_tvalid``, ``flow_tdata``, ``flow_tuser`` and ``flow_tlast`` come from
 registers and do not depend on ``flow_tready`` in the same cycle. At an edge at
@@ -277,7 +292,8 @@ edge ``E + 2`` until edge ``F + 2`` every unit is in reset: ``feat_tready`` and
 reset discards every beat that has been accepted but not yet applied, every
 vector and output in progress and every vector waiting for the flow stream,
 the offered one included.
-It returns the counters to 0, the shifts, biases and layer-2 weights to 0, and
+It returns the counters to 0, the shifts, biases, layer-2 weights and
+``stripe_last`` to 0, and
 leaves the layer-1 weights unloaded. The contents of the reference window
 are undefined after a reset, so the stream must write every reference pixel
 that a later vector reads, zero pads included, before that vector.
