@@ -78,8 +78,9 @@ module shimla_refbuf #(
       .read_data  (bank_rdata[b])
     );
 
+    // the sampled reset keeps out the edge at which a one-cycle reset acts, when the inputs are still unknown
     one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      !(read_enable[b] && write_enable[b]));
+      reset_n === 1'b1 |-> !(read_enable[b] && write_enable[b]));
   end
 
 endmodule
