@@ -1,6 +1,6 @@
-# what both speed grades and their leakage recovery ECOs share: the design, the memories' models,
-# the scan ports and the IR analysis's feed points
-design = "design.json"
+# what both speed grades and their ECOs share: the memories' models, the scan ports and the IR
+# analysis's feed points; each configuration names its own design, since included files cannot
+# override one another and the packet ECO's is the patched copy
 
 # design.json holds the twelve runs that a bench may have, so the run of the bias register's reset
 # value, on the same testbench, stands here

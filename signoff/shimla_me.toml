@@ -1,4 +1,5 @@
 include = ["signoff/shimla_me.limits.toml", "signoff/block.toml"]
+design = "design.json"
 
 [files]
 synth = "build/shimla_me/1_synth.v"

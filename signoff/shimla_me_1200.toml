@@ -1,4 +1,5 @@
 include = ["signoff/shimla_me_1200.limits.toml", "signoff/block.toml"]
+design = "design.json"
 
 # the 1.2 GHz speed grade, from the same RTL; its power goal is in the locked limits
 [files]

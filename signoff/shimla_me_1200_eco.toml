@@ -1,5 +1,6 @@
 include = ["signoff/shimla_me_1200.limits.toml", "signoff/block.toml"]
 name = "shimla_me_1200-eco"
+design = "design.json"
 
 # the leakage recovery ECO on the routed 1.2 GHz block
 [files]

@@ -1,5 +1,6 @@
 include = ["signoff/shimla_me.limits.toml", "signoff/block.toml"]
 name = "shimla_me-eco"
+design = "design.json"
 
 # the leakage recovery ECO on the routed block
 [files]
