@@ -10,7 +10,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v .pins _func.sdc _shift.
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(mode)_$(corner).lib))
 
-.PHONY: views
+.PHONY: views liberty-compare
 
 views: $(VIEW_FILES)
 	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(LEVEL).limits.toml $(LEVEL)
@@ -59,3 +59,10 @@ $(VIEWS)/$(LEVEL)_$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_undriven.sdc $(VIEWS_WORK)/$
 	grep "^worst slack" $(VIEWS_WORK)/liberty_$(1)_$(2).log
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(mode),$(corner)))))
+
+# a metal-only change of the handed-off layout must leave every port arc within 0.5 ps of the layout it started from
+LIBERTY_REFERENCE ?= build/views/$(LEVEL)_eco
+LIBERTY_VIEWS ?= build/views/$(LEVEL)
+
+liberty-compare:
+	python3 scripts/liberty_compare.py $(LIBERTY_REFERENCE) $(LIBERTY_VIEWS) $(LEVEL)
