@@ -131,11 +131,16 @@ if {-$low > $limit_port_spread || $high > $limit_port_spread} {
 }
 
 # flops behind a clock gate, found by walking up the clock net through buffers and inverters; spare
-# flops hang on the ungated tree and are left out
+# flops hang on the ungated tree and are left out until an ECO uses one, whose scan input then
+# leaves the spare tie
 set gated 0
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_net [[$inst findITerm SI] getNet]
+  if {[string match spare_* [$inst getName]] && ($scan_net eq "NULL" || [string match spare_*_tie [$scan_net getName]])} {
     continue
   }
   incr total

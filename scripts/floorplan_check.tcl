@@ -291,10 +291,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lengths $length
 }
-# spare flops are left out of the chains
+# unused spare flops are left out of the chains, their scan input tied low; an ECO that uses one
+# stitches it into a chain, where it counts as a scan flop
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_net [[$inst findITerm SI] getNet]
+  if {![string match spare_* [$inst getName]] || ($scan_net ne "NULL" && ![string match spare_*_tie [$scan_net getName]])} {
     incr flops
   }
 }
