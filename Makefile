@@ -181,12 +181,18 @@ SIGNOFF_ARGS ?= --release
 # sign-off's own jobs, apart from the flow's threads, which the builds' results depend on
 SIGNOFF_JOBS ?= $(THREADS)
 
-# each grade in turn: the block, then the leakage recovery ECO on its routed database, then the hand-off views
-signoff:
-	status=0; for level in $(LEVELS); do $(MAKE) -k LEVEL=$$level signoff-grade || status=1; done; \
-	  $(MAKE) lef-compare || status=1; exit $$status
+# the grades side by side, each with its flow at THREADS and its log in build: the block, the leakage
+# recovery ECO on its routed database, the packet ECO on that, and the hand-off views of the packet
+# layout against release 1.3's of the leakage recovery layout
+signoff: packet-copy
+	status=0; jobs=""; for level in $(LEVELS); do \
+	  $(MAKE) -k LEVEL=$$level signoff-grade > build/signoff_$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for level in $(LEVELS); do grep -E "^(SIGNOFF|make.*Error|lef equal|liberty compare)" build/signoff_$$level.log; done; \
+	$(MAKE) lef-compare || status=1; exit $$status
 
-signoff-grade: signoff-base eco-signoff views
+signoff-grade: signoff-base eco-signoff packet-signoff views views-compare
 
 # either grade must fit the same slot in the SoC, so their LEFs agree in outline and pins
 lef-compare:
@@ -220,4 +226,5 @@ ci:
 clean-flow:
 	rm -rf $(RESULTS)
 include eco/eco.mk
+include eco/packet.mk
 include flow/views.mk

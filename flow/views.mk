@@ -3,14 +3,15 @@ VIEWS_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-# the leakage recovery ECO's layout is the one handed off; VIEWS_SOURCE=build/LEVEL gives the base's views
-VIEWS_SOURCE ?= build/$(LEVEL)_eco
+# the packet ECO's layout is the one handed off; VIEWS_SOURCE=build/LEVEL_eco gives release 1.3's views
+# of the leakage recovery layout, and VIEWS_SOURCE=build/LEVEL the base's
+VIEWS_SOURCE ?= build/$(LEVEL)_packet
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v .pins _func.sdc _shift.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(mode)_$(corner).lib))
 
-.PHONY: views liberty-compare
+.PHONY: views views-reference views-compare liberty-compare
 
 views: $(VIEW_FILES)
 	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(LEVEL).limits.toml $(LEVEL)
@@ -60,9 +61,20 @@ $(VIEWS)/$(LEVEL)_$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_undriven.sdc $(VIEWS_WORK)/$
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(mode),$(corner)))))
 
+# release 1.3's views, of the leakage recovery layout, which the packet ECO's must match at the ports
+VIEWS_REFERENCE := build/views/$(LEVEL)_eco
+
+views-reference:
+	$(MAKE) VIEWS=$(VIEWS_REFERENCE) VIEWS_SOURCE=build/$(LEVEL)_eco views
+
 # a metal-only change of the handed-off layout must leave every port arc within 0.5 ps of the layout it started from
-LIBERTY_REFERENCE ?= build/views/$(LEVEL)_eco
-LIBERTY_VIEWS ?= build/views/$(LEVEL)
+LIBERTY_REFERENCE ?= $(VIEWS_REFERENCE)
+LIBERTY_VIEWS ?= $(VIEWS)
 
 liberty-compare:
 	python3 scripts/liberty_compare.py $(LIBERTY_REFERENCE) $(LIBERTY_VIEWS) $(LEVEL)
+
+# the abstract closes every routing layer, so a metal-only ECO leaves the LEF byte for byte as it was
+views-compare: views views-reference
+	cmp $(VIEWS)/$(LEVEL).lef $(VIEWS_REFERENCE)/$(LEVEL).lef && echo "lef equal: $(VIEWS)/$(LEVEL).lef"
+	$(MAKE) liberty-compare
