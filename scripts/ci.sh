@@ -38,6 +38,7 @@ step grade_early make LEVEL=shimla_me_1200 early
 
 # the packet ECO's patched copy: its limits, design and the locked bench with the field's runs beside it
 step packet_copy make packet-copy
+step packet_cases make packet-cases-check
 step packet_function signoff run signoff/shimla_me_packet.toml --only lock,design,bench -j "$threads" --out build/signoff/shimla_me_packet_function
 step packet_grade_lock signoff run signoff/shimla_me_1200_packet.toml --only lock,design -j "$threads" --out build/signoff/shimla_me_1200_packet_lock
 
