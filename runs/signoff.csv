@@ -31,6 +31,22 @@ shimla_me-eco,setup_slack_ns,0.024682
 shimla_me-eco,synth_cells,36690
 shimla_me-eco,timed_endpoints,44984
 shimla_me-eco,wire_length_um,307419
+shimla_me-packet,bench_cycles,13614
+shimla_me-packet,bench_cycles_per_vector,28
+shimla_me-packet,bench_stripe_overhead_cycles,1164
+shimla_me-packet,cell_area_um2,6842.8
+shimla_me-packet,cell_power_mw,15.4554
+shimla_me-packet,core_area_um2,23516.7
+shimla_me-packet,die_area_um2,24354.7
+shimla_me-packet,excepted_endpoints,0
+shimla_me-packet,exceptions,1
+shimla_me-packet,hold_slack_ns,0.010547
+shimla_me-packet,period_ns,1
+shimla_me-packet,power_mw,77.8903
+shimla_me-packet,setup_slack_ns,0.02468
+shimla_me-packet,synth_cells,36836
+shimla_me-packet,timed_endpoints,44989
+shimla_me-packet,wire_length_um,307986
 shimla_me_1200,bench_cycles,13614
 shimla_me_1200,bench_cycles_per_vector,28
 shimla_me_1200,bench_stripe_overhead_cycles,1164
@@ -63,3 +79,19 @@ shimla_me_1200-eco,setup_slack_ns,0.01547
 shimla_me_1200-eco,synth_cells,37508
 shimla_me_1200-eco,timed_endpoints,44984
 shimla_me_1200-eco,wire_length_um,308569
+shimla_me_1200-packet,bench_cycles,13614
+shimla_me_1200-packet,bench_cycles_per_vector,28
+shimla_me_1200-packet,bench_stripe_overhead_cycles,1164
+shimla_me_1200-packet,cell_area_um2,6949.69
+shimla_me_1200-packet,cell_power_mw,18.9366
+shimla_me_1200-packet,core_area_um2,23516.7
+shimla_me_1200-packet,die_area_um2,24354.7
+shimla_me_1200-packet,excepted_endpoints,0
+shimla_me_1200-packet,exceptions,1
+shimla_me_1200-packet,hold_slack_ns,0.00919
+shimla_me_1200-packet,period_ns,0.833
+shimla_me_1200-packet,power_mw,93.6214
+shimla_me_1200-packet,setup_slack_ns,0.015653
+shimla_me_1200-packet,synth_cells,37503
+shimla_me_1200-packet,timed_endpoints,44989
+shimla_me_1200-packet,wire_length_um,308961
