@@ -441,3 +441,85 @@ reviewer with the requirements, the plan and the change.
        !flow_tready``).
      - the same four-state run, with no failure of ``port_held``
 
+
+Packet ECO
+----------
+
+The plan of the packet ECO was reviewed once with the requirements and the
+release 1.3 design, apart from the work on the change, for failures in
+operation, at limits and mode changes, and against the budgets. Items P-R22
+to P-R25 are that review's findings. Their numbers follow those of the speed
+grade's review, because 1.2-R21 is taken by the egress review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P-R22
+     - The shared sign-off settings that every configuration includes named
+       the design, and included files cannot override one another, so a
+       packet configuration would run rtl, bench, gatesim, coverage and
+       mutants on the frozen RTL and the locked bench. After a target-0 beat
+       with bit 24 set, a two-row stripe ends vector ``(31, 1)`` with
+       ``flow_tlast`` on ``F(31, 0)`` in the frozen RTL and without it in the
+       ECO's netlist. The rtl check then fails outright, and no gate-level
+       run ever sets the field.
+     - serious
+     - ``signoff/block.toml`` names no design, and each configuration names
+       its own. The four configurations of release 1.3 name
+       ``design.json``, and the two packet configurations name
+       ``build/packet/design.json``, which ``make packet-copy`` writes for
+       the patched copy. No locked case sets bit 24, so the locked bench runs
+       unchanged on the patched RTL.
+     - sign-off's rtl, bench and gatesim checks of both packet
+       configurations (run 34). Before the repeater was added, the rtl and
+       equiv checks passed on the 1.0 GHz packet layout and the equiv check
+       on the 1.2 GHz one (run 33).
+   * - P-R23
+     - A tap on the shift register's clock-gate enable (``config_accept``
+       with target 0, or reset) loads the 1.2 GHz grade's closest enable
+       path, its worst endpoint before repair. A 30 um branch adds about
+       6 fF to a driver that a metal-only ECO cannot resize, at 5 to 10 ps a
+       fF.
+     - serious
+     - The flop loads from the registered ``cfg_write``, ``cfg_target`` and
+       ``cfg_data[24]``, a cycle after the shift register, and the enable
+       keeps its pins and wire.
+     - the field's cases (``tests/cases/packet_*``) on the patched RTL and on
+       both grades' packet netlists (run 34). The enable's setup slack at SS
+       went from +30.0 to +29.8 ps at 1.0 GHz and from +24.1 to +21.7 ps at
+       1.2 GHz, where its net gains 0.7 fF of coupling from the new wires
+       beside it (run 33).
+   * - P-R24
+     - The floorplan check counted scan flops without the spare name, so with
+       the field's flop in a chain it would read 8,613 chained flops against
+       8,612 and fail.
+     - minor
+     - ``scripts/floorplan_check.tcl`` and ``scripts/clock_report.tcl`` count
+       a spare flop whose scan input has left its group's tie net as a scan
+       flop, and the clock report counts it as an ungated flop in the clock
+       gating share.
+     - ``make packet-checks`` on both packet layouts (run 34)
+   * - P-R25
+     - With every signal layer free and only the LEF compared, a reroute that
+       moved the clock trunk or a port net would change the Liberty port
+       arcs unseen, although the ECO promises no timing change at the ports.
+     - serious
+     - Only the nets that the ECO touches are routed again, in a session of
+       their own in which every other net's wiring is held as special wiring
+       that the router only avoids. Their wiring is spliced into the start
+       DEF, whose other nets are copied as they stand. ``make views-compare``
+       requires the packet views' LEF to equal release 1.3's byte for byte
+       and every Liberty port arc at SS, TT and FF in both modes to lie
+       within 0.5 ps of release 1.3's. ``scripts/liberty_compare.py`` failed
+       on a 1 ps change and passed on one of 0.4 ps (run 33).
+     - sign-off's frozen check, which read no cell added, removed, moved or
+       resized on the 1.0 GHz packet layout before the repeater was added,
+       with the routing and placement checks passing, and the frozen and
+       placement checks passing on the 1.2 GHz one (run 33). ``make
+       views-compare`` on both grades (run 34).
