@@ -598,6 +598,147 @@ standard cells draw about 19 mW, so the drop grows by about 1.2 over the
 1.0 GHz figure. The block's limit of 1% per rail is met inside the block,
 under the same M7 pins and the same M8 condition (Power grid and IR drop).
 
+Packet ECO
+----------
+
+Release 1.4 adds one configuration field, ``stripe_last`` (target 0, data bit
+24), for the frame interpolator of the next SoC revision. Its stream DMA closes
+a buffer descriptor at each ``flow_tlast``, and with a packet per row that is a
+descriptor every 128 bytes, so that revision takes one packet per stripe. The
+first revision keeps a packet per row (interface specification, Flow stream).
+
+========================  ==========================================================
+``stripe_last``           ``flow_tlast`` marks
+========================  ==========================================================
+0, also after reset       ``F(31, y)`` of every row, as in release 1.3
+1                         the stripe's last vector only, ``F(31, H - 1)``, or
+                          ``F(31, y)`` of the last complete row of a flushed stripe
+========================  ==========================================================
+
+The change is made as a metal-only ECO on each grade's leakage recovery
+layout, with the spare cells, so that the masks below the metal are reused and
+the SoC sees the same pins and port timing. The frozen RTL stays as it is. The
+RTL and model changes stand in ``eco/packet.patch``, which ``make
+packet-copy`` applies to a copy in ``build/packet/``, and that copy is the
+reference for the ECO's netlist. ``eco/packet.tcl`` edits the routed database
+and finds by query what it connects to. These are the configuration
+registers, the ingress's reset stage, layer 2's row-end register
+``compute_output_last`` and the one gate in its next-state cone that takes
+``prep_second`` or a buffered copy of it, the spare groups and the scan
+chains. The same script therefore serves both grades, whose synthesized gate
+names differ.
+
+The field is held in a spare scan flop. It loads from the ingress's registered
+configuration write (``cfg_write``, ``cfg_target`` of 0 and ``cfg_data[24]``),
+one cycle after the shift register, and not from the shift register's
+clock-gate enable. That enable is the 1.2 GHz grade's closest clock-gate path,
+and a metal-only tap cannot resize its driver (design review, P-R23). The next
+computation of a later beat reaches layer 2 many cycles after the write, so
+the field is in place in time. The spare flops run on the ungated clock, so
+the flop holds its value through a hold multiplexer of spare gates, and a
+synchronous term from the ingress's reset stage clears it. In layer 2 one
+spare gate feeds the row-end gate with ``prep_second`` and not
+``stripe_last`` in place of ``prep_second``. While the field is 1 the end of a
+row then no longer sets ``compute_output_last``, and the flush term, which
+marks the stripe's last vector, still does.
+
+Each grade uses 12 of the 243 spare cells, all RVT.
+
+==============  =========  ===================================================
+Group           Cell       Role
+==============  =========  ===================================================
+flop's group    SDFHx1     stores ``stripe_last``, its QN drives the inverse
+flop's group    AND2x2     target bits 1 and 0 zero, from the registers'
+                           inverted outputs
+flop's group    AND2x2     target bits 3 and 2 zero, likewise
+flop's group    NAND2x1    target not 0
+flop's group    NOR2x1     write of target 0
+flop's group    OR2x2      no write of target 0
+flop's group    NOR2x1     hold, with no write and the field set
+flop's group    NOR2x1     load, with a write and data bit 24
+flop's group    OAI21x1    next value inverted, the ingress reset on B
+flop's group    INVx2      next value, to D
+flop's group    BUFx2      repeater of the inverse toward layer 2
+layer 2         AND2x2     ``prep_second`` and not ``stripe_last``, into the
+                           row-end gate
+==============  =========  ===================================================
+
+The flop's group is chosen among the groups that hold a spare flop. Seven nets
+come from the configuration registers and one goes to the row-end gate, so the
+group's distance to the registers counts seven times and its distance to the
+gate once, and the group with the least sum is taken. The masking gate comes
+from the group nearest the row-end gate, and the repeater from the flop's own
+group.
+
+=========================  ======================================  ======================================
+Item (run 33)              1.0 GHz (``shimla_me``)                 1.2 GHz (``shimla_me_1200``)
+=========================  ======================================  ======================================
+flop's group and place     ``lane1``, (91, 55) um                  ``layer1``, (152.7, 29.0) um
+masking gate's group       ``layer2``                              ``layer2``
+row-end gate and pin       ``u_layer2._11647_`` (OA21x2), A2       ``u_layer2._11832_`` (OA21x2), A1
+scan hop                   chain 4, ahead of                       chain 4, ahead of
+                           ``u_layer1.g_control[7].stage_q[15]``   ``u_layer1.product_carries[5][2]``
+                           at (127.4, 58.5) um                     at (152.1, 29.8) um
+=========================  ======================================  ======================================
+
+The field's wire runs about 55 um west to layer 2 at 1.0 GHz and 140 um at
+1.2 GHz. The flop's x1 output alone gave it an edge of 301 ps at 1.0 GHz
+and 414 ps at 1.2 GHz at SS, and at 1.2 GHz a repeater in the middle of the run still left the flop's
+edge at 304 ps. A BUFx2 beside the flop now drives the run, so that the flop
+drives only its neighbours. At 1.0 GHz the flop's output also carries the scan
+hop to the next flop of chain 4, about 40 um east, and at 1.2 GHz that flop
+stands beside it.
+
+=====================================  ========================  ========================
+Edge at SS (run 33)                    1.0 GHz                   1.2 GHz
+=====================================  ========================  ========================
+flop alone on the run                  301 ps at 19.4 fF         414 ps at 26.3 fF
+flop, with the repeater beside it      152 ps                    58 ps
+repeater                               78 ps                     207 ps at 25.5 fF
+=====================================  ========================  ========================
+
+The flop joins one of the four 1,076-flop chains at the hop nearest to it. It
+takes the chain net that fed the next flop's scan input and the scan enable of
+that flop, and its output drives that scan input. The chains then hold 1,077
+flops in five chains and 1,076 in three, still within one flop of each other.
+The floorplan check and the clock report count a spare flop whose scan input
+has left its group's tie net as a scan flop, and the clock report counts it as
+ungated in the clock gating share (design review, P-R24).
+
+Only the nets that the ECO touches are routed again, 24 at each grade. Besides
+the new nets they are the taps on the configuration and reset registers, the
+two spare groups' tie nets, the chain's net, the branch of the scan enable and
+the copy of ``prep_second``. The router rips up and moves neighbouring wires
+whatever their status, the clock trunk included. ``eco/packet_route.tcl``
+therefore routes the touched nets in a session of their own, in which every
+other net's wiring is turned into special wiring that the router only avoids.
+``eco/packet_splice.py`` puts their new wiring into the start DEF and copies
+its other nets as they stand. Sign-off's frozen check holds the ports, pins,
+outline, placement, base layers and clock tree to the start layout, with no
+cell added, removed, moved or resized. The hand-off views are rebuilt from the
+packet layouts, and ``make views-compare`` holds their LEF and port arcs to
+release 1.3's (integration notes, Packet ECO).
+
+Both new functional paths are single-cycle at both grades, with no multicycle
+exception, and take the stage budget of 860 ps at 1.0 GHz and 703 ps at
+1.2 GHz (Clocks and budgets, Speed grade 1.2 GHz). The shift gate's enable loses 2.4 ps at 1.2 GHz, although its net
+``config_accept`` (``u_ingress._0509_``) keeps its wire, because it gains
+0.7 fF of coupling from the new wires beside it. The slacks below come from
+``eco/packet_report.tcl`` on each layout's extraction, setup at SS and hold at
+FF.
+
+=================================================  ===================  ===================
+Path (run 33)                                      1.0 GHz              1.2 GHz
+=================================================  ===================  ===================
+configuration write to the flop, setup             +404.4 ps            +382.5 ps
+flop to the row-end register, setup                +521.0 ps            +330.3 ps
+hold at the flop's D                               +80.1 ps             +58.1 ps
+scan hop into the flop, hold in shift              +30.8 ps             +30.1 ps
+scan hop out of the flop, hold in shift            +46.2 ps             +16.9 ps
+shift gate enable, setup before the ECO            +30.0 ps             +24.1 ps
+shift gate enable, setup after the ECO             +29.8 ps             +21.7 ps
+=================================================  ===================  ===================
+
 Spare cells
 -----------
 
@@ -653,7 +794,7 @@ checks as well. The clocked form was kept for the reason above, at the cost
 of 18 more clock sinks. Each group of spare flops counts as a clock unit of
 its own in the tree balancing and in the clock report, because the groups lie
 far apart along the strip. The clock report's gated share and the floorplan
-check's count of scan flops leave the spare flops out. The leakage recovery
+check's count of scan flops leave out the spare flops that sit in no chain. The leakage recovery
 swaps only LVT and SLVT cells, so the RVT spares keep their cells.
 
 Spares are named ``spare_<group>_<cell>_<n>`` (for example
