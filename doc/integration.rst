@@ -6,8 +6,9 @@ between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
 figure comes from run 32 in ``runs/`` (release 1.3) unless another run is
-named, and the views are those that ``make views`` builds from the layout of
-each grade's leakage recovery ECO.
+named, and the views behind them are those that ``make views`` built in that
+run from the layout of each grade's leakage recovery ECO. Release 1.4 hands off
+each grade's packet ECO, a metal-only change of that layout (Packet ECO).
 
 Speed grades
 ------------
@@ -28,6 +29,56 @@ The port budgets are the same in ns for both grades (400 ps in, 450 ps out),
 and so are the M8 condition of the IR analysis, the scan shift mode and the
 reset. The 1.2 GHz grade draws more power, and its IR analysis counts 4.8 mW
 for each 256 x 64 memory and 2.4 mW for each 128 x 64 memory (Power).
+
+Packet ECO
+----------
+
+Release 1.4 adds the configuration field ``stripe_last`` (target 0, data bit
+24), which sets how the flow stream is cut into packets (interface
+specification, Configuration and Flow stream). The frame interpolator of the
+next SoC revision closes a buffer descriptor at each ``flow_tlast`` and takes
+one packet per stripe.
+
+====================  ================  ===================================
+SoC revision          ``stripe_last``   Packets on the flow stream
+====================  ================  ===================================
+first                 never set, 0      one per row, as with release 1.3
+next                  1                 one per stripe
+====================  ================  ===================================
+
+The field resets to 0, so a reset alone restores the packets per row. It
+shares target 0 with the three shifts, so every configuration beat of target 0
+writes it too. The next revision must set bit 24 in each such beat, including
+the reload after every reset. Like the shifts, the field governs every vector
+of a beat after the configuration beat that writes it.
+
+The change is metal-only at both grades. The ECO keeps every cell's master and
+place and the clock tree, and uses 12 of the 243 spare cells. Its flop joins
+scan chain 4, which grows from 1,076 to 1,077 flops, so the chains hold 1,077
+flops in five chains and 1,076 in three.
+
+The handed-off views of both grades are now built from the packet ECO's
+layouts (Views). A metal-only change keeps the abstract and the ports, so the
+packet views' LEF must equal release 1.3's byte for byte, and every port arc
+of their Liberty models at SS, TT and FF in both modes must lie within 0.5 ps
+of release 1.3's. ``make views-compare`` checks both, and fails otherwise.
+
+=======================  ==================================================================
+Target                   What it does
+=======================  ==================================================================
+``make packet-copy``     applies ``eco/packet.patch`` to a copy of the RTL and model in
+                         ``build/packet/`` and writes the copy's ``design.json``
+``make packet``          synthesizes the patched copy and makes the grade's packet ECO on
+                         its leakage recovery layout, with its GDS, in
+                         ``build/LEVEL_packet/``
+``make packet-signoff``  runs sign-off on the grade's packet configuration, then the
+                         project's checks on the packet layout
+``make views-compare``   builds the packet views and release 1.3's views of the leakage
+                         recovery layout, and compares their LEF and Liberty port arcs
+=======================  ==================================================================
+
+Each target acts on the grade that ``LEVEL`` names (``make packet
+LEVEL=shimla_me_1200``).
 
 Data sheet
 ----------
@@ -67,6 +118,8 @@ memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3
 memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      limits, for the IR
                                          memory)                      memory)                        analysis only
 spare cells                              243 in 9 groups, 28.3 um2    the same                       ``flow/spares.tcl``
+spare cells used by the packet ECO       12 of 243, all RVT           the same                       ``eco/packet.tcl``, run 33
+nets routed again by the packet ECO      24                           the same                       ``eco/packet.tcl``, run 33
 =======================================  ===========================  =============================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
@@ -352,18 +405,21 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/LEVEL/`` from the layout
-of the grade's leakage recovery ECO (``build/LEVEL_eco/``), which is the layout that
+of the grade's packet ECO (``build/LEVEL_packet/``), which is the layout that
 is handed off, and then checks them with ``scripts/views_check.py`` and
 ``scripts/views_timing.py``, for the grade that ``LEVEL`` names
-(``make views LEVEL=shimla_me_1200``). ``make views VIEWS_SOURCE=build/LEVEL`` writes
-the same views from the layout before recovery. The ECO swaps cells between
-threshold voltages only, so both layouts have the same outline, pins,
-placement and wires.
+(``make views LEVEL=shimla_me_1200``). ``make views-reference`` writes release
+1.3's views of the leakage recovery ECO's layout into
+``build/views/LEVEL_eco/``, and ``make views VIEWS_SOURCE=build/LEVEL`` writes
+the views of the layout before recovery. The leakage recovery swaps cells
+between threshold voltages only, and the packet ECO changes only connections and
+the wires of the nets that it touches, so the three layouts have the same
+outline, pins and placement.
 
 =======================================================  ===================================================
 File                                                     Content
 =======================================================  ===================================================
-``shimla_me.gds``                                        the layout, a copy of the ECO's GDS, with the kit's
+``shimla_me.gds``                                        the layout, a copy of its GDS, with the kit's
                                                          cells as instances and the memories as empty cells
 ``shimla_me.lef``                                        the abstract: size, signal pins, the M7 supply
                                                          straps as VDD and VSS pins, M1 to M7 closed
@@ -411,8 +467,8 @@ port budget is stated against the clock pin of a register at the mean clock
 arrival, and they need no other script.
 
 The views check holds the views to one another and to the outline. The GDS
-must equal the ECO's, the LEF's size must equal the die of the final DEF and
-of the frozen outline and lie within the limits' die area, every LEF pin must
+must equal that of the layout it comes from, the LEF's size must equal the die
+of the final DEF and of the frozen outline and lie within the limits' die area, every LEF pin must
 stand at its frozen place, and the LEF, each Liberty model and the pin order
 file must name exactly the netlist's ports, with the netlist's directions.
 Each Liberty model must be at its corner's temperature and voltage and carry
