@@ -238,6 +238,50 @@ that a bench may have. Each compares the whole flow stream with the case's
        confirms with the model.
      - R37
 
+The packet ECO's configurations add the runs of the ``stripe_last`` field as a
+second extra bench on the patched copy (``build/packet``). Their cases come
+from the patched model's generator, and ``make packet-cases-check`` confirms
+them with every other case. Each case also passes the generator's own check
+that the same stream with bit 24 cleared changes only ``flow_tlast``, and
+each run fails on release 1.3's RTL at its first masked row end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - Content
+   * - ``+test=packet_stripe``
+     - the field set before a stripe, so ``flow_tlast`` marks only ``F(31, H - 1)``; a reserved
+       beat that carries a target-0 word, and beats of targets 1 to 15 with bit 24 set, which
+       change nothing; a target-0 beat with bits 25 to 63 set and bit 24 clear
+   * - ``+test=packet_rows``
+     - the field set and cleared between rows of one stripe, once between current pixels
+       ``(30, y)`` and ``(31, y)``, so that ``F(31, y - 1)`` follows the value written before
+       pixel ``(31, y)``
+   * - ``+test=packet_flush``
+     - a stripe ended by ``tuser[3]``, one flushed by a ``tuser[2]`` beat after a padded partial
+       row, and a configuration beat that sets the field between the two stripes
+   * - ``+test=packet_reset``
+     - a reset in mid-stripe with the field set, after which it reads 0, each reset preceded by a
+       target-0 beat that sets it, and a beat in the first cycle after each reset ends
+   * - ``+test=packet_reset +reset_cycles=1``
+     - the same with one-cycle resets
+   * - ``+test=packet_backpressure +pause=40 +seed=11``
+     - pauses on both streams over the stripe's last vectors
+   * - ``+test=packet_backpressure +gap=300``
+     - a 300-cycle gap on ``flow_tready`` over the stripe's last vectors
+
+These runs, like ``reset_bias``, are not made by sign-off's bench and gate
+simulation checks, nor by its coverage and mutant checks at a release. On the
+packet netlists the field therefore rests on sign-off's rtl and equiv checks,
+which prove the ECO's netlist equal to the patched RTL and to its synthesized
+netlist. Twelve faults of the new logic, each in a copy of the patched RTL
+outside the repository (reset lost or set, the load without the write or for
+any target, another target or data bit, the layer-2 mask inverted, lost, moved
+to ``F(30, y)`` or applied to the flush), each failed at least one of these
+runs. No mutant of the sign-off draw falls in the new logic.
+
 ``scripts/lanes_check.sh`` repeats every run, the extra bench's included, on a
 copy of the RTL with ``LANES`` set to 4, 5 and 6 (R11, R15), or to the counts
 given as arguments, and requires a workload figure of at most 42, 34 and 28
