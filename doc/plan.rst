@@ -673,7 +673,7 @@ group.
 =========================  ======================================  ======================================
 Item (run 33)              1.0 GHz (``shimla_me``)                 1.2 GHz (``shimla_me_1200``)
 =========================  ======================================  ======================================
-flop's group and place     ``lane1``, (91, 55) um                  ``layer1``, (152.7, 29.0) um
+flop's group and place     ``lane1``, (92.2, 55.2) um              ``layer1``, (152.7, 29.0) um
 masking gate's group       ``layer2``                              ``layer2``
 row-end gate and pin       ``u_layer2._11647_`` (OA21x2), A2       ``u_layer2._11832_`` (OA21x2), A1
 scan hop                   chain 4, ahead of                       chain 4, ahead of
@@ -683,8 +683,8 @@ scan hop                   chain 4, ahead of                       chain 4, ahea
 
 The field's wire runs about 55 um west to layer 2 at 1.0 GHz and 140 um at
 1.2 GHz. The flop's x1 output alone gave it an edge of 301 ps at 1.0 GHz
-and 414 ps at 1.2 GHz at SS, and at 1.2 GHz a repeater in the middle of the run still left the flop's
-edge at 304 ps. A BUFx2 beside the flop now drives the run, so that the flop
+and 414 ps at 1.2 GHz at SS, and at 1.2 GHz a repeater in the middle of the
+run still left the flop's edge at 304 ps. A BUFx2 beside the flop now drives the run, so that the flop
 drives only its neighbours. At 1.0 GHz the flop's output also carries the scan
 hop to the next flop of chain 4, about 40 um east, and at 1.2 GHz that flop
 stands beside it.
@@ -721,7 +721,8 @@ release 1.3's (integration notes, Packet ECO).
 
 Both new functional paths are single-cycle at both grades, with no multicycle
 exception, and take the stage budget of 860 ps at 1.0 GHz and 703 ps at
-1.2 GHz (Clocks and budgets, Speed grade 1.2 GHz). The shift gate's enable loses 2.4 ps at 1.2 GHz, although its net
+1.2 GHz (Clocks and budgets, Speed grade 1.2 GHz). The shift gate's enable
+loses 2.4 ps at 1.2 GHz, although its net
 ``config_accept`` (``u_ingress._0509_``) keeps its wire, because it gains
 0.7 fF of coupling from the new wires beside it. The slacks below come from
 ``eco/packet_report.tcl`` on each layout's extraction, setup at SS and hold at
