@@ -74,7 +74,8 @@ LIBERTY_VIEWS ?= $(VIEWS)
 liberty-compare:
 	python3 scripts/liberty_compare.py $(LIBERTY_REFERENCE) $(LIBERTY_VIEWS) $(LEVEL)
 
-# the abstract closes every routing layer, so a metal-only ECO leaves the LEF byte for byte as it was
+# the abstract closes every routing layer, so a metal-only ECO leaves every statement of the LEF as it
+# was; the pins come in the order of the database, which reads the packet layout from its DEF
 views-compare: views views-reference
-	cmp $(VIEWS)/$(LEVEL).lef $(VIEWS_REFERENCE)/$(LEVEL).lef && echo "lef equal: $(VIEWS)/$(LEVEL).lef"
+	python3 scripts/lef_same.py $(VIEWS)/$(LEVEL).lef $(VIEWS_REFERENCE)/$(LEVEL).lef
 	$(MAKE) liberty-compare
