@@ -50,9 +50,99 @@ foreach net [$block getNets] {
 }
 puts "packet route: $held nets held as special wiring, [dict size $touched] nets to route"
 
+# the ports' timing rests on the clock network and on the paths between the ports and their registers;
+# a new wire on the track beside one of their wires changed port arcs by up to 7.7 ps at 1.2 GHz, so
+# their wires on M3 and above are fenced off by a track on each side in this session
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
+}
+
+set guarded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend guarded $net
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[lsearch -exact $guarded $net] >= 0} {
+        continue
+      }
+      lappend guarded $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[sequential $inst]} {
+          continue
+        }
+        # forward from an input port, back from an output port
+        set ahead [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$ahead} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set along [expr {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+          if {$along && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
+set fences 0
+foreach net $guarded {
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] < 3} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+        [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]
+      incr fences
+    }
+  }
+}
+puts "packet route: [llength $guarded] clock and port path nets fenced by $fences obstructions"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.5
 global_route -verbose
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(PACKET_RESULTS)/packet_route_drc.rpt
+
+# the router's last count also holds the held wires that the fences overlap, which leave with this
+# session; a violation that names a touched net stops the ECO
+set file [open $::env(PACKET_RESULTS)/packet_route_drc.rpt]
+set report [read $file]
+close $file
+set violations 0
+set own 0
+foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $report] {
+  incr violations
+  foreach source $sources {
+    if {[string match net:* $source] && [dict exists $touched [string map {\\ ""} [string range $source 4 end]]]} {
+      incr own
+      break
+    }
+  }
+}
+puts "packet route: $own of the $violations violations left name a touched net"
+if {$own} {
+  error "packet route: $own violations on touched nets"
+}
 
 write_def $::env(PACKET_ROUTED_DEF)
