@@ -11,6 +11,9 @@ folders, level = arguments[:2], arguments[2]
 modes = ["func", "shift"]
 corners = ["SS", "TT", "FF"]
 tolerance_ps = decimal.Decimal("0.5")
+# a pin's load may move by 0.05 fF, which moves the constraints' driving cell (BUFx4 at SS, under 2 ps a
+# fF) by under 0.1 ps; a wire beside a port's net two tracks away changed it by 0.002 fF
+tolerance_ff = decimal.Decimal("0.05")
 
 time_scales = {"fs": decimal.Decimal("0.001"), "ps": decimal.Decimal(1), "ns": decimal.Decimal(1000),
                "us": decimal.Decimal(1000000)}
@@ -170,7 +173,7 @@ def variable_kind(variable):
 
 
 # each value is kept under its path of groups, as a time in ps that may move within the tolerance, or as a
-# capacitance in fF or any other value, which must stay equal
+# capacitance in fF that may move within its tolerance, or any other value, which must stay equal
 def flatten(library, path):
     time_scale, capacitance_scale = unit(library, path)
     templates = {}
@@ -342,7 +345,7 @@ def compare(name):
         if kind != their_kind or len(ours) != len(theirs) or (kind == "text" and not same(ours, theirs)):
             differ("%s is %s in %s, %s in %s" % (shown(key), listed(kind, ours), folders[0],
                                                 listed(their_kind, theirs), folders[1]))
-        elif kind == "capacitance" and ours != theirs:
+        elif kind == "capacitance" and any(abs(our - their) > tolerance_ff for our, their in zip(ours, theirs)):
             differ("%s is %s in %s, %s in %s" % (shown(key), listed(kind, ours), folders[0], listed(kind, theirs),
                                                 folders[1]))
         elif kind == "time":
@@ -406,4 +409,4 @@ if failed or extras:
         verdict += ", %d model%s of another mode or corner" % (extras, "s" if extras > 1 else "")
     print(verdict)
     sys.exit(1)
-print("liberty compare: PASS, %d model pairs of %s agree within %s ps" % (len(names), level, tolerance_ps))
+print("liberty compare: PASS, %d model pairs of %s agree within %s ps and %s fF" % (len(names), level, tolerance_ps, tolerance_ff))
