@@ -6,7 +6,7 @@ PACKET_LOGS := $(PACKET_RESULTS)/logs
 PACKET_SCRATCH := build/$(LEVEL)_packet_scratch
 PACKET_RTL := $(addprefix $(PACKET_COPY)/,$(RTL_FILES))
 
-.PHONY: packet-copy packet-cases-check packet-synth packet packet-checks packet-signoff vt-share-packet floorplan-check-packet packet-report
+.PHONY: packet-copy packet-cases-check packet-synth packet packet-checks packet-signoff vt-share-packet floorplan-check-packet packet-report packet-gatesim
 
 packet-copy: $(PACKET_COPY)/design.json
 
@@ -61,12 +61,28 @@ packet: packet-synth $(PACKET_RESULTS)/6_final.gds
 packet-checks: $(PACKET_RESULTS)/6_final.def
 	$(MAKE) -k RESULTS=$(PACKET_RESULTS) LOGS=$(PACKET_LOGS) \
 	  -o $(PACKET_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report
-	$(MAKE) -k vt-share-packet floorplan-check-packet packet-report
+	$(MAKE) -k vt-share-packet floorplan-check-packet packet-report packet-gatesim
 
 packet-signoff: packet
 	-signoff run signoff/$(LEVEL)_packet.toml --out $(PACKET_SCRATCH)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(PACKET_LOGS)/signoff.log
 	$(MAKE) -k packet-checks
 	grep -q "^SIGNOFF PASS" $(PACKET_LOGS)/signoff.log
+
+# the field's runs on the patched copy's netlist and on the packet layout's, as the testbench makes them on
+# the RTL; sign-off's gate simulation makes only the runs of design.json
+PACKET_RUNS := "+test=packet_stripe" "+test=packet_rows" "+test=packet_flush" "+test=packet_reset" \
+  "+test=packet_reset +reset_cycles=1" "+test=packet_backpressure +pause=40 +seed=11" "+test=packet_backpressure +gap=300"
+PACKET_SIM := $(PACKET_RESULTS)/sim
+
+packet-gatesim: $(PACKET_RESULTS)/6_final.def
+	$(MAKE) RESULTS=$(PACKET_RESULTS) -o $(PACKET_RESULTS)/6_final.def $(PACKET_SIM)/cells_SL.v $(PACKET_SIM)/cells_L.v
+	status=0; for netlist in $(PACKET_RESULTS)/1_synth.v $(PACKET_RESULTS)/6_final.v; do for run in $(PACKET_RUNS); do \
+	  $(SIM_CMD) $(PACKET_SIM)/cells_R.v $(PACKET_SIM)/cells_L.v $(PACKET_SIM)/cells_SL.v models/fakeram_256x64.sv \
+	    models/fakeram7_128x64.sv $$netlist tb/shimla_me_tb.sv --top shimla_me_tb $$run > $(PACKET_LOGS)/gatesim.log 2>&1; \
+	  result=$$(grep -E "BENCH (PASS|FAIL)" $(PACKET_LOGS)/gatesim.log | tail -1); \
+	  echo "packet gatesim: $$(basename $$netlist) $$run: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
 
 # shares against the leakage recovery layout's, and the floorplan, pins and chains of the packet layout
 vt-share-packet: $(PACKET_RESULTS)/6_final.def
