@@ -59,9 +59,13 @@ flops in five chains and 1,076 in three.
 
 The handed-off views of both grades are now built from the packet ECO's
 layouts (Views). A metal-only change keeps the abstract and the ports, so the
-packet views' LEF must equal release 1.3's byte for byte, and every port arc
-of their Liberty models at SS, TT and FF in both modes must lie within 0.5 ps
-of release 1.3's. ``make views-compare`` checks both, and fails otherwise.
+packet views' LEF must hold every statement of release 1.3's (only the order
+of the pins follows the database that wrote it), and every port arc of their
+Liberty models at SS, TT and FF in both modes must lie within 0.5 ps of
+release 1.3's, with each pin's capacitance within 0.05 fF. ``make
+views-compare`` checks both, and fails otherwise. The ECO routes its nets
+with the clock network and the port paths fenced off, since new wires beside
+them had moved port arcs by up to 7.66 ps (run 34).
 
 =======================  ==================================================================
 Target                   What it does

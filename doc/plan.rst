@@ -712,6 +712,10 @@ the copy of ``prep_second``. The router rips up and moves neighbouring wires
 whatever their status, the clock trunk included. ``eco/packet_route.tcl``
 therefore routes the touched nets in a session of their own, in which every
 other net's wiring is turned into special wiring that the router only avoids.
+The wires of the clock network and of the paths between the ports and their
+registers are also fenced off on M3 and above by a track on each side, so
+that no new wire runs beside them: unfenced, new wires beside clock nets moved
+port arcs by up to 7.66 ps at 1.2 GHz (run 34).
 ``eco/packet_splice.py`` puts their new wiring into the start DEF and copies
 its other nets as they stand. Sign-off's frozen check holds the ports, pins,
 outline, placement, base layers and clock tree to the start layout, with no

@@ -273,10 +273,12 @@ each run fails on release 1.3's RTL at its first masked row end.
      - a 300-cycle gap on ``flow_tready`` over the stripe's last vectors
 
 These runs, like ``reset_bias``, are not made by sign-off's bench and gate
-simulation checks, nor by its coverage and mutant checks at a release. On the
-packet netlists the field therefore rests on sign-off's rtl and equiv checks,
-which prove the ECO's netlist equal to the patched RTL and to its synthesized
-netlist. Twelve faults of the new logic, each in a copy of the patched RTL
+simulation checks, nor by its coverage and mutant checks at a release. ``make
+packet-gatesim``, one of the packet ECO's checks, makes them on the patched
+copy's synthesized netlist and on the packet layout's netlist of each grade in
+the four-state simulator, from unknown registers, and release 1.3's netlist
+fails ``packet_rows`` there. Sign-off's rtl and equiv checks prove the ECO's
+netlist equal to the patched RTL and to its synthesized netlist. Twelve faults of the new logic, each in a copy of the patched RTL
 outside the repository (reset lost or set, the load without the write or for
 any target, another target or data bit, the layer-2 mask inverted, lost, moved
 to ``F(30, y)`` or applied to the flush), each failed at least one of these
