@@ -59,9 +59,9 @@ packet: packet-synth $(PACKET_RESULTS)/6_final.gds
 
 # the project's own checks on the packet layout
 packet-checks: $(PACKET_RESULTS)/6_final.def
-	$(MAKE) -k RESULTS=$(PACKET_RESULTS) LOGS=$(PACKET_LOGS) \
-	  -o $(PACKET_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report
-	$(MAKE) -k vt-share-packet floorplan-check-packet packet-report packet-gatesim
+	status=0; $(MAKE) -k RESULTS=$(PACKET_RESULTS) LOGS=$(PACKET_LOGS) \
+	  -o $(PACKET_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report || status=1; \
+	  $(MAKE) -k vt-share-packet floorplan-check-packet packet-report packet-gatesim || status=1; exit $$status
 
 packet-signoff: packet
 	-signoff run signoff/$(LEVEL)_packet.toml --out $(PACKET_SCRATCH)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(PACKET_LOGS)/signoff.log
