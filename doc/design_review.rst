@@ -476,10 +476,9 @@ grade's review, because 1.2-R21 is taken by the egress review.
        ``build/packet/design.json``, which ``make packet-copy`` writes for
        the patched copy. No locked case sets bit 24, so the locked bench runs
        unchanged on the patched RTL.
-     - sign-off's rtl, bench and gatesim checks of both packet
-       configurations (run 34). Before the repeater was added, the rtl and
-       equiv checks passed on the 1.0 GHz packet layout and the equiv check
-       on the 1.2 GHz one (run 33).
+     - sign-off's rtl, equiv, bench and gatesim checks of both packet
+       configurations passed at the release, rtl and equiv with 36 of 36
+       outputs proved equal to the patched RTL and its netlist (run 34)
    * - P-R23
      - A tap on the shift register's clock-gate enable (``config_accept``
        with target 0, or reset) loads the 1.2 GHz grade's closest enable
@@ -490,11 +489,11 @@ grade's review, because 1.2-R21 is taken by the egress review.
      - The flop loads from the registered ``cfg_write``, ``cfg_target`` and
        ``cfg_data[24]``, a cycle after the shift register, and the enable
        keeps its pins and wire.
-     - the field's cases (``tests/cases/packet_*``) on the patched RTL and on
-       both grades' packet netlists (run 34). The enable's setup slack at SS
-       went from +30.0 to +29.8 ps at 1.0 GHz and from +24.1 to +21.7 ps at
-       1.2 GHz, where its net gains 0.7 fF of coupling from the new wires
-       beside it (run 33).
+     - the field's seven runs (``tests/cases/packet_*``) on the patched RTL
+       and, by ``make packet-gatesim``, on both grades' packet netlists, 14
+       of 14 each. The enable's setup slack at SS stays +32.0 ps at 1.0 GHz
+       and goes from +24.1 to +23.9 ps at 1.2 GHz (run 34); before the
+       routing fences it lost 2.4 ps there to coupling on its net (run 33).
    * - P-R24
      - The floorplan check counted scan flops without the spare name, so with
        the field's flop in a chain it would read 8,613 chained flops against
@@ -504,7 +503,9 @@ grade's review, because 1.2-R21 is taken by the egress review.
        a spare flop whose scan input has left its group's tie net as a scan
        flop, and the clock report counts it as an ungated flop in the clock
        gating share.
-     - ``make packet-checks`` on both packet layouts (run 34)
+     - the floorplan check on both packet layouts passed with chains of
+       1,077 x 5 and 1,076 x 3 (run 34); release 1.3's check failed the
+       1.0 GHz one with 8,613 chained flops against 8,612 (run 33)
    * - P-R25
      - With every signal layer free and only the LEF compared, a reroute that
        moved the clock trunk or a port net would change the Liberty port
@@ -514,12 +515,14 @@ grade's review, because 1.2-R21 is taken by the egress review.
        their own in which every other net's wiring is held as special wiring
        that the router only avoids. Their wiring is spliced into the start
        DEF, whose other nets are copied as they stand. ``make views-compare``
-       requires the packet views' LEF to equal release 1.3's byte for byte
-       and every Liberty port arc at SS, TT and FF in both modes to lie
-       within 0.5 ps of release 1.3's. ``scripts/liberty_compare.py`` failed
-       on a 1 ps change and passed on one of 0.4 ps (run 33).
-     - sign-off's frozen check, which read no cell added, removed, moved or
-       resized on the 1.0 GHz packet layout before the repeater was added,
-       with the routing and placement checks passing, and the frozen and
-       placement checks passing on the 1.2 GHz one (run 33). ``make
-       views-compare`` on both grades (run 34).
+       requires the packet views' LEF to hold every statement of release
+       1.3's, pins in any order, and every Liberty port arc at SS, TT and FF in both modes to lie
+       within 0.5 ps of release 1.3's, each pin's capacitance within 0.05 fF.
+       ``scripts/liberty_compare.py`` failed on a 1 ps change and passed on
+       one of 0.4 ps. The ECO routes with the clock network's and the port
+       paths' wires fenced off, since unfenced new wires beside clock nets
+       moved port arcs by up to 7.66 ps in the first release run (run 34).
+     - sign-off's frozen check on both packet layouts: 24 nets rerouted,
+       no cell added, removed, moved or resized, clock tree, pins and base
+       layers unchanged; ``make views-compare`` passed at both grades,
+       largest port-arc difference 0.37 and 0.40 ps (run 34)

@@ -88,7 +88,7 @@ Data sheet
 ----------
 
 =======================================  ===========================  =============================  ==========================
-Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   Source, run 32
+Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   Source, runs 32 and 34
 =======================================  ===========================  =============================  ==========================
 outline                                  312.12 um x 78.03 um         the same                       views check, LEF against
                                          (24,354.7 um2), 4:1, long                                   ``flow/shimla_me.outline``
@@ -116,14 +116,17 @@ leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (2
                                          67.0 pF)                     66.3 pF)
 leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       Vt share report, estimate
 standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      sign-off power, ``power_mw``
-                                         after recovery               after recovery                 less ``macro_power_mw``
+                                         after recovery, 15.51 mW     after recovery, 18.94 mW       less ``macro_power_mw``
+                                         with the packet ECO          with the packet ECO
 memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          sign-off power, Liberty
                                                                                                      model, estimate
 memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      limits, for the IR
                                          memory)                      memory)                        analysis only
 spare cells                              243 in 9 groups, 28.3 um2    the same                       ``flow/spares.tcl``
-spare cells used by the packet ECO       12 of 243, all RVT           the same                       ``eco/packet.tcl``, run 33
-nets routed again by the packet ECO      24                           the same                       ``eco/packet.tcl``, run 33
+spare cells used by the packet ECO       12 of 243, all RVT           the same                       ``eco/packet.tcl``, run 34
+nets routed again by the packet ECO      24                           the same                       sign-off frozen, run 34
+port arcs against release 1.3            within 0.37 ps               within 0.40 ps                 ``make views-compare``,
+                                                                                                     run 34
 =======================================  ===========================  =============================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``

@@ -725,23 +725,21 @@ release 1.3's (integration notes, Packet ECO).
 
 Both new functional paths are single-cycle at both grades, with no multicycle
 exception, and take the stage budget of 860 ps at 1.0 GHz and 703 ps at
-1.2 GHz (Clocks and budgets, Speed grade 1.2 GHz). The shift gate's enable
-loses 2.4 ps at 1.2 GHz, although its net
-``config_accept`` (``u_ingress._0509_``) keeps its wire, because it gains
-0.7 fF of coupling from the new wires beside it. The slacks below come from
-``eco/packet_report.tcl`` on each layout's extraction, setup at SS and hold at
-FF.
+1.2 GHz (Clocks and budgets, Speed grade 1.2 GHz). The slacks below come from
+``eco/packet_report.tcl`` on each release layout's extraction, setup at SS and
+hold at FF. Before the fences the shift gate's enable lost 2.4 ps at 1.2 GHz
+through 0.7 fF of coupling on its ``config_accept`` net (run 33).
 
 =================================================  ===================  ===================
-Path (run 33)                                      1.0 GHz              1.2 GHz
+Path (run 34)                                      1.0 GHz              1.2 GHz
 =================================================  ===================  ===================
-configuration write to the flop, setup             +404.4 ps            +382.5 ps
-flop to the row-end register, setup                +521.0 ps            +330.3 ps
-hold at the flop's D                               +80.1 ps             +58.1 ps
-scan hop into the flop, hold in shift              +30.8 ps             +30.1 ps
-scan hop out of the flop, hold in shift            +46.2 ps             +16.9 ps
-shift gate enable, setup before the ECO            +30.0 ps             +24.1 ps
-shift gate enable, setup after the ECO             +29.8 ps             +21.7 ps
+configuration write to the flop, setup             +393.8 ps            +375.3 ps
+flop to the row-end register, setup                +526.3 ps            +345.1 ps
+hold at the flop's D                               +79.9 ps             +57.6 ps
+scan hop into the flop, hold in shift              +34.2 ps             +30.2 ps
+scan hop out of the flop, hold in shift            +43.8 ps             +17.0 ps
+shift gate enable, setup before the ECO            +32.0 ps             +24.1 ps
+shift gate enable, setup after the ECO             +32.0 ps             +23.9 ps
 =================================================  ===================  ===================
 
 Spare cells

@@ -1,5 +1,5 @@
 33 The packet ECO on the leakage recovery layouts
-================================================
+=================================================
 
 The ``stripe_last`` field (configuration target 0, data bit 24) is made as a
 metal-only change with the spare cells of each grade's leakage recovery
@@ -164,4 +164,7 @@ predicts::
     floorplan check: FAIL the chains hold 8613 of 8612 scan flops
 
 Not run here: the complete sign-off of either packet configuration and the
-views, which the release run makes (run 34).
+views, which the release run makes (run 34). Its first release run found the
+port arcs moved by new wires beside clock nets, so the final ECO routes with
+the clock network and the port paths fenced off, and its figures, on the
+release layouts, are run 34's.

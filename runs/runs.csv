@@ -60,5 +60,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 32-release-1200-eco,2026-12-21,e65ba93,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
 33-packet-eco,2026-12-21,ce8a4d8,packet ECO on the 1.0 GHz leakage recovery layout (24 nets rerouted; record run),24.7,0,10.5,0,0,12855
 33-packet-eco-1200,2026-12-21,ce8a4d8,packet ECO on the 1.2 GHz leakage recovery layout (24 nets rerouted; record run; clock report missed),15.7,0,9.2,0,0,12949
+34-release,2026-12-21,22d860f,sign-off (release 1.0 GHz; SIGNOFF PASS),48.3,0,11.8,0,0,12855
+34-release-eco,2026-12-21,22d860f,sign-off (release 1.0 GHz ECO; SIGNOFF PASS),23.8,0,11.8,0,0,12855
+34-release-1200,2026-12-21,22d860f,sign-off (release 1.2 GHz; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
+34-release-1200-eco,2026-12-21,22d860f,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
 34-release-packet,2026-12-21,22d860f,sign-off (release 1.0 GHz packet ECO; SIGNOFF PASS; views compare passed),23.8,0,11.8,0,0,12855
 34-release-1200-packet,2026-12-21,22d860f,sign-off (release 1.2 GHz packet ECO; SIGNOFF PASS; clock report missed; views compare passed),15.5,0,9.2,0,0,12949
