@@ -20,8 +20,9 @@ the packet ECO: a configuration field, `stripe_last` (target 0, data bit 24),
 that cuts the flow stream into one packet per stripe instead of one per row,
 made as a metal-only change with the spare cells of each grade's release 1.3
 layout. Release 1.3 is tag `v1.3`, release 1.2 `v1.2`, release 1.1 `v1.1` and
-release 1.0 `v1.0`. Later commits up to the tag `v1.4` change only the
-documents and the run records.
+release 1.0 `v1.0`. Later commits up to the tag `v1.4` change the documents
+and the run records, and one make rule (commit 588ff86) so that every packet
+check runs when one fails.
 
 ![layout](doc/layout.png)
 
