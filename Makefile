@@ -25,6 +25,9 @@ PIN_ORDER := flow/$(DESIGN).pins
 OUTLINE := flow/$(DESIGN).outline
 LINE_BUFFER ?= *line*
 
+# the four-lane derivative sets its own lane count, RTL copy and outline
+include derivative/lanes4.mk
+
 include tools/tools.mk
 
 export PLATFORM_DIR LANES RESULTS LINE_BUFFER

@@ -1,0 +1,38 @@
+# the four-lane derivative: the frozen RTL with the packet ECO's patch and its own, in a strip of its own
+LANES4_LEVEL := shimla_me_4lane
+LANES4_COPY := build/lanes4
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: lanes4-copy lanes4-cases outline-derive signoff-lanes4
+
+lanes4-copy: $(LANES4_COPY)/design.json
+
+# the copy's cases carry the 4-lane expected outputs wherever the locked cases give them
+$(LANES4_COPY)/design.json: eco/packet.patch derivative/lanes4.patch derivative/design.py design.json $(BASE_RTL_FILES) \
+  $(wildcard model/*.py tests/cases/*/*.hex)
+	rm -rf $(LANES4_COPY)
+	mkdir -p $(LANES4_COPY)
+	cp -r rtl model tests $(LANES4_COPY)/
+	patch -p1 -s --no-backup-if-mismatch -d $(LANES4_COPY) < eco/packet.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(LANES4_COPY) < derivative/lanes4.patch
+	for other in $(LANES4_COPY)/tests/cases/*/expect.lanes4.hex; do cp $$other $$(dirname $$other)/expect.hex; done
+	grep -q "parameter int LANES = 4$$" $(LANES4_COPY)/rtl/shimla_me.sv
+	python3 derivative/design.py design.json $(LANES4_COPY) > $@.new
+	mv $@.new $@
+
+ifeq ($(LEVEL),$(LANES4_LEVEL))
+LANES := 4
+RTL_FILES := $(addprefix $(LANES4_COPY)/,$(BASE_RTL_FILES))
+OUTLINE := flow/$(LEVEL).outline
+
+$(RESULTS)/synth.sum: $(LANES4_COPY)/design.json
+
+# the outline, derived once from the first synthesis by the plan's method and then frozen
+outline-derive: $(RESULTS)/1_synth.v
+	SYNTH_NETLIST=$< OUTLINE_DEF=$(RESULTS)/outline.def $(PNR_CMD) scripts/outline_derive.tcl > $(LOGS)/outline_derive.log 2>&1 \
+	  || (tail -20 $(LOGS)/outline_derive.log; exit 1)
+	grep "^outline:" $(LOGS)/outline_derive.log
+	OUTLINE_DEF=$(RESULTS)/outline.def OUTLINE_OUT=$(OUTLINE) OUTLINE_LEVEL=$(LEVEL) \
+	  OUTLINE_SOURCE="scripts/outline_derive.tcl on the first synthesis of commit $(OUTLINE_COMMIT)" \
+	  $(OPEN_PNR) scripts/outline_write.tcl > $(LOGS)/outline_write.log 2>&1 || (tail -20 $(LOGS)/outline_write.log; exit 1)
+endif
