@@ -1,0 +1,541 @@
+SHIMLA-ME release notes
+=======================
+
+SHIMLA-ME is released as a hard macro in one or two speed grades, each with
+its block layout, its leakage recovery ECO and, from release 1.4, its packet
+ECO. A release is built from one commit and signed off by its release run, a
+``make signoff`` with the release bars in a clean checkout of that commit or
+of one with the same build inputs. It rebuilds every layout from the RTL and
+compares sign-off's figures with a record written beforehand. The tag of a release stands on a later commit.
+The commits between change the documents and the run records, and any other
+change is named below. Each release run has its record in ``runs/`` and its
+rows in ``runs/runs.csv``.
+
+=======  ======  ==========  ======================  ==============  =====================
+Release  Tag     Built from  Release run             Configurations  Signed off
+=======  ======  ==========  ======================  ==============  =====================
+1.4      v1.4    22d860f     ``34-release.rst``      6               1.0 GHz grade only
+1.3      v1.3    e65ba93     ``32-release.rst``      4               1.0 GHz grade only
+1.2      v1.2    3631af9     ``25-release.rst``      2               yes
+1.1      v1.1    4381a7e     ``22-release.rst``      2               no, power goal open
+1.0      v1.0    a2c3cbb     ``17-release.rst``      2               yes
+=======  ======  ==========  ======================  ==============  =====================
+
+Release runs
+------------
+
+A release run signs off each configuration in full: the testbench on the RTL
+and on both netlists, coverage, mutants, equivalence, crossings, timing in
+both modes at SS, TT and FF with extracted parasitics, electrical limits,
+placement, routing, the power grid, static IR drop, power, DRC and LVS. It
+then runs the project's own checks on each layout (clock report, scan shift
+through all 8 chains, four-state simulation, decap report, Vt shares and the
+floorplan check) and builds and checks the hand-off views.
+
+Some checks run in part, as sign-off's notes state. DRC runs the kit's deck on
+52 of the die's 256 windows, drawn by sign-off, and markers in rules that
+stock blocks also break are not judged. LVS traces the GDS's metal and vias to
+the cells' pins, because the kit has no LVS deck, and the memories are taken
+as their LEF pins. The memories' timing, power and IR share rest on their
+typical-only views and are estimates. No release has run antenna checks (the
+kit has no antenna rules), timing of the macro inside the SoC (flat or with
+the models), dynamic IR drop and electromigration, or any test pattern
+generation beyond the scan shift check.
+
+Figures by release
+------------------
+
+The figures of each release come from its release run. Power is the
+standard-cell power on the workload at TT.
+
+1.0 GHz grade (``shimla_me``):
+
+=============================  ================  ================  ================  ================  ================
+Item                           1.0               1.1               1.2               1.3               1.4
+=============================  ================  ================  ================  ================  ================
+Verdict, block and ECO         PASS, PASS        FAIL, FAIL        PASS, PASS        PASS, PASS        PASS, PASS
+Setup at SS, block             +11.0 ps          +29.3 ps          +36.5 ps          +48.3 ps          +48.3 ps
+Setup at SS, handed off        +11.8 ps          +24.8 ps          +23.5 ps          +23.8 ps          +23.8 ps
+Hold at FF                     +9.3 ps           +9.6 ps           +11.2 ps          +11.8 ps          +11.8 ps
+Power, block                   19.52 mW          17.38 mW          16.03 mW          15.58 mW          15.58 mW
+Power, handed off                                17.28 mW          15.91 mW          15.51 mW          15.51 mW
+Standard cells                 43,351            42,537            41,971            41,918            41,918
+RVT, LVT, SLVT, handed off     94.7, 3.6, 1.7%   95.0, 5.0, 0.0%   94.7, 5.2, 0.0%   95.7, 4.3, 0.0%   95.7, 4.3, 0.0%
+Clock insertion at SS          311 to 338 ps     272 to 299 ps     357 to 400 ps     308 to 345 ps     308 to 345 ps
+Static IR drop, worst rail     0.89%             0.88%             0.88%             0.72%             0.72%
+=============================  ================  ================  ================  ================  ================
+
+1.2 GHz grade (``shimla_me_1200``):
+
+=============================  ================  ================
+Item                           1.3               1.4
+=============================  ================  ================
+Verdict, block and ECO         PASS, PASS        PASS, PASS
+Setup at SS, block             +15.5 ps          +15.5 ps
+Setup at SS, handed off        +15.5 ps          +15.5 ps
+Hold at FF                     +9.2 ps           +9.2 ps
+Power, block                   19.10 mW          19.10 mW
+Power, handed off              18.93 mW          18.94 mW
+Standard cells                 42,570            42,570
+RVT, LVT, SLVT, handed off     87.4, 12.6, 0.0%  87.4, 12.6, 0.0%
+Clock insertion at SS          257 to 318 ps     257 to 318 ps
+Widest spread within a unit    33.5 ps           33.5 ps
+Static IR drop, worst rail     0.86%             0.86%
+=============================  ================  ================
+
+The layout handed off is the leakage recovery ECO's up to release 1.3 and the
+packet ECO's in release 1.4, whose packet configurations also gave SIGNOFF
+PASS at both grades. Release 1.0's standard-cell power on the block comes from
+run 22 and the design plan (Power). Run 17 itself gives sign-off's
+``power_mw``, 81.91 mW on the block and 81.69 mW on the ECO, and no
+standard-cell figure for the ECO.
+
+Release 1.4
+-----------
+
+================  ==============================================================
+Tag               ``v1.4``
+Built from        commit 22d860f
+Release run       run 34 (``runs/34-release.rst``), rows ``34-release`` to
+                  ``34-release-1200-packet``
+Record            release 1.3's for the block and leakage recovery ECO, and
+                  run 33's for the packet ECO, made on the working build and
+                  written at commit ce8a4d8
+Configurations    ``shimla_me``, ``shimla_me-eco``, ``shimla_me-packet`` and
+                  the same three of ``shimla_me_1200``
+Signed off        the 1.0 GHz grade
+================  ==============================================================
+
+Between the build commit and the tag, one make rule changed beside the
+documents and run records (commit 588ff86), so that every packet check runs
+when one fails.
+
+Changes
+~~~~~~~
+
+Release 1.4 adds the packet ECO for the next SoC revision, whose stream DMA
+closes a buffer descriptor at each ``flow_tlast`` (integration notes, Packet
+ECO). The changes are these:
+
+- ``stripe_last`` (configuration target 0, data bit 24, reset value 0) gives
+  ``flow_tlast`` only on a stripe's last vector when set, and on every row's
+  last vector, as before, when clear (interface specification, Flow stream).
+- The frozen design is unchanged. The field's RTL and model stand as
+  ``eco/packet.patch``, which ``make packet-copy`` applies to a copy, and the
+  packet configurations name that copy's design (design review P-R22).
+- ``eco/packet.tcl`` rewires 12 of the 243 spare cells of each grade's leakage
+  recovery layout, found by query, and routes only the 24 nets it touches,
+  around every other net held as special wiring and with the clock network
+  and the port paths fenced off. Sign-off's frozen check reads no cell added,
+  removed, moved or resized and 24 nets rerouted (runs 33 and 34, design
+  review P-R23 to P-R25).
+- The hand-off views are built from the packet layouts, and
+  ``make views-compare`` holds their LEF and Liberty port arcs to release
+  1.3's.
+- ``make packet-gatesim`` makes the field's seven runs on the patched copy's
+  netlist and on each packet layout's netlist, because sign-off's gate
+  simulation makes only the runs of ``design.json``.
+- The assertions ``read_or_write``, ``credits_bounded`` and ``one_access``
+  wait for the unit's sampled reset, so a one-cycle power-on reset no longer
+  fires them in the four-state simulator. Both grades' synthesized netlists
+  are unchanged.
+
+The packet layouts keep release 1.3's cells:
+
+==============================================  ===================  ===================
+Item                                            1.0 GHz              1.2 GHz
+==============================================  ===================  ===================
+standard cells                                  41,918               42,570
+RVT, LVT, SLVT before leakage recovery          87.2, 12.8, 0.0%     72.5, 27.4, 0.0%
+RVT, LVT, SLVT after, and with the packet ECO   95.7, 4.3, 0.0%      87.4, 12.6, 0.0%
+==============================================  ===================  ===================
+
+Sign-off
+~~~~~~~~
+
+Run 33 built the packet ECO on the working build's leakage recovery layouts
+and recorded both packet configurations with sign-off's bench, size,
+placement, power, IR, slack, clocks, electrical, exceptions, constrained,
+routing, goals and frozen checks.
+
+The first release run, on commit ce8a4d8, passed sign-off for all six
+configurations, but ``make views-compare`` failed at both grades. The packet
+views' LEF listed the supply pins first, and new wires beside the clock
+network moved port arcs by up to 7.66 ps at 1.2 GHz. The comparison now takes
+each pin's block whole, the ECO routes with the clock network and the port
+paths fenced off, and the packet checks make the field's runs on the packet
+netlists (run 34).
+
+The second release run, ``make -k signoff`` with the release bars in a clean
+checkout of 22d860f, rebuilt both grades to GDS with their leakage recovery
+and packet ECOs. Besides the checks of every release run, it ran the report
+of the new paths on each packet layout, compared each grade's views with
+release 1.3's and compared the two grades' LEFs.
+
+=========================  ============  =============  ======
+Configuration              Verdict       Checks passed  Record
+=========================  ============  =============  ======
+``shimla_me``              SIGNOFF PASS  29             18/18
+``shimla_me-eco``          SIGNOFF PASS  30             18/18
+``shimla_me-packet``       SIGNOFF PASS  30             18/18
+``shimla_me_1200``         SIGNOFF PASS  29             18/18
+``shimla_me_1200-eco``     SIGNOFF PASS  30             18/18
+``shimla_me_1200-packet``  SIGNOFF PASS  30             18/18
+=========================  ============  =============  ======
+
+The base and leakage recovery layouts of both grades equal release 1.3's byte
+for byte. The hand-off views passed their checks. Their LEFs hold every
+statement of release 1.3's (192 pin blocks, and 36 other statements at
+1.0 GHz and 40 at 1.2 GHz), every Liberty port arc lies within 0.5 ps of
+release 1.3's (largest 0.37 ps at 1.0 GHz and 0.40 ps at 1.2 GHz), and the
+two grades' LEFs agree in 190 signal and 2 supply pins.
+
+Every project check passed on the 1.0 GHz grade's three layouts. On the
+1.2 GHz grade's three layouts the clock report read skews within a unit of
+33.5 ps in layer 2, 31.4 ps in the ingress, 31.2 ps in layer 1 and 30.5 ps in
+lane 3 against the plan's 30 ps, while sign-off's clocks check passed, and
+the make target ended with status 2 on that check alone. On the 1.2 GHz
+packet layout the failing clock report stopped the other packet checks. Its
+Vt share, floorplan check, new-path report and gate-level runs were made in
+the same build after the release run, at commit 588ff86, which lets every
+packet check run, and all passed.
+
+``.ci/run``, which runs ``make ci``, passed in a fresh clone of b6ae869 (the
+release commit with documents) in 16 min 4 s at 4 threads, beside the release
+run.
+
+Open items
+~~~~~~~~~~
+
+- The 1.2 GHz grade's clock spreads within four units exceed the plan's
+  30 ps by 0.5 to 3.5 ps on all three of its layouts (``signoff/pending``).
+  Layer 2's cause was found (its window's 576 registers on one driver of 15
+  leaves over 116 um, against lighter branches), but both changes of the
+  tree's plan that aimed at it made the other units worse, and the balance
+  ends with no helping move (run 30). The packet ECO keeps the tree.
+- Sign-off's bench and gate simulation checks make only the runs of
+  ``design.json``, and its coverage and mutant checks count the extra benches
+  only outside a release. At a release the run ``+test=reset_bias`` is made
+  only by ``scripts/lanes_check.sh`` on the RTL, and the seven runs of
+  ``stripe_last`` only by ``make packet-gatesim`` on the packet netlists, in
+  the four-state simulator rather than sign-off's. The field's runs were not
+  made at 4 or 5 lanes, because ``scripts/lanes_check.sh`` was not run on the
+  patched copy.
+- Three mutants survive (run 25), and the verification plan (Known
+  weaknesses) explains why no cycle-level run at the ports can see them.
+- The comparisons of the netlists with the RTL hold ``scan_en`` at 0 and leave
+  the scan outputs out. The scan path is covered by the scan shift check.
+- Sign-off's frozen check calls a cell swapped from SLVT to RVT or LVT
+  removed, and fails every flop after it, although the swap changes only the
+  cell's master and the check's own figures count no cell removed (run 27).
+  The leakage recovery therefore leaves SLVT cells as they are. Neither grade
+  needs it, since the 1.0 GHz grade closes with no SLVT cell and the 1.2 GHz
+  grade with one.
+- The assertions ``masked_when_exhausted`` and ``credit_returned_once`` of the
+  sequencer, the egress's three and layer 2's ``queue_overflow`` use the same
+  reset condition as the three that now wait for the sampled reset. They
+  stayed quiet after a one-cycle power-on reset only because their
+  antecedents were unknown at that edge, and were not changed.
+- At 1.2 GHz the new scan hop out of the field's flop keeps +17.0 ps of hold
+  in the shift mode, and the shift gate's enable +23.9 ps of setup (+24.1 ps
+  before the ECO, design review P-R23).
+- The packet configurations' record was made on the working build, whose
+  1.0 GHz leakage recovery layout differs a little from the release's (run
+  32). The release run matched every recorded figure.
+- The views' timing inside an SoC was not run.
+
+Release 1.3
+-----------
+
+================  ==============================================================
+Tag               ``v1.3``
+Built from        commit e65ba93
+Release run       run 32 (``runs/32-release.rst``), rows ``32-release`` to
+                  ``32-release-1200-eco``
+Record            run 32's record runs on the working build, written at commit
+                  e65ba93
+Configurations    ``shimla_me``, ``shimla_me-eco``, ``shimla_me_1200`` and
+                  ``shimla_me_1200-eco``
+Signed off        the 1.0 GHz grade
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.3 adds the 1.2 GHz grade, ``shimla_me_1200``, built from the same
+RTL, outline, pin order, memories, modes and flow at 0.833 ns at SS (design
+plan, Speed grade 1.2 GHz). ``make signoff`` signs off both grades side by
+side and then compares their LEFs (``make lef-compare``). The release also
+changes the block for both grades:
+
+- The egress has a skid register between its queue and the port register, so
+  that ``flow_tready`` only picks the next value of 37 output flops (run 31,
+  design review 1.2-R19 and 1.2-R21).
+- The reference banks' write-data multiplexers see the half select only in a
+  write. The select toggled in every cycle along the whole strip, and the
+  change took the window buffer from 1.28 to 0.47 mW at 1.2 GHz (run 29).
+- The south weight memory has a grid of its own and the core's M5 stripes
+  stand every 2.7 um, which took the 1.2 GHz grade's drop from 1.05% to
+  0.86% (run 28, design review 1.2-R18).
+- Setup repair sizes and buffers without a change of threshold voltage at
+  both grades, since the repair of a few cells at a time made no move once
+  its worst ends were clock gate enables behind long wires (run 26). The
+  grades close with no SLVT cell and with one (design review 1.2-R20).
+- The tree's balance keeps a BUFx4 off any clock net of more than 17
+  registers, and runs until no move helps (runs 26 and 30).
+- The case ``reset_bias`` checks the reset value of layer 1's bias register,
+  as an extra bench of the sign-off configuration (design review R37).
+
+Sign-off
+~~~~~~~~
+
+Each grade's block and leakage recovery ECO were first recorded from the
+working build with sign-off's bench, size, placement, power, IR, slack,
+clocks, electrical, exceptions, constrained, routing and goals checks, and
+frozen on the ECOs. Every check that ran passed. The release run,
+``make -k signoff`` with the release bars in a clean checkout of e65ba93,
+rebuilt both grades to GDS with their ECOs.
+
+=========================  ============  =============  ======
+Configuration              Verdict       Checks passed  Record
+=========================  ============  =============  ======
+``shimla_me``              SIGNOFF PASS  29             18/18
+``shimla_me-eco``          SIGNOFF PASS  30             18/18
+``shimla_me_1200``         SIGNOFF PASS  29             18/18
+``shimla_me_1200-eco``     SIGNOFF PASS  30             18/18
+=========================  ============  =============  ======
+
+The hand-off views of both grades passed the views check and views timing,
+and ``make lef-compare`` found 190 signal and 2 supply pins in agreement. The
+project's own checks passed on both 1.0 GHz layouts. On both 1.2 GHz layouts
+all passed but the clock report, which read skews within a unit of 33.5,
+31.4, 31.2 and 30.5 ps against the plan's 30 ps, so the make target ended
+with status 2. The release's 1.2 GHz layout equals the record build byte for
+byte. Its 1.0 GHz layout differs a little from the record build, whose stages
+had been kept by ``make -o``, and matched every recorded figure.
+
+``scripts/lanes_check.sh`` ran every testbench run, ``reset_bias`` included,
+at 4, 5 and 6 lanes on the release RTL, and all passed. ``.ci/run`` passed in
+a fresh clone of e65ba93 in 15 min 4 s at 4 threads, beside the release run.
+The 1.2 GHz grade was also built again with the nine spare groups one row
+higher, and agreed with the release within 0.3% in clock buffers and 0.1% in
+clock power (run 32).
+
+Open items
+~~~~~~~~~~
+
+- The 1.2 GHz grade's clock spreads within four units exceed the plan's
+  30 ps by 0.5 to 3.5 ps (``signoff/pending``), after three tries on layer
+  2's spread (run 30).
+- Three mutants survive (run 25).
+- The comparisons of the netlists with the RTL hold ``scan_en`` at 0 and leave
+  the scan outputs out.
+- Sign-off's bench check does not make the run ``+test=reset_bias``, because
+  ``design.json`` already holds twelve runs. Its coverage check counts it, and
+  ``scripts/lanes_check.sh`` runs it at 4, 5 and 6 lanes (design review R37).
+- Sign-off's frozen check calls a cell swapped from SLVT to RVT or LVT
+  removed (run 27), so the leakage recovery leaves SLVT cells as they are.
+- In the four-state simulator a one-cycle reset at power-on fires the
+  assertions ``read_or_write``, ``credits_bounded`` and ``one_access`` at the
+  second edge, because they read registers whose reset has not yet acted. The
+  sign-off bench's resets last five cycles and do not reach it (run 31).
+  Release 1.4 mends it.
+- The record runs were made in the working build, whose stages were kept by
+  hand (``make -o``) while flow scripts changed in ways that do not touch
+  them.
+
+Release 1.2
+-----------
+
+================  ==============================================================
+Tag               ``v1.2``
+Built from        commit 3631af9
+Release run       run 25 (``runs/25-release.rst``), rows ``25-release`` and
+                  ``25-release-eco``
+Record            clean checkouts of 9924228 (block) and a3ec5f1 (ECO), rows
+                  ``25-record`` and ``25-record-eco``
+Configurations    ``shimla_me`` and ``shimla_me-eco``
+Signed off        yes
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.2 is the second power release. It cut the standard-cell power on
+the workload at TT from 17.38 to 16.03 mW on the block and from 17.28 to
+15.91 mW on the handed-off ECO layout, which meets the goal of at most
+16.5 mW. A breakdown of release 1.1's power by unit and class
+(``make power-breakdown``) named the causes (design plan, Power):
+
+- Layer 1 keeps the three products of a channel as one carry-save pair, with
+  no product-sum stage (run 23).
+- Each lane pair's register holds the whole current pixel for a vector,
+  loaded once, instead of a half that changed every cycle (run 23).
+- Layer 2's requantizer is clocked for finished sums only (run 23).
+- The scan chains are stitched by clock gate, which removed most hold buffers
+  on scan hops (run 24).
+- The clock tree is planned below a trunk from the floorplan and built once.
+  It came out within 0.8% in buffers and 0.1% in clock power on a placement
+  with the spare cells moved (run 24).
+- The leakage recovery leaves SLVT cells as they are (commit a3ec5f1).
+
+Sign-off
+~~~~~~~~
+
+The record was first made from 9924228 in two clean clones, one for the
+block and one for the ECO and the views. Every check passed but ``goals``,
+which failed only because the pending rows of the power goal no longer had
+anything under them, and the rows were removed (commit 931f923). The ECO's
+first record run also failed the frozen check, which took each swap of the
+block's 7 SLVT cells for a removed cell. The recovery was changed to leave
+them (commit a3ec5f1), and the ECO's record was made again from that commit.
+
+The release run, ``make -k signoff`` with the release bars in a clean checkout
+of 3631af9, rebuilt both layouts, whose final DEFs equal the record's byte for
+byte. The block gave SIGNOFF PASS with 29 checks passed and the ECO with 30,
+each matching the record in 18 of 18 items. The project's own checks passed
+on both layouts, the hand-off views were built from the ECO's layout and
+passed their checks, and the make target ended with status 0. Nothing stood
+in ``signoff/pending``.
+
+Open items
+~~~~~~~~~~
+
+- Three mutants survive (run 25), the reset value of layer 1's
+  ``product_valid``, the spacing of flush steps and the reset value of the
+  correlation unit's ``pixel_load_q``.
+- The comparisons of the netlists with the RTL hold ``scan_en`` at 0 and leave
+  the scan outputs out.
+- The reset value of layer 1's bias register carries the excess of a vector's
+  product rows, and no testbench run checked it (design review R37).
+- Sign-off's frozen check took the swap of an SLVT cell to RVT or LVT for a
+  removed cell (run 25).
+- Layer 2's clock spread (25.4 ps against 30 ps) was the planned tree's
+  tightest, and on release 1.1's netlist the same tree missed the limit
+  (run 24).
+- Two power measures were not tried, gating the skid buffer's input register
+  and a local copy of the sequencer's phase flag at each bank (run 25).
+
+Release 1.1
+-----------
+
+================  ==============================================================
+Tag               ``v1.1``
+Built from        commit 4381a7e
+Release run       run 22 (``runs/22-release.rst``), in a clean checkout of
+                  cd09147, whose build inputs are those of 4381a7e, rows
+                  ``22-release`` and ``22-release-eco``
+Record            clean checkout of 4381a7e, rows ``22-record`` and
+                  ``22-record-eco``
+Configurations    ``shimla_me`` and ``shimla_me-eco``
+Signed off        no
+================  ==============================================================
+
+Between the build commit and the tag, the reasons given in the pending list
+changed beside the documents and run records.
+
+Changes
+~~~~~~~
+
+Release 1.1 is the first power release. It cut the standard-cell power on the
+workload at TT from 19.52 to 17.38 mW on the block (design plan, Power, and
+runs 18 to 22):
+
+- A channel pair's products are reduced to one carry-save pair, and the lane
+  pair's current register serves as the lanes' current operand.
+- Rounding, shift and saturation of a lane take one stage, and the lanes'
+  products are built from radix-4 digit rows.
+- The clock tree's leaves are built at the slew aim with the fewest buffers
+  (793 to 527 buffers), and setup repair changes only failing paths, which
+  leaves no SLVT cell.
+- The flops fell from 10,023 to 8,804.
+
+The release also times ``scan_en`` in the shift mode (design review R22),
+hands off a timing model for each mode and corner (design review R21),
+proves every register's next state of the netlist equal to the RTL (design
+review R23), and carries 243 spare cells in nine groups (design review R24).
+
+Sign-off
+~~~~~~~~
+
+The record run, ``make signoff`` with ``--record`` in a clean checkout of
+4381a7e, passed every check but the power goal, which stands open in
+``signoff/pending``. The block read SIGNOFF OPEN with 27 checks passed and
+``cell_power_mw`` at 17.385 mW (at most 16.5). The make target stops after the
+block's sign-off, so the ECO and the views ran as ``make -k eco-signoff views``
+in the same checkout. The ECO read SIGNOFF OPEN with 28 checks passed and
+17.279 mW, and the views passed their checks.
+
+The release run, ``make -k signoff`` with the release bars in a clean checkout
+of cd09147, rebuilt the same layouts and matched the record in 18 of 18
+items. Under the release bars the open goal counts as a failure, so both
+verdicts read SIGNOFF FAIL, with 28 and 29 checks passed. The views passed
+their checks, and the project's own checks passed on both layouts in both
+runs.
+
+Open items
+~~~~~~~~~~
+
+- The power goal of at most 16.5 mW, with 17.38 mW on the block and 17.28 mW
+  on the ECO's layout (``signoff/pending``). The clock tree had been picked
+  among builds whose power differed by 0.4 to 0.8 mW (design plan, Power).
+- Three mutants survive (run 22).
+- The comparisons of the netlists with the RTL hold ``scan_en`` at 0 and leave
+  the scan outputs out.
+
+Release 1.0
+-----------
+
+================  ==============================================================
+Tag               ``v1.0``
+Built from        commit a2c3cbb
+Release run       run 17 (``runs/17-release.rst``), rows ``17-release`` and
+                  ``17-release-eco``
+Record            clean checkout of 6de6301, whose build inputs equal those of
+                  a2c3cbb, rows ``17-record`` and ``17-record-eco``
+Configurations    ``shimla_me`` and ``shimla_me-eco``
+Signed off        yes
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.0 is the first release, the block at 6 lanes with ten memories at
+1.0 GHz, its leakage recovery ECO and the hand-off views. It is the first
+release under the limits of the RTL freeze:
+
+- The outline is frozen in ``flow/shimla_me.outline`` (312.12 um by
+  78.03 um), from which the floorplan reads the die, the core, the memories'
+  places and every pin's place. The floorplan check and the views check hold
+  the layout and the LEF to it.
+- Decap is placed after the hold repair on the global routes and before
+  detailed routing (28,876 cells, 63.7 pF), and the final netlists leave it
+  out, as they leave out fill and taps.
+
+Sign-off
+~~~~~~~~
+
+The first clean checkout, of 6c45de1, failed in two ways. Sign-off refused to
+run with ``--release`` and ``--record`` together, and the scan shift and
+four-state checks failed, because the final netlist named the decap cells,
+which have no simulation model. The record was then written in runs of its
+own on 6de6301.
+
+The release run, ``make signoff`` in a clean checkout of a2c3cbb, rebuilt the
+block from its RTL to GDS. The block gave SIGNOFF PASS with 29 checks passed
+and the ECO with 30, each matching the record in all 17 items. The project's
+own checks passed on both layouts, and the hand-off views passed the views
+check and views timing. ``make ci`` passed in a fresh clone of 68a7837, whose
+build inputs are those of a2c3cbb, in 6.5 minutes.
+``scripts/lanes_check.sh`` ran the twelve testbench runs at 4, 5 and 6 lanes
+on the RTL of a2c3cbb, and all 36 passed.
+
+Open items
+~~~~~~~~~~
+
+- Three mutants survive (run 17), and the verification plan (Known
+  weaknesses) explains why no cycle-level run at the ports can see them.
+- Sign-off's rtl check settled 402 of 30,852 compare points by 20,000 random
+  cycles rather than by proof (run 14, design review R23).
+- The Liberty models held the functional mode only, so the SoC could not time
+  the scan shift mode with them (design review R21).
