@@ -184,15 +184,17 @@ SIGNOFF_ARGS ?= --release
 # sign-off's own jobs, apart from the flow's threads, which the builds' results depend on
 SIGNOFF_JOBS ?= $(THREADS)
 
-# the grades side by side, each with its flow at THREADS and its log in build: the block, the leakage
-# recovery ECO on its routed database, the packet ECO on that, and the hand-off views of the packet
-# layout against release 1.3's of the leakage recovery layout
-signoff: packet-copy
+# the grades and the derivative side by side, each with its flow at THREADS and its log in build: for
+# a grade the block, the leakage recovery ECO on its routed database, the packet ECO on that, and the
+# hand-off views of the packet layout against those of the leakage recovery layout; for the derivative
+# the block, its leakage recovery ECO and the views of that
+signoff: packet-copy lanes4-copy
 	status=0; jobs=""; for level in $(LEVELS); do \
 	  $(MAKE) -k LEVEL=$$level signoff-grade > build/signoff_$$level.log 2>&1 & jobs="$$jobs $$!"; \
 	done; \
+	$(MAKE) -k LEVEL=$(LANES4_LEVEL) signoff-lanes4 > build/signoff_$(LANES4_LEVEL).log 2>&1 & jobs="$$jobs $$!"; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	for level in $(LEVELS); do grep -E "^(SIGNOFF|make.*Error|lef equal|liberty compare)" build/signoff_$$level.log; done; \
+	for level in $(LEVELS) $(LANES4_LEVEL); do grep -E "^(SIGNOFF|make.*Error|lef equal|liberty compare)" build/signoff_$$level.log; done; \
 	$(MAKE) lef-compare || status=1; exit $$status
 
 signoff-grade: signoff-base eco-signoff packet-signoff views views-compare

@@ -3,7 +3,7 @@ LANES4_LEVEL := shimla_me_4lane
 LANES4_COPY := build/lanes4
 BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lanes4-copy lanes4-cases outline-derive signoff-lanes4
+.PHONY: lanes4-copy outline-derive signoff-lanes4
 
 lanes4-copy: $(LANES4_COPY)/design.json
 
@@ -25,6 +25,9 @@ LANES := 4
 RTL_FILES := $(addprefix $(LANES4_COPY)/,$(BASE_RTL_FILES))
 OUTLINE := flow/$(LEVEL).outline
 
+# the derivative has no packet ECO, so its leakage recovery layout is the one handed off
+VIEWS_SOURCE := build/$(LEVEL)_eco
+
 $(RESULTS)/synth.sum: $(LANES4_COPY)/design.json
 
 # the outline, derived once from the first synthesis by the plan's method and then frozen
@@ -36,3 +39,6 @@ outline-derive: $(RESULTS)/1_synth.v
 	  OUTLINE_SOURCE="scripts/outline_derive.tcl on the first synthesis of commit $(OUTLINE_COMMIT)" \
 	  $(OPEN_PNR) scripts/outline_write.tcl > $(LOGS)/outline_write.log 2>&1 || (tail -20 $(LOGS)/outline_write.log; exit 1)
 endif
+
+# the derivative's sign-off: the block, the leakage recovery ECO on its routed database and its hand-off views
+signoff-lanes4: signoff-base eco-signoff views

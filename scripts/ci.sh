@@ -42,6 +42,13 @@ step packet_cases make packet-cases-check
 step packet_function signoff run signoff/shimla_me_packet.toml --only lock,design,bench -j "$threads" --out build/signoff/shimla_me_packet_function
 step packet_grade_lock signoff run signoff/shimla_me_1200_packet.toml --only lock,design -j "$threads" --out build/signoff/shimla_me_1200_packet_lock
 
+# the four-lane derivative: its copy, limits, design and the locked bench on its 4-lane cases, and its
+# own synthesis, floorplan and placement with the early sign-off
+step lanes4_copy make lanes4-copy
+step lanes4_function signoff run signoff/shimla_me_4lane.toml --only lock,design,bench -j "$threads" --out build/signoff/shimla_me_4lane_function
+step lanes4_flow make LEVEL=shimla_me_4lane ci-flow
+step lanes4_early make LEVEL=shimla_me_4lane early
+
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
