@@ -144,15 +144,18 @@ module shimla_egress
 
   // checks
 
+  // every check also needs the sampled reset high, because disable iff already reads a one-cycle
+  // reset high again at the edge where it acts, while the registers are still unknown
+
   // the sequencer's credits keep every output within the queue, skid and port registers
   queue_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    push && count == COUNT_BITS'(ENTRIES) |-> pop);
+    reset_n === 1'b1 && push && count == COUNT_BITS'(ENTRIES) |-> pop);
 
   skid_behind_port: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    skid_valid |-> flow_tvalid);
+    reset_n === 1'b1 && skid_valid |-> flow_tvalid);
 
   // the reset sampled with the stall keeps a one-cycle reset, which clears flow_tvalid, out of the check
   port_held: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    reset_n && flow_tvalid && !flow_tready |=> flow_tvalid && $stable({flow_tdata, flow_tuser, flow_tlast}));
+    reset_n === 1'b1 && flow_tvalid && !flow_tready |=> flow_tvalid && $stable({flow_tdata, flow_tuser, flow_tlast}));
 
 endmodule

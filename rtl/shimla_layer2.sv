@@ -173,7 +173,7 @@ module shimla_layer2 (
   end
 
   queue_overflow: assert property (@(posedge clk) disable iff (!reset_n)
-    queue_push && queue_count == 3'(QUEUE_DEPTH) |-> queue_pop);
+    reset_n === 1'b1 && queue_push && queue_count == 3'(QUEUE_DEPTH) |-> queue_pop);
 
   // row slots of the line buffer
   // row y sits in slot y mod 3, so the write of a new row never lands on a row that is still to be read

@@ -525,11 +525,11 @@ module shimla_sequencer
   // checks
 
   // disable iff reads the current reset, which a one-cycle reset has already raised again at the edge
-  // where it acts, while the registers sampled at that edge are still unknown. a check with no antecedent
-  // that is unknown there too therefore also needs the sampled reset high.
+  // where it acts, while the registers sampled at that edge are still unknown. every check therefore
+  // also needs the sampled reset high.
   for (genvar i = 0; i < LANES; i++) begin : g_check
     masked_when_exhausted: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      (word_slot.valid && !word_slot.flush) |-> (word_mask[i] == (word_slot.group < class_length[lane_class(3'(i), word_slot.phase)])));
+      reset_n === 1'b1 && word_slot.valid && !word_slot.flush |-> (word_mask[i] == (word_slot.group < class_length[lane_class(3'(i), word_slot.phase)])));
 
     read_or_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       reset_n === 1'b1 |-> !(issue_read[i] && word_slot.write[i]));
@@ -539,6 +539,6 @@ module shimla_sequencer
     reset_n === 1'b1 |-> outstanding <= 3'(OUT_DEPTH));
 
   credit_returned_once: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    out_taken |-> outstanding != 3'd0);
+    reset_n === 1'b1 && out_taken |-> outstanding != 3'd0);
 
 endmodule
