@@ -5,37 +5,54 @@ cd "$(dirname "$0")/.."
 jobs=${JOBS:-2}
 failed=0
 
-# bench runs, and the runs of the same testbench that the sign-off configuration adds
-mapfile -t runs < <(python3 - <<'END'
+# the design to run: the RTL, or a copy with its own rtl, tests and design.json (such as the packet
+# ECO's build/packet), and the sign-off configuration whose extra bench runs are added
+copy=${LANES_COPY:-.}
+config=${LANES_CONFIG:-signoff/block.toml}
+if [ ! -f "$copy/design.json" ] || [ ! -d "$copy/rtl" ] || [ ! -d "$copy/tests/cases" ] || [ ! -f "$config" ]; then
+  echo "lanes_check: $copy/design.json, $copy/rtl, $copy/tests/cases or $config not found"
+  exit 1
+fi
+results=build/lanes
+[ "$copy" != "." ] && results=build/lanes_$(basename "$copy")
+
+# bench runs, and the runs of the same testbench that the sign-off configuration and its includes add
+mapfile -t runs < <(python3 - "$copy/design.json" "$config" <<'END'
 import json
+import sys
 import tomllib
 
-bench = json.load(open("design.json"))["bench"]
+bench = json.load(open(sys.argv[1]))["bench"]
 runs = list(bench["plusargs"])
-with open("signoff/block.toml", "rb") as handle:
-    for extra in tomllib.load(handle).get("extra_bench", []):
+pending = [sys.argv[2]]
+while pending:
+    with open(pending.pop(0), "rb") as handle:
+        config = tomllib.load(handle)
+    include = config.get("include", [])
+    pending += [include] if isinstance(include, str) else include
+    for extra in config.get("extra_bench", []):
         if extra["top"] == bench["top"]:
             runs += extra["plusargs"]
 print("\n".join(runs))
 END
 )
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "lanes_check: no bench runs in design.json"
+  echo "lanes_check: no bench runs in $copy/design.json"
   exit 1
 fi
 
 lane_counts=${*:-4 5 6}
 
 for lanes in $lane_counts; do
-  work=build/lanes/$lanes
+  work=$results/$lanes
   expected_cycles=$(( 2 * ((81 + lanes - 1) / lanes) ))
   rm -rf "$work"
   mkdir -p "$work"
-  cp -r rtl "$work/rtl"
+  cp -r "$copy/rtl" "$work/rtl"
 
   # cases, with the expected output of this lane count where it differs
   mkdir -p "$work/tests"
-  cp -r tests/cases "$work/tests/cases"
+  cp -r "$copy/tests/cases" "$work/tests/cases"
   for other in "$work"/tests/cases/*/expect.lanes$lanes.hex; do
     [ -e "$other" ] && cp "$other" "$(dirname "$other")/expect.hex"
   done
