@@ -34,7 +34,7 @@ export SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
 .PHONY: synth floorplan place cts route final ci-flow equivalence early clean-flow ci signoff signoff-grade signoff-base lef-compare project-checks \
-  clock-report vt-share scan-check four-state-check floorplan-check density-report decap-report layout-image power-breakdown FORCE
+  clock-report vt-share scan-check four-state-check floorplan-check density-report decap-report layout-image power-breakdown lanes-check FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone only when the content of its inputs changes
@@ -218,6 +218,10 @@ equivalence: $(RESULTS)/3_place.def
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out build/signoff/$(LEVEL)_early
+
+# every testbench run, the extra bench's included, at 4, 5 and 6 lanes
+lanes-check:
+	JOBS=$(THREADS) scripts/lanes_check.sh
 
 # the checks of every landing
 ci:

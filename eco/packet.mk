@@ -6,7 +6,8 @@ PACKET_LOGS := $(PACKET_RESULTS)/logs
 PACKET_SCRATCH := build/$(LEVEL)_packet_scratch
 PACKET_RTL := $(addprefix $(PACKET_COPY)/,$(RTL_FILES))
 
-.PHONY: packet-copy packet-cases-check packet-synth packet packet-checks packet-signoff vt-share-packet floorplan-check-packet packet-report packet-gatesim
+.PHONY: packet-copy packet-cases-check packet-synth packet packet-checks packet-signoff vt-share-packet floorplan-check-packet packet-report packet-gatesim \
+  packet-lanes-check
 
 packet-copy: $(PACKET_COPY)/design.json
 
@@ -22,6 +23,10 @@ $(PACKET_COPY)/design.json: eco/packet.patch eco/packet_design.py design.json $(
 packet-cases-check: $(PACKET_COPY)/design.json
 	python3 -m unittest discover -s $(PACKET_COPY)/model
 	python3 $(PACKET_COPY)/model/make_cases.py --check
+
+# the patched copy's runs at 4, 5 and 6 lanes, the field's among them
+packet-lanes-check: $(PACKET_COPY)/design.json
+	LANES_COPY=$(PACKET_COPY) LANES_CONFIG=signoff/$(LEVEL)_packet.toml JOBS=$(THREADS) scripts/lanes_check.sh
 
 # these rules would clash with the flow's where RESULTS is the ECO's own folder
 ifneq ($(RESULTS),$(PACKET_RESULTS))
