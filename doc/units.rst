@@ -191,7 +191,8 @@ cleared, and their bits are not used again before they are written.
 Assertions in ``shimla_egress`` check that a push into a full queue comes with a
 pop (``queue_overflow``), that the skid register holds a vector only while the
 port register does (``skid_behind_port``), and that an offered vector holds
-until it is taken (``port_held``).
+until it is taken (``port_held``). Each is judged only at edges where the
+egress's sampled reset is high.
 
 Configuration
 -------------

@@ -84,6 +84,17 @@ ECO):
   in the four-state simulator; both grades' synthesized netlists are
   unchanged.
 
+After release 1.4 the other six assertions wait for the unit's sampled reset
+too: `masked_when_exhausted` and `credit_returned_once` of the sequencer,
+`queue_overflow`, `skid_behind_port` and `port_held` of the egress, and
+`queue_overflow` of layer 2. They had stayed quiet after a one-cycle power-on
+reset only because their antecedents were unknown at that edge. Both grades'
+synthesized netlists, and the patched copy's at 1.0 GHz, are byte for byte
+those of release 1.4. Each of the six was seen to fire on a one-line fault in
+a copy of the RTL. For `port_held` the testbench's own check of a waiting
+vector stops the run half a cycle earlier, so the assertion was seen only in a
+copy of the testbench with that check turned into a message.
+
 The packet layouts keep release 1.3's cells: 95.7% of the 1.0 GHz grade's
 41,918 standard cells are RVT, 4.3% LVT and 0.0% SLVT (87.2%, 12.8% and 0.0%
 before leakage recovery), and 87.4% of the 1.2 GHz grade's 42,570 cells are
@@ -200,11 +211,6 @@ Known weaknesses:
   The leakage recovery therefore leaves SLVT cells as they are. Neither grade
   needs it, since the 1.0 GHz grade closes with no SLVT cell and the 1.2 GHz
   grade with one.
-- The assertions `masked_when_exhausted` and `credit_returned_once` of the
-  sequencer, the egress's three and layer 2's `queue_overflow` use the same
-  reset condition as the three that now wait for the sampled reset. They
-  stayed quiet after a one-cycle power-on reset only because their
-  antecedents were unknown at that edge, and were not changed.
 - At 1.2 GHz the new scan hop out of the field's flop keeps +17.0 ps of hold
   in the shift mode, and the shift gate's enable +23.9 ps of setup (+24.1 ps
   before the ECO, design review P-R23).
