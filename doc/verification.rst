@@ -290,7 +290,14 @@ given as arguments, and requires a workload figure of at most 42, 34 and 28
 cycles per vector. Where an order outside the legal one makes the result
 depend on the lane count, or where the case holds a throughput limit, the case
 also holds a file such as ``expect.lanes4.hex``, and the script uses it in
-place of ``expect.hex``.
+place of ``expect.hex``. ``make lanes-check`` runs it on the RTL.
+``make packet-lanes-check`` runs it on the packet ECO's patched copy
+(``build/packet``, with the copy's RTL and cases), adding the runs of
+``signoff/shimla_me_packet.toml`` and of the files it includes, so the field's
+seven runs and ``reset_bias`` are made at 4, 5 and 6 lanes as well. The
+field's cases hold only ``expect.hex``, because the patched model predicts
+the same vectors for them at 4 and 5 lanes and none of them holds a throughput
+limit.
 
 Known weaknesses
 ----------------
@@ -298,7 +305,8 @@ Known weaknesses
 Sign-off's bench check makes only the runs of ``design.json``, so the run
 ``+test=reset_bias`` is not among its items. The command's help names the
 extra bench only for the coverage and mutant checks, and not at a release, so
-at a release the run is made only by ``scripts/lanes_check.sh``, on the RTL.
+at a release the run is made only by ``scripts/lanes_check.sh``, on the RTL
+and on the patched copy.
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level

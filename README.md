@@ -199,7 +199,8 @@ Known weaknesses:
   only outside a release. At a release the run `+test=reset_bias` is made only
   by `scripts/lanes_check.sh` on the RTL, and the seven runs of `stripe_last`
   only by `make packet-gatesim` on the packet netlists, in the four-state
-  simulator rather than sign-off's. The field's runs were not made at 4 or 5
+  simulator rather than sign-off's. Outside the release run,
+  `make packet-lanes-check` makes both on the patched copy at 4, 5 and 6
   lanes.
 - Three mutants survive (run 25), and the verification plan (Known
   weaknesses) explains why no cycle-level run at the ports can see them.
@@ -257,7 +258,7 @@ versions and which tool runs each step.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage of the flow each, redone only when its inputs change |
 | `make views` | the hand-off views from the packet ECO's layout, with their checks |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
-| `scripts/lanes_check.sh` | runs every testbench run at 4, 5 and 6 lanes |
+| `make lanes-check`, `make packet-lanes-check` | every testbench run at 4, 5 and 6 lanes (`scripts/lanes_check.sh`), on the RTL, or on the patched copy with the field's runs added |
 
 `build/` holds every result. A clean checkout rebuilds everything from its
 committed files.
