@@ -100,7 +100,7 @@ Python 3.11. Results go to `build/`, and `LEVEL=shimla_me_1200` selects the
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage each, redone when its inputs change |
 | `make packet`, `make views` | the packet ECO and its hand-off views |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
-| `scripts/lanes_check.sh` | every testbench run at 4, 5 and 6 lanes |
+| `make lanes-check`, `make packet-lanes-check` | every testbench run at 4, 5 and 6 lanes (`scripts/lanes_check.sh`), on the RTL, or on the patched copy with the field's runs added |
 
 ## Tools
 
