@@ -81,7 +81,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 
 # clock tree, planned below a trunk that the tree builder adds
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
-	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl,period=$(CLOCK_PERIOD))
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl,period=$(CLOCK_PERIOD)$(if $(CLOCK_SETTINGS), $(CLOCK_SETTINGS)))
 
 $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)

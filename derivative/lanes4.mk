@@ -28,6 +28,15 @@ OUTLINE := flow/$(LEVEL).outline
 # the derivative has no packet ECO, so its leakage recovery layout is the one handed off
 VIEWS_SOURCE := build/$(LEVEL)_eco
 
+# the clock tree's balance may also resize the drivers above the leaves, and leaves of up to 6 fF
+# (8 registers) get a BUFx4, since layer 2's small gates' leaves came early against its large gates'
+export CLOCK_BALANCE_UPPER := 1
+export CLOCK_LIGHT_LOAD := 6.0
+CLOCK_SETTINGS := upper=$(CLOCK_BALANCE_UPPER) light=$(CLOCK_LIGHT_LOAD)
+
+# the die area goal stands in the derivative's configuration until its locked limits take the outline
+VIEWS_AREA_GOAL := signoff/$(LEVEL).toml
+
 $(RESULTS)/synth.sum: $(LANES4_COPY)/design.json
 
 # the outline, derived once from the first synthesis by the plan's method and then frozen

@@ -1,6 +1,9 @@
 # registers that a BUFx4 drives within the leaves' slew (12 fF at 0.7 fF each)
 set ::balance_light_loads 17
 
+# moves on the drivers above the leaves, which only the four-lane derivative's tree uses
+set ::balance_upper 0
+
 # the clock plan's units: each lane and each bank counts as one, the rest by top-level instance, and
 # each group of spare flops as one of its own, since the groups lie far apart along the strip
 proc clock_unit {name} {
@@ -222,6 +225,18 @@ proc candidate_moves {net early} {
     foreach master $sizes {
       if {$master ne [[$driver getMaster] getName]} {
         lappend moves [list move_swap $driver $master]
+      }
+    }
+  }
+
+  # the driver one level up, whose size sets the delay of every leaf of a large gate's branch
+  if {$::balance_upper && [is_clock_buffer $driver]} {
+    set upper [clock_driver [[$driver findITerm A] getNet]]
+    if {[is_clock_buffer $upper]} {
+      foreach master [lrange $sizes 1 end] {
+        if {$master ne [[$upper getMaster] getName]} {
+          lappend moves [list move_swap $upper $master]
+        }
       }
     }
   }

@@ -3,6 +3,9 @@
 set leaf_load 28.0
 set leaf_span 35.0
 set light_load 12.0
+if {[info exists ::env(CLOCK_LIGHT_LOAD)]} {
+  set light_load $::env(CLOCK_LIGHT_LOAD)
+}
 set flop_load 0.70
 set tap_load 58.0
 set tap_span 80.0

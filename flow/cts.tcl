@@ -99,6 +99,9 @@ set ::balance_port_goal 20.0
 set ::balance_ceiling 420.0
 set ::balance_parasitics -placement
 set ::balance_index 0
+if {[info exists ::env(CLOCK_BALANCE_UPPER)]} {
+  set ::balance_upper $::env(CLOCK_BALANCE_UPPER)
+}
 set ::memory_index -1
 collect_sinks
 foreach {pin original} $memory_clocks {

@@ -6,6 +6,7 @@ VIEW_MODES := func shift
 # the packet ECO's layout is the one handed off; VIEWS_SOURCE=build/LEVEL_eco gives release 1.3's views
 # of the leakage recovery layout, and VIEWS_SOURCE=build/LEVEL the base's
 VIEWS_SOURCE ?= build/$(LEVEL)_packet
+VIEWS_AREA_GOAL ?= signoff/$(LEVEL).limits.toml
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v .pins _func.sdc _shift.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) \
@@ -14,7 +15,8 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef .v .pins _func.sdc _shift.
 .PHONY: views views-reference views-compare liberty-compare
 
 views: $(VIEW_FILES)
-	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(LEVEL).limits.toml $(LEVEL)
+	python3 scripts/views_check.py $(VIEWS) $(VIEWS_SOURCE)/6_final.def $(VIEWS_SOURCE)/6_final.gds $(OUTLINE) signoff/$(LEVEL).limits.toml $(LEVEL) \
+	  $(VIEWS_AREA_GOAL)
 	python3 scripts/views_timing.py $(VIEWS) signoff/$(LEVEL).limits.toml $(LEVEL) > $(VIEWS_WORK)/views_timing.log; status=$$?; cat $(VIEWS_WORK)/views_timing.log; exit $$status
 
 $(VIEWS_WORK):

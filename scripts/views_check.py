@@ -8,6 +8,8 @@ import tomllib
 # the module is shimla_me in both speed grades, and the files are named after the grade
 design = "shimla_me"
 views, source_def, source_gds, outline_path, limits_path, level = sys.argv[1:7]
+# the die area goal stands in the locked limits, or in the configuration until the limits take it
+goals_path = sys.argv[7] if len(sys.argv) > 7 else limits_path
 
 # nominal process, temperature and voltage of the kit's corners
 corners = {"SS": (100.0, 0.63), "TT": (25.0, 0.70), "FF": (0.0, 0.77)}
@@ -102,10 +104,10 @@ for line in open(outline_path):
 width, height = float(size.group(1)), float(size.group(2))
 if "die" not in outline or abs(width - outline["die"][0]) > 1e-3 or abs(height - outline["die"][1]) > 1e-3:
     fail("LEF size %.3f x %.3f differs from the frozen outline %s" % (width, height, outline.get("die")))
-with open(limits_path, "rb") as file:
+with open(goals_path, "rb") as file:
     goals = [goal for goal in tomllib.load(file).get("goal", []) if goal.get("figure") == "die_area_um2"]
 if not goals:
-    fail("%s sets no goal on die_area_um2" % limits_path)
+    fail("%s sets no goal on die_area_um2" % goals_path)
 for goal in goals:
     if not goal.get("min", 0) <= width * height <= goal.get("max", float("inf")):
         fail("LEF area %.1f um2 lies outside the limits' %s to %s" % (width * height, goal.get("min"), goal.get("max")))
