@@ -526,3 +526,59 @@ grade's review, because 1.2-R21 is taken by the egress review.
        no cell added, removed, moved or resized, clock tree, pins and base
        layers unchanged; ``make views-compare`` passed at both grades,
        largest port-arc difference 0.37 and 0.40 ps (run 34)
+
+Four-lane derivative
+--------------------
+
+The plan of the four-lane derivative was reviewed once with the requirements
+and the release 1.4 design, apart from the work on the derivative, for
+failures in operation, at limits and mode changes, and against the budgets.
+The review also worked the throughput (classes of 21, 20, 20 and 20
+displacements, so 42 cycles a vector), the bank writes, the weight reads,
+layer 2's row end, the pins on the shorter edges, the memory area and the
+outline estimate, and found no failure there. Items D-R26 and D-R27 are its
+findings. Their numbers follow those of the packet review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D-R26
+     - The power estimate did not support the 11.0 mW goal. Scaling the
+       lanes by their count and the layers by 28/42 gives 10.1 to 10.8 mW,
+       not the 10.6 mW stated. Layer 1's eight 24-bit accumulators are busy
+       40.5 of 42 cycles, the same share as at 6 lanes, the ingress skid
+       buffer is an ungated port register, and the clock trunk runs every
+       cycle, so none of them scales. Counted that way the estimate is about
+       10.8 to 11.5 mW.
+     - serious
+     - The estimate is corrected and the goal of 11.0 mW kept, because the
+       SoC budgets the block's energy a frame (462 pJ a vector, as the
+       1.0 GHz grade's 16.5 mW at 28 cycles). The margin comes from clock
+       gates that follow the vector rate, in the derivative's own patch,
+       starting from the first 4-lane gate-level breakdown (``make
+       power-breakdown``). A goal set from that measurement was not taken,
+       because a goal read off the design holds nothing (design plan,
+       Four-lane derivative).
+     - sign-off's power check on the derivative and ``make power-breakdown``
+       before and after each change (runs 35 and 36). The first layout read
+       11.293 mW against 11.0 mW, a miss, with layer 1 at 3.157 mW and the
+       lanes at 1.332 to 1.369 mW each (run 35). The changes of the
+       derivative's patch are open (run 36).
+   * - D-R27
+     - The plan's bound of an M8 pitch of at most 36 um lands a second strap
+       of each rail on the 67 um strip only for offsets up to 31 um, and a
+       single strap for offsets between 31 and 36 um.
+     - minor
+     - The derivative is analysed at the grades' SoC condition, an M8 pitch
+       of at most 18 um at its worst offset, which lands at least three
+       straps of each rail, and the integration notes state it for the
+       derivative (integration notes, Four-lane derivative).
+     - sign-off's ir check on the derivative's final layout with the landing
+       points of that condition as sources (runs 35 and 38): 0.749% on the
+       first layout (run 35); run 38 open
