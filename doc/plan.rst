@@ -31,7 +31,8 @@ Lanes    Cycles per vector    Memories        Frame time at 1 GHz
 6        28                   10              3.63 ms
 =======  ===================  ==============  ===================
 
-The block is built with 6 lanes (Sizing, below).
+The block is built with 6 lanes (Sizing, below), and the four-lane derivative
+with 4 (Four-lane derivative).
 
 The frame time counts vectors only. Each stripe adds a priming and flush
 overhead, which the workload run measures (``FIGURE stripe_overhead_cycles``)
@@ -741,6 +742,296 @@ scan hop out of the flop, hold in shift            +43.8 ps             +17.0 ps
 shift gate enable, setup before the ECO            +32.0 ps             +24.1 ps
 shift gate enable, setup after the ECO             +32.0 ps             +23.9 ps
 =================================================  ===================  ===================
+
+Four-lane derivative
+--------------------
+
+Release 1.5 adds a derivative of the block for a second SoC, a lower-cost TV
+processor with the same 60-to-120 Hz conversion and the same two instances.
+That SoC needs only the requirements' throughput of one vector per 42 cycles,
+so the derivative is built at the planned size, with 4 lanes and the seven
+memories of the requirements, in a shorter strip of its own. A frame then
+takes 5.44 ms at 1 GHz (Frame and throughput), within the 8.33 ms that each
+instance has.
+
+The derivative is the level ``shimla_me_4lane`` (``make
+LEVEL=shimla_me_4lane``). Its top module and cell keep the name ``shimla_me``,
+because the locked testbench instantiates that module. It closes at 1.0 GHz at
+SS with the 1.0 GHz grade's constraints, modes, uncertainty, OCV, port
+budgets, scan and clock gating rules. It is a new mask set, so it takes the
+packet ECO's RTL with the rest, and ``stripe_last`` is ordinary synthesized
+logic there. The two grades stay as in release 1.4. Their RTL,
+scripts, sign-off configurations and layouts are unchanged, and the
+derivative's copy, outline, flow settings and configurations stand beside
+them.
+
+=====================================  ===============================  =================================
+Item                                   ``shimla_me`` (release 1.4)      ``shimla_me_4lane``
+=====================================  ===============================  =================================
+lanes                                  6                                4
+cycles per vector                      28                               42
+memories                               10, 5,999 um2                    7, 4,233.5 um2
+RTL                                    frozen RTL, packet field in      a copy: the frozen RTL with the
+                                       spare cells                      packet patch and its own
+standard cells                         41,918 at closure                about 33,000, estimated
+die                                    312.12 um x 78.03 um             267.84 um x 66.96 um
+memories' allowance in the IR check    34 mW                            24 mW
+standard-cell power on the workload    at most 16.5 mW                  at most 11.0 mW
+spare cells                            243 in 9 groups                  189 in 7 groups
+sign-off configurations                ``signoff/shimla_me.toml``,      ``signoff/shimla_me_4lane.toml``,
+                                       ``shimla_me_eco.toml`` and the   ``shimla_me_4lane_eco.toml``
+                                       packet configuration
+=====================================  ===============================  =================================
+
+Copy and patch
+~~~~~~~~~~~~~~
+
+``make lanes4-copy`` (``derivative/lanes4.mk``) builds the derivative's copy
+in ``build/lanes4/``. It copies the RTL, the model and the cases, applies
+``eco/packet.patch`` and then ``derivative/lanes4.patch``, and fails unless
+the copy's ``LANES`` is 4. The derivative's patch sets ``LANES`` to 4 and
+carries the changes that the derivative alone needs, each with its reason,
+such as its own clock gates for power (Power goal, below). No such change goes
+into ``rtl/``, because the released grades' RTL and layouts must stay as they
+are.
+
+Where a locked case holds 4-lane expected outputs (``expect.lanes4.hex`` of
+``workload`` and ``order_illegal``), the copy's case takes them as its
+``expect.hex``. ``derivative/design.py`` writes the copy's design
+description, which names the copy's RTL and model and each case by a path into
+the copy, so the locked testbench runs on them unchanged (verification plan,
+Four-lane derivative). With ``LEVEL=shimla_me_4lane`` the flow synthesizes
+the copy's RTL with ``LANES`` of 4 and reads ``flow/shimla_me_4lane.outline``.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis of the copy (run 35) counted 28,893 cells, 7,329 of them
+flops, before scan and layout. The plan's counts are those of the Sizing
+table above.
+
+=======================================  ========  ========  ========
+Unit                                     Planned   Cells     Flops
+=======================================  ========  ========  ========
+correlation lanes (``u_corr``, 4 lanes)  19,000    8,806     1,330
+layer 1                                  10,500    7,608     1,321
+layer 2                                  7,500     7,160     2,658
+ingress                                            2,633     1,301
+sequencer                                          1,157     277
+window buffer (``u_refbuf``)                       907       297
+egress                                             432       144
+top level                                          190       1
+ingress, sequencer, buffer, egress, top  13,000    5,319     2,020
+total                                    50,000    28,893    7,329
+=======================================  ========  ========  ========
+
+The estimate for the derivative is about 33,000 cells at closure, the
+1.0 GHz grade's count scaled by the first syntheses at 4 and 6 lanes (28,806
+and 37,005 cells, runs 02 and 04). The derivative's locked limits allow at
+most 66,000 cells. The first layout's count stands in the table of figures
+below.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+``scripts/outline_derive.tcl`` (``make outline-derive``) derived the outline
+once, from the first synthesis (run 35), by the method of the grades' outline
+(Floorplan). Every flop counts at the area of its scan twin, the core is inset
+by four rows on each side, and a 4:1 die is sized so that cells and memories
+fill 54% of the core. The script then places the memories and sizes the runs
+of rows between them, and ``scripts/outline_write.tcl`` wrote the result into
+``flow/shimla_me_4lane.outline``.
+
+=========================================  ===============================
+Item (run 35)                              Value
+=========================================  ===============================
+standard cells, flops as scan flops        5,099 um2
+memories, five 256 x 64, two 128 x 64      4,234 um2
+die                                        267.84 um x 66.96 um
+                                           (17,934.6 um2)
+core                                       1.08 to 266.76 um by 1.08 to
+                                           65.88 um
+density of the runs of rows                42%
+utilization at the floorplan               54.6%
+=========================================  ===============================
+
+From west to east the strip follows the grades' floorplan at 4 lanes. Banks 0
+and 1 face each other across lanes 0 and 1, the two weight memories stand back
+to back with bank 1 and face layer 1, and banks 2 and 3 face each other across
+lanes 2 and 3, so layer 1 has two lanes on each side. Every memory stands
+upright on the south edge of the core (y = 1.104 um), and MY turns a memory's
+pins to the east. Each run of rows is as wide as its units' cells need at one
+density across the strip, counting the rows above the memories beside it, and
+at 4 lanes that density is 42%.
+
+================================================================  ==============  ===========
+Item, west to east                                                x, um           Orientation
+================================================================  ==============  ===========
+rows for the west pins, counted with layer 2                      1.1 to 19.4
+line buffer                                                       19.44           MY
+rows of layer 2 and the egress                                    36.2 to 68.8
+bank 0                                                            68.85           MY
+rows of lanes 0 and 1                                             85.6 to 103.9
+bank 1                                                            103.95          R0
+weights 0 and 1, stacked at y = 1.104 and 23.760 um               120.744         MY
+rows of the ingress, sequencer, configuration and layer 1         137.5 to 214.5
+bank 2                                                            214.542         MY
+rows of lanes 2 and 3                                             231.3 to 249.6
+bank 3, flush with the core's east edge                           250.02          R0
+================================================================  ==============  ===========
+
+The pins keep the SoC's order (``flow/shimla_me.pins``) and the grades' sides.
+The feature pins stand on the north edge on M5 from x = 137.8 to 214.2 um,
+over the middle rows. The flow pins stand on the south edge on M5 from
+x = 2.0 to 67.9 um, under the west rows and layer 2. Clock, reset and scan
+stand on the west edge on M4 at mid-height, from y = 29.6 to 37.4 um, with
+``clk`` at 33.468 um.
+
+The SoC reserves the derivative's strip, so its outline is now fixed. It
+stands in ``flow/shimla_me_4lane.outline``, which the floorplan and the
+floorplan check read, and in the derivative's sign-off configurations as a
+goal on ``die_area_um2`` of 17,934 to 17,935 um2, which also holds its views.
+The locked limits take the outline after release 1.5.
+
+Seven memories
+~~~~~~~~~~~~~~
+
+==============  ================  ========  =====  ===================
+Instances       Macro             Words     Count  Use
+==============  ================  ========  =====  ===================
+bank 0 to 3     fakeram_256x64    256 x 64  4      reference window
+weight 0 and 1  fakeram7_128x64   128 x 64  2      layer-1 weights
+line            fakeram_256x64    256 x 64  1      layer-2 line buffer
+==============  ================  ========  =====  ===================
+
+The seven memories cover 4,233.5 um2. At 4 lanes two weight memories deliver
+the 81 weight words of a vector in 41 cycles, within the vector's 42, so the
+derivative holds the seven memories of the requirements and needs no third
+weight memory. The IR analysis counts 4 mW for each 256 x 64 and 2 mW for each
+128 x 64 memory, 24 mW in all, as the derivative's locked limits state.
+
+Clock tree settings
+~~~~~~~~~~~~~~~~~~~
+
+The tree follows the 1.0 GHz grade's plan on the shorter strip (Clocks and
+budgets, Clock tree sizes). The root is on the west edge with a trunk along
+the centre line, insertion is at most 450 ps at SS, skew within a unit at
+most 30 ps, and the port registers lie within 30 ps of the mean arrival. At
+least 90% of the flops stand behind a gate.
+
+On the first layout layer 2 spread over more than 30 ps, because the leaves of
+its small gates came early against those of its large gates. Two settings of
+the derivative alone, in ``derivative/lanes4.mk``, aim at that.
+``CLOCK_BALANCE_UPPER`` lets the greedy pass also resize the drivers one level
+above the leaves. ``CLOCK_LIGHT_LOAD`` gives a BUFx4 only to leaves of up to
+6 fF (8 registers), against 12 fF at the grades. In the tries of run 37 layer
+2's spread went from 36.7 ps to 33.0 ps and then to 31.1 ps, which is still
+over the plan's 30 ps. The grades' flow reads neither setting, so the grades'
+layouts rebuild as in release 1.4.
+
+Power goal
+~~~~~~~~~~
+
+The goal is at most 11.0 mW of standard-cell power on the workload at TT
+(``power_mw - macro_power_mw``, a goal in the derivative's locked limits). It
+is the 1.0 GHz grade's goal at the same energy a vector, 16.5 mW over 28 ns or
+462 pJ. The goal stands because the SoC budgets the block's energy a frame,
+and the derivative does the same vectors a frame as the 1.0 GHz grade.
+
+Each lane still does the same work a cycle, so the lanes' power falls with
+their count. The work done once a vector (layer 1's products, layer 2, the
+window buffer's writes) spreads over 42 cycles instead of 28, but the
+registers that are clocked in nearly every cycle do not scale. Layer 1's eight
+24-bit accumulators are busy 40.5 of 42 cycles, as they are 27 of 28 at 6
+lanes, the ingress skid buffer is an ungated port register, and the clock
+trunk runs every cycle. Counted that way, release 1.2's breakdown (lanes
+1.28 mW each, layer 1 4.07 mW, layer 2 1.37 mW, window buffer 1.08 mW, ingress
+and sequencer 0.97 mW) gives about 10.8 to 11.5 mW, so scaling alone does not
+meet the goal (design review, D-R26).
+
+The margin is to come from the registers that follow the vector rate. Clock
+gates on layer 1's product and weight registers, on layer 2 and on the window
+buffer close in the cycles in which no new data arrives, and the trunk is
+shorter. These changes go into the derivative's own patch. They start from the
+first 4-lane gate-level breakdown by unit (``make power-breakdown``, in the
+table of figures below), and each is judged by sign-off's power check and the
+breakdown before and after it (runs 35 and 36).
+
+IR condition
+~~~~~~~~~~~~
+
+The grid follows the grades' (Power grid and IR drop) on the shorter strip,
+with the M7 straps every 5.4 um as the power pins, and the block's limit is 1%
+per rail from those pins. The analysis feeds the block at the grades' SoC
+condition, an M8 pitch of at most 18 um for each rail at its worst offset,
+which lands at least three straps of each rail on the 67 um strip. The
+earlier bound of 36 um would land a single strap for offsets between 31 and
+36 um (design review, D-R27). The analysis counts the memories' allowance of
+24 mW, and sign-off's ir check judges the final layout (runs 35 and 38).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The derivative follows the grades' Vt plan. Synthesis maps to RVT and LVT, SLVT
+stays under 20% of the cells at closure, and the leakage recovery ECO swaps
+cells toward RVT until RVT is at least 35% of the cells, with setup still met
+at SS and hold at FF. Leakage at TT, 25 C is reported before and after.
+
+Spares
+~~~~~~
+
+The derivative carries its own spare cells, by the grades' rule (Spare cells,
+below). Each unit's rows hold one group of the same 27 cells, so the groups
+are ``layer2``, ``lane0`` to ``lane3``, ``layer1`` and ``control``, 189 cells
+in 7 groups.
+
+Figures of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the first layout (run 35, commit 939760e,
+built with ``THREADS=8``). Its power, clock spreads and final slacks change
+with the work of runs 36 and 37, and release 1.5's release run (run 38) has
+not been made yet.
+
+==================================================  =====================================
+Item (first layout, run 35)                         Value
+==================================================  =====================================
+standard cells placed (sign-off placement)          32,993
+utilization placed                                  55.6%
+scan chains                                         917 flops in one, 916 in seven
+floorplan check                                     PASS
+worst setup slack at placement                      +12.1 ps
+setup slack at SS by sign-off                       +53.6 ps
+hold slack at FF by sign-off                        +9.9 ps
+router violations, DRC violations judged            0, 0
+static IR drop, M8 pitch of 18 um                   0.749% (5.24 mV), limit 1%
+clock insertion at SS, 7,350 sinks                  256.2 to 304.2 ps
+port registers against the mean of 289.9 ps         -23.3 to +6.6 ps
+flops behind a clock gate                           94.5% (6,924 of 7,329)
+spread within layer 2                               36.7 ps, plan 30 ps
+distance of any cell to a spare group               at most 41.8 um along the strip
+Vt shares at closure                                RVT 89.5%, LVT 10.5%, SLVT 0.0%
+Vt shares after recovery                            RVT 96.3%, LVT 3.7%, SLVT 0.0%
+leakage at TT, 25 C, standard cells                 7.7 uW before, 6.2 uW after recovery
+leakage at TT, 25 C, memories                       902.3 uW, estimate
+standard-cell power on the workload at TT           11.293 mW, goal 11.0 mW, missed
+power of lanes 0 to 3                               1.360, 1.369, 1.346, 1.332 mW
+power of the lane pairs                             0.021 mW
+power of the window buffer                          0.259 mW
+power of layer 1                                    3.157 mW
+power of layer 2                                    1.029 mW
+power of the ingress and sequencer                  0.707 mW
+power of the egress                                 0.108 mW
+power of the spare cells                            0.019 mW
+power of the clock trunk                            0.584 mW
+power by class                                      flops 4.352 mW, clock 1.829 mW,
+                                                    buffers 0.660 mW, logic 4.452 mW
+memories' Liberty power on the workload             19.85 mW, estimate
+sign-off's ``power_mw``, with the 24 mW allowance   55.147 mW
+==================================================  =====================================
+
+The memories' Liberty power and leakage are estimates, because the kit ships
+only typical views of them (Memories).
 
 Spare cells
 -----------
