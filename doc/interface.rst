@@ -7,6 +7,12 @@ seen at the ports: the beat formats, the configuration map, the arithmetic, the
 order in which results are produced and the behaviour under reset. The block
 has one clock (``clk``), one synchronous reset (``rst_n``) and no register bus.
 
+The two speed grades have 6 lanes. The four-lane derivative
+(``shimla_me_4lane``) has the same ports, fields and rules. It differs in its
+throughput (Legal order and throughput) and, because the window's banks follow
+the lane count, in the results of a stream outside the legal order
+(Arithmetic).
+
 Ports
 -----
 
@@ -153,7 +159,8 @@ pixel ``R(x + 4 + dx, y + 4 + dy)``, which is what location
 ``W(x + 4 + dx, y + 4 + dy)`` holds when the vector is computed.
 
 Window locations. The window holds ten rows of 40 pixels in ``N`` banks, where
-``N`` is the lane count (6 in this block). Pixel ``(c, k)`` lies in bank
+``N`` is the lane count (6 in the speed grades, 4 in the derivative). Pixel
+``(c, k)`` lies in bank
 ``(c + s k) mod N`` at the word pair ``(k mod 10) 2 ceil(40 / N) + 2 floor(c / N)``,
 with the row skew ``s`` of 1 for 4 or 5 lanes and 3 for 6. Within the legal
 order (below) a vector reads only locations that hold the pixel it asks for.
@@ -164,7 +171,9 @@ left or right of it. The same holds for the locations that a short reference
 row leaves as they were. At 4 lanes column 20 of row 10 reads location
 ``W(20, 10)``, bank 2 and word pair 10, which row 0 wrote as its column 22.
 Results outside the legal order are therefore defined by location, not by
-column, and the reference model keeps the window the same way.
+column, and the reference model keeps the window the same way. A stream
+outside the legal order can therefore give other results on the derivative
+than on the speed grades.
 
 Cost::
 
@@ -243,7 +252,8 @@ Configuration beats may stand anywhere. The order that sustains the full rate
 sends reference rows 0 to 8 first, then for each current row ``y`` and each ``x``
 the current pixel ``(x, y)`` followed by the pixels ``c`` of reference row ``y + 9``
 with ``floor(4c / 5) = x``. At ``N`` lanes the block then starts one vector every
-``2 ceil(81 / N)`` cycles (42 at ``N = 4``) while the flow stream is ready.
+``2 ceil(81 / N)`` cycles while the flow stream is ready. That is 28 cycles
+a vector for the speed grades and 42 for the four-lane derivative.
 
 Flow stream
 -----------
@@ -268,8 +278,10 @@ vector that belongs to a beat after the configuration beat that writes it, so
 written before that pixel. ``flow_tuser``, ``flow_tdata`` and the order of the
 vectors do not depend on the field.
 
-The field exists in the layouts built with the packet ECO. The design of
-release 1.3 ignores bit 24, which gives the packets of ``stripe_last`` = 0.
+The field exists in the layouts built with the packet ECO, and in the
+four-lane derivative, where it is ordinary logic with the same behaviour. The
+design of release 1.3 ignores bit 24, which gives the packets of
+``stripe_last`` = 0.
 
 ``flow_tvalid``, ``flow_tdata``, ``flow_tuser`` and ``flow_tlast`` come from
 registers and do not depend on ``flow_tready`` in the same cycle. At an edge at
