@@ -9,6 +9,8 @@ figure comes from run 32 in ``runs/`` (release 1.3) unless another run is
 named, and the views behind them are those that ``make views`` built in that
 run from the layout of each grade's leakage recovery ECO. Release 1.4 hands off
 each grade's packet ECO, a metal-only change of that layout (Packet ECO).
+Release 1.5 adds a four-lane derivative in a strip of its own (Four-lane
+derivative), whose figures name their runs.
 
 Speed grades
 ------------
@@ -16,7 +18,8 @@ Speed grades
 The macro comes in two speed grades, built from the same RTL, outline, pin
 order, memories and flow. Their LEFs agree in outline, signal pins and supply
 pins (``make lef-compare``), so either grade fits the same slot, and the
-SoC picks the grade by the clock of its flow path.
+SoC picks the grade by the clock of its flow path. The four-lane derivative
+does not fit this slot (Four-lane derivative).
 
 ==================  ====================  ==================  ===========================
 Grade               SoC clock             Period at SS        Views
@@ -84,50 +87,117 @@ Target                   What it does
 Each target acts on the grade that ``LEVEL`` names (``make packet
 LEVEL=shimla_me_1200``).
 
+Four-lane derivative
+--------------------
+
+Release 1.5 adds a four-lane derivative, ``shimla_me_4lane``, for a SoC that
+needs one vector per 42 cycles (design plan, Four-lane derivative). It closes
+at 1.0 GHz at SS and has the 1.0 GHz grade's ports, pin order, stream
+behaviour, modes, port budgets, scan and reset, and ``stripe_last`` behaves
+as with the packet ECO (interface specification, Flow stream). It is not a
+third grade of the same slot. Its strip is shorter and its pins stand at
+other places, so the SoC reserves the derivative's own strip from its outline,
+``flow/shimla_me_4lane.outline``, and places and connects it from its own
+views.
+
+=======================================  ===============================  ================================
+Item                                     Speed grades                     Four-lane derivative
+=======================================  ===============================  ================================
+cycles per vector                        28                               42
+outline                                  312.12 um x 78.03 um             267.84 um x 66.96 um
+                                                                          (17,934.6 um2), 4:1
+feature pins, north, M5                  x = 124.5 to 206.5 um            x = 137.8 to 214.2 um
+flow pins, south, M5                     x = 1.8 to 54.8 um               x = 2.0 to 67.9 um
+clock, reset and scan, west, M4          y = 35.1 to 42.9 um              y = 29.6 to 37.4 um
+SoC's M8 pitch over the macro            at most 18 um a rail             the same, at least three straps
+                                                                          of each rail on the strip
+memories' allowance in the IR analysis   34.0 mW at 1.0 GHz               24 mW
+views                                    ``build/views/shimla_me`` and    ``build/views/shimla_me_4lane``
+                                         ``build/views/shimla_me_1200``
+layout behind the views                  the packet ECO's                 the leakage recovery ECO's
+=======================================  ===============================  ================================
+
+The pins keep the order of ``flow/shimla_me.pins`` and the grades' edges,
+layers and sizes, spread along the shorter strip. The feature pins stand over
+the middle of the strip, above the ingress and layer 1, the flow pins under
+layer 2 at the west end, and the west pins at mid-height, with ``clk`` at
+y = 33.468 um. The views check holds the derivative's LEF to its outline file
+and to the die area of 17,934 to 17,935 um2 that its sign-off configurations
+set.
+
+The macro's own grid is held to 1% per rail from its M7 pins, fed only where
+the SoC's M8 straps cross them, as at the grades (Power). The SoC's M8 pitch
+over the derivative must be at most 18 um for each rail, and the analysis
+takes the worst offset of that pitch. On the 67 um strip every offset then
+lands at least three straps of each rail, where a pitch of 36 um would land a
+single one for some offsets (design review, D-R27). The IR analysis counts
+4 mW for each of the five 256 x 64 memories and 2 mW for each of the two
+128 x 64 memories, 24 mW in all.
+
+The derivative has no packet ECO, so its leakage recovery layout
+(``build/shimla_me_4lane_eco/``) is the one handed off. ``make
+LEVEL=shimla_me_4lane views`` writes its views into
+``build/views/shimla_me_4lane/``, the same set as the grades' (Views). They
+are the GDS, the LEF, the netlist, the pin order, the SDC of both modes, the
+SPEF at SS, TT and FF, and the Liberty models of ``func`` and ``shift`` at SS,
+TT and FF. The files carry the level's name (``shimla_me_4lane.lef`` and so
+on). The views check and the views timing passed on them, with the LEF at
+267.84 um x 66.96 um and its 190 signal pins held to the outline.
+The cell in them is named ``shimla_me``, as at the grades, because the locked
+testbench instantiates that module, so a SoC uses the derivative's views in
+place of a grade's and never beside them.
+
 Data sheet
 ----------
 
-=======================================  ===========================  =============================  ==========================
-Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   Source, runs 32 and 34
-=======================================  ===========================  =============================  ==========================
-outline                                  312.12 um x 78.03 um         the same                       views check, LEF against
-                                         (24,354.7 um2), 4:1, long                                   ``flow/shimla_me.outline``
-                                         edges north and south
-pins                                     feature stream north (M5),   the same                       views check, LEF compare
-                                         flow stream south (M5),
-                                         clock, reset and scan west
+The four-lane derivative's column gives the figures of its first layout (run
+35). Its power, clock and slack figures change with release 1.5's release run
+(run 38), which has not been made yet, and the cells marked run 38 wait on
+it. Its LEF is held to ``flow/shimla_me_4lane.outline``, and its M7 straps
+are those whose crossings its sign-off configurations list as feed points.
+
+=======================================  ===========================  =============================  ================================  ==========================
+Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   4 lanes (``shimla_me_4lane``),    Source, runs 32 and 34
+                                                                                                     first layout, run 35
+=======================================  ===========================  =============================  ================================  ==========================
+outline                                  312.12 um x 78.03 um         the same                       267.84 um x 66.96 um              views check, LEF against
+                                         (24,354.7 um2), 4:1, long                                   (17,934.6 um2), 4:1, long         ``flow/shimla_me.outline``
+                                         edges north and south                                       edges north and south
+pins                                     feature stream north (M5),   the same                       the same edges and layers, at     views check, LEF compare
+                                         flow stream south (M5),                                     other places (Four-lane
+                                         clock, reset and scan west                                  derivative)
                                          (M4)
-supply pins                              VDD and VSS straps on M7,    the same                       LEF compare
-                                         0.544 um wide, 5.4 um
+supply pins                              VDD and VSS straps on M7,    the same                       VDD and VSS straps on M7,         LEF compare
+                                         0.544 um wide, 5.4 um                                       5.4 um pitch
                                          pitch, full height
-M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                       sign-off ir
-static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          sign-off ir
-clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  Liberty model
-clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  Liberty model
-clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  Liberty model
-standard cells                           41,918                       42,570                         Vt share report
-Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          Vt share report
-                                         SLVT 0.0%                    SLVT 0.0%
-Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,          Vt share report
-                                         SLVT 0.0%                    SLVT 0.0%
-leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        Vt share report
-                                         after recovery               after recovery
-leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         decap report, estimate
+M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                       at most 18 um a rail              sign-off ir
+static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          0.749% (limit 1% a rail)          sign-off ir
+clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  run 38                            Liberty model
+clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  run 38                            Liberty model
+clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  run 38                            Liberty model
+standard cells                           41,918                       42,570                         32,993                            Vt share report
+Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          RVT 89.5%, LVT 10.5%,             Vt share report
+                                         SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
+Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,          RVT 96.3%, LVT 3.7%,              Vt share report
+                                         SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
+leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        7.7 uW before, 6.2 uW after       Vt share report
+                                         after recovery               after recovery                 recovery
+leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         run 38                            decap report, estimate
                                          67.0 pF)                     66.3 pF)
-leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       Vt share report, estimate
-standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      sign-off power, ``power_mw``
-                                         after recovery, 15.51 mW     after recovery, 18.94 mW       less ``macro_power_mw``
-                                         with the packet ECO          with the packet ECO
-memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          sign-off power, Liberty
-                                                                                                     model, estimate
-memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      limits, for the IR
-                                         memory)                      memory)                        analysis only
-spare cells                              243 in 9 groups, 28.3 um2    the same                       ``flow/spares.tcl``
-spare cells used by the packet ECO       12 of 243, all RVT           the same                       ``eco/packet.tcl``, run 34
-nets routed again by the packet ECO      24                           the same                       sign-off frozen, run 34
-port arcs against release 1.3            within 0.37 ps               within 0.40 ps                 ``make views-compare``,
-                                                                                                     run 34
-=======================================  ===========================  =============================  ==========================
+leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       902.3 uW                          Vt share report, estimate
+standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      11.293 mW before recovery         sign-off power, ``power_mw``
+                                         after recovery, 15.51 mW     after recovery, 18.94 mW       against 11.0 mW, after            less ``macro_power_mw``
+                                         with the packet ECO          with the packet ECO            recovery run 38
+memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          19.85 mW, 2.84 mW each            sign-off power, Liberty
+                                                                                                                                       model, estimate
+memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      24.0 mW (4 and 2 mW a             limits, for the IR
+                                         memory)                      memory)                        memory)                           analysis only
+spare cells                              243 in 9 groups, 28.3 um2    the same                       189 in 7 groups                   ``flow/spares.tcl``
+spare cells used by the packet ECO       12 of 243, all RVT           the same                       no packet ECO                     ``eco/packet.tcl``, run 34
+nets routed again by the packet ECO      24                           the same                       no packet ECO                     sign-off frozen, run 34
+port arcs against release 1.3            within 0.37 ps               within 0.40 ps                 no earlier release                ``make views-compare``,
+                                                                                                                                       run 34
+=======================================  ===========================  =============================  ================================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
 to the registers, at a clock transition of 20 ps. The power of the macro on
