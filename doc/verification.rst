@@ -299,6 +299,80 @@ field's cases hold only ``expect.hex``, because the patched model predicts
 the same vectors for them at 4 and 5 lanes and none of them holds a throughput
 limit.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``shimla_me_4lane``) is verified on its own copy of
+the design (design plan, Four-lane derivative). ``make lanes4-copy`` builds
+the copy in ``build/lanes4/`` from the frozen RTL, ``eco/packet.patch`` and
+``derivative/lanes4.patch``, with the model and the cases. Where a locked case
+holds 4-lane expected outputs, which ``workload`` and ``order_illegal`` do in
+``expect.lanes4.hex``, the copy's case takes them as its ``expect.hex``.
+``derivative/design.py`` writes the copy's design description. It names the
+copy's RTL and model, and each run names its case by a path into the copy
+(``+test=../../build/lanes4/tests/cases/NAME``), so the locked testbench reads
+the copy's cases unchanged.
+
+Both of the derivative's sign-off configurations add the run ``reset_bias``
+and the seven runs of the ``stripe_last`` field as an extra bench, on the
+copy's cases. Sign-off's bench check does not make them, and its coverage and
+mutant checks count them only outside a release. In the derivative
+``stripe_last`` is ordinary synthesized logic, so the field's runs hold its function in the RTL
+and sign-off's rtl and equiv checks hold the netlists to that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Check
+     - Runs and design
+     - Where it is made
+   * - sign-off's bench check
+     - the twelve runs of the copy's design description on the copy's RTL,
+       12 of 12 passing, with the workload at 42.00 cycles per vector against
+       the limit of 42 (run 35)
+     - ``make signoff``, and the CI step ``lanes4_function`` with the lock
+       and design checks
+   * - sign-off's gatesim check
+     - the same twelve runs on the derivative's synthesized netlist and on
+       the netlist of its layout, in each configuration (the block and the
+       leakage recovery ECO)
+     - ``make signoff``
+   * - sign-off's coverage and mutant checks
+     - the twelve runs on the copy's RTL, and outside a release the extra
+       bench as well
+     - ``make signoff`` at a release, a sign-off run without ``--release``
+       for the extra bench
+   * - ``make packet-lanes-check``
+     - every run of the packet ECO's copy, the extra bench's included, at 4,
+       5 and 6 lanes, all passing, with the workload at 42.00, 34.00 and
+       28.00 cycles per vector
+     - its own target, outside sign-off and CI
+
+The lane check runs on the packet ECO's copy (``build/packet``), which is the
+derivative's copy without ``derivative/lanes4.patch``. It holds the shared RTL
+at 4 lanes, and a change that only the derivative's patch carries is held by
+the runs on the derivative's own copy above.
+
+``make signoff`` takes the derivative through the same steps as a grade,
+without the packet ECO. Sign-off runs on the block
+(``signoff/shimla_me_4lane.toml``), and the project's own checks then run on
+its layout (clock report, Vt shares, scan check, four-state check, floorplan
+check and decap report). The leakage recovery ECO is held to the Vt targets
+before and after, signed off with ``signoff/shimla_me_4lane_eco.toml``, whose
+frozen check holds the ports, pins, pin order, outline, placement, logic and
+clock tree to the block's layout, and the project's checks run on that layout
+as well (clock report, scan check, four-state check and decap report). The
+views are then built from the leakage recovery layout and checked (views
+check and views timing). The floorplan check passed on the first layout
+(run 35).
+
+``make ci`` adds four steps for the derivative. ``lanes4_copy`` builds the
+copy, ``lanes4_function`` runs sign-off's lock, design and bench checks on
+``signoff/shimla_me_4lane.toml``, ``lanes4_flow`` runs the placed design's
+checks and the floorplan check, and ``lanes4_early`` runs the early sign-off
+on the derivative's placement.
+
 Known weaknesses
 ----------------
 
@@ -307,6 +381,14 @@ Sign-off's bench check makes only the runs of ``design.json``, so the run
 extra bench only for the coverage and mutant checks, and not at a release, so
 at a release the run is made only by ``scripts/lanes_check.sh``, on the RTL
 and on the patched copy.
+
+For the four-lane derivative nothing at a release makes the extra bench on
+its own copy. Sign-off's bench check does not make it, its coverage and mutant
+checks count it only outside a release, and ``make packet-lanes-check`` makes
+it on the packet ECO's copy, which lacks ``derivative/lanes4.patch``. Nor are
+the field's runs made on any netlist of the derivative, because ``make
+packet-gatesim`` needs a packet layout, which the derivative does not have, so the field's logic
+in the derivative's netlists is held by sign-off's rtl and equiv checks alone.
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level
