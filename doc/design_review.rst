@@ -580,5 +580,5 @@ findings. Their numbers follow those of the packet review's.
        straps of each rail, and the integration notes state it for the
        derivative (integration notes, Four-lane derivative).
      - sign-off's ir check on the derivative's final layout with the landing
-       points of that condition as sources (runs 35 and 38): 0.749% on the
-       first layout (run 35); run 38 open
+       points of that condition as sources (runs 35 and 38). The first
+       layout dropped 0.749% (run 35), and run 38 is open.

@@ -771,7 +771,7 @@ Item                                   ``shimla_me`` (release 1.4)      ``shimla
 lanes                                  6                                4
 cycles per vector                      28                               42
 memories                               10, 5,999 um2                    7, 4,233.5 um2
-RTL                                    frozen RTL, packet field in      a copy: the frozen RTL with the
+RTL                                    frozen RTL, packet field in      a copy of the frozen RTL with the
                                        spare cells                      packet patch and its own
 standard cells                         41,918 at closure                about 33,000, estimated
 die                                    312.12 um x 78.03 um             267.84 um x 66.96 um
