@@ -49,5 +49,26 @@ outline-derive: $(RESULTS)/1_synth.v
 	  $(OPEN_PNR) scripts/outline_write.tcl > $(LOGS)/outline_write.log 2>&1 || (tail -20 $(LOGS)/outline_write.log; exit 1)
 endif
 
-# the derivative's sign-off: the block, the leakage recovery ECO on its routed database and its hand-off views
-signoff-lanes4: signoff-base eco-signoff views
+# the derivative's sign-off: the block, the leakage recovery ECO on its routed database, its hand-off
+# views, and its extra runs on the copy and on its netlists
+signoff-lanes4: signoff-base eco-signoff views lanes4-lanes-check lanes4-gatesim
+
+# every bench run, the bias register's reset and the stripe_last field's runs included, on the
+# derivative's copy at 4 lanes, and the field's runs on its synthesized and final netlists in the
+# four-state simulator
+LANES4_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(chr(34) + run + chr(34) for extra in tomllib.load(open("signoff/shimla_me_4lane.toml", "rb")).get("extra_bench", []) for run in extra["plusargs"]))')
+
+.PHONY: lanes4-lanes-check lanes4-gatesim
+
+lanes4-lanes-check: $(LANES4_COPY)/design.json
+	LANES_COPY=$(LANES4_COPY) LANES_CONFIG=signoff/$(LANES4_LEVEL).toml JOBS=$(THREADS) scripts/lanes_check.sh 4
+
+lanes4-gatesim: $(LANES4_COPY)/design.json
+	$(MAKE) LEVEL=$(LANES4_LEVEL) -o build/$(LANES4_LEVEL)/6_final.def build/$(LANES4_LEVEL)/sim/cells_SL.v build/$(LANES4_LEVEL)/sim/cells_L.v
+	status=0; for netlist in build/$(LANES4_LEVEL)/1_synth.v build/$(LANES4_LEVEL)/6_final.v; do for run in $(LANES4_RUNS); do \
+	  $(SIM_CMD) $(addprefix build/$(LANES4_LEVEL)/sim/,cells_R.v cells_L.v cells_SL.v) models/fakeram_256x64.sv \
+	    models/fakeram7_128x64.sv $$netlist tb/shimla_me_tb.sv --top shimla_me_tb $$run > build/$(LANES4_LEVEL)/logs/gatesim.log 2>&1; \
+	  result=$$(grep -E "BENCH (PASS|FAIL)" build/$(LANES4_LEVEL)/logs/gatesim.log | tail -1); \
+	  echo "lanes4 gatesim: $$(basename $$netlist) $$run: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status

@@ -79,6 +79,8 @@ for lanes in $lane_counts; do
 
   # runs
   for run in "${runs[@]}"; do
+    # a run that names its case by a path into a copy reads it from this work folder's cases
+    run=$(echo "$run" | sed -E 's|\+test=[^ ]*/|+test=|')
     name=$(echo "$run" | sed -E 's/^\+//; s/ \+/,/g')
     log="$work/$name.log"
     (cd "$work" && timeout 300 obj/Vshimla_me_tb $run +period_ns=1.0) > "$log" 2>&1
