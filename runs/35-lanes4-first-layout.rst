@@ -86,4 +86,27 @@ which read a spread of 36.7 ps in layer 2 against the plan's 30 ps (run 37).
 The power goal is design review D-R26's, and run 36 takes it up from this
 layout's breakdown. The record row is written by the release run. The IR
 figure rests on the memories' typical-only views and allowances, so it is an
-estimate, and the offset of the M8 straps was not swept at this run.
+estimate.
+
+M8 offset
+---------
+
+Design review D-R27 puts the derivative's feed at an M8 pitch of 18 um at its
+worst offset. Sign-off's ir check ran on this layout with the straps of each
+rail every 18 um from seven offsets, the feed points written by
+``scripts/ir_sources.tcl``:
+
+=====================  ======  ======  ======  ======  ======  ======  ======
+First strap at y (um)  2       5       8       11      14      17      19.06
+=====================  ======  ======  ======  ======  ======  ======  ======
+Straps on the core     4       4       4       4       3       3       3
+VDD drop               0.569%  0.560%  0.567%  0.491%  0.588%  0.591%  0.685%
+VSS drop               0.602%  0.627%  0.614%  0.562%  0.628%  0.652%  0.749%
+=====================  ======  ======  ======  ======  ======  ======  ======
+
+The worst lies where the first strap falls just below the core's south edge,
+which leaves three straps, 18 um of rows below the lowest and 10.8 um above
+the highest. That is the offset of 19.06 um that the grades' analysis uses,
+so the derivative's configuration keeps it. The sweep sampled the offset every
+3 um and did not sweep it finely. The largest drop sits at the weight
+memories, whose allowance is 2 mW each.
