@@ -36,8 +36,10 @@ eco-vt-share: $(ECO_RESULTS)/6_final.def
 	grep "^vt share" $(ECO_LOGS)/vt_share_base.log $(ECO_LOGS)/vt_share.log
 	tclsh eco/vt_targets.tcl $(ECO_LOGS)/vt_share_base.log $(ECO_LOGS)/vt_share.log
 
-# the project's own checks on the ECO's layout and netlist, whose DEF is never rebuilt by the flow's rules
+# the project's own checks on the ECO's layout and netlist, whose DEF is never rebuilt by the flow's rules;
+# -o keeps make from remaking its extraction too, so an extraction older than the DEF goes first
 eco-checks: $(ECO_RESULTS)/6_final.def
+	[ $(ECO_RESULTS)/6_final.spef -nt $(ECO_RESULTS)/6_final.def ] || rm -f $(ECO_RESULTS)/6_final.spef
 	$(MAKE) -k RESULTS=$(ECO_RESULTS) LOGS=$(ECO_LOGS) \
 	  -o $(ECO_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report
 

@@ -64,6 +64,7 @@ packet: packet-synth $(PACKET_RESULTS)/6_final.gds
 
 # the project's own checks on the packet layout
 packet-checks: $(PACKET_RESULTS)/6_final.def
+	[ $(PACKET_RESULTS)/6_final.spef -nt $(PACKET_RESULTS)/6_final.def ] || rm -f $(PACKET_RESULTS)/6_final.spef
 	status=0; $(MAKE) -k RESULTS=$(PACKET_RESULTS) LOGS=$(PACKET_LOGS) \
 	  -o $(PACKET_RESULTS)/6_final.def clock-report scan-check four-state-check decap-report || status=1; \
 	  $(MAKE) -k vt-share-packet floorplan-check-packet packet-report packet-gatesim || status=1; exit $$status

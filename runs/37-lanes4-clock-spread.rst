@@ -66,12 +66,32 @@ was dropped. Try 3's settings stand in ``derivative/lanes4.mk``
 neither, and a rebuild of both grades' base layouts with the changed scripts
 equalled release 1.4's DEFs byte for byte.
 
-With try 3 the earliest register of layer 2 is still
+With try 3 the earliest register of layer 2 was still
 ``u_layer2.shift_local[4]`` on the ungated stand-in, and the latest a window
-register east of the line buffer. The remaining 1.1 ps over the plan comes
-from a structure that the balance cannot change, the single driver of a
-branch that straddles the line buffer, so the row stands in
-``signoff/pending`` with the release run's figure (run 38).
+register east of the line buffer, 1.1 ps over the plan.
+
+Run 36's gating changes then put the shift copies and the loaded flags behind
+gates, so the stand-in of layer 2 lost its early registers. On that RTL the
+flow at 8 threads with try 3's settings read 20.9 ps in layer 2 and passed
+the clock report, and the same RTL without them read 31.2 ps::
+
+    clock report: insertion at SS 277.7 to 322.9 ps over 7351 sinks
+    clock report: unit u_layer2              2659 sinks, skew  20.9 ps, from u_layer2.g_weight_output[0].g_weight_tap[8].word[53]$_DFF_P_ to u_layer2.g_weight_output[0].g_weight_tap[5].word[32]$_DFF_P_
+    clock report: 173 port registers from -19.4 to +4.1 ps about the mean arrival of 306.8 ps
+    clock report: PASS
+
+==============================  ==========================  ==========================
+Layout                          Layer 2, routed             Clock report
+==============================  ==========================  ==========================
+first RTL, grades' settings     36.7 ps                     FAIL
+first RTL, try 3                31.1 ps                     FAIL
+final RTL, grades' settings     31.2 ps                     FAIL
+final RTL, try 3                20.9 ps                     PASS
+==============================  ==========================  ==========================
+
+The settings therefore stay, and no row for the derivative's clock report
+stands in ``signoff/pending``. The release run repeats the report on both of
+the derivative's layouts (run 38).
 
 One wrong reading was made and corrected on the way. A build folder copied
 from run 35 kept run 35's extraction, which make did not remake under
