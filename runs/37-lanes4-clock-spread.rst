@@ -85,13 +85,26 @@ Layout                          Layer 2, routed             Clock report
 ==============================  ==========================  ==========================
 first RTL, grades' settings     36.7 ps                     FAIL
 first RTL, try 3                31.1 ps                     FAIL
-final RTL, grades' settings     31.2 ps                     FAIL
-final RTL, try 3                20.9 ps                     PASS
+run 36's RTL, grades' settings  31.2 ps                     FAIL
+run 36's RTL, try 3             20.9 ps                     PASS
+final RTL, try 3                35.0 ps                     FAIL
+final RTL, try 3, four nets at  36.5 ps                     FAIL
+each end of a unit
 ==============================  ==========================  ==========================
 
-The settings therefore stay, and no row for the derivative's clock report
-stands in ``signoff/pending``. The release run repeats the report on both of
-the derivative's layouts (run 38).
+The final RTL differs from run 36's only in the reset value of the shift
+copies (five registers of five bits), and the spread came back to 35.0 ps.
+The balance stopped early on that layout, at 113.8 ps over the goals in all
+units, with the earliest register
+``u_layer2.sum_bias[10]`` and the latest a window register. A last try let
+the balance take the four earliest and latest nets of each unit instead of
+two, and read 36.5 ps, so it was not kept.
+
+The spread follows the path that the greedy balance takes more than the
+design, and the tries above do not bring it under 30 ps on every layout. The
+derivative keeps try 3's settings, and its clock report stands in
+``signoff/pending`` with the release run's figure. Sign-off's clocks check,
+which holds the port registers and the clock slew, passes on every layout.
 
 One wrong reading was made and corrected on the way. A build folder copied
 from run 35 kept run 35's extraction, which make did not remake under
