@@ -95,3 +95,35 @@ shimla_me_1200-packet,setup_slack_ns,0.015653
 shimla_me_1200-packet,synth_cells,37503
 shimla_me_1200-packet,timed_endpoints,44989
 shimla_me_1200-packet,wire_length_um,308961
+shimla_me_4lane,bench_cycles,19344
+shimla_me_4lane,bench_cycles_per_vector,42
+shimla_me_4lane,bench_stripe_overhead_cycles,1372
+shimla_me_4lane,cell_area_um2,5509.62
+shimla_me_4lane,cell_power_mw,11.0896
+shimla_me_4lane,core_area_um2,17216.1
+shimla_me_4lane,die_area_um2,17934.6
+shimla_me_4lane,excepted_endpoints,0
+shimla_me_4lane,exceptions,1
+shimla_me_4lane,hold_slack_ns,0.010496
+shimla_me_4lane,period_ns,1
+shimla_me_4lane,power_mw,54.9511
+shimla_me_4lane,setup_slack_ns,0.045524
+shimla_me_4lane,synth_cells,28960
+shimla_me_4lane,timed_endpoints,38085
+shimla_me_4lane,wire_length_um,228738
+shimla_me_4lane-eco,bench_cycles,19344
+shimla_me_4lane-eco,bench_cycles_per_vector,42
+shimla_me_4lane-eco,bench_stripe_overhead_cycles,1372
+shimla_me_4lane-eco,cell_area_um2,5509.62
+shimla_me_4lane-eco,cell_power_mw,10.9877
+shimla_me_4lane-eco,core_area_um2,17216.1
+shimla_me_4lane-eco,die_area_um2,17934.6
+shimla_me_4lane-eco,excepted_endpoints,0
+shimla_me_4lane-eco,exceptions,1
+shimla_me_4lane-eco,hold_slack_ns,0.010496
+shimla_me_4lane-eco,period_ns,1
+shimla_me_4lane-eco,power_mw,54.8492
+shimla_me_4lane-eco,setup_slack_ns,0.02514
+shimla_me_4lane-eco,synth_cells,28960
+shimla_me_4lane-eco,timed_endpoints,38085
+shimla_me_4lane-eco,wire_length_um,228738
