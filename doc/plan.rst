@@ -773,7 +773,7 @@ cycles per vector                      28                               42
 memories                               10, 5,999 um2                    7, 4,233.5 um2
 RTL                                    frozen RTL, packet field in      a copy of the frozen RTL with the
                                        spare cells                      packet patch and its own
-standard cells                         41,918 at closure                about 33,000, estimated
+standard cells                         41,918 at closure                33,021 at closure (run 38)
 die                                    312.12 um x 78.03 um             267.84 um x 66.96 um
 memories' allowance in the IR check    34 mW                            24 mW
 standard-cell power on the workload    at most 16.5 mW                  at most 11.0 mW
@@ -790,10 +790,27 @@ Copy and patch
 in ``build/lanes4/``. It copies the RTL, the model and the cases, applies
 ``eco/packet.patch`` and then ``derivative/lanes4.patch``, and fails unless
 the copy's ``LANES`` is 4. The derivative's patch sets ``LANES`` to 4 and
-carries the changes that the derivative alone needs, each with its reason,
-such as its own clock gates for power (Power goal, below). No such change goes
-into ``rtl/``, because the released grades' RTL and layouts must stay as they
-are.
+carries the changes that the derivative alone needs, each with its reason. No
+such change goes into ``rtl/``, because the released grades' RTL and layouts
+must stay as they are. The final patch holds four changes besides ``LANES``.
+The first three are clock gates for power (Power goal, below, and run 36):
+
+- The shift copies in the four lanes and in layer 2 load only while a copy
+  differs from the ingress's shift register, or in reset, and layer 2's
+  loaded flags only with a weight or bias write, or in reset.
+- Layer 1 leaves out a vector's last multiply cycle wherever every class of
+  the second slots is short, as at 4 lanes, where that cycle carries only the
+  masked classes 2 and 3. The operand slots hold through it, and the bias
+  register holds the excess of 41 multiply cycles.
+- The fields that change only with a vector's first group, in the
+  sequencer's slot pipeline and in layer 1's control line, load only when a
+  first group enters a stage.
+- In reset the shift copies take the ingress's reset value. After a one-cycle
+  reset the ingress's register loads in the same cycle as the copies, and a
+  copy that took the unknown value never opened its gate again in a
+  four-state simulation of the netlists. The field's run ``packet_reset``
+  with ``+reset_cycles=1`` failed on both of the derivative's netlists before
+  this change and passes with it (commit 60d5f05).
 
 Where a locked case holds 4-lane expected outputs (``expect.lanes4.hex`` of
 ``workload`` and ``order_illegal``), the copy's case takes them as its
@@ -828,8 +845,9 @@ total                                    50,000    28,893    7,329
 The estimate for the derivative is about 33,000 cells at closure, the
 1.0 GHz grade's count scaled by the first syntheses at 4 and 6 lanes (28,806
 and 37,005 cells, runs 02 and 04). The derivative's locked limits allow at
-most 66,000 cells. The first layout's count stands in the table of figures
-below.
+most 66,000 cells. The final RTL, with the changes of the patch, synthesizes
+to 28,960 cells, 7,330 of them flops, and its layout places 33,021 cells
+(run 38).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -924,10 +942,16 @@ its small gates came early against those of its large gates. Two settings of
 the derivative alone, in ``derivative/lanes4.mk``, aim at that.
 ``CLOCK_BALANCE_UPPER`` lets the greedy pass also resize the drivers one level
 above the leaves. ``CLOCK_LIGHT_LOAD`` gives a BUFx4 only to leaves of up to
-6 fF (8 registers), against 12 fF at the grades. In the tries of run 37 layer
-2's spread went from 36.7 ps to 33.0 ps and then to 31.1 ps, which is still
-over the plan's 30 ps. The grades' flow reads neither setting, so the grades'
-layouts rebuild as in release 1.4.
+6 fF (8 registers), against 12 fF at the grades. The grades' flow reads
+neither setting, so the grades' layouts rebuild as in release 1.4.
+
+In the tries of run 37 these settings took layer 2's spread from 36.7 ps to
+31.1 ps on the first RTL, and to 20.9 ps on the RTL of run 36. The final RTL
+differs from run 36's only in the shift copies' reset value, and on it layer
+2 spreads over 35.0 ps again (runs 37 and 38), while every other unit stays
+within 30 ps and sign-off's clocks check passes. The spread follows the path
+that the greedy balance takes more than the design, and it stands open in
+``signoff/pending``.
 
 Power goal
 ~~~~~~~~~~
@@ -949,13 +973,22 @@ trunk runs every cycle. Counted that way, release 1.2's breakdown (lanes
 and sequencer 0.97 mW) gives about 10.8 to 11.5 mW, so scaling alone does not
 meet the goal (design review, D-R26).
 
-The margin is to come from the registers that follow the vector rate. Clock
-gates on layer 1's product and weight registers, on layer 2 and on the window
-buffer close in the cycles in which no new data arrives, and the trunk is
-shorter. These changes go into the derivative's own patch. They start from the
-first 4-lane gate-level breakdown by unit (``make power-breakdown``, in the
-table of figures below), and each is judged by sign-off's power check and the
-breakdown before and after it (runs 35 and 36).
+The margin was to come from the registers that follow the vector rate, with
+clock gates that close in the cycles in which no new data arrives, in the
+derivative's own patch, each judged by sign-off's power check and the
+breakdown by unit (``make power-breakdown``) before and after it. The first
+4-lane breakdown (run 35, 11.293 mW) showed that layer 1's product,
+accumulator and weight registers, layer 2's stages and the window buffer's
+write registers were gated already. Run 36 therefore gated the registers
+that were still clocked without new data, with the three changes of the
+patch (Copy and patch), which took 0.132 mW of flop power.
+
+The block reads 11.09 mW, which misses the goal, and its leakage recovery
+layout, which is the one handed off, reads 10.988 mW and meets it (run 38).
+The block's figure stands open in ``signoff/pending``. What the free clock
+still holds is mainly the ingress skid buffer's input register and the
+egress's skid and port registers, which the plan keeps ungated so that their
+clock arrival stays near the mean (design review, R8).
 
 IR condition
 ~~~~~~~~~~~~
@@ -968,6 +1001,10 @@ which lands at least three straps of each rail on the 67 um strip. The
 earlier bound of 36 um would land a single strap for offsets between 31 and
 36 um (design review, D-R27). The analysis counts the memories' allowance of
 24 mW, and sign-off's ir check judges the final layout (runs 35 and 38).
+Run 35 swept the offset and found the worst drop with the first strap at
+19.06 um, the offset of the grades' analysis, which the derivative's
+configurations keep. At that offset the final layout drops 0.749% on VSS and
+0.685% on VDD (run 38).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -985,50 +1022,68 @@ below). Each unit's rows hold one group of the same 27 cells, so the groups
 are ``layer2``, ``lane0`` to ``lane3``, ``layer1`` and ``control``, 189 cells
 in 7 groups.
 
-Figures of the first layout
+Figures of the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of the first layout (run 35, commit 939760e,
-built with ``THREADS=8``). Its power, clock spreads and final slacks change
-with the work of runs 36 and 37, and release 1.5's release run (run 38) has
-not been made yet.
+The figures below are those of release 1.5's release run (run 38, a clean
+checkout of commit d753865 built with ``THREADS=8``). Its record was made on
+a build of commit 518da27 with the same build inputs and stands in
+``runs/signoff.csv``. The first layout's figures are kept in run 35.
 
 ==================================================  =====================================
-Item (first layout, run 35)                         Value
+Item (final layout, run 38)                         Value
 ==================================================  =====================================
-standard cells placed (sign-off placement)          32,993
-utilization placed                                  55.6%
-scan chains                                         917 flops in one, 916 in seven
+cells and flops after synthesis                     28,960, 7,330 flops
+standard cells placed (sign-off placement)          33,021
+cell area (sign-off placement)                      5,509.6 um2
+utilization placed (sign-off placement)             57.0%
+wire length                                         228,738 um
+scan chains                                         8, each shifted through
 floorplan check                                     PASS
-worst setup slack at placement                      +12.1 ps
-setup slack at SS by sign-off                       +53.6 ps
-hold slack at FF by sign-off                        +9.9 ps
-router violations, DRC violations judged            0, 0
-static IR drop, M8 pitch of 18 um                   0.749% (5.24 mV), limit 1%
-clock insertion at SS, 7,350 sinks                  256.2 to 304.2 ps
-port registers against the mean of 289.9 ps         -23.3 to +6.6 ps
-flops behind a clock gate                           94.5% (6,924 of 7,329)
-spread within layer 2                               36.7 ps, plan 30 ps
-distance of any cell to a spare group               at most 41.8 um along the strip
-Vt shares at closure                                RVT 89.5%, LVT 10.5%, SLVT 0.0%
-Vt shares after recovery                            RVT 96.3%, LVT 3.7%, SLVT 0.0%
-leakage at TT, 25 C, standard cells                 7.7 uW before, 6.2 uW after recovery
+setup slack at SS by sign-off                       +45.5 ps
+hold slack at FF and at SS by sign-off              +10.5 ps, +39.1 ps
+router violations, DRC violations judged            0, 0 (markers in stock rules not
+                                                    judged)
+static IR drop, M8 pitch of 18 um from 19.06 um     VSS 0.749% (5.24 mV), VDD 0.685%,
+                                                    limit 1%
+clock insertion at SS, 7,351 sinks                  267.6 to 314.5 ps
+port registers against the mean of 292.3 ps         -4.0 to +10.4 ps
+port skew by sign-off's clocks check                22.9 ps, limit 50 ps
+clock slew at the registers, TT                     36.5 ps, limit 60 ps
+flops behind a clock gate                           95.1% (6,969 of 7,330)
+spread within layer 2                               35.0 ps, plan 30 ps, missed
+spread within every other unit                      within 30 ps
+Vt shares at closure                                RVT 82.7%, LVT 17.3%, SLVT 0.0%
+Vt shares after recovery                            RVT 95.3%, LVT 4.7%, SLVT 0.0%
+leakage at TT, 25 C, standard cells                 9.3 uW before, 6.7 uW after recovery
 leakage at TT, 25 C, memories                       902.3 uW, estimate
-standard-cell power on the workload at TT           11.293 mW, goal 11.0 mW, missed
-power of lanes 0 to 3                               1.360, 1.369, 1.346, 1.332 mW
+standard-cell power on the workload at TT, block    11.09 mW, goal 11.0 mW, missed
+the same after leakage recovery (handed off)        10.988 mW, goal met
+setup at SS and hold at FF after recovery           +25.1 ps, +10.5 ps
+cells changed by the leakage recovery               4,179 resized, none added, removed or
+                                                    moved, no net routed again
+power of lanes 0 to 3                               1.342, 1.362, 1.342, 1.340 mW
 power of the lane pairs                             0.021 mW
-power of the window buffer                          0.259 mW
-power of layer 1                                    3.157 mW
-power of layer 2                                    1.029 mW
-power of the ingress and sequencer                  0.707 mW
-power of the egress                                 0.108 mW
-power of the spare cells                            0.019 mW
-power of the clock trunk                            0.584 mW
-power by class                                      flops 4.352 mW, clock 1.829 mW,
-                                                    buffers 0.660 mW, logic 4.452 mW
-memories' Liberty power on the workload             19.85 mW, estimate
-sign-off's ``power_mw``, with the 24 mW allowance   55.147 mW
+power of the window buffer                          0.265 mW
+power of layer 1                                    3.088 mW
+power of layer 2                                    0.968 mW
+power of the ingress and sequencer                  0.692 mW
+power of the egress                                 0.131 mW
+power of the spare cells                            0.020 mW
+power of the ports                                  0.006 mW
+power of the clock trunk                            0.513 mW
+power by class                                      flops 4.186 mW, clock 1.773 mW,
+                                                    buffers 0.617 mW, logic 4.514 mW
+memories' Liberty power on the workload             19.862 mW, estimate
+sign-off's ``power_mw``, with the 24 mW allowance   54.95 mW
 ==================================================  =====================================
+
+The power by unit and class is that of the block, 11.090 mW in all. On the
+block sign-off reads SIGNOFF OPEN with 26 checks passed, because the power
+goal stands in ``signoff/pending``, and on the leakage recovery layout
+SIGNOFF PASS with 28 checks passed. The scan check, the four-state check (no
+unknown control output in 200 cycles), the floorplan check and the Vt shares
+pass on the derivative's layouts. The clock report fails on layer 2 alone.
 
 The memories' Liberty power and leakage are estimates, because the kit ships
 only typical views of them (Memories).
