@@ -150,15 +150,17 @@ place of a grade's and never beside them.
 Data sheet
 ----------
 
-The four-lane derivative's column gives the figures of its first layout (run
-35). Its power, clock and slack figures change with release 1.5's release run
-(run 38), which has not been made yet, and the cells marked run 38 wait on
-it. Its LEF is held to ``flow/shimla_me_4lane.outline``, and its M7 straps
-are those whose crossings its sign-off configurations list as feed points.
+The four-lane derivative's column gives the figures of its final layout from
+release 1.5's release run (run 38), whose record was made on a build of
+commit 518da27 with the same build inputs. The clock insertion of its Liberty
+models and its decap figures have not been read into this page yet. Its
+clock report reads an insertion of 267.6 to 314.5 ps at SS over 7,351 sinks.
+Its LEF is held to ``flow/shimla_me_4lane.outline``, and its M7 straps are
+those whose crossings its sign-off configurations list as feed points.
 
 =======================================  ===========================  =============================  ================================  ==========================
 Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   4 lanes (``shimla_me_4lane``),    Source, runs 32 and 34
-                                                                                                     first layout, run 35
+                                                                                                     final layout, run 38
 =======================================  ===========================  =============================  ================================  ==========================
 outline                                  312.12 um x 78.03 um         the same                       267.84 um x 66.96 um              views check, LEF against
                                          (24,354.7 um2), 4:1, long                                   (17,934.6 um2), 4:1, long         ``flow/shimla_me.outline``
@@ -171,24 +173,28 @@ supply pins                              VDD and VSS straps on M7,    the same  
                                          0.544 um wide, 5.4 um                                       5.4 um pitch
                                          pitch, full height
 M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                       at most 18 um a rail              sign-off ir
-static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          0.749% (limit 1% a rail)          sign-off ir
-clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  run 38                            Liberty model
-clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  run 38                            Liberty model
-clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  run 38                            Liberty model
-standard cells                           41,918                       42,570                         32,993                            Vt share report
-Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          RVT 89.5%, LVT 10.5%,             Vt share report
+static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          0.749% on VSS and 0.685% on       sign-off ir
+                                                                                                     VDD (limit 1% a rail)
+clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  not yet read from the models      Liberty model
+                                                                                                     of run 38
+clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  not yet read from the models      Liberty model
+                                                                                                     of run 38
+clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  not yet read from the models      Liberty model
+                                                                                                     of run 38
+standard cells                           41,918                       42,570                         33,021                            Vt share report
+Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          RVT 82.7%, LVT 17.3%,             Vt share report
                                          SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
-Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,          RVT 96.3%, LVT 3.7%,              Vt share report
+Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,          RVT 95.3%, LVT 4.7%,              Vt share report
                                          SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
-leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        7.7 uW before, 6.2 uW after       Vt share report
+leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        9.3 uW before, 6.7 uW after       Vt share report
                                          after recovery               after recovery                 recovery
-leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         run 38                            decap report, estimate
-                                         67.0 pF)                     66.3 pF)
+leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         not yet read from the decap       decap report, estimate
+                                         67.0 pF)                     66.3 pF)                       report of run 38
 leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       902.3 uW                          Vt share report, estimate
-standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      11.293 mW before recovery         sign-off power, ``power_mw``
-                                         after recovery, 15.51 mW     after recovery, 18.94 mW       against 11.0 mW, after            less ``macro_power_mw``
-                                         with the packet ECO          with the packet ECO            recovery run 38
-memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          19.85 mW, 2.84 mW each            sign-off power, Liberty
+standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      11.09 mW before recovery          sign-off power, ``power_mw``
+                                         after recovery, 15.51 mW     after recovery, 18.94 mW       against 11.0 mW, 10.988 mW        less ``macro_power_mw``
+                                         with the packet ECO          with the packet ECO            after recovery (handed off)
+memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          19.86 mW, 2.84 mW each            sign-off power, Liberty
                                                                                                                                        model, estimate
 memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      24.0 mW (4 and 2 mW a             limits, for the IR
                                          memory)                      memory)                        memory)                           analysis only
@@ -202,8 +208,9 @@ port arcs against release 1.3            within 0.37 ps               within 0.4
 The clock insertion is the range of the model's clock tree paths from ``clk``
 to the registers, at a clock transition of 20 ps. The power of the macro on
 the workload is the standard cells' figure plus the memories' Liberty figure,
-43.9 mW after recovery at 1.0 GHz and 52.8 mW at 1.2 GHz. Sign-off's
-``power_mw`` (77.9 and 93.6 mW) adds to these the
+43.9 mW after recovery at 1.0 GHz and 52.8 mW at 1.2 GHz, and 30.85 mW after
+recovery for the derivative. Sign-off's ``power_mw`` (77.9 and 93.6 mW, and
+54.95 mW on the derivative's block) adds to these the
 IR allowance of each memory, which is a figure for the drop analysis and not
 a power, so it is not the macro's power. Three kinds of figure are
 estimates. The memories have typical-only views, so their leakage, their
