@@ -316,9 +316,16 @@ the copy's cases unchanged.
 Both of the derivative's sign-off configurations add the run ``reset_bias``
 and the seven runs of the ``stripe_last`` field as an extra bench, on the
 copy's cases. Sign-off's bench check does not make them, and its coverage and
-mutant checks count them only outside a release. In the derivative
-``stripe_last`` is ordinary synthesized logic, so the field's runs hold its function in the RTL
-and sign-off's rtl and equiv checks hold the netlists to that RTL.
+mutant checks count them only outside a release. ``make lanes4-lanes-check``
+and ``make lanes4-gatesim`` make them at every ``make signoff`` instead, on
+the copy's RTL and on both of the derivative's netlists. In the derivative
+``stripe_last`` is ordinary synthesized logic, so the field's runs hold its
+function in the RTL and in the netlists, and sign-off's rtl and equiv checks
+hold the netlists to that RTL.
+
+The figures of the derivative's checks below are those of release 1.5's
+release run (run 38), whose record was made on a build of commit 518da27 with
+the same build inputs.
 
 .. list-table::
    :header-rows: 1
@@ -330,19 +337,30 @@ and sign-off's rtl and equiv checks hold the netlists to that RTL.
    * - sign-off's bench check
      - the twelve runs of the copy's design description on the copy's RTL,
        12 of 12 passing, with the workload at 42.00 cycles per vector against
-       the limit of 42 (run 35)
+       the limit of 42
      - ``make signoff``, and the CI step ``lanes4_function`` with the lock
        and design checks
    * - sign-off's gatesim check
      - the same twelve runs on the derivative's synthesized netlist and on
        the netlist of its layout, in each configuration (the block and the
-       leakage recovery ECO)
+       leakage recovery ECO), 24 of 24 passing
      - ``make signoff``
    * - sign-off's coverage and mutant checks
      - the twelve runs on the copy's RTL, and outside a release the extra
-       bench as well
+       bench as well. Coverage reached 99.2% of lines and 98.2% of branches,
+       and 27 of 30 mutants of all kinds and 19 of 20 control mutants were
+       caught.
      - ``make signoff`` at a release, a sign-off run without ``--release``
        for the extra bench
+   * - ``make lanes4-lanes-check``
+     - every run of the copy, the extra bench's included, on the copy's RTL
+       at 4 lanes, 20 of 20 passing
+     - ``make signoff``, for the derivative
+   * - ``make lanes4-gatesim``
+     - the extra bench's eight runs on the derivative's synthesized netlist
+       and on the netlist of its layout, in the four-state simulator, 16 of
+       16 passing
+     - ``make signoff``, for the derivative
    * - ``make packet-lanes-check``
      - every run of the packet ECO's copy, the extra bench's included, at 4,
        5 and 6 lanes, all passing, with the workload at 42.00, 34.00 and
@@ -364,8 +382,20 @@ frozen check holds the ports, pins, pin order, outline, placement, logic and
 clock tree to the block's layout, and the project's checks run on that layout
 as well (clock report, scan check, four-state check and decap report). The
 views are then built from the leakage recovery layout and checked (views
-check and views timing). The floorplan check passed on the first layout
-(run 35).
+check and views timing). On the layouts of run 38 the scan check shifted
+through all 8 chains, the four-state check found no unknown control output
+in 200 cycles, and the floorplan check and the Vt shares passed. The clock
+report failed on layer 2 alone, with a spread of 35.0 ps against the plan's
+30 ps, which stands in ``signoff/pending``.
+
+The four-state runs of ``make lanes4-gatesim`` found one fault that the runs
+on the RTL did not show. In the derivative's patch the shift copies' gates
+open only while a copy differs from the ingress's shift register.
+After a one-cycle reset the ingress's register loads in the same cycle as the
+copies, so a copy that took the unknown value never opened its gate again,
+and the run ``packet_reset`` with ``+reset_cycles=1`` failed on both netlists
+(``flow_tdata`` unknown while ``flow_tvalid`` was high). The copies now take
+the ingress's reset value in reset (commit 60d5f05), and the run passes.
 
 ``make ci`` adds four steps for the derivative. ``lanes4_copy`` builds the
 copy, ``lanes4_function`` runs sign-off's lock, design and bench checks on
@@ -382,13 +412,25 @@ extra bench only for the coverage and mutant checks, and not at a release, so
 at a release the run is made only by ``scripts/lanes_check.sh``, on the RTL
 and on the patched copy.
 
-For the four-lane derivative nothing at a release makes the extra bench on
-its own copy. Sign-off's bench check does not make it, its coverage and mutant
-checks count it only outside a release, and ``make packet-lanes-check`` makes
-it on the packet ECO's copy, which lacks ``derivative/lanes4.patch``. Nor are
-the field's runs made on any netlist of the derivative, because ``make
-packet-gatesim`` needs a packet layout, which the derivative does not have, so the field's logic
-in the derivative's netlists is held by sign-off's rtl and equiv checks alone.
+For the four-lane derivative sign-off's checks do not count the extra bench
+at a release. Its bench and gatesim checks do not make it, and its coverage
+and mutant checks count it only outside a release. The project's own targets
+make it at a release instead, ``make lanes4-lanes-check`` on the copy's RTL
+at 4 lanes alone and ``make lanes4-gatesim`` on both netlists in the
+four-state simulator.
+
+Four mutants of the derivative's copy survive, in code that its patch leaves
+as it is:
+
+* bit 0 of the ingress's ``reference_group_end`` multiplexer stuck at 0
+* the sequencer's test ``flush_gap >= L2_CYCLES`` stuck at 1
+* the reset value of the correlation unit's ``pixel_load_q`` inverted
+* a constant in the reset of layer 1's ``product_valid`` inverted
+
+The last three are the faults of the grades' survivors below. The first
+survives only in the derivative, and why no run sees it is not written down.
+No better test was written for any of the four, because the testbench and the
+locked cases stay as they are (run 36).
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level
