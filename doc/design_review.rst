@@ -566,10 +566,12 @@ findings. Their numbers follow those of the packet review's.
        because a goal read off the design holds nothing (design plan,
        Four-lane derivative).
      - sign-off's power check on the derivative and ``make power-breakdown``
-       before and after each change (runs 35 and 36). The first layout read
-       11.293 mW against 11.0 mW, a miss, with layer 1 at 3.157 mW and the
-       lanes at 1.332 to 1.369 mW each (run 35). The changes of the
-       derivative's patch are open (run 36).
+       before and after each change (runs 35, 36 and 38). The first layout
+       read 11.293 mW (run 35), and three gating changes of the derivative's
+       patch took it to 11.145 mW (run 36). The final block reads 11.09 mW
+       against 11.0 mW, a miss that stands in ``signoff/pending``, and the
+       leakage recovery layout, which is handed off, reads 10.988 mW and
+       meets the goal (run 38).
    * - D-R27
      - The plan's bound of an M8 pitch of at most 36 um lands a second strap
        of each rail on the 67 um strip only for offsets up to 31 um, and a
@@ -580,5 +582,7 @@ findings. Their numbers follow those of the packet review's.
        straps of each rail, and the integration notes state it for the
        derivative (integration notes, Four-lane derivative).
      - sign-off's ir check on the derivative's final layout with the landing
-       points of that condition as sources (runs 35 and 38). The first
-       layout dropped 0.749% (run 35), and run 38 is open.
+       points of that condition as sources. Run 35 swept the offset and found
+       the worst at a first strap of 19.06 um, 0.749% on the first layout.
+       The final layout drops 0.749% on VSS and 0.685% on VDD at that
+       offset (run 38).
