@@ -3,8 +3,10 @@ SHIMLA-ME release notes
 
 SHIMLA-ME is released as a hard macro in one or two speed grades, each with
 its block layout, its leakage recovery ECO and, from release 1.4, its packet
-ECO. A release is built from one commit and signed off by its release run, a
-``make signoff`` with the release bars in a clean checkout of that commit or
+ECO. Release 1.5 adds a four-lane derivative with its block layout and
+leakage recovery ECO. A release is built from one commit and signed off by
+its release run, a ``make signoff`` with the release bars in a clean checkout
+of that commit or
 of one with the same build inputs. It rebuilds every layout from the RTL and
 compares sign-off's figures with a record written beforehand. The tag of a release stands on a later commit.
 The commits between change the documents and the run records, and any other
@@ -14,6 +16,7 @@ rows in ``runs/runs.csv``.
 =======  ======  ==========  ======================  ==============  =====================
 Release  Tag     Built from  Release run             Configurations  Signed off
 =======  ======  ==========  ======================  ==============  =====================
+1.5      v1.5    d753865     ``38-release.rst``      8               1.0 GHz grade only
 1.4      v1.4    22d860f     ``34-release.rst``      6               1.0 GHz grade only
 1.3      v1.3    e65ba93     ``32-release.rst``      4               1.0 GHz grade only
 1.2      v1.2    3631af9     ``25-release.rst``      2               yes
@@ -50,45 +53,213 @@ standard-cell power on the workload at TT.
 
 1.0 GHz grade (``shimla_me``):
 
-=============================  ================  ================  ================  ================  ================
-Item                           1.0               1.1               1.2               1.3               1.4
-=============================  ================  ================  ================  ================  ================
-Verdict, block and ECO         PASS, PASS        FAIL, FAIL        PASS, PASS        PASS, PASS        PASS, PASS
-Setup at SS, block             +11.0 ps          +29.3 ps          +36.5 ps          +48.3 ps          +48.3 ps
-Setup at SS, handed off        +11.8 ps          +24.8 ps          +23.5 ps          +23.8 ps          +23.8 ps
-Hold at FF                     +9.3 ps           +9.6 ps           +11.2 ps          +11.8 ps          +11.8 ps
-Power, block                   19.52 mW          17.38 mW          16.03 mW          15.58 mW          15.58 mW
-Power, handed off                                17.28 mW          15.91 mW          15.51 mW          15.51 mW
-Standard cells                 43,351            42,537            41,971            41,918            41,918
-RVT, LVT, SLVT, handed off     94.7, 3.6, 1.7%   95.0, 5.0, 0.0%   94.7, 5.2, 0.0%   95.7, 4.3, 0.0%   95.7, 4.3, 0.0%
-Clock insertion at SS          311 to 338 ps     272 to 299 ps     357 to 400 ps     308 to 345 ps     308 to 345 ps
-Static IR drop, worst rail     0.89%             0.88%             0.88%             0.72%             0.72%
-=============================  ================  ================  ================  ================  ================
+=============================  ================  ================  ================  ================  ================  ================
+Item                           1.0               1.1               1.2               1.3               1.4               1.5
+=============================  ================  ================  ================  ================  ================  ================
+Verdict, block and ECO         PASS, PASS        FAIL, FAIL        PASS, PASS        PASS, PASS        PASS, PASS        run 38
+Setup at SS, block             +11.0 ps          +29.3 ps          +36.5 ps          +48.3 ps          +48.3 ps          as 1.4
+Setup at SS, handed off        +11.8 ps          +24.8 ps          +23.5 ps          +23.8 ps          +23.8 ps          as 1.4
+Hold at FF                     +9.3 ps           +9.6 ps           +11.2 ps          +11.8 ps          +11.8 ps          as 1.4
+Power, block                   19.52 mW          17.38 mW          16.03 mW          15.58 mW          15.58 mW          as 1.4
+Power, handed off                                17.28 mW          15.91 mW          15.51 mW          15.51 mW          as 1.4
+Standard cells                 43,351            42,537            41,971            41,918            41,918            as 1.4
+RVT, LVT, SLVT, handed off     94.7, 3.6, 1.7%   95.0, 5.0, 0.0%   94.7, 5.2, 0.0%   95.7, 4.3, 0.0%   95.7, 4.3, 0.0%   as 1.4
+Clock insertion at SS          311 to 338 ps     272 to 299 ps     357 to 400 ps     308 to 345 ps     308 to 345 ps     as 1.4
+Static IR drop, worst rail     0.89%             0.88%             0.88%             0.72%             0.72%             as 1.4
+=============================  ================  ================  ================  ================  ================  ================
 
 1.2 GHz grade (``shimla_me_1200``):
 
-=============================  ================  ================
-Item                           1.3               1.4
-=============================  ================  ================
-Verdict, block and ECO         PASS, PASS        PASS, PASS
-Setup at SS, block             +15.5 ps          +15.5 ps
-Setup at SS, handed off        +15.5 ps          +15.5 ps
-Hold at FF                     +9.2 ps           +9.2 ps
-Power, block                   19.10 mW          19.10 mW
-Power, handed off              18.93 mW          18.94 mW
-Standard cells                 42,570            42,570
-RVT, LVT, SLVT, handed off     87.4, 12.6, 0.0%  87.4, 12.6, 0.0%
-Clock insertion at SS          257 to 318 ps     257 to 318 ps
-Widest spread within a unit    33.5 ps           33.5 ps
-Static IR drop, worst rail     0.86%             0.86%
-=============================  ================  ================
+=============================  ================  ================  ================
+Item                           1.3               1.4               1.5
+=============================  ================  ================  ================
+Verdict, block and ECO         PASS, PASS        PASS, PASS        run 38
+Setup at SS, block             +15.5 ps          +15.5 ps          as 1.4
+Setup at SS, handed off        +15.5 ps          +15.5 ps          as 1.4
+Hold at FF                     +9.2 ps           +9.2 ps           as 1.4
+Power, block                   19.10 mW          19.10 mW          as 1.4
+Power, handed off              18.93 mW          18.94 mW          as 1.4
+Standard cells                 42,570            42,570            as 1.4
+RVT, LVT, SLVT, handed off     87.4, 12.6, 0.0%  87.4, 12.6, 0.0%  as 1.4
+Clock insertion at SS          257 to 318 ps     257 to 318 ps     as 1.4
+Widest spread within a unit    33.5 ps           33.5 ps           as 1.4
+Static IR drop, worst rail     0.86%             0.86%             as 1.4
+=============================  ================  ================  ================
+
+Four-lane derivative (``shimla_me_4lane``):
+
+=============================  =================
+Item                           1.5
+=============================  =================
+Verdict, block and ECO         OPEN, PASS on
+                               the record build
+Setup at SS, block             +45.5 ps
+Setup at SS, handed off        +25.1 ps
+Hold at FF                     +10.5 ps
+Power, block                   11.09 mW
+Power, handed off              10.988 mW
+Standard cells                 33,021
+RVT, LVT, SLVT, handed off     95.3, 4.7, 0.0%
+Clock insertion at SS          267.6 to 314.5 ps
+Widest spread within a unit    35.0 ps
+Static IR drop, worst rail     0.749%
+=============================  =================
 
 The layout handed off is the leakage recovery ECO's up to release 1.3 and the
-packet ECO's in release 1.4, whose packet configurations also gave SIGNOFF
-PASS at both grades. Release 1.0's standard-cell power on the block comes from
-run 22 and the design plan (Power). Run 17 itself gives sign-off's
-``power_mw``, 81.91 mW on the block and 81.69 mW on the ECO, and no
-standard-cell figure for the ECO.
+packet ECO's in releases 1.4 and 1.5, whose packet configurations also gave
+SIGNOFF PASS at both grades in release 1.4. The derivative has no packet ECO,
+and its leakage recovery layout is the one handed off. The derivative's
+figures are those of the record that run 38 is compared with, made on a build
+of commit 518da27 with the same build inputs. Release 1.0's standard-cell
+power on the block comes from run 22 and the design plan (Power). Run 17
+itself gives sign-off's ``power_mw``, 81.91 mW on the block and 81.69 mW on
+the ECO, and no standard-cell figure for the ECO.
+
+Release 1.5
+-----------
+
+================  ==============================================================
+Tag               ``v1.5``
+Built from        commit d753865
+Release run       run 38 (``runs/38-release.rst``)
+Record            for the grades, that of release 1.4; for the derivative, a
+                  build of commit 518da27 at 8 threads, which has the same
+                  build inputs, 16 items for each configuration, written at
+                  commit d753865
+Configurations    ``shimla_me``, ``shimla_me-eco``, ``shimla_me-packet``, the
+                  same three of ``shimla_me_1200``, ``shimla_me_4lane`` and
+                  ``shimla_me_4lane-eco``
+Signed off        the 1.0 GHz grade
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.5 adds the four-lane derivative, ``shimla_me_4lane``, for a second
+SoC that needs one vector per 42 cycles (design plan, Four-lane derivative,
+and integration notes, Four-lane derivative). The two grades keep release
+1.4's layouts. The changes are these:
+
+- The derivative is built from a copy of the frozen RTL, the model and the
+  cases, with ``eco/packet.patch`` and ``derivative/lanes4.patch`` applied
+  (``make lanes4-copy``), and its cases take the locked cases' 4-lane
+  expected outputs. Its patch sets ``LANES`` to 4, holds three clock-gating
+  changes for power and gives the shift copies the ingress's reset value.
+  Without that value a copy that took the unknown value in a one-cycle reset
+  kept its gate shut in the four-state runs on the netlists, and the field's
+  run ``packet_reset`` with ``+reset_cycles=1`` failed (commit 60d5f05).
+- Its outline of 267.84 um by 66.96 um, with the seven memories of the
+  requirements and the SoC's pin order on the shorter edges, was derived once
+  from its first synthesis by the plan's method and frozen in
+  ``flow/shimla_me_4lane.outline`` (run 35).
+- Its power work gated the shift copies and layer 2's loaded flags, left out
+  layer 1's last multiply cycle of a vector at 4 lanes, and loaded the fields
+  that change only with a vector's first group only then. The three changes
+  took 0.132 mW of flop power, and the standard-cell power fell from 11.293
+  to 11.145 mW (run 36).
+- Its clock tries let the tree's balance resize the drivers above the leaves
+  and give a BUFx4 to leaves of up to 6 fF (``derivative/lanes4.mk``), which
+  the grades' flow does not read (run 37).
+- Its views are built from its leakage recovery layout into
+  ``build/views/shimla_me_4lane/`` and held to its outline and die area.
+  ``make lanes4-lanes-check`` and ``make lanes4-gatesim`` make its extra
+  bench on its copy at 4 lanes and on both of its netlists in the four-state
+  simulator.
+- The sequencer's ``masked_when_exhausted`` and ``credit_returned_once``, the
+  egress's three assertions and layer 2's ``queue_overflow`` wait for the
+  unit's sampled reset, as the three of release 1.4 do. Both grades'
+  synthesized netlists are unchanged.
+- ``make lanes-check`` runs the lane check on the RTL, and ``make
+  packet-lanes-check`` on the packet ECO's copy with the field's runs, at 4,
+  5 and 6 lanes.
+- The README is short, and these release notes hold each release's changes,
+  sign-off and open items.
+- ``eco/eco.mk`` and ``eco/packet.mk`` drop an ECO layout's extraction when
+  it is older than the layout before the project's checks. The rule that
+  keeps make from remaking the ECO's DEF also kept it from remaking the
+  extraction, and the clock report then read the previous layout's wires
+  (run 37).
+
+Sign-off
+~~~~~~~~
+
+The grades' RTL and flow changes of this release leave their netlists and
+base layouts as release 1.4's byte for byte. Both grades' synthesized
+netlists and their base DEFs after the clock tree, routing and the final
+stage were compared with release 1.4's build at 8 threads. The release run
+compares all six of their final DEFs with release 1.4's, and their verdicts
+are those of run 38.
+
+The derivative's record was made on a build of commit 518da27 at 8 threads.
+Its block gave SIGNOFF OPEN with 26 checks passed, because its standard-cell
+power of 11.09 mW against the goal of 11.0 mW stands in ``signoff/pending``.
+Its leakage recovery ECO gave SIGNOFF PASS with 28 checks passed, at
+10.988 mW. The ECO resized 4,179 cells and added, removed or moved none, and
+routed no net again. The release bars allow no open item, so the release
+run cannot sign off the derivative's block.
+
+=========================  =====================================  =============  ======
+Configuration              Verdict                                Checks passed  Record
+=========================  =====================================  =============  ======
+``shimla_me``              as release 1.4, the layouts compared   run 38         run 38
+                           byte for byte in run 38
+``shimla_me-eco``          the same                               run 38         run 38
+``shimla_me-packet``       the same                               run 38         run 38
+``shimla_me_1200``         the same                               run 38         run 38
+``shimla_me_1200-eco``     the same                               run 38         run 38
+``shimla_me_1200-packet``  the same                               run 38         run 38
+``shimla_me_4lane``        SIGNOFF OPEN on the record build       26             run 38
+``shimla_me_4lane-eco``    SIGNOFF PASS on the record build       28             run 38
+=========================  =====================================  =============  ======
+
+On the derivative's block sign-off read +45.5 ps of setup at SS and +10.5 ps
+of hold at FF (+39.1 ps at SS), a port skew of 22.9 ps against 50 ps, a clock
+slew of 36.5 ps at TT, no router violation and no judged DRC violation, and
+a static drop of 0.749% on VSS and 0.685% on VDD at the worst M8 offset. The
+leakage recovery layout read +25.1 ps of setup at SS and +10.5 ps of hold at
+FF. The locked testbench passed 12 of 12 runs on the copy's RTL at 42.00
+cycles per vector and 24 of 24 on the netlists, coverage reached 99.2% of
+lines and 98.2% of branches, and 27 of 30 mutants of all kinds and 19 of 20
+control mutants were caught. ``make lanes4-lanes-check`` passed 20 of 20 runs
+at 4 lanes and ``make lanes4-gatesim`` 16 of 16. The scan check, the
+four-state check, the floorplan check and the Vt shares passed on the
+derivative's layouts, and the clock report failed on layer 2 alone, at
+35.0 ps. The design plan (Four-lane derivative) gives every figure of the
+final layout.
+
+``make packet-lanes-check`` ran the packet ECO's copy at 4, 5 and 6 lanes
+with the field's runs, and all passed.
+
+Open items
+~~~~~~~~~~
+
+- The 1.2 GHz grade's clock spreads within four units exceed the plan's
+  30 ps by 0.5 to 3.5 ps on all three of its layouts (``signoff/pending``,
+  run 30), as in release 1.4.
+- The derivative's block reads 11.09 mW of standard-cell power against the
+  goal of 11.0 mW (``signoff/pending``). Its handed-off leakage recovery
+  layout meets the goal at 10.988 mW. What the free clock still holds is
+  mainly the port registers, which the plan keeps ungated (design review
+  R8), and gating two of them was estimated at 0.15 to 0.2 mW but not built
+  (run 36).
+- The derivative's clock report reads a spread of 35.0 ps in layer 2 against
+  the plan's 30 ps on both of its layouts (``signoff/pending``). Its tries
+  reached 20.9 ps on run 36's RTL, and the shift copies' reset value moved
+  it back (run 37). Sign-off's clocks check passes.
+- Four mutants of the derivative survive: bit 0 of the ingress's
+  ``reference_group_end`` multiplexer, the sequencer's ``flush_gap`` test,
+  and the reset values of ``pixel_load_q`` and ``product_valid``. No better
+  test was written, because the testbench and the locked cases stay as they
+  are (run 36).
+- Sign-off's checks do not count the extra benches at a release. At a
+  release the grades' ``reset_bias`` run is made only by
+  ``scripts/lanes_check.sh``, the field's runs only by ``make
+  packet-gatesim`` and ``make packet-lanes-check``, and the derivative's
+  extra bench only by ``make lanes4-lanes-check`` at
+  4 lanes and ``make lanes4-gatesim`` in the four-state simulator.
+- The grades' three surviving mutants, the comparisons of the netlists with
+  ``scan_en`` held at 0, and the frozen check's reading of a swap from SLVT
+  stand as in release 1.4.
 
 Release 1.4
 -----------
@@ -220,7 +391,7 @@ Open items
   ``stripe_last`` only by ``make packet-gatesim`` on the packet netlists, in
   the four-state simulator rather than sign-off's. The field's runs were not
   made at 4 or 5 lanes, because ``scripts/lanes_check.sh`` was not run on the
-  patched copy.
+  patched copy. Release 1.5 makes them there.
 - Three mutants survive (run 25), and the verification plan (Known
   weaknesses) explains why no cycle-level run at the ports can see them.
 - The comparisons of the netlists with the RTL hold ``scan_en`` at 0 and leave
@@ -235,7 +406,8 @@ Open items
   sequencer, the egress's three and layer 2's ``queue_overflow`` use the same
   reset condition as the three that now wait for the sampled reset. They
   stayed quiet after a one-cycle power-on reset only because their
-  antecedents were unknown at that edge, and were not changed.
+  antecedents were unknown at that edge, and were not changed. Release 1.5
+  mends them.
 - At 1.2 GHz the new scan hop out of the field's flop keeps +17.0 ps of hold
   in the shift mode, and the shift gate's enable +23.9 ps of setup (+24.1 ps
   before the ECO, design review P-R23).
