@@ -152,8 +152,7 @@ Data sheet
 
 The four-lane derivative's column gives the figures of its final layout from
 release 1.5's release run (run 38), whose record was made on a build of
-commit 518da27 with the same build inputs. The clock insertion of its Liberty
-models and its decap figures have not been read into this page yet. Its
+commit 518da27 with the same build inputs. Its
 clock report reads an insertion of 267.6 to 314.5 ps at SS over 7,351 sinks.
 Its LEF is held to ``flow/shimla_me_4lane.outline``, and its M7 straps are
 those whose crossings its sign-off configurations list as feed points.
@@ -175,12 +174,9 @@ supply pins                              VDD and VSS straps on M7,    the same  
 M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                       at most 18 um a rail              sign-off ir
 static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          0.749% on VSS and 0.685% on       sign-off ir
                                                                                                      VDD (limit 1% a rail)
-clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  not yet read from the models      Liberty model
-                                                                                                     of run 38
-clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  not yet read from the models      Liberty model
-                                                                                                     of run 38
-clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  not yet read from the models      Liberty model
-                                                                                                     of run 38
+clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  234 to 310 ps                     Liberty model
+clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  176 to 231 ps                     Liberty model
+clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  142 to 186 ps                     Liberty model
 standard cells                           41,918                       42,570                         33,021                            Vt share report
 Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          RVT 82.7%, LVT 17.3%,             Vt share report
                                          SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
@@ -188,8 +184,8 @@ Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%,
                                          SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
 leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        9.3 uW before, 6.7 uW after       Vt share report
                                          after recovery               after recovery                 recovery
-leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         not yet read from the decap       decap report, estimate
-                                         67.0 pF)                     66.3 pF)                       report of run 38
+leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         0.195 uW (21,571 cells,           decap report, estimate
+                                         67.0 pF)                     66.3 pF)                       46.5 pF)
 leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       902.3 uW                          Vt share report, estimate
 standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      11.09 mW before recovery          sign-off power, ``power_mw``
                                          after recovery, 15.51 mW     after recovery, 18.94 mW       against 11.0 mW, 10.988 mW        less ``macro_power_mw``
