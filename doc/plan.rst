@@ -1078,10 +1078,10 @@ memories' Liberty power on the workload             19.862 mW, estimate
 sign-off's ``power_mw``, with the 24 mW allowance   54.95 mW
 ==================================================  =====================================
 
-The power by unit and class is that of the block, 11.090 mW in all. On the
-block sign-off reads SIGNOFF OPEN with 26 checks passed, because the power
-goal stands in ``signoff/pending``, and on the leakage recovery layout
-SIGNOFF PASS with 28 checks passed. The scan check, the four-state check (no
+The power by unit and class is that of the block, 11.090 mW in all. With the
+release bars, sign-off fails the block on its power goal alone (27 checks
+passed, run 38), which stands in ``signoff/pending``, and passes the leakage
+recovery layout (29 checks). The scan check, the four-state check (no
 unknown control output in 200 cycles), the floorplan check and the Vt shares
 pass on the derivative's layouts. The clock report fails on layer 2 alone.
 

@@ -56,7 +56,7 @@ standard-cell power on the workload at TT.
 =============================  ================  ================  ================  ================  ================  ================
 Item                           1.0               1.1               1.2               1.3               1.4               1.5
 =============================  ================  ================  ================  ================  ================  ================
-Verdict, block and ECO         PASS, PASS        FAIL, FAIL        PASS, PASS        PASS, PASS        PASS, PASS        run 38
+Verdict, block and ECO         PASS, PASS        FAIL, FAIL        PASS, PASS        PASS, PASS        PASS, PASS        PASS, PASS
 Setup at SS, block             +11.0 ps          +29.3 ps          +36.5 ps          +48.3 ps          +48.3 ps          as 1.4
 Setup at SS, handed off        +11.8 ps          +24.8 ps          +23.5 ps          +23.8 ps          +23.8 ps          as 1.4
 Hold at FF                     +9.3 ps           +9.6 ps           +11.2 ps          +11.8 ps          +11.8 ps          as 1.4
@@ -73,7 +73,7 @@ Static IR drop, worst rail     0.89%             0.88%             0.88%        
 =============================  ================  ================  ================
 Item                           1.3               1.4               1.5
 =============================  ================  ================  ================
-Verdict, block and ECO         PASS, PASS        PASS, PASS        run 38
+Verdict, block and ECO         PASS, PASS        PASS, PASS        PASS, PASS
 Setup at SS, block             +15.5 ps          +15.5 ps          as 1.4
 Setup at SS, handed off        +15.5 ps          +15.5 ps          as 1.4
 Hold at FF                     +9.2 ps           +9.2 ps           as 1.4
@@ -91,8 +91,8 @@ Four-lane derivative (``shimla_me_4lane``):
 =============================  =================
 Item                           1.5
 =============================  =================
-Verdict, block and ECO         OPEN, PASS on
-                               the record build
+Verdict, block and ECO         FAIL on the power
+                               goal, PASS
 Setup at SS, block             +45.5 ps
 Setup at SS, handed off        +25.1 ps
 Hold at FF                     +10.5 ps
@@ -107,10 +107,10 @@ Static IR drop, worst rail     0.749%
 
 The layout handed off is the leakage recovery ECO's up to release 1.3 and the
 packet ECO's in releases 1.4 and 1.5, whose packet configurations also gave
-SIGNOFF PASS at both grades in release 1.4. The derivative has no packet ECO,
+SIGNOFF PASS at both grades in releases 1.4 and 1.5. The derivative has no packet ECO,
 and its leakage recovery layout is the one handed off. The derivative's
-figures are those of the record that run 38 is compared with, made on a build
-of commit 518da27 with the same build inputs. Release 1.0's standard-cell
+figures are run 38's, which equal those of its record, made on a build of
+commit 518da27 with the same build inputs. Release 1.0's standard-cell
 power on the block comes from run 22 and the design plan (Power). Run 17
 itself gives sign-off's ``power_mw``, 81.91 mW on the block and 81.69 mW on
 the ECO, and no standard-cell figure for the ECO.
@@ -184,33 +184,36 @@ Sign-off
 ~~~~~~~~
 
 The grades' RTL and flow changes of this release leave their netlists and
-base layouts as release 1.4's byte for byte. Both grades' synthesized
-netlists and their base DEFs after the clock tree, routing and the final
-stage were compared with release 1.4's build at 8 threads. The release run
-compares all six of their final DEFs with release 1.4's, and their verdicts
-are those of run 38.
+layouts as release 1.4's byte for byte. Run 38 rebuilt both grades and
+compared their synthesized netlists, the packet copies' netlists and all six
+final DEFs with release 1.4's release build at 8 threads, and every one was
+equal. Their six configurations passed sign-off with the release bars and
+matched every recorded figure. The derivative's block and ECO matched every
+figure of their record, made on a build of commit 518da27 at 8 threads. The
+release bars allow no open item, so the derivative's block, whose
+standard-cell power of 11.09 mW against the goal of 11.0 mW stands in
+``signoff/pending``, failed on that goal alone. Its leakage recovery layout,
+which is handed off, passed at 10.99 mW. The ECO resized 4,179 cells and
+added, removed or moved none, and routed no net again.
 
-The derivative's record was made on a build of commit 518da27 at 8 threads.
-Its block gave SIGNOFF OPEN with 26 checks passed, because its standard-cell
-power of 11.09 mW against the goal of 11.0 mW stands in ``signoff/pending``.
-Its leakage recovery ECO gave SIGNOFF PASS with 28 checks passed, at
-10.988 mW. The ECO resized 4,179 cells and added, removed or moved none, and
-routed no net again. The release bars allow no open item, so the release
-run cannot sign off the derivative's block.
+The release checkout had no locked copy beside it when the run started, so
+the lock check of the blocks and leakage recovery ECOs read not applicable.
+It was run on its own for those six configurations afterwards, in the same
+checkout with the locked files beside it, and passed on each. The packet
+configurations ran it in the release run.
 
-=========================  =====================================  =============  ======
-Configuration              Verdict                                Checks passed  Record
-=========================  =====================================  =============  ======
-``shimla_me``              as release 1.4, the layouts compared   run 38         run 38
-                           byte for byte in run 38
-``shimla_me-eco``          the same                               run 38         run 38
-``shimla_me-packet``       the same                               run 38         run 38
-``shimla_me_1200``         the same                               run 38         run 38
-``shimla_me_1200-eco``     the same                               run 38         run 38
-``shimla_me_1200-packet``  the same                               run 38         run 38
-``shimla_me_4lane``        SIGNOFF OPEN on the record build       26             run 38
-``shimla_me_4lane-eco``    SIGNOFF PASS on the record build       28             run 38
-=========================  =====================================  =============  ======
+==========================  =======  ===============  ========
+Configuration               Verdict  Checks passed    Record
+==========================  =======  ===============  ========
+``shimla_me``               PASS     28, lock apart   18 of 18
+``shimla_me-eco``           PASS     29, lock apart   18 of 18
+``shimla_me-packet``        PASS     30               18 of 18
+``shimla_me_1200``          PASS     28, lock apart   18 of 18
+``shimla_me_1200-eco``      PASS     29, lock apart   18 of 18
+``shimla_me_1200-packet``   PASS     30               18 of 18
+``shimla_me_4lane``         FAIL     27, lock apart   18 of 18
+``shimla_me_4lane-eco``     PASS     29, lock apart   18 of 18
+==========================  =======  ===============  ========
 
 On the derivative's block sign-off read +45.5 ps of setup at SS and +10.5 ps
 of hold at FF (+39.1 ps at SS), a port skew of 22.9 ps against 50 ps, a clock

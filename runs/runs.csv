@@ -69,3 +69,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 35-lanes4-first-layout,2026-12-21,939760e,sign-off (four-lane derivative's first layout; goals failed on cell power 11.293 mW; clock report missed in layer 2),53.6,0,9.9,0,0,9745
 36-lanes4-power,2026-12-21,ae41bff,sign-off equiv power goals and slack (three clock-gating changes; cell power 11.145 mW),47.9,0,10.4,,,
 37-lanes4-clock-spread,2026-12-21,60d5f05,routed (clock tries; layer 2 spread 36.7 to 20.9 and back to 35.0 ps),34.8,0,10.5,0,0,
+38-release,2026-12-21,d753865,sign-off (release 1.0 GHz block; SIGNOFF PASS; layouts equal release 1.4),48.3,0,11.8,0,0,12855
+38-release-eco,2026-12-21,d753865,sign-off (release 1.0 GHz ECO; SIGNOFF PASS),23.8,0,11.8,0,0,12855
+38-release-packet,2026-12-21,d753865,sign-off (release 1.0 GHz packet ECO; SIGNOFF PASS; views compare passed),23.8,0,11.8,0,0,12855
+38-release-1200,2026-12-21,d753865,sign-off (release 1.2 GHz block; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
+38-release-1200-eco,2026-12-21,d753865,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
+38-release-1200-packet,2026-12-21,d753865,sign-off (release 1.2 GHz packet ECO; SIGNOFF PASS; clock report missed; views compare passed),15.5,0,9.2,0,0,12949
+38-release-4lane,2026-12-21,d753865,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.09 mW; clock report missed),45.5,0,10.5,0,0,9743
+38-release-4lane-eco,2026-12-21,d753865,sign-off (release four-lane derivative ECO; SIGNOFF PASS; clock report missed),25.1,0,10.5,0,0,9743

@@ -32,7 +32,10 @@ In a clean checkout of commit d753865, `make -k signoff` with the release
 bars rebuilt both grades with their two ECOs and the derivative with its
 leakage recovery ECO (run 38). The grades' netlists and all six of their
 final layouts equal release 1.4's byte for byte, and their six
-configurations gave SIGNOFF PASS again. The 1.0 GHz grade is signed off. The
+configurations gave SIGNOFF PASS again, each matching every recorded figure.
+The lock check of the blocks and leakage recovery ECOs, which read not
+applicable in the run because the locked files were not beside the checkout
+yet, passed in runs of its own. The 1.0 GHz grade is signed off. The
 1.2 GHz grade and the derivative are not:
 
 - The 1.2 GHz grade's skew within a unit is 33.5 ps in layer 2, 31.4 ps in
