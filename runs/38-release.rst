@@ -85,6 +85,36 @@ standard cells              41,918          42,570          33,021
 
 The grades' figures equal run 34's, as their layouts do.
 
+The derivative's first layout (run 35, commit 939760e) against its release
+layout (this run), with the figures of run 35's record and of the design
+plan's table of the final layout, which give this run's:
+
+==========================================  ====================  ====================
+Figure                                      First layout, run 35  Release, run 38
+==========================================  ====================  ====================
+cells after synthesis, flops                28,893, 7,329         28,960, 7,330
+standard cells placed                       32,993                33,021
+outline                                     267.84 x 66.96 um     the same
+utilization at the floorplan, placed        54.6%, 55.6%          not recorded, 57.0%
+setup at SS, block                          +53.6 ps              +45.5 ps
+hold at FF, block                           +9.9 ps               +10.5 ps
+clock insertion at SS                       256.2 to 304.2 ps     267.6 to 314.5 ps
+port registers about the mean               -23.3 to +6.6 ps      -4.0 to +10.4 ps
+widest spread within a unit (layer 2)       36.7 ps               35.0 ps
+flops behind a clock gate                   94.5%                 95.1%
+static IR drop, worst rail                  0.749%                0.749%
+standard-cell power, block                  11.293 mW             11.09 mW
+standard-cell power, leakage recovery       not measured          10.988 mW
+RVT, LVT, SLVT at closure                   89.5, 10.5, 0.0%      82.7, 17.3, 0.0%
+RVT, LVT, SLVT after recovery               96.3, 3.7, 0.0%       95.3, 4.7, 0.0%
+leakage at TT, 25 C, before and after       7.7 uW, 6.2 uW        9.3 uW, 6.7 uW
+==========================================  ====================  ====================
+
+Run 35 gives the Vt shares and leakage after the leakage recovery on its
+first layout, but no power figure for it. Between the two layouts lie the
+clock-gating changes of run 36 and the clock settings of run 37. The rise of
+the LVT share at closure from 10.5% to 17.3% was not traced to its paths.
+
 Not run or not covered
 ----------------------
 

@@ -52,8 +52,10 @@ yet, passed in runs of its own. The 1.0 GHz grade is signed off. The
 - Not run: antenna checks (the kit has no rules), timing inside the SoC,
   dynamic IR drop, electromigration and test patterns beyond scan shift.
 
-These items stand in `signoff/pending`. CI (`make ci`) passed in 15 min at 4
-threads. The release notes (`doc/releases.rst`) list each release's run and
+The first three items stand in `signoff/pending`, and the mutants in the
+verification plan. CI (`.ci/run`, which calls `make ci`) passed 17 of 17
+steps in 18 min at 4 threads, with an empty HOME, in a fresh clone of commit
+3bb3b73. The release notes (`doc/releases.rst`) list each release's run and
 open items.
 
 ## Targets and results
