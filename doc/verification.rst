@@ -323,6 +323,14 @@ the copy's RTL and on both of the derivative's netlists. In the derivative
 function in the RTL and in the netlists, and sign-off's rtl and equiv checks
 hold the netlists to that RTL.
 
+The block's configuration (``signoff/shimla_me_4lane.toml``) also adds the
+run ``+test=order_trailing +gap=300`` to its extra bench, so ``make
+lanes4-lanes-check`` and ``make lanes4-gatesim`` make it too. It holds the
+hazard test of the reference hold registers at the last column of each group
+of four (Known weaknesses). Its case holds only ``expect.hex``, because no
+vector reads a location after a trailing reference pixel has overwritten it,
+and the model predicts the same vectors at 4, 5 and 6 lanes.
+
 The figures of the derivative's checks below are those of release 1.5's
 release run (run 38), whose record was made on a build of commit 518da27 with
 the same build inputs.
@@ -419,18 +427,39 @@ make it at a release instead, ``make lanes4-lanes-check`` on the copy's RTL
 at 4 lanes alone and ``make lanes4-gatesim`` on both netlists in the
 four-state simulator.
 
-Four mutants of the derivative's copy survive, in code that its patch leaves
-as it is:
+Four mutants of the derivative's copy survived in run 36, in code that its
+patch leaves as it is:
 
 * bit 0 of the ingress's ``reference_group_end`` multiplexer stuck at 0
 * the sequencer's test ``flush_gap >= L2_CYCLES`` stuck at 1
 * the reset value of the correlation unit's ``pixel_load_q`` inverted
 * a constant in the reset of layer 1's ``product_valid`` inverted
 
-The last three are the faults of the grades' survivors below. The first
-survives only in the derivative, and why no run sees it is not written down.
-No better test was written for any of the four, because the testbench and the
-locked cases stay as they are (run 36).
+The last three are the faults of the grades' survivors below. With the first,
+every pixel of a reference row after its first keeps a group end one less in
+its hold register. The sequencer then takes the pixel to be read by a queued
+vector at columns ``group_end - 12`` to ``group_end - 1`` in place of
+``group_end - 11`` to ``group_end``, and misses the vector at the group's last
+column. At 4 lanes pixel ``(4g + 1, y + 10)`` overwrites the location of pixel
+``(4g + 3, y)``, which vector ``(4g + 3, y)`` reads. If a bank is free for
+the write while that vector is queued and not started, in the last group of
+the vector before it or while it waits for output credits, the pixel is
+written before the read. At 6 lanes a pixel of row ``y + 10`` lands
+on its own column of row ``y``, and ``order_illegal`` already meets the missed
+test there, as a copy of the RTL with the same fault outside the repository
+showed.
+
+The case ``order_trailing`` gives the 4-lane stream twice. Its first stripe
+sends reference rows 10 and 11 four columns behind current rows 0 and 1,
+outside the legal order, so the pixel is written in the idle banks of the last
+group of vector ``(4g + 2, y)``. Its second stripe is legal, with each
+reference row ``y + 10`` after the whole of current row ``y``. A settle point
+and a configuration beat before pixel ``(28, 1)`` start the run's gap, and
+vector ``(31, 1)`` waits for output credits while reference row 11 is
+written. Each stripe alone fails with the fault. With the run
+``+test=order_trailing +gap=300`` in the derivative's extra bench the mutant
+check caught it, and 28 of 30 mutants of all kinds and 19 of 20 control
+mutants were caught.
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level

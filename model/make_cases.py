@@ -201,6 +201,31 @@ def leading_order(height, leading_rows):
     return order
 
 
+def trailing_order(height, trailing):
+    # current rows 0 to trailing - 1, each followed four columns at a time by the same columns of reference
+    # row y + 10, which overwrite locations that the row's queued vectors still read
+    order = [(BEAT_REFERENCE, k, c) for k in range(10) for c in range(REFERENCE_COLUMNS)]
+    for y in range(trailing):
+        for x in range(CURRENT_COLUMNS):
+            order.append((BEAT_CURRENT, y, x))
+            if x % 4 == 3:
+                order += [(BEAT_REFERENCE, y + 10, c) for c in range(x - 3, x + 1)]
+        order += [(BEAT_REFERENCE, y + 10, c) for c in range(CURRENT_COLUMNS, REFERENCE_COLUMNS)]
+    order += [(BEAT_REFERENCE, k, c) for k in range(10 + trailing, height + 8) for c in range(REFERENCE_COLUMNS)]
+    order += [(BEAT_CURRENT, y, x) for y in range(trailing, height) for x in range(CURRENT_COLUMNS)]
+    return order
+
+
+def row_turn_order(height):
+    # reference rows 0 to 9, then each current row y followed by the whole of reference row y + 10
+    order = [(BEAT_REFERENCE, k, c) for k in range(10) for c in range(REFERENCE_COLUMNS)]
+    for y in range(height):
+        order += [(BEAT_CURRENT, y, x) for x in range(CURRENT_COLUMNS)]
+        if y + 10 < height + 8:
+            order += [(BEAT_REFERENCE, y + 10, c) for c in range(REFERENCE_COLUMNS)]
+    return order
+
+
 def stripe_beats(current, reference, order, reference_lengths=None, current_lengths=None,
                  open_rows=(), last_marker=True, extra_user=None, insert_after=None):
     reference_lengths = reference_lengths or {}
@@ -316,6 +341,30 @@ def case_order_illegal():
     stream.extend(stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS),
                                random_rows(rng, 12, REFERENCE_COLUMNS), order, insert_after=idles))
     stream.extend(short_reference_stripe(random.Random(1313), configuration))
+    return stream
+
+
+def case_order_trailing():
+    rng = random.Random(1515)
+    stream = Stream()
+    configuration = random_configuration(rng)
+    stream.load(configuration)
+
+    # reference rows 10 and 11 four columns behind current rows 0 and 1
+    order = trailing_order(4, 2)
+    assert not is_legal(order, 4)
+    stream.extend(stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS),
+                               random_rows(rng, 12, REFERENCE_COLUMNS), order))
+
+    # a legal stripe whose reference row y + 10 follows the whole of current row y; from the settle point the
+    # run's gap holds the flow stream, so that pixel (31, 1) waits for credits while reference row 11 arrives
+    order = row_turn_order(4)
+    assert is_legal(order, 4)
+    change = Stream()
+    change.settle()
+    change.config(TARGET_SHIFTS, 0, shift_word(configuration.shifts))
+    stream.extend(stripe_beats(random_rows(rng, 4, CURRENT_COLUMNS), random_rows(rng, 12, REFERENCE_COLUMNS),
+                               order, insert_after={(BEAT_CURRENT, 1, 27): change.records}))
     return stream
 
 
@@ -617,6 +666,7 @@ CASE_LIST = [
     ("config_inside", case_config_inside, None),
     ("order_random", case_order_random, None),
     ("order_illegal", case_order_illegal, None),
+    ("order_trailing", case_order_trailing, None),
     ("reset_ingress", case_reset_ingress, None),
     ("reset_egress", case_reset_egress, None),
     ("reset_weights", case_reset_weights, None),

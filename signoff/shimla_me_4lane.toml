@@ -8,7 +8,8 @@ synth = "build/shimla_me_4lane/1_synth.v"
 def = "build/shimla_me_4lane/6_final.def"
 gds = "build/shimla_me_4lane/6_final.gds"
 
-# the bias register's reset run and the stripe_last field's runs, on the same testbench and the copy's cases
+# the bias register's reset run, the stripe_last field's runs and the trailing reference rows' run, on the
+# same testbench and the copy's cases
 [[extra_bench]]
 top = "shimla_me_tb"
 files = ["tb/shimla_me_tb.sv"]
@@ -16,7 +17,8 @@ plusargs = ["+test=../../build/lanes4/tests/cases/reset_bias", "+test=../../buil
   "+test=../../build/lanes4/tests/cases/packet_rows", "+test=../../build/lanes4/tests/cases/packet_flush",
   "+test=../../build/lanes4/tests/cases/packet_reset", "+test=../../build/lanes4/tests/cases/packet_reset +reset_cycles=1",
   "+test=../../build/lanes4/tests/cases/packet_backpressure +pause=40 +seed=11",
-  "+test=../../build/lanes4/tests/cases/packet_backpressure +gap=300"]
+  "+test=../../build/lanes4/tests/cases/packet_backpressure +gap=300",
+  "+test=../../build/lanes4/tests/cases/order_trailing +gap=300"]
 
 [[macro]]
 name = "fakeram_256x64"
