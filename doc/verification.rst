@@ -490,5 +490,18 @@ operands are used, so the extra load is never seen.
   credits allow. The credits already bound the outputs in flight to the four
   vectors that the egress holds, and the layer-2 input queue holds four items, so
   no output is lost or reordered, and the outputs still leave at the rate of
-  layer 2. Only the flush entry leaves the pixel queue a few cycles earlier, and
-  the testbench sets no lower bound on latency.
+  layer 2. Only the flush entry leaves the pixel queue earlier, by about one
+  step. In the streams that were tried it did so only where the flush started
+  with an empty pipeline, as after an abandoned stripe and an idle, or where
+  the credits came back together after the flow stream was held. On a copy of the derivative's RTL with the fault
+  outside the repository, no port differed in any cycle in any of the 21 runs
+  of its configuration. A port differs only when a current beat waits behind
+  the flush entry. With the workload's stream and ``flow_tready`` held low for
+  the 200 cycles after edge 8950, inside the first stripe's flush, by a copy of
+  the testbench, ``feat_tready`` rose in the cycle after edge 9662 in place of
+  9682. Every vector of the second stripe then left 20 cycles earlier, and the
+  flush's own vectors left in the same cycles. A stripe abandoned after an
+  idle and followed by a stripe that starts with current beats gave a lead of
+  16 cycles. The interface specification bounds neither the cycle in which
+  ``feat_tready`` rises after a flush nor a vector's latency, and the
+  throughput still holds, so no run checks this timing.
