@@ -465,10 +465,13 @@ The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level
 run can see, and they stay as survivors. Run 25 drew the last two of the list
 below again and, in place of the first, the reset value of the correlation
-unit's ``pixel_load_q`` set to 1. The lane pair registers then take the pixel
-queue's head once just after a reset ends, before any vector has read a bank,
-and the first read of every vector loads them again two cycles before its
-operands are used, so the extra load is never seen.
+unit's ``pixel_load_q`` set to 1. With ``rst_n`` sampled low at edge ``E``
+and high again at edge ``F``, the lane pair registers then take the pixel
+queue's head at every edge from ``E + 3`` to ``F + 2``, before any vector has
+read a bank. The first beat after the reset is accepted at edge ``F + 3`` at
+the earliest, the first read of every vector loads the registers again two
+cycles before its operands are used, and a lane's product stage loads only
+with its operands, so the extra loads are never seen.
 
 * The clock pin of the layer-1 requantizer's clock gate
   (``u_layer1.u_requant_gate``) inverted. The two requantizer stages then load
@@ -481,10 +484,10 @@ operands are used, so the extra load is never seen.
   for timing analysis, and only a gate-level simulation with delays could show
   it at the ports.
 * The reset value of ``product_valid`` in layer 1 set to 1. Layer 1 then adds
-  one stale product pair to its accumulators just after its reset ends. The first
-  group of every vector loads the accumulators from the bias, and no vector
-  reaches layer 1 that soon after a reset, so the stale sum is never
-  requantized.
+  the stale products to its accumulators at every edge from ``E + 3`` to
+  ``F + 2``, through the reset and once after it. The first group of every
+  vector loads the accumulators from the bias, and layer 1 requantizes only at
+  the end of a vector, so the stale sum is never requantized.
 * The spacing of flush steps in the sequencer (``flush_gap``, one step per 18
   cycles of layer 2) removed. Flush steps are then issued as fast as the output
   credits allow. The credits already bound the outputs in flight to the four
