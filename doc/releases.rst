@@ -249,11 +249,14 @@ Open items
   the plan's 30 ps on both of its layouts (``signoff/pending``). Its tries
   reached 20.9 ps on run 36's RTL, and the shift copies' reset value moved
   it back (run 37). Sign-off's clocks check passes.
-- Four mutants of the derivative survive: bit 0 of the ingress's
-  ``reference_group_end`` multiplexer, the sequencer's ``flush_gap`` test,
-  and the reset values of ``pixel_load_q`` and ``product_valid``. No better
-  test was written, because the testbench and the locked cases stay as they
-  are (run 36).
+- Four mutants of the derivative survived in run 36: bit 0 of the
+  ingress's ``reference_group_end`` multiplexer, the sequencer's
+  ``flush_gap`` test, and the reset values of ``pixel_load_q`` and
+  ``product_valid``. After run 38 the case ``order_trailing`` was added to
+  the derivative's extra bench, and sign-off's mutant check, run outside a
+  release, then caught the first (28 of 30). The other three change no port
+  in any run of the testbench (verification plan, Known weaknesses), and at
+  a release the check counts the design's own bench alone (27 of 30).
 - Sign-off's checks do not count the extra benches at a release. At a
   release the grades' ``reset_bias`` run is made only by
   ``scripts/lanes_check.sh``, the field's runs only by ``make

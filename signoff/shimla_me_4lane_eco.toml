@@ -16,7 +16,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tr
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "the ECO only swaps cells between threshold voltages, off the clock network, so nothing is moved or rerouted"
 
-# the bias register's reset run and the stripe_last field's runs, on the same testbench and the copy's cases
+# the bias register's reset run, the stripe_last field's runs and the trailing reference rows' run, on the
+# same testbench and the copy's cases
 [[extra_bench]]
 top = "shimla_me_tb"
 files = ["tb/shimla_me_tb.sv"]
@@ -24,7 +25,8 @@ plusargs = ["+test=../../build/lanes4/tests/cases/reset_bias", "+test=../../buil
   "+test=../../build/lanes4/tests/cases/packet_rows", "+test=../../build/lanes4/tests/cases/packet_flush",
   "+test=../../build/lanes4/tests/cases/packet_reset", "+test=../../build/lanes4/tests/cases/packet_reset +reset_cycles=1",
   "+test=../../build/lanes4/tests/cases/packet_backpressure +pause=40 +seed=11",
-  "+test=../../build/lanes4/tests/cases/packet_backpressure +gap=300"]
+  "+test=../../build/lanes4/tests/cases/packet_backpressure +gap=300",
+  "+test=../../build/lanes4/tests/cases/order_trailing +gap=300"]
 
 [[macro]]
 name = "fakeram_256x64"
