@@ -202,6 +202,12 @@ It was run on its own for those six configurations afterwards, in the same
 checkout with the locked files beside it, and passed on each. The packet
 configurations ran it in the release run.
 
+Run 39 repeated the release build on a new machine, in a clean checkout of
+commit a9a8392, which differs from d753865 only in documents, with the
+locked files beside it. Every configuration gave the same verdict and the
+same figures as in run 38, and passed its lock check in the run. The layouts
+of run 38 were not kept, so no DEF was compared between the two runs.
+
 ==========================  =======  ===============  ========
 Configuration               Verdict  Checks passed    Record
 ==========================  =======  ===============  ========
@@ -254,7 +260,7 @@ Open items
   ``flush_gap`` test, and the reset values of ``pixel_load_q`` and
   ``product_valid``. After run 38 the case ``order_trailing`` was added to
   the derivative's extra bench, and sign-off's mutant check, run outside a
-  release, then caught the first (28 of 30). The other three change no port
+  release, then caught the first (28 of 30, run 39). The other three change no port
   in any run of the testbench (verification plan, Known weaknesses), and at
   a release the check counts the design's own bench alone (27 of 30).
 - Sign-off's checks do not count the extra benches at a release. At a

@@ -457,9 +457,9 @@ reference row ``y + 10`` after the whole of current row ``y``. A settle point
 and a configuration beat before pixel ``(28, 1)`` start the run's gap, and
 vector ``(31, 1)`` waits for output credits while reference row 11 is
 written. Each stripe alone fails with the fault. With the run
-``+test=order_trailing +gap=300`` in the derivative's extra bench the mutant
-check caught it, and 28 of 30 mutants of all kinds and 19 of 20 control
-mutants were caught.
+``+test=order_trailing +gap=300`` in the derivative's extra bench, sign-off's
+mutant check outside a release caught it, with 28 of 30 mutants of all kinds
+and 19 of 20 control mutants caught (run 39).
 
 The mutants of the sign-off check are changes of the RTL that the runs must
 catch at the ports. In run 17 three of them change nothing that a cycle-level

@@ -77,3 +77,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 38-release-1200-packet,2026-12-21,d753865,sign-off (release 1.2 GHz packet ECO; SIGNOFF PASS; clock report missed; views compare passed),15.5,0,9.2,0,0,12949
 38-release-4lane,2026-12-21,d753865,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.09 mW; clock report missed),45.5,0,10.5,0,0,9743
 38-release-4lane-eco,2026-12-21,d753865,sign-off (release four-lane derivative ECO; SIGNOFF PASS; clock report missed),25.1,0,10.5,0,0,9743
+39-release-rebuild,2026-12-21,a9a8392,sign-off (release 1.0 GHz block on a new machine; SIGNOFF PASS; lock checked in the run),48.3,0,11.8,0,0,12855
+39-release-rebuild-eco,2026-12-21,a9a8392,sign-off (release 1.0 GHz ECO; SIGNOFF PASS),23.8,0,11.8,0,0,12855
+39-release-rebuild-packet,2026-12-21,a9a8392,sign-off (release 1.0 GHz packet ECO; SIGNOFF PASS; views compare passed),23.8,0,11.8,0,0,12855
+39-release-rebuild-1200,2026-12-21,a9a8392,sign-off (release 1.2 GHz block; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
+39-release-rebuild-1200-eco,2026-12-21,a9a8392,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report missed),15.5,0,9.2,0,0,12949
+39-release-rebuild-1200-packet,2026-12-21,a9a8392,sign-off (release 1.2 GHz packet ECO; SIGNOFF PASS; clock report missed; views compare passed),15.5,0,9.2,0,0,12949
+39-release-rebuild-4lane,2026-12-21,a9a8392,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.09 mW; clock report missed),45.5,0,10.5,0,0,9743
+39-release-rebuild-4lane-eco,2026-12-21,a9a8392,sign-off (release four-lane derivative ECO; SIGNOFF PASS; clock report missed),25.1,0,10.5,0,0,9743

@@ -35,7 +35,10 @@ final layouts equal release 1.4's byte for byte, and their six
 configurations gave SIGNOFF PASS again, each matching every recorded figure.
 The lock check of the blocks and leakage recovery ECOs, which read not
 applicable in the run because the locked files were not beside the checkout
-yet, passed in runs of its own. The 1.0 GHz grade is signed off. The
+yet, passed in runs of its own. Run 39 repeated the same build on a new
+machine from commit a9a8392, which differs only in documents, with the
+locked limits beside the checkout, and gave the same verdicts and figures
+with every lock check passing in the run. The 1.0 GHz grade is signed off. The
 1.2 GHz grade and the derivative are not:
 
 - The 1.2 GHz grade's skew within a unit is 33.5 ps in layer 2, 31.4 ps in
