@@ -58,7 +58,7 @@ with every lock check passing in the run. The 1.0 GHz grade is signed off. The
 The first three items stand in `signoff/pending`, and the mutants in the
 verification plan. CI (`.ci/run`, which calls `make ci`) passed 17 of 17
 steps in 18 min at 4 threads, with an empty HOME, in a fresh clone of commit
-3bb3b73. The release notes (`doc/releases.rst`) list each release's run and
+17717ae. The release notes (`doc/releases.rst`) list each release's run and
 open items.
 
 ## Targets and results
