@@ -42,12 +42,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and their chains are put in after the floorplan"
 
-# the outline derived from the first synthesis (flow/shimla_me_4lane.outline), which the SoC reserves
-[[goal]]
-figure = "die_area_um2"
-min = 17934
-max = 17935
-
 # IR analysis fed only where the SoC's M8 straps cross the M7 straps: an M8 pitch of 18 um for each
 # rail, the first strap 19.06 um above the die's south edge; written by
 # M8_PITCH=18 M8_OFFSET=19.06 M8_PAIR=0 scripts/ir_sources.tcl on the final layout
