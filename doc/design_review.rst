@@ -573,9 +573,9 @@ findings. Their numbers follow those of the packet review's.
        leakage recovery layout, which is handed off, reads 10.988 mW and
        meets the goal (run 38).
    * - D-R27
-     - The plan's bound of an M8 pitch of at most 36 um lands a second strap
-       of each rail on the 67 um strip only for offsets up to 31 um, and a
-       single strap for offsets between 31 and 36 um.
+     - The plan first bounded the M8 pitch at 36 um, which landed a second
+       strap of each rail on the 67 um strip only for offsets up to 31 um, and
+       a single strap for offsets between 31 and 36 um.
      - minor
      - The derivative is analysed at the grades' SoC condition, an M8 pitch
        of at most 18 um at its worst offset, which lands at least three

@@ -216,7 +216,9 @@ reduction trees, the layer-1 accumulate loop (a carry-save row, a 24-bit add and
 multiplexer) and the requantizers (the lanes' in one stage, the
 layers' in two). No stage holds more than about six
 full-adder levels in RVT (about 640 ps), so that the SLVT cells stay for long
-wires.
+wires. The layer-1 accumulate loop is the exception. It was planned at about
+660 ps in RVT, but release 1.2's netlist took about 815 ps of RVT logic
+before wires (design review R41), so the loop closes in LVT.
 
 Inputs arrive 400 ps after the mean clock arrival at the registers and
 outputs must leave 450 ps before it. That leaves 600 ps less setup for an

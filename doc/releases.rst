@@ -239,6 +239,17 @@ final layout.
 ``make packet-lanes-check`` ran the packet ECO's copy at 4, 5 and 6 lanes
 with the field's runs, and all passed.
 
+A documentation commit after run 39 added ``order_trailing`` and
+``reset_bias`` to the cases' table in ``tests/cases/README.rst``, which is one
+of the locked files, and the lock check of every configuration then failed in
+CI. Commit 5125034 restored the locked copy and lists the seven cases added
+since release 1.0 in ``tests/cases/extra_cases.rst``. CI (``.ci/run``, which
+calls ``make ci``) then passed 17 of 17 steps in 19 min at 4 threads with an
+empty HOME in a fresh clone of that commit, with the locked limits beside it
+and every lock check passing. The restoration changes no RTL, script or
+configuration, so runs 38 and 39 stand. The tag ``v1.5`` stands on the last
+documentation commit after 5125034.
+
 Open items
 ~~~~~~~~~~
 
@@ -272,15 +283,6 @@ Open items
 - The grades' three surviving mutants, the comparisons of the netlists with
   ``scan_en`` held at 0, and the frozen check's reading of a swap from SLVT
   stand as in release 1.4.
-- A documentation commit after run 39 added ``order_trailing`` and
-  ``reset_bias`` to the cases' table in ``tests/cases/README.rst``, which is
-  one of the locked files, and the lock check of every configuration then
-  failed in CI. Commit 5125034 restored the locked copy and lists the seven
-  cases added since release 1.0 in ``tests/cases/extra_cases.rst``; CI then
-  passed 17 of 17 steps with the locked limits beside the clone. The tag
-  ``v1.5`` stands on the last documentation commit after it. The
-  restoration changes no RTL, script or configuration, so runs 38 and 39
-  stand.
 
 Release 1.4
 -----------

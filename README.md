@@ -57,13 +57,9 @@ with every lock check passing in the run. The 1.0 GHz grade is signed off. The
 
 The first three items stand in `signoff/pending`, and the mutants in the
 verification plan. CI (`.ci/run`, which calls `make ci`) passed 17 of 17
-steps in 19 min at 4 threads, with an empty HOME, in a fresh clone of commit
-5125034 with the locked limits beside it, every lock check passing. That
-commit restored the cases' table in `tests/cases/README.rst`, a locked file,
-which a documentation commit after run 39 had changed and on which every
-lock check of the previous CI run failed; the later cases are listed in
-`tests/cases/extra_cases.rst`. The release notes (`doc/releases.rst`) list each release's run and
-open items.
+steps in 19 min at 4 threads with an empty HOME in a fresh clone of commit
+5125034, with the locked limits beside it and every lock check passing. The
+release notes (`doc/releases.rst`) list each release's run and open items.
 
 ## Targets and results
 
