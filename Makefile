@@ -79,13 +79,23 @@ $(RESULTS)/3_place.def: $(RESULTS)/place.sum $(RESULTS)/2_floorplan.def
 	DESIGN_DB=$(RESULTS)/2_floorplan.odb $(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 	grep -E "^scan:|^spares: [0-9]|utilization|^worst slack|^tns" $(LOGS)/3_place.log
 
-# clock tree, planned below a trunk that the tree builder adds
+# clock tree, planned below a trunk that the tree builder adds; the 1.2 GHz grade and the derivative
+# build the plan's clock structure of release 1.6 (flow/cts_structure.tcl), the 1.0 GHz grade its
+# released tree (flow/cts.tcl)
+ifneq ($(filter $(LEVEL),shimla_me_1200 shimla_me_4lane),)
+CTS_SCRIPT := flow/cts_structure.tcl
+CTS_FILES := flow/clock_structure.tcl
+else
+CTS_SCRIPT := flow/cts.tcl
+CTS_FILES :=
+endif
+
 $(RESULTS)/cts.sum: FORCE $(RESULTS)/3_place.def
-	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl,period=$(CLOCK_PERIOD)$(if $(CLOCK_SETTINGS), $(CLOCK_SETTINGS)))
+	$(call content_sum,$(RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) $(CTS_SCRIPT) flow/clock_tree.tcl flow/clock_balance.tcl $(CTS_FILES),period=$(CLOCK_PERIOD)$(if $(CLOCK_SETTINGS), $(CLOCK_SETTINGS)))
 
 $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
-	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
-	grep -E "^cts:|^clock balance: (start|end)|^worst slack|^tns" $(LOGS)/4_cts.log
+	DESIGN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) $(CTS_SCRIPT) > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	grep -E "^cts:|^clock structure:|^clock balance: (start|end)|^worst slack|^tns" $(LOGS)/4_cts.log
 
 # routing
 $(RESULTS)/route.sum: FORCE $(RESULTS)/4_cts.def
