@@ -4,7 +4,13 @@ set max_leaves 8
 # a pad is added at a head while its branch lacks more than this against its unit's longest (ps)
 set pad_threshold 8.0
 set pad_rounds 8
-set pad_master BUFx2_ASAP7_75t_L
+# pads with their rising delay in place ahead of a gate's clock pin at placement's estimate (ps); the
+# delay cells toggle at less than half a BUFx2's energy for their delay, and pads ahead of the gates
+# run on every cycle, so BUFx2 pads alone raised the derivative's clock power by 0.47 mW
+set pad_masters {BUFx2_ASAP7_75t_L 16.0 HB1xp67_ASAP7_75t_L 24.0 HB2xp67_ASAP7_75t_L 36.0 HB3xp67_ASAP7_75t_L 60.0 \
+  HB4xp67_ASAP7_75t_L 76.0}
+# a pad may pass its branch's lack by this much (ps)
+set pad_overshoot 4.0
 # a port register may be moved by padding only while it stays within this of the mean arrival (ps)
 set pad_port_limit 30.0
 # a unit that holds port registers aims no earlier than this before the mean arrival (ps), so that its
@@ -240,13 +246,19 @@ proc port_spread {arrivals} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
 }
 
-# a pad buffer ahead of a head's clock input, beside the head
-proc insert_pad {head} {
+# a pad ahead of a head's clock input, beside the head: the slowest that passes the lack by no more than the overshoot
+proc insert_pad {head lack} {
   set block [ord::get_db_block]
   set index [incr ::pad_count]
   set pin [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]]
   set input [$pin getNet]
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_master] clkbuf_pad_$index]
+  set master [lindex $::pad_masters 0]
+  foreach {cell delay} $::pad_masters {
+    if {$delay <= $lack + $::pad_overshoot} {
+      set master $cell
+    }
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_pad_$index]
   set output [odb::dbNet_create $block clknet_pad_$index]
   $output setSigType CLOCK
   $pin disconnect
@@ -363,7 +375,7 @@ proc pad_branches {taps} {
     set added 0
     dict for {head lack} $lacks {
       if {$lack > $::pad_threshold} {
-        dict lappend pads $head [insert_pad $head]
+        dict lappend pads $head [insert_pad $head $lack]
         incr added
       }
     }
