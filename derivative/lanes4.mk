@@ -34,9 +34,6 @@ export CLOCK_BALANCE_UPPER := 1
 export CLOCK_LIGHT_LOAD := 6.0
 CLOCK_SETTINGS := upper=$(CLOCK_BALANCE_UPPER) light=$(CLOCK_LIGHT_LOAD)
 
-# the die area goal stands in the derivative's configuration until its locked limits take the outline
-VIEWS_AREA_GOAL := signoff/$(LEVEL).toml
-
 $(RESULTS)/synth.sum: $(LANES4_COPY)/design.json
 
 # the outline, derived once from the first synthesis by the plan's method and then frozen

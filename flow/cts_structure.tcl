@@ -127,6 +127,11 @@ repair_timing -hold -hold_margin 10
 # a hold repair of the chains and of scan_en under the shift mode's constraints
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC)
+
+# the hand-off views hold scan_in from 0 ps after the block's earliest clock pin, an unpadded gate, and
+# the pads put the chains' first flops further after it: scan_in missed that hold by 2.6 ps at SS in
+# the 1.2 GHz grade's views, so its paths get 30 ps more here
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports scan_in*]
 repair_timing -hold -hold_margin 10
 read_sdc $::env(SDC)
 detailed_placement
