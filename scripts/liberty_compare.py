@@ -319,6 +319,60 @@ def position(index, width):
     return "[%d]" % index
 
 
+# a table's value at a point by linear interpolation along each index, as a reader of the model takes it
+def interpolate(indexes, values, point):
+    def bracket(axis, x):
+        upper = next((i for i in range(1, len(axis)) if axis[i] >= x), len(axis) - 1)
+        lower = upper - 1
+        return lower, upper, (x - axis[lower]) / (axis[upper] - axis[lower])
+    if len(indexes) == 1:
+        if len(indexes[0]) == 1:
+            return values[0]
+        lower, upper, share = bracket(indexes[0], point[0])
+        return values[lower] + share * (values[upper] - values[lower])
+    rows, width = indexes
+    row_bracket = bracket(rows, point[0]) if len(rows) > 1 else (0, 0, decimal.Decimal(0))
+    column_bracket = bracket(width, point[1]) if len(width) > 1 else (0, 0, decimal.Decimal(0))
+    def at(row, column):
+        return values[row * len(width) + column]
+    r0, r1, rs = row_bracket
+    c0, c1, cs = column_bracket
+    low = at(r0, c0) + cs * (at(r0, c1) - at(r0, c0))
+    high = at(r1, c0) + cs * (at(r1, c1) - at(r1, c0))
+    return low + rs * (high - low)
+
+
+# timing tables written on other breakpoints are compared at every breakpoint of either side within both
+# ranges, since the model writer chooses breakpoints by the table's shape
+def regridded(first, second):
+    tables = {}
+    for key, (kind, value) in first[0].items():
+        if key[-1] != "values" or kind != "time" or key not in second[0] or second[0][key][0] != "time":
+            continue
+        base = key[:-1]
+        names = sorted(name[-1] for name in first[0] if name[:-1] == base and name[-1].startswith("index_"))
+        their_names = sorted(name[-1] for name in second[0] if name[:-1] == base and name[-1].startswith("index_"))
+        if names != their_names or not names or len(names) > 2:
+            continue
+        ours = [first[0][base + (name,)][1] for name in names]
+        theirs = [second[0][base + (name,)][1] for name in names]
+        if ours == theirs:
+            continue
+        if any(len(index) * (len(ours) > 1 and len(ours[1]) or 1) == 0 for index in ours):
+            continue
+        if len(value) != _size(ours) or len(second[0][key][1]) != _size(theirs):
+            continue
+        tables[base] = (names, ours, theirs)
+    return tables
+
+
+def _size(indexes):
+    size = 1
+    for index in indexes:
+        size *= len(index)
+    return size
+
+
 def compare(name):
     paths = [os.path.join(folder, name) for folder in folders]
     first, second = [flatten(parse(path), path) for path in paths]
@@ -329,13 +383,31 @@ def compare(name):
         differences.append(text)
         print("%s: %s" % (name, text))
 
+    handled = set()
+    for base, (names, ours, theirs) in sorted(regridded(first, second).items(), key=lambda item: shown(item[0])):
+        axes = []
+        for our, their in zip(ours, theirs):
+            low, high = max(our[0], their[0]), min(our[-1], their[-1])
+            axes.append(sorted({x for x in our + their if low <= x <= high}))
+        points = [(x,) for x in axes[0]] if len(axes) == 1 else [(x, y) for x in axes[0] for y in axes[1]]
+        our_values, their_values = first[0][base + ("values",)][1], second[0][base + ("values",)][1]
+        for point in points:
+            gap = abs(interpolate(ours, our_values, point) - interpolate(theirs, their_values, point))
+            gap = gap.quantize(decimal.Decimal("0.00001"))
+            place = "%s at %s" % (shown(base + ("values",)), ",".join(figure(x) for x in point))
+            if gap > largest[0]:
+                largest = (gap, place)
+            if gap > tolerance_ps:
+                differ("%s differs by %s ps between the two tables' breakpoints" % (place, figure(gap)))
+        handled.update([base + ("values",)] + [base + (name,) for name in names])
+
     # groups that one side lacks are given once, without their contents
     for key in sorted(first[1].keys() ^ second[1].keys(), key=lambda key: (len(key), shown(key))):
         if key[:-1] in first[1] and key[:-1] in second[1]:
             side = folders[0] if key in first[1] else folders[1]
             differ("%s only in %s" % (shown(key), side))
     for key in sorted(first[0].keys() | second[0].keys(), key=shown):
-        if key[:-1] not in first[1] or key[:-1] not in second[1]:
+        if key[:-1] not in first[1] or key[:-1] not in second[1] or key in handled:
             continue
         if key not in second[0] or key not in first[0]:
             side = folders[0] if key in first[0] else folders[1]
