@@ -7,10 +7,13 @@ set pad_rounds 8
 # pads with their rising delay in place ahead of a gate's clock pin at placement's estimate (ps); the
 # delay cells toggle at less than half a BUFx2's energy for their delay, and pads ahead of the gates
 # run on every cycle, so BUFx2 pads alone raised the derivative's clock power by 0.47 mW
-set pad_masters {BUFx2_ASAP7_75t_L 16.0 HB1xp67_ASAP7_75t_L 24.0 HB2xp67_ASAP7_75t_L 36.0 HB3xp67_ASAP7_75t_L 60.0 \
+set pad_masters {BUFx4_ASAP7_75t_L 12.0 BUFx2_ASAP7_75t_L 16.0 HB1xp67_ASAP7_75t_L 24.0 HB2xp67_ASAP7_75t_L 36.0 HB3xp67_ASAP7_75t_L 60.0 \
   HB4xp67_ASAP7_75t_L 76.0}
 # a pad may pass its branch's lack by this much (ps)
 set pad_overshoot 4.0
+# up to three heads within this span (um, half perimeter) on one net share a pad
+set pad_span 20.0
+set pad_heads 3
 # a port register may be moved by padding only while it stays within this of the mean arrival (ps)
 set pad_port_limit 30.0
 # a unit that holds port registers aims no earlier than this before the mean arrival (ps), so that its
@@ -246,36 +249,61 @@ proc port_spread {arrivals} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
 }
 
-# a pad ahead of a head's clock input, beside the head: the slowest that passes the lack by no more than the overshoot
-proc insert_pad {head lack} {
-  set block [ord::get_db_block]
-  set index [incr ::pad_count]
-  set pin [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]]
-  set input [$pin getNet]
+proc head_pin {head} {
+  return [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc pad_master {lack} {
   set master [lindex $::pad_masters 0]
   foreach {cell delay} $::pad_masters {
     if {$delay <= $lack + $::pad_overshoot} {
       set master $cell
     }
   }
+  return $master
+}
+
+# one pad ahead of the clock inputs of heads that share a net, at their centre; an undo for each head
+proc insert_pad {heads master} {
+  set block [ord::get_db_block]
+  set index [incr ::pad_index]
+  set input [[head_pin [lindex $heads 0]] getNet]
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_pad_$index]
   set output [odb::dbNet_create $block clknet_pad_$index]
   $output setSigType CLOCK
-  $pin disconnect
-  $pin connect $output
   [$pad findITerm A] connect $input
   [$pad findITerm Y] connect $output
-  $pad setLocation {*}[$head getLocation]
+  set undos {}
+  set x 0
+  set y 0
+  foreach head $heads {
+    set pin [head_pin $head]
+    $pin disconnect
+    $pin connect $output
+    lassign [$head getLocation] hx hy
+    incr x $hx
+    incr y $hy
+    lappend undos [list $pad $pin $input $output]
+  }
+  $pad setLocation [expr {$x / [llength $heads]}] [expr {$y / [llength $heads]}]
   $pad setPlacementStatus PLACED
-  return [list $pad $pin $input $output]
+  return $undos
 }
 
+# a head back on the pad's input; a pad left without loads goes
 proc remove_pad {undo} {
   lassign $undo pad pin input output
   $pin disconnect
   $pin connect $input
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
+  if {[llength [$output getITerms]] <= 1} {
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+}
+
+proc pad_delay {pad} {
+  set name [$pad getName]
+  return [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
 }
 
 # each head's mean arrival in each unit that its registers belong to
@@ -329,7 +357,7 @@ proc branch_lacks {means longest} {
 # the mean arrival); then a port register's head gives back its last pad while one
 # of its port registers lies more than the limit after the mean arrival (design review R28)
 proc pad_branches {taps} {
-  set ::pad_count 0
+  set ::pad_index 0
   set heads {}
   foreach tap $taps {
     foreach iterm [$tap getITerms] {
@@ -372,18 +400,66 @@ proc pad_branches {taps} {
       }
     }
     set lacks [branch_lacks [branch_means $heads $members $arrivals] $aims]
-    set added 0
+
+    # heads that lack alike on one net share a pad within the pad span
+    set needs [dict create]
     dict for {head lack} $lacks {
       if {$lack > $::pad_threshold} {
-        dict lappend pads $head [insert_pad $head $lack]
-        incr added
+        lassign [$head getLocation] x y
+        dict lappend needs [list [[head_pin $head] getNet] [pad_master $lack]] [list $head $x $y]
       }
     }
-    if {$added == 0} {
+    if {[dict size $needs] == 0} {
       break
     }
+    set added {}
+    dict for {key items} $needs {
+      set count [expr {int(ceil([llength $items] / double($::pad_heads)))}]
+      foreach group [split_sinks $items $count [expr {$::pad_span * $::dbu}]] {
+        set group_heads [lmap item $group {lindex $item 0}]
+        set least [tcl::mathfunc::min {*}[lmap head $group_heads {dict get $lacks $head}]]
+        set undos [insert_pad $group_heads [lindex $key 1]]
+        foreach head $group_heads undo $undos {
+          dict lappend pads $head $undo
+        }
+        lappend added [list [lindex $undos 0 0] $least $group_heads]
+      }
+    }
+
+    # a pad that leaves a branch later than its aim by more than the threshold takes the next faster
+    # cell, or goes
+    for {set pass 0} {$pass < 3} {incr pass} {
+      estimate_parasitics -placement
+      set kept {}
+      set changed 0
+      foreach entry $added {
+        lassign $entry pad least group_heads
+        if {[pad_delay $pad] <= $least + $::pad_threshold} {
+          lappend kept $entry
+          continue
+        }
+        incr changed
+        set position [lsearch -exact $::pad_masters [[$pad getMaster] getName]]
+        if {$position > 0} {
+          $pad swapMaster [[ord::get_db] findMaster [lindex $::pad_masters [expr {$position - 2}]]]
+          lappend kept $entry
+        } else {
+          foreach head $group_heads {
+            remove_pad [lindex [dict get $pads $head] end]
+            dict set pads $head [lrange [dict get $pads $head] 0 end-1]
+          }
+        }
+      }
+      set added $kept
+      if {$changed == 0} {
+        break
+      }
+    }
     set arrivals [register_arrivals]
-    puts [format "clock structure: padding round %d, %d pads added" [expr {$round + 1}] $added]
+    puts [format "clock structure: padding round %d, %d pads added" [expr {$round + 1}] [llength $added]]
+    if {[llength $added] == 0} {
+      break
+    }
   }
   for {set round 0} {$round < $::pad_rounds} {incr round} {
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -398,7 +474,6 @@ proc pad_branches {taps} {
       if {$late && [dict exists $pads $head] && [llength [dict get $pads $head]] > 0} {
         remove_pad [lindex [dict get $pads $head] end]
         dict set pads $head [lrange [dict get $pads $head] 0 end-1]
-        incr ::pad_count -1
         incr taken
       }
     }
@@ -410,5 +485,11 @@ proc pad_branches {taps} {
   }
   puts "clock structure: after padding, [unit_spreads]"
   puts "clock structure: after padding, [port_spread $arrivals]"
-  puts [format "clock structure: %d pad buffers at the heads of %d branches" $::pad_count [llength $heads]]
+  set ::pad_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_pad_* [$inst getName]]} {
+      incr ::pad_count
+    }
+  }
+  puts [format "clock structure: %d pads at the heads of %d branches" $::pad_count [llength $heads]]
 }
