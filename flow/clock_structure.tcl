@@ -3,7 +3,7 @@
 set max_leaves 8
 # a pad is added at a head while its branch lacks more than this against its unit's longest (ps)
 set pad_threshold 8.0
-set pad_rounds 8
+set pad_rounds 12
 # pads with their rising delay in place ahead of a gate's clock pin at placement's estimate (ps); the
 # delay cells toggle at less than half a BUFx2's energy for their delay, and pads ahead of the gates
 # run on every cycle, so BUFx2 pads alone raised the derivative's clock power by 0.47 mW
@@ -301,11 +301,6 @@ proc remove_pad {undo} {
   }
 }
 
-proc pad_delay {pad} {
-  set name [$pad getName]
-  return [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-}
-
 # each head's mean arrival in each unit that its registers belong to
 proc branch_means {heads members arrivals} {
   set means [dict create]
@@ -335,6 +330,19 @@ proc unit_longest {means} {
     }
   }
   return $longest
+}
+
+# each unit's aim: its longest branch before any pad, and for a unit with port registers no earlier than
+# the port aim before the mean arrival
+proc pad_aims {longest port_units arrivals} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set aims $longest
+  foreach unit [dict keys $port_units] {
+    if {[dict exists $aims $unit]} {
+      dict set aims $unit [expr {max([dict get $aims $unit], $mean - $::pad_port_aim)}]
+    }
+  }
+  return $aims
 }
 
 # each head's lack: the least, over the units its registers belong to, of the unit's longest branch
@@ -391,15 +399,9 @@ proc pad_branches {taps} {
       dict set port_units [clock_unit $name] 1
     }
   }
+  set group_size $::pad_heads
   for {set round 0} {$round < $::pad_rounds} {incr round} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set aims $longest
-    foreach unit [dict keys $port_units] {
-      if {[dict exists $aims $unit]} {
-        dict set aims $unit [expr {max([dict get $aims $unit], $mean - $::pad_port_aim)}]
-      }
-    }
-    set lacks [branch_lacks [branch_means $heads $members $arrivals] $aims]
+    set lacks [branch_lacks [branch_means $heads $members $arrivals] [pad_aims $longest $port_units $arrivals]]
 
     # heads that lack alike on one net share a pad within the pad span
     set needs [dict create]
@@ -414,27 +416,29 @@ proc pad_branches {taps} {
     }
     set added {}
     dict for {key items} $needs {
-      set count [expr {int(ceil([llength $items] / double($::pad_heads)))}]
+      set count [expr {int(ceil([llength $items] / double($group_size)))}]
       foreach group [split_sinks $items $count [expr {$::pad_span * $::dbu}]] {
         set group_heads [lmap item $group {lindex $item 0}]
-        set least [tcl::mathfunc::min {*}[lmap head $group_heads {dict get $lacks $head}]]
         set undos [insert_pad $group_heads [lindex $key 1]]
         foreach head $group_heads undo $undos {
           dict lappend pads $head $undo
         }
-        lappend added [list [lindex $undos 0 0] $least $group_heads]
+        lappend added [list [lindex $undos 0 0] $group_heads]
       }
     }
 
-    # a pad that leaves a branch later than its aim by more than the threshold takes the next faster
-    # cell, or goes
+    # a pad that leaves one of its branches later than its aim by more than the threshold, as read on
+    # the branches themselves, since a delay cell's slow edge also slows the gate behind it, takes the
+    # next faster cell or goes
     for {set pass 0} {$pass < 3} {incr pass} {
-      estimate_parasitics -placement
+      set arrivals [register_arrivals]
+      set lacks [branch_lacks [branch_means $heads $members $arrivals] [pad_aims $longest $port_units $arrivals]]
       set kept {}
       set changed 0
       foreach entry $added {
-        lassign $entry pad least group_heads
-        if {[pad_delay $pad] <= $least + $::pad_threshold} {
+        lassign $entry pad group_heads
+        set least [tcl::mathfunc::min {*}[lmap head $group_heads {dict get $lacks $head}]]
+        if {$least >= -$::pad_threshold} {
           lappend kept $entry
           continue
         }
@@ -456,9 +460,15 @@ proc pad_branches {taps} {
       }
     }
     set arrivals [register_arrivals]
-    puts [format "clock structure: padding round %d, %d pads added" [expr {$round + 1}] [llength $added]]
+    puts [format "clock structure: padding round %d, %d pads added for up to %d heads each" [expr {$round + 1}] \
+      [llength $added] $group_size]
+
+    # where no shared pad stays, the heads get a pad each
     if {[llength $added] == 0} {
-      break
+      if {$group_size == 1} {
+        break
+      }
+      set group_size 1
     }
   }
   for {set round 0} {$round < $::pad_rounds} {incr round} {
