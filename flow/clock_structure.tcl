@@ -17,8 +17,9 @@ set pad_heads 3
 # a port register may be moved by padding only while it stays within this of the mean arrival (ps)
 set pad_port_limit 30.0
 # a unit that holds port registers aims no earlier than this before the mean arrival (ps), so that its
-# port registers follow the mean as the pads raise it
-set pad_port_aim 10.0
+# port registers follow the mean as the pads raise it; 10 ps left the 1.2 GHz grade's flow_tready
+# registers early enough to miss the views' input budget by 8.3 ps at SS
+set pad_port_aim 0.0
 
 # the x ranges of the memory columns, memories that overlap in x merged into one column
 proc memory_columns {} {

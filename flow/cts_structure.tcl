@@ -119,6 +119,20 @@ foreach inst [$block getInsts] {
 puts [format "clock structure: %d clone gates, %d pads, %d clock buffers and clones in all" $clones $::pad_count $count]
 puts "clock structure: after the balance, [port_spread [register_arrivals]]"
 
+# the packet ECO taps the configuration registers' outputs, and a metal-only change cannot resize
+# them: behind an SDFHx1 its wire added 41 ps to the 1.2 GHz grade's gate-enable paths from
+# cfg_target[0], 13 ps past the period, so those registers take the strongest scan flop here, kept
+# from the repairs
+set strong [[ord::get_db] findMaster SDFHx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress\.cfg_(write|data\\?\[24\\?\]|target\\?\[[0-3]\\?\])\$} [$inst getName]] &&
+      [string match SDF* [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong
+    $inst setDoNotTouch 1
+    puts "cts: [$inst getName] takes SDFHx4"
+  }
+}
+
 # timing repair, the only step that may use SLVT
 unset_dont_use $slvt
 repair_setup
