@@ -50,80 +50,80 @@ shimla_me-packet,wire_length_um,307986
 shimla_me_1200,bench_cycles,13614
 shimla_me_1200,bench_cycles_per_vector,28
 shimla_me_1200,bench_stripe_overhead_cycles,1164
-shimla_me_1200,cell_area_um2,6949.69
-shimla_me_1200,cell_power_mw,19.0965
+shimla_me_1200,cell_area_um2,6974.24
+shimla_me_1200,cell_power_mw,19.5985
 shimla_me_1200,core_area_um2,23516.7
 shimla_me_1200,die_area_um2,24354.7
 shimla_me_1200,excepted_endpoints,0
 shimla_me_1200,exceptions,1
-shimla_me_1200,hold_slack_ns,0.009191
+shimla_me_1200,hold_slack_ns,0.010752
 shimla_me_1200,period_ns,0.833
-shimla_me_1200,power_mw,93.781
-shimla_me_1200,setup_slack_ns,0.01547
+shimla_me_1200,power_mw,94.284
+shimla_me_1200,setup_slack_ns,0.017659
 shimla_me_1200,synth_cells,37508
-shimla_me_1200,timed_endpoints,44984
-shimla_me_1200,wire_length_um,308569
+shimla_me_1200,timed_endpoints,45134
+shimla_me_1200,wire_length_um,311245
 shimla_me_1200-eco,bench_cycles,13614
 shimla_me_1200-eco,bench_cycles_per_vector,28
 shimla_me_1200-eco,bench_stripe_overhead_cycles,1164
-shimla_me_1200-eco,cell_area_um2,6949.69
-shimla_me_1200-eco,cell_power_mw,18.9345
+shimla_me_1200-eco,cell_area_um2,6974.24
+shimla_me_1200-eco,cell_power_mw,19.458
 shimla_me_1200-eco,core_area_um2,23516.7
 shimla_me_1200-eco,die_area_um2,24354.7
 shimla_me_1200-eco,excepted_endpoints,0
 shimla_me_1200-eco,exceptions,1
-shimla_me_1200-eco,hold_slack_ns,0.009191
+shimla_me_1200-eco,hold_slack_ns,0.010752
 shimla_me_1200-eco,period_ns,0.833
-shimla_me_1200-eco,power_mw,93.619
-shimla_me_1200-eco,setup_slack_ns,0.01547
+shimla_me_1200-eco,power_mw,94.1435
+shimla_me_1200-eco,setup_slack_ns,0.017659
 shimla_me_1200-eco,synth_cells,37508
-shimla_me_1200-eco,timed_endpoints,44984
-shimla_me_1200-eco,wire_length_um,308569
+shimla_me_1200-eco,timed_endpoints,45134
+shimla_me_1200-eco,wire_length_um,311245
 shimla_me_1200-packet,bench_cycles,13614
 shimla_me_1200-packet,bench_cycles_per_vector,28
 shimla_me_1200-packet,bench_stripe_overhead_cycles,1164
-shimla_me_1200-packet,cell_area_um2,6949.69
-shimla_me_1200-packet,cell_power_mw,18.9366
+shimla_me_1200-packet,cell_area_um2,6974.24
+shimla_me_1200-packet,cell_power_mw,19.4594
 shimla_me_1200-packet,core_area_um2,23516.7
 shimla_me_1200-packet,die_area_um2,24354.7
 shimla_me_1200-packet,excepted_endpoints,0
 shimla_me_1200-packet,exceptions,1
-shimla_me_1200-packet,hold_slack_ns,0.00919
+shimla_me_1200-packet,hold_slack_ns,-0.000262
 shimla_me_1200-packet,period_ns,0.833
-shimla_me_1200-packet,power_mw,93.6214
-shimla_me_1200-packet,setup_slack_ns,0.015653
+shimla_me_1200-packet,power_mw,94.1452
+shimla_me_1200-packet,setup_slack_ns,0.017646
 shimla_me_1200-packet,synth_cells,37503
-shimla_me_1200-packet,timed_endpoints,44989
-shimla_me_1200-packet,wire_length_um,308961
+shimla_me_1200-packet,timed_endpoints,45139
+shimla_me_1200-packet,wire_length_um,311647
 shimla_me_4lane,bench_cycles,19344
 shimla_me_4lane,bench_cycles_per_vector,42
 shimla_me_4lane,bench_stripe_overhead_cycles,1372
-shimla_me_4lane,cell_area_um2,5509.62
-shimla_me_4lane,cell_power_mw,11.0896
+shimla_me_4lane,cell_area_um2,5524.8
+shimla_me_4lane,cell_power_mw,11.4249
 shimla_me_4lane,core_area_um2,17216.1
 shimla_me_4lane,die_area_um2,17934.6
 shimla_me_4lane,excepted_endpoints,0
 shimla_me_4lane,exceptions,1
-shimla_me_4lane,hold_slack_ns,0.010496
+shimla_me_4lane,hold_slack_ns,0.010623
 shimla_me_4lane,period_ns,1
-shimla_me_4lane,power_mw,54.9511
-shimla_me_4lane,setup_slack_ns,0.045524
+shimla_me_4lane,power_mw,55.2856
+shimla_me_4lane,setup_slack_ns,0.035078
 shimla_me_4lane,synth_cells,28960
-shimla_me_4lane,timed_endpoints,38085
-shimla_me_4lane,wire_length_um,228738
+shimla_me_4lane,timed_endpoints,38187
+shimla_me_4lane,wire_length_um,228922
 shimla_me_4lane-eco,bench_cycles,19344
 shimla_me_4lane-eco,bench_cycles_per_vector,42
 shimla_me_4lane-eco,bench_stripe_overhead_cycles,1372
-shimla_me_4lane-eco,cell_area_um2,5509.62
-shimla_me_4lane-eco,cell_power_mw,10.9877
+shimla_me_4lane-eco,cell_area_um2,5524.8
+shimla_me_4lane-eco,cell_power_mw,11.3274
 shimla_me_4lane-eco,core_area_um2,17216.1
 shimla_me_4lane-eco,die_area_um2,17934.6
 shimla_me_4lane-eco,excepted_endpoints,0
 shimla_me_4lane-eco,exceptions,1
-shimla_me_4lane-eco,hold_slack_ns,0.010496
+shimla_me_4lane-eco,hold_slack_ns,0.010623
 shimla_me_4lane-eco,period_ns,1
-shimla_me_4lane-eco,power_mw,54.8492
-shimla_me_4lane-eco,setup_slack_ns,0.02514
+shimla_me_4lane-eco,power_mw,55.1882
+shimla_me_4lane-eco,setup_slack_ns,0.024211
 shimla_me_4lane-eco,synth_cells,28960
-shimla_me_4lane-eco,timed_endpoints,38085
-shimla_me_4lane-eco,wire_length_um,228738
+shimla_me_4lane-eco,timed_endpoints,38187
+shimla_me_4lane-eco,wire_length_um,228922
