@@ -586,3 +586,65 @@ findings. Their numbers follow those of the packet review's.
        the worst at a first strap of 19.06 um, 0.749% on the first layout.
        The final layout drops 0.749% on VSS and 0.685% on VDD at that
        offset (run 38).
+
+Clock structure
+---------------
+
+The plan's clock structure of the 1.2 GHz grade and the derivative was
+reviewed once with the requirements, the run records of release 1.5 and the
+packet and derivative plans, for its effect on the handed-off views, the
+power goals and the figures that the plan repeats. Items C-R28 to C-R31 are
+its findings. Their numbers follow those of the derivative review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C-R28
+     - A new 1.2 GHz layout would fail its own packet ECO's port-arc check.
+       The packet views were held within 0.5 ps of release 1.3's, and padding
+       a short branch by up to about 30 ps moves a port register's arcs by as
+       much.
+     - major
+     - The grade was never signed off, so its new leakage recovery layout is
+       the base of the packet views' 0.5 ps comparison, the change of its
+       port arcs from release 1.5 is tabulated in the integration notes, and
+       padding may move a port register only while it stays within 30 ps of
+       the mean arrival. Byte-for-byte rebuilds are asked of the 1.0 GHz grade
+       alone.
+     - The packet views against the new leakage recovery views, and the clock
+       report's port-register line before and after (runs 40 and 41; figures
+       in the integration notes, Port timing of the 1.2 GHz grade in release
+       1.6).
+   * - C-R29
+     - The derivative's power remedy named registers that are busy nearly
+       every cycle (layer 1's weight and product registers load in about 41
+       of 42 cycles).
+     - minor
+     - None to the structure. The power row stays pending with the new
+       figure, and the new tree's clock power is read on the workload.
+     - The derivative's power breakdown before and after the new tree (runs
+       40 and 41): clock 1.773 mW in release 1.5 and 2.105 mW with the new
+       tree, of it 0.231 mW in 86 pads, and 11.425 mW on the block in all
+       (11.327 mW after leakage recovery). The row in ``signoff/pending``
+       carries the new figures.
+   * - C-R30
+     - The power grid section still stated an M8 pitch of 36 um, where the
+       integration notes give 18 um for every variant.
+     - minor
+     - The plan states 18 um, and the design plan and this review give the
+       36 um bound only as superseded.
+     - Sign-off's ir check at that condition (run 41).
+   * - C-R31
+     - Two timing-plan figures disagreed with the plan: 1000 - 30 - 80 - 30
+       ps leaves 860 ps, not 840 ps, and the layer-1 loop was given as 660 ps
+       in RVT against the 815 ps that release 1.2 measured.
+     - minor
+     - Both figures corrected. The design plan (Clocks and budgets) gives
+       860 ps and the loop's 815 ps beside its planned 660 ps.
+     - None. The figures are the records' own.

@@ -87,6 +87,48 @@ Target                   What it does
 Each target acts on the grade that ``LEVEL`` names (``make packet
 LEVEL=shimla_me_1200``).
 
+Port timing of the 1.2 GHz grade in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 lays the 1.2 GHz grade out again from its frozen netlist with a
+new clock tree (design plan, Clock structure of the 1.2 GHz grade and the
+derivative), and runs its leakage recovery and packet ECO again on the new
+layout. The grade's earlier views are held by no SoC, so from release 1.6 its
+packet views are compared with the views of its own new leakage recovery
+layout, within 0.5 ps and 0.05 fF as above, and no longer with release
+1.3's. Its LEF equals release 1.5's byte for byte, and the 1.0 GHz grade's
+layouts and views are those of release 1.5.
+
+The port arcs moved as below between release 1.5's packet views and release
+1.6's, in the functional mode. An input gives its setup time at SS and its
+hold time at FF, and an output its latest clock-to-output at SS and its
+earliest at FF, in ps against the clock pin. The slacks are those of the port
+budgets (400 ps in, 450 ps out) against the model's own clock insertion,
+which now spans 208.6 to 316.1 ps at SS (231.1 to 316.0 ps in release 1.5)
+and 127.3 to 177.7 ps at FF (140.3 to 196.9 ps). The shift mode moved alike.
+
+===============  ======  ==========================  ===============  ===========================  ==============
+Port             Kind    SS, setup or latest output  Setup slack, SS  FF, hold or earliest output  Hold slack, FF
+===============  ======  ==========================  ===============  ===========================  ==============
+``feat_tdata``   input   -5.7 to -12.4               92.7 to 99.3     115.9 to 113.0               416.4 to 406.3
+``feat_tuser``   input   -20.3 to 0.6                107.3 to 86.2    106.1 to 99.7                426.2 to 419.6
+``feat_tlast``   input   -15.4 to -6.5               102.4 to 93.3    96.8 to 90.8                 435.5 to 428.5
+``feat_tvalid``  input   -15.1 to 22.5               102.0 to 64.4    101.9 to 87.2                430.4 to 432.0
+``feat_tready``  output  554.3 to 556.8              29.8 to 4.8      286.7 to 283.6               81.8 to 97.9
+``flow_tdata``   output  520.9 to 505.5              63.2 to 56.2     230.7 to 220.2               25.9 to 34.5
+``flow_tuser``   output  435.6 to 431.3              148.5 to 130.4   229.3 to 222.0               24.4 to 36.3
+``flow_tlast``   output  431.3 to 429.5              152.8 to 132.1   227.9 to 222.1               23.1 to 36.4
+``flow_tvalid``  output  439.7 to 432.3              144.4 to 129.3   230.2 to 222.3               25.4 to 36.6
+``flow_tready``  input   84.8 to 58.6                2.2 to 28.3      106.9 to 91.1                425.4 to 428.2
+``rst_n``        input   -15.8 to -49.9              102.8 to 136.8   96.9 to 102.5                435.4 to 416.7
+``scan_in``      input   14.9 to 56.4                72.1 to 30.4     114.2 to 108.5               418.1 to 410.7
+``scan_out``     output  561.0 to 548.4              23.1 to 13.3     239.1 to 235.1               34.3 to 49.4
+===============  ======  ==========================  ===============  ===========================  ==============
+
+Every port keeps its budget. ``flow_tready`` gains 26.1 ps of setup slack,
+since its registers now stand at the mean arrival, and ``feat_tready`` keeps
+4.8 ps at SS.
+
 Four-lane derivative
 --------------------
 

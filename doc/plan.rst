@@ -311,7 +311,10 @@ window's 576 registers hang on one BUFx8 of 15 leaves over 116 um of wire and
 arrive last, while a bias word's 24 registers on a leaf of their own arrive
 first (run 30). Two changes of the plan that aimed at that cause were tried
 and not taken, because each made the spreads of the other units worse on
-release 1.3's netlists (run 30), so the greedy pass still closes layer 2. The 138 gates of release 1.1 stood about 0.006 per
+release 1.3's netlists (run 30), so the greedy pass still closes layer 2 of
+the 1.0 GHz grade. The 1.2 GHz grade and the derivative build another
+structure from release 1.6 (Clock structure of the 1.2 GHz grade and the
+derivative). The 138 gates of release 1.1 stood about 0.006 per
 um2 over the strip, which gives each about 1.7 fF of wire on a tap besides its
 2.1 fF pin. A BUFx16f tap then takes 15 gates, and a tap's gates span at most
 80 um, about the height of the strip. In release 1.2 the 135 gates and 14
@@ -951,9 +954,11 @@ In the tries of run 37 these settings took layer 2's spread from 36.7 ps to
 31.1 ps on the first RTL, and to 20.9 ps on the RTL of run 36. The final RTL
 differs from run 36's only in the shift copies' reset value, and on it layer
 2 spreads over 35.0 ps again (runs 37 and 38), while every other unit stays
-within 30 ps and sign-off's clocks check passes. The spread follows the path
-that the greedy balance takes more than the design, and it stands open in
-``signoff/pending``.
+within 30 ps and sign-off's clocks check passes. The spread followed the path
+that the greedy balance takes more than the design. From release 1.6 the
+derivative builds the clock structure of the 1.2 GHz grade and the derivative
+(below), with both settings still in force, and reads 23.0 ps in layer 2 on
+its final RTL and 20.2 ps on the RTL before the reset change (run 40).
 
 Power goal
 ~~~~~~~~~~
@@ -1028,7 +1033,9 @@ Figures of the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of release 1.5's release run (run 38, a clean
-checkout of commit d753865 built with ``THREADS=8``). Its record was made on
+checkout of commit d753865 built with ``THREADS=8``). Release 1.6 laid the
+derivative out again with a new clock tree, and its figures stand in run 41
+and in the README. Its record was made on
 a build of commit 518da27 with the same build inputs and stands in
 ``runs/signoff.csv``. The first layout's figures are kept in run 35.
 
@@ -1089,6 +1096,102 @@ pass on the derivative's layouts. The clock report fails on layer 2 alone.
 
 The memories' Liberty power and leakage are estimates, because the kit ships
 only typical views of them (Memories).
+
+Clock structure of the 1.2 GHz grade and the derivative
+-------------------------------------------------------
+
+From release 1.6 the 1.2 GHz grade and the derivative build their clock tree
+with ``flow/cts_structure.tcl`` and ``flow/clock_structure.tcl``, which the
+Makefile selects by level. The 1.0 GHz grade keeps ``flow/cts.tcl`` and reads
+none of it, so its layouts rebuild byte for byte as released. The trunk, the
+memories' buffers, the greedy balance and the repairs are the same steps in
+both scripts.
+
+The planned tree of release 1.5 left a unit's branches 50 to 56 ps apart
+before the balance pass. Layer 2's window gate drove 576 registers on both
+sides of the line buffer through one driver of 15 to 20 leaves, and the small
+groups arrived 30 ps or more earlier. The balance pass reaches only the nets
+of a unit's earliest and latest registers, so the routed spread followed the
+path it took (runs 30 and 37). The structure removes the long branch and adds
+the delay that a short branch lacks once, at its head.
+
+====================  ======================================================
+Step                  Rule
+====================  ======================================================
+memory columns        the memories' x ranges, merged where they overlap; a
+                      register's side is the number of column centres west
+                      of it
+gate clones           a gate's registers split by side, then into groups
+                      within a tap's span (80 um, half perimeter); each group
+                      after the first gets a clone of the gate with its
+                      clock, enable and test enable, at the group's centre
+drivers               at most eight leaves behind a driver at the centre of
+                      their registers, a BUFx4 for one or two leaves and a
+                      BUFx8 for more; leaves as in Clock tree sizes
+stand-ins             the ungated registers by unit, then by side and span,
+                      each group behind a BUFx4
+taps                  a set of BUFx16f taps for each side of the memory
+                      columns, so that a tap feeds only gates on its own side
+pads                  ahead of the gates and stand-ins whose branches lack
+                      more than 8 ps against their unit's longest, shared
+                      by up to three heads
+balance               the greedy pass of Clock tree sizes, which feeds a
+                      buffer from another net only on its own side
+====================  ======================================================
+
+Every register therefore sees a tap, a gate or stand-in, a driver and a leaf.
+The pads are placed after the trunk. Each branch's mean arrival at
+placement's estimate is compared with its unit's longest branch before any
+pad. The branches that lack more than 8 ps are grouped by the net that feeds
+their heads and by the pad they need, up to three heads within 20 um, and
+each group gets one pad at its centre: the slowest of BUFx4, BUFx2 and
+HB1xp67 to HB4xp67 in LVT (about 12, 16, 24, 36, 60 and 76 ps in place with
+one load) that passes the least lack by at most 4 ps. The branches are then
+read again, and a pad that leaves one of its branches more than 8 ps after
+its aim takes the next faster cell or is removed. A delay cell's slow edge
+also slows the gate behind it, so the branches are read rather than the pad.
+Once no shared pad stays, the remaining heads get a pad each, and the rounds
+end when no branch lacks more than 8 ps. The pads run on every cycle, and
+their number sets their power: a pad for every head cost the derivative
+0.31 to 0.47 mW and the 1.2 GHz grade its power goal (run 40).
+
+A unit with port registers aims no earlier than the mean arrival, so that
+its port registers follow the mean as the pads raise it. An aim 10 ps before
+the mean left the 1.2 GHz grade's ``flow_tready`` registers early enough to
+miss the views' input budget by 8.3 ps at SS (run 40). A
+port register's branch gives back its last pad while one of its port
+registers lies more than 30 ps after the mean (design review R28). The pads
+also put the scan chains' first flops later against the block's earliest
+clock pin, from which the hand-off views hold ``scan_in``, so the structured
+flow repairs the scan inputs' hold with 30 ps more than the shift mode's
+constraints ask.
+
+The clones share their gate's enable net, which then reaches both sides of a
+memory. The packet ECO taps the configuration registers (``cfg_write``,
+``cfg_target`` and ``cfg_data[24]``), and a metal-only change cannot resize
+them. Behind an SDFHx1 its wire added 41 ps to the 1.2 GHz grade's paths from
+``cfg_target[0]`` to layer 2's weight gates and their clones, 13 ps past the
+period, so the structured flow gives those six registers an SDFHx4 before
+timing repair (run 40).
+
+=============================================  ==================  ==================
+Item (release 1.6, runs 40 and 41)             1.2 GHz grade       Derivative
+=============================================  ==================  ==================
+memory columns                                 8                   6
+gates cloned, clones                           42, 50              34, 34
+gates with clones, stand-ins, taps             184, 36, 18         157, 25, 15
+leaves, planned buffers                        440, 715            377, 600
+pads                                           146                 86
+worst unit at placement: before pads, after    82.9, 31.6, 22.2    53.0, 32.1, 20.5
+pads, after the balance (ps)
+worst unit routed (plan 30 ps)                 26.6 (layer 2)      23.0 (layer 2)
+insertion at SS, routed                        258 to 333 ps       252 to 312 ps
+port registers about the mean, before pads,    -28.0 to +14.8,     -13.0 to +7.3,
+after the balance, routed (ps)                 -13.8 to +6.1,      -15.9 to +5.2,
+                                               -14.8 to +4.9       -17.3 to +5.7
+clock power on the workload, block             3.373 mW (2.825     2.105 mW (1.773
+                                               in release 1.5)     in release 1.5)
+=============================================  ==================  ==================
 
 Spare cells
 -----------
