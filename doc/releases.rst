@@ -4,7 +4,8 @@ SHIMLA-ME release notes
 SHIMLA-ME is released as a hard macro in one or two speed grades, each with
 its block layout, its leakage recovery ECO and, from release 1.4, its packet
 ECO. Release 1.5 adds a four-lane derivative with its block layout and
-leakage recovery ECO. A release is built from one commit and signed off by
+leakage recovery ECO, and release 1.6 rebuilds the clock tree of the 1.2 GHz
+grade and the derivative. A release is built from one commit and signed off by
 its release run, a ``make signoff`` with the release bars in a clean checkout
 of that commit or
 of one with the same build inputs. It rebuilds every layout from the RTL and
@@ -16,6 +17,7 @@ rows in ``runs/runs.csv``.
 =======  ======  ==========  ======================  ==============  =====================
 Release  Tag     Built from  Release run             Configurations  Signed off
 =======  ======  ==========  ======================  ==============  =====================
+1.6      v1.6    b4a60f3     ``41-release.rst``      8               1.0 GHz grade only
 1.5      v1.5    d753865     ``38-release.rst``      8               1.0 GHz grade only
 1.4      v1.4    22d860f     ``34-release.rst``      6               1.0 GHz grade only
 1.3      v1.3    e65ba93     ``32-release.rst``      4               1.0 GHz grade only
@@ -114,6 +116,74 @@ commit 518da27 with the same build inputs. Release 1.0's standard-cell
 power on the block comes from run 22 and the design plan (Power). Run 17
 itself gives sign-off's ``power_mw``, 81.91 mW on the block and 81.69 mW on
 the ECO, and no standard-cell figure for the ECO.
+
+Release 1.6
+-----------
+
+================  ==============================================================
+Tag               ``v1.6``
+Built from        commit b4a60f3
+Release run       run 41 (``runs/41-release.rst``)
+Record            for the 1.0 GHz grade, that of release 1.5; for the 1.2 GHz
+                  grade and the derivative, their layouts of the release run,
+                  written with ``--record`` before it
+Configurations    as release 1.5
+Signed off        the 1.0 GHz grade; of the 1.2 GHz grade the block and the
+                  leakage recovery layout, not the packet layout
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.6 rebuilds the clock tree of the 1.2 GHz grade and of the
+derivative (design plan, Clock structure of the 1.2 GHz grade and the
+derivative, and run 40). The 1.0 GHz grade is unchanged. The changes are
+these:
+
+- ``flow/cts_structure.tcl`` and ``flow/clock_structure.tcl`` build the
+  structure for ``shimla_me_1200`` and ``shimla_me_4lane``, and the
+  Makefile selects them by level. Gates are cloned by memory side and tap
+  span, each driver carries at most eight leaves, the stand-ins follow the
+  units, each side of a memory column has its own taps, short branches are
+  padded at their heads with shared pads read in place, and the balance pass
+  feeds a buffer only from its own side.
+- The structured flow repairs the scan inputs' hold with 30 ps over the shift
+  mode's constraints, and gives the six configuration registers that the
+  packet ECO taps an SDFHx4, kept from the repairs.
+- The 1.2 GHz grade's packet views are compared with its new leakage
+  recovery views. ``scripts/liberty_compare.py`` compares tables that the
+  model writer put on other breakpoints at the breakpoints of both.
+- The derivative's locked limits hold its outline goal, which its
+  configurations and views now read from there.
+
+Sign-off
+~~~~~~~~
+
+The 1.0 GHz grade's netlists and three final DEFs, rebuilt at 8 threads in a
+clean checkout, equal release 1.5's byte for byte, so its sign-off stands from
+run 39. The 1.2 GHz grade and the derivative were laid out again at 8 threads
+from commit b4a60f3 and signed off with the release bars in the working build,
+not in a clean checkout (run 41). Their clock reports pass on all five
+layouts, at most 26.6 ps within a unit. The derivative's RTL before the shift
+copies' reset change, laid out on the same flow, reads 20.6 ps at worst (run
+40). The 1.2 GHz grade's packet views agree with its new leakage recovery
+views within 0.5 ps, and its LEF equals release 1.5's.
+
+When this entry was written the five release sign-offs had passed every check
+they had finished except the 1.2 GHz packet layout's hold, and were still
+running their mutants, gatesim and DRC. The derivative's block and leakage
+recovery layout fail their power goal, as their records show.
+
+Open items
+~~~~~~~~~~
+
+- ``shimla_me_1200-packet``: hold at FF 0.26 ps short in both modes on the
+  scan hop that the packet ECO stitches from its spare flop without wire.
+- ``shimla_me_4lane`` and ``shimla_me_4lane-eco``: standard-cell power 11.425
+  and 11.327 mW against 11.0 mW. The new tree adds 0.33 mW of clock power.
+- Mutant survivors as listed in the verification plan. Antenna, SoC timing,
+  dynamic IR, electromigration and test patterns beyond scan shift were not
+  run.
 
 Release 1.5
 -----------
