@@ -169,10 +169,12 @@ copies' reset change, laid out on the same flow, reads 20.6 ps at worst (run
 40). The 1.2 GHz grade's packet views agree with its new leakage recovery
 views within 0.5 ps, and its LEF equals release 1.5's.
 
-When this entry was written the five release sign-offs had passed every check
-they had finished except the 1.2 GHz packet layout's hold, and were still
-running their mutants, gatesim and DRC. The derivative's block and leakage
-recovery layout fail their power goal, as their records show.
+With the release bars the 1.2 GHz grade's block and leakage recovery layout
+passed sign-off (29 and 30 checks) and matched every recorded figure. Its
+packet layout failed on a hold miss of 0.26 ps at FF alone, and the
+derivative's block and leakage recovery layout on their power goal alone.
+CI passed 17 of 17 steps on commit 8b414da with the locked files beside the
+clone.
 
 Open items
 ~~~~~~~~~~

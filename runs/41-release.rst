@@ -38,9 +38,9 @@ packet copy's netlist equal release 1.5's), with the same outline, pins,
 memories and spare-cell rule, and its leakage recovery and packet ECO ran
 again on the new layout by make. Sign-off with the release bars::
 
-    shimla_me_1200          24 passed, none failed, still running: mutants, gatesim, drc, goals, record and the rest
-    shimla_me_1200-eco      25 passed, none failed, still running: as the block
-    shimla_me_1200-packet   26 passed; failed: slack (hold at FF, -0.26 ps, func and shift); still running: the rest
+    SIGNOFF PASS shimla_me_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS shimla_me_1200-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL shimla_me_1200-packet (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
 
 The packet layout misses hold at FF by 0.26 ps in both modes on one scan hop,
 ``spare_layer1_SDFHx1_0/QN`` to ``u_layer1.product_carries[5][2]/SI``. The
@@ -78,8 +78,9 @@ The derivative
 The derivative was laid out again from its own netlist with its leakage
 recovery. Sign-off with the release bars::
 
-    shimla_me_4lane         24 passed, none failed yet; goals will fail on cell_power_mw 11.425 (at most 11)
-    shimla_me_4lane-eco     27 passed, none failed yet; goals will fail on cell_power_mw 11.327 (at most 11)
+    SIGNOFF FAIL shimla_me_4lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+            fail cell_power_mw: 11.425 (at most 11) [open: ...]
+    SIGNOFF FAIL shimla_me_4lane-eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
 
 Standard-cell power on the workload at TT reads 11.425 mW on the block and
 11.327 mW after leakage recovery, against 11.0 mW (11.09 and 10.988 mW in
@@ -96,16 +97,23 @@ four-state check, the floorplan check, the decap report (20,382 cells,
 then 6.9 uW). Its views passed their checks. Its extra runs passed on the
 copy at 4 lanes and on both netlists in four states (21 of 21 runs at 4 lanes, 18 of 18 on the netlists).
 
-State at this record
+Duration and records
 --------------------
 
-The five sign-offs were still running when this record was written, at
-2 hours 10 minutes for the first two and 1 hour for the restarted packet run,
-with mutants, gatesim, DRC and the checks that follow them outstanding. The
-figures above that sign-off gives (power, slack, routing, placement) come from
-the record runs on the same layouts, whose checks passed except the packet
-layout's hold and the derivative's goals, and from the finished checks of the
-release runs. The final verdicts were not in when this was committed.
+The five sign-offs took 1 hour 35 minutes (the restarted packet run) to 2
+hours 40 minutes each, five or more side by side. Every configuration matched
+all 18 of its recorded figures (``record`` PASS). The 1.2 GHz grade's block
+and leakage recovery layout pass with the release bars. Its packet layout
+fails on the hold miss alone, and the derivative's two layouts on their power
+goal alone, all three listed in ``signoff/pending``. Coverage, mutants (28 of
+30 and 19 of 20 at 1.2 GHz, 27 of 30 and 18 or 19 of 20 on the derivative),
+gatesim (24 of 24), equivalence, DRC on the drawn windows, LVS, IR drop
+(0.86% at 1.2 GHz, 0.75% on the derivative) and the clocks check (slew
+40.6 and 37.8 ps at TT) passed on every one of the five.
+
+CI (``.ci/run`` with an empty HOME, 4 threads, a fresh clone of commit 8b414da
+with the locked files beside it) passed 17 of 17 steps in 18 minutes 50
+seconds after this run.
 
 Layout pictures
 ---------------
@@ -120,6 +128,5 @@ the README's picture.
 Not run
 -------
 
-CI was not run on commit b4a60f3 before this record; the last CI run passed
-on commit 5125034. Antenna checks, timing inside the SoC, dynamic IR drop,
+Antenna checks, timing inside the SoC, dynamic IR drop,
 electromigration and test patterns beyond scan shift were not run.

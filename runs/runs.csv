@@ -86,8 +86,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 39-release-rebuild-4lane,2026-12-21,a9a8392,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.09 mW; clock report missed),45.5,0,10.5,0,0,9743
 39-release-rebuild-4lane-eco,2026-12-21,a9a8392,sign-off (release four-lane derivative ECO; SIGNOFF PASS; clock report missed),25.1,0,10.5,0,0,9743
 40-clock-structure,2026-12-21,b4a60f3,routed (clock structure tries; worst unit 23.0 ps on the derivative and 26.6 ps at 1.2 GHz; derivative RTL before the reset change 20.6 ps),35.1,0,10.6,0,0,
-41-release-1200,2026-12-21,b4a60f3,sign-off (release 1.2 GHz block; unfinished at the record; clock report passed),17.7,0,10.8,0,0,
-41-release-1200-eco,2026-12-21,b4a60f3,sign-off (release 1.2 GHz ECO; unfinished at the record; clock report passed),17.7,0,10.8,0,0,
-41-release-1200-packet,2026-12-21,b4a60f3,sign-off (release 1.2 GHz packet ECO; FAIL on hold at FF -0.26 ps; views compare passed),17.6,0,-0.26,0,0,
-41-release-4lane,2026-12-21,b4a60f3,sign-off (release four-lane derivative block; cell power 11.425 mW over 11.0; clock report passed),35.1,0,10.6,0,0,
-41-release-4lane-eco,2026-12-21,b4a60f3,sign-off (release four-lane derivative ECO; cell power 11.327 mW over 11.0; clock report passed),24.2,0,10.6,0,0,
+41-release-1200,2026-12-21,b4a60f3,sign-off (release 1.2 GHz block; SIGNOFF PASS; clock report passed),17.7,0,10.8,0,0,
+41-release-1200-eco,2026-12-21,b4a60f3,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report passed),17.7,0,10.8,0,0,
+41-release-1200-packet,2026-12-21,b4a60f3,sign-off (release 1.2 GHz packet ECO; SIGNOFF FAIL on hold at FF -0.26 ps; views compare passed),17.6,0,-0.26,0,0,
+41-release-4lane,2026-12-21,b4a60f3,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.425 mW; clock report passed),35.1,0,10.6,0,0,
+41-release-4lane-eco,2026-12-21,b4a60f3,sign-off (release four-lane derivative ECO; SIGNOFF FAIL on cell power 11.327 mW; clock report passed),24.2,0,10.6,0,0,

@@ -36,10 +36,8 @@ grade and the derivative were laid out again with the clock structure of
 release 1.6 (design plan, Clock structure of the 1.2 GHz grade and the
 derivative, and run 40), and the project's clock report now passes on every
 layout of both, with at most 26.6 ps within a unit against the plan's 30 ps.
-At this commit the five release sign-offs of the 1.2 GHz grade and the
-derivative had passed every check they had finished, except the packet
-layout's hold below, and were still running their mutants, gatesim and DRC
-(run 41). What stays open:
+With the release bars the 1.2 GHz grade's block and leakage recovery layout
+pass sign-off, and its packet layout fails on one hold miss (run 41). What stays open:
 
 - The 1.2 GHz grade's packet layout misses hold at FF by 0.26 ps on one scan
   hop, which the packet ECO stitches from its spare flop to the next flop of
@@ -55,9 +53,8 @@ layout's hold below, and were still running their mutants, gatesim and DRC
 The first two items stand in `signoff/pending`, and the mutants in the
 verification plan. CI (`.ci/run`, which calls `make ci`) passed 17 of 17
 steps in 19 min at 4 threads with an empty HOME in a fresh clone of commit
-5125034, with the locked limits beside it and every lock check passing. It
-was not run again on the commits of release 1.6, whose lock checks passed on
-their own. The release notes (`doc/releases.rst`) list each release's run and open items.
+8b414da, with the locked limits beside it and every lock check passing. The
+release notes (`doc/releases.rst`) list each release's run and open items.
 
 ## Targets and results
 
@@ -71,8 +68,8 @@ where its column says so.
 
 | Target | Limit | 1.0 GHz (`shimla_me`) | 1.2 GHz (`shimla_me_1200`) | 4-lane derivative (`shimla_me_4lane`) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS for the block, ECO and packet ECO | block and ECO passing every finished check; packet ECO FAIL on hold at FF (-0.26 ps); run 41 unfinished at this commit | block and ECO FAIL on the power goal, passing every other finished check; run 41 unfinished at this commit |
-| Recorded figures | within 2% | 18 of 18 on each | recorded from the layouts of b4a60f3 (run 41) | recorded from the layouts of b4a60f3 (run 41) |
+| Sign-off verdict | SIGNOFF PASS | PASS for the block, ECO and packet ECO | PASS for the block and ECO, FAIL for the packet ECO on hold at FF alone (-0.26 ps, 29 checks passed) | FAIL for the block and the leakage recovery ECO on the power goal alone (28 and 29 checks passed) |
+| Recorded figures | within 2% | 18 of 18 on each | 18 of 18 on each, recorded on the same layouts | 18 of 18 on each, recorded on the same layouts |
 | Standard-cell power on the workload at TT (goal) | at most 16.5, 19.8 and 11.0 mW | 15.58 mW, 15.51 mW after leakage recovery, 15.51 mW with the packet ECO | 19.60 mW, 19.46 mW, 19.46 mW | 11.43 mW, missed; 11.33 mW after leakage recovery, missed |
 | Energy per vector, standard cells, handed off | reported | 434 pJ | 454 pJ | 476 pJ |
 | Memories' allowance in the IR analysis | 4 and 2 mW a memory (4.8 and 2.4 mW at 1.2 GHz) | 34.0 mW | 40.8 mW | 24.0 mW |
@@ -81,15 +78,15 @@ where its column says so.
 | Testbench on the RTL | 12 runs pass | 12 of 12, on the frozen and the patched RTL | 12 of 12, on both | 12 of 12 on the copy, with its 4-lane expected outputs |
 | Testbench on the netlists | every run on both netlists | gatesim 24 of 24 on each configuration | gatesim 24 of 24 on each | gatesim 24 of 24 on each |
 | Extra runs (`reset_bias`, `stripe_last`) | pass | 14 of 14 on the packet netlists | the same | 21 of 21 on the copy at 4 lanes, 18 of 18 on its netlists in four states |
-| Coverage | 90% of lines and branches | 99.2% and 98.1% | the same | 99.2% and 98.2% |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | the same | 27 of 30 and 19 of 20 |
+| Coverage | 90% of lines and branches | 99.2% and 98.1% | 99.2% and 98.1% | 99.2% and 98.2% |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 27 of 30, and 18 and 19 of 20 |
 | Netlist against the RTL | every compare point | equiv 6 of 6 items | equiv 6 of 6 items | equiv 6 of 6 items |
 | Setup slack at SS, func and shift | at least 0 | +48.3 ps, then +23.8 ps handed off | +17.7 ps, +17.6 ps | +35.1 ps, then +24.2 ps handed off |
 | Hold slack at SS and FF, func and shift | at least 0 | +11.8 ps | +10.8 ps, then -0.26 ps at FF on the packet layout, missed | +10.6 ps |
 | Clock insertion at SS | at most 450 ps | 308 to 345 ps by the clock report | 258 to 333 ps | 252 to 312 ps |
 | Port registers about the mean arrival | within 30 ps | -7.7 to +10.1 ps | -14.8 to +4.9 ps | -17.3 to +5.7 ps |
 | Skew within a unit (plan) | at most 30 ps | 22.9 ps (layer 2) | 26.6 ps (layer 2) | 23.0 ps (layer 2) |
-| Clock slew at the registers, TT | at most 60 ps | 39.6 ps | 39.7 ps | 36.5 ps |
+| Clock slew at the registers, TT | at most 60 ps | 39.6 ps | 40.6 ps | 37.8 ps |
 | Flops behind a clock gate | at least 90% | 94.8% | 94.8% | 95.1% |
 | Static IR drop, block share | at most 1% per rail | 0.72% | 0.86% | 0.75% |
 | SLVT share | at most 20% at closure | 0.0%, then 0.0% | 0.0%, then 0.0% | 0.0%, then 0.0% |
