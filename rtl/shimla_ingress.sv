@@ -101,10 +101,18 @@ module shimla_ingress
     if (!reset_n) begin
       input_valid <= 1'b0;
       spare_valid <= 1'b0;
-      feat_tready <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
       spare_valid <= spare_valid_next;
+    end
+  end
+
+  // feat_tready is cleared one edge ahead of the reset stage, because a beat
+  // taken at the edge that clears the input entry would be lost
+  always_ff @(posedge clk) begin
+    if (!rst_west_n || !reset_n) begin
+      feat_tready <= 1'b0;
+    end else begin
       feat_tready <= !(input_valid_next && spare_valid_next);
     end
   end

@@ -3,11 +3,11 @@
 # override one another and the packet ECO's is the patched copy
 
 # design.json holds the twelve runs that a bench may have, so the run of the bias register's reset
-# value, on the same testbench, stands here
+# value and a run with one-cycle resets, on the same testbench, stand here
 [[extra_bench]]
 top = "shimla_me_tb"
 files = ["tb/shimla_me_tb.sv"]
-plusargs = ["+test=reset_bias"]
+plusargs = ["+test=reset_bias", "+test=reset_ingress +reset_cycles=1"]
 
 [[macro]]
 name = "fakeram_256x64"
