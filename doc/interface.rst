@@ -31,12 +31,13 @@ feat_tvalid  input      1      north  beat offered
 feat_tready  output     1      north  beat accepted (register output)
 flow_tdata   output     32     south  flow vector
 flow_tuser   output     1      south  first vector of a stripe
-flow_tlast   output     1      south  last vector of a row
+flow_tlast   output     1      south  last vector of a packet (Flow stream)
 flow_tvalid  output     1      south  vector offered (register output)
 flow_tready  input      1      south  vector accepted
 ===========  =========  =====  =====  ===========================================
 
-Both streams follow AXI4-Stream. A beat moves in a cycle in which valid and
+Both streams follow AXI4-Stream. ``rst_n`` is their reset, with the timing of
+the Reset section. A beat moves in a cycle in which valid and
 ready are both high at the rising edge of ``clk``. The block never withdraws
 ``flow_tvalid`` or changes ``flow_tdata`` while a vector is offered and not yet
 taken. ``feat_tready`` does not depend on ``feat_tvalid`` in the same cycle.
@@ -313,8 +314,8 @@ that a later vector reads, zero pads included, before that vector.
 edge ``F + 2`` and a beat offered then is accepted.
 
 A beat accepted at edge ``E`` or ``E + 1`` may or may not be applied before the
-reset takes hold. Every output that leaves the block before edge ``E + 2`` is one
-that the stream before the reset predicts, in order.
+reset takes hold. Every output that leaves the block at or before edge ``E + 2``
+is one that the stream before the reset predicts, in order.
 
 Scan
 ----
