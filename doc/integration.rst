@@ -345,9 +345,10 @@ the early derate.
 
 ``rst_n`` is synchronous and active low. It must meet the same 400 ps input
 budget as the streams, and it is registered at the west edge before it fans
-out, so no special routing is needed. The block is in reset two edges after
-``rst_n`` is sampled low, and accepts its first beat three edges after it is
-sampled high (interface specification, Reset).
+out, so no special routing is needed. The block accepts no beat from the
+second edge after ``rst_n`` is sampled low, is in reset from that edge on, and
+accepts its first beat three edges after ``rst_n`` is sampled high (interface
+specification, Reset).
 
 Timing budgets
 --------------

@@ -300,8 +300,10 @@ Reset
 
 ``rst_n`` is sampled at the rising edge of ``clk``. Let ``E`` be an edge at which it
 is sampled low and ``F`` the first later edge at which it is sampled high. From
-edge ``E + 2`` until edge ``F + 2`` every unit is in reset: ``feat_tready`` and
-``flow_tvalid`` are low in every cycle that follows one of those edges. The
+edge ``E + 2`` until edge ``F + 2`` every unit is in reset. ``feat_tready`` is
+low in every cycle that follows one of the edges ``E + 1`` to ``F + 1``, so no
+beat is accepted at the edges ``E + 2`` to ``F + 2``. ``flow_tvalid`` is low in
+every cycle that follows one of the edges ``E + 2`` to ``F + 1``. The
 reset discards every beat that has been accepted but not yet applied, every
 vector and output in progress and every vector waiting for the flow stream,
 the offered one included.

@@ -96,12 +96,12 @@ A reset record is handled in these steps:
    queued when the reset takes hold.
 #. ``rst_n`` is driven low for ``+reset_cycles`` cycles.
 #. ``feat_tready`` and ``flow_tvalid`` must be low in every cycle after edges
-   ``E + 2`` to ``F + 1``, and ``feat_tready`` must be high in the cycle after
-   edge ``F + 2``.
+   ``E + 2`` to ``F + 1``, no beat may be accepted at edges ``E + 2`` to
+   ``F + 2``, and ``feat_tready`` must be high in the cycle after edge
+   ``F + 2``.
 #. The next beat is offered in the cycle after edge ``F``, without a pause, and
-   must be accepted at edge ``F + 3``. After a one-cycle reset it is offered
-   one cycle later, after edge ``E + 2``, because a beat taken at edge ``E + 2``
-   is discarded by the reset.
+   must be accepted at edge ``F + 3``. After a one-cycle reset that cycle
+   comes before edge ``E + 2``, so the beat waits through the reset.
 
 Every vector that moves on the flow stream is compared in order with
 ``expect.hex`` (data, ``flow_tuser`` and ``flow_tlast``). Vectors that move up
