@@ -352,8 +352,12 @@ foreach entry $chains {
 set scan_enable [[[$scan_input getInst] findITerm SE] getNet]
 set chain_net [$scan_input getNet]
 attach $flop SI $chain_net
-attach [$scan_input getInst] SI $inverse
 attach $flop SE $scan_enable
+
+# the next flop's scan input takes the repeater's output, since the flop runs on the ungated clock
+# and its neighbour behind a gate: fed from the flop's own output, the hop missed hold at FF by
+# 0.26 ps on the 1.2 GHz grade's layout of release 1.6
+attach [$scan_input getInst] SI $far
 
 # every touched net is routed again, and no other
 foreach name [lsort [dict keys $touched]] {
