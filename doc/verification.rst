@@ -237,6 +237,10 @@ that a bench may have. Each compares the whole flow stream with the case's
        one step off on any channel then changes each flow vector of that stripe, which the generator
        confirms with the model.
      - R37
+   * - ``+test=reset_ingress +reset_cycles=1`` (extra bench)
+     - the stream of ``reset_ingress`` with a one-cycle reset, so that the beat after the reset is
+       offered in the cycle before edge ``E + 2`` and must wait until edge ``F + 3``
+     - R5
 
 The packet ECO's configurations add the runs of the ``stripe_last`` field as a
 second extra bench on the patched copy (``build/packet``). Their cases come
@@ -272,7 +276,7 @@ each run fails on release 1.3's RTL at its first masked row end.
    * - ``+test=packet_backpressure +gap=300``
      - a 300-cycle gap on ``flow_tready`` over the stripe's last vectors
 
-These runs, like ``reset_bias``, are not made by sign-off's bench and gate
+These runs, like the block's two extra runs, are not made by sign-off's bench and gate
 simulation checks, nor by its coverage and mutant checks at a release. ``make
 packet-gatesim``, one of the packet ECO's checks, makes them on the patched
 copy's synthesized netlist and on the packet layout's netlist of each grade in
@@ -294,7 +298,7 @@ place of ``expect.hex``. ``make lanes-check`` runs it on the RTL.
 ``make packet-lanes-check`` runs it on the packet ECO's patched copy
 (``build/packet``, with the copy's RTL and cases), adding the runs of
 ``signoff/shimla_me_packet.toml`` and of the files it includes, so the field's
-seven runs and ``reset_bias`` are made at 4, 5 and 6 lanes as well. The
+seven runs and the block's two extra runs are made at 4, 5 and 6 lanes as well. The
 field's cases hold only ``expect.hex``, because the patched model predicts
 the same vectors for them at 4 and 5 lanes and none of them holds a throughput
 limit.
