@@ -99,7 +99,7 @@ $(RESULTS)/4_cts.def: $(RESULTS)/cts.sum $(RESULTS)/3_place.def
 
 # routing
 $(RESULTS)/route.sum: FORCE $(RESULTS)/4_cts.def
-	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/route.tcl $(POST_DETAIL_ROUTE_TCL),period=$(CLOCK_PERIOD))
+	$(call content_sum,$(RESULTS)/4_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(SET_RC_TCL) flow/route.tcl flow/clock_balance.tcl $(POST_DETAIL_ROUTE_TCL),period=$(CLOCK_PERIOD))
 
 $(RESULTS)/5_route.def: $(RESULTS)/route.sum $(RESULTS)/4_cts.def
 	DESIGN_DB=$(RESULTS)/4_cts.odb $(PNR_CMD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)

@@ -149,6 +149,12 @@ proc unit_spreads {} {
 proc move_insert {net master location} {
   set block [ord::get_db_block]
   set index [incr ::balance_index]
+
+  # the clock stage's trials can count past the index that the route stage starts from, so a name
+  # that its buffers hold is skipped
+  while {[$block findInst clkbuf_balance_$index] ne "NULL" || [$block findNet clknet_balance_$index] ne "NULL"} {
+    set index [incr ::balance_index]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_balance_$index]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
