@@ -47,6 +47,20 @@ foreach {unit pattern} $units {
   dict set centres $unit [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
 
+# the control group stands at the ingress's configuration write and target registers instead, since a
+# change to the configuration's decoding taps them: from the unit's median, 50 um away on the 1.2 GHz
+# grade, the packet ECO's wire cost 36 ps on the gate-enable paths that start at cfg_write
+set points {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress\.cfg_(write|target)} [$inst getName]]} {
+    lappend points [$inst getLocation]
+  }
+}
+if {[llength $points] == 0} {
+  error "spares: no configuration write or target register in the ingress"
+}
+dict set centres control [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
+
 # row grid and orientation by height
 set orients [dict create]
 foreach row [$block getRows] {
