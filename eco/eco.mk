@@ -15,10 +15,14 @@ $(ECO_SCRATCH)/base.spef: $(RESULTS)/6_final.def flow/extract.tcl
 	DESIGN_DB=$(RESULTS)/6_final.odb SPEF_OUT=$@ $(PNR_CMD) flow/extract.tcl > $(ECO_LOGS)/extract.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/extract.log; exit 1)
 
-# leakage recovery on the routed base: threshold voltage swaps by slack, with the same wires
+# leakage recovery on the routed base: threshold voltage swaps by slack, with the same wires; a grade's
+# paths from the registers that its packet ECO taps keep 20 ps more for that ECO's wire
+ECO_PACKET_MARGIN := $(if $(filter $(LEVEL),$(LEVELS)),20,0)
+
 $(ECO_RESULTS)/6_final.def: $(ECO_SCRATCH)/base.spef eco/vt_recovery.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(ECO_LOGS)
-	DESIGN_DB=$(RESULTS)/6_final.odb ECO_SPEF=$< ECO_RESULTS=$(ECO_RESULTS) $(PNR_CMD) eco/vt_recovery.tcl \
+	DESIGN_DB=$(RESULTS)/6_final.odb ECO_SPEF=$< ECO_RESULTS=$(ECO_RESULTS) ECO_PACKET_MARGIN=$(ECO_PACKET_MARGIN) \
+	  $(PNR_CMD) eco/vt_recovery.tcl \
 	  > $(ECO_LOGS)/vt_recovery.log 2>&1 || (tail -20 $(ECO_LOGS)/vt_recovery.log; exit 1)
 	grep "^vt recovery" $(ECO_LOGS)/vt_recovery.log
 

@@ -55,6 +55,32 @@ mode_report "base func"
 set func_setup_floor [expr {min($setup_margin, [worst_slack -max])}]
 set func_hold_floor [expr {min($hold_margin, [worst_slack -min])}]
 
+# a grade's packet ECO wires the configuration registers that it taps to a spare group up to about
+# 60 um away, a load that no metal-only change can offset: on the 1.2 GHz grade it cost 36 ps on the
+# gate-enable paths from cfg_write, which this recovery had left at 31 ps, so their paths keep
+# ECO_PACKET_MARGIN more than the setup margin
+set packet_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress\.cfg_(write|data\\?\[24\\?\]|target\\?\[[0-3]\\?\])\$} [$inst getName]]} {
+    lappend packet_cells [get_cells [$inst getName]]
+  }
+}
+if {[llength $packet_cells] != 6} {
+  error "vt recovery: [llength $packet_cells] of the packet ECO's six configuration registers found"
+}
+
+proc packet_slack {} {
+  set paths [find_timing_paths -from $::packet_cells -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set packet_margin [expr {$setup_margin + $::env(ECO_PACKET_MARGIN)}]
+set packet_floor [expr {min($packet_margin, [packet_slack])}]
+puts [format "vt recovery: base func setup from the packet ECO's registers %.1f ps" [packet_slack]]
+
 # candidates: LVT cells off the clock network; fill and taps stay as they are. SLVT cells stay
 # too, because sign-off's frozen check calls each SLVT cell swapped to RVT or LVT removed, although
 # only its master changes (run 27), and the 7 SLVT cells of release 1.2 are far below the limit
@@ -144,6 +170,14 @@ proc undo_swaps {paths} {
 }
 
 set undone 0
+while {[packet_slack] < $packet_floor} {
+  set before $undone
+  undo_swaps [find_timing_paths -from $packet_cells -path_delay max -slack_max $packet_floor -group_path_count 1000 \
+    -endpoint_path_count 1]
+  if {$undone == $before} {
+    break
+  }
+}
 while {[worst_slack -max] < $setup_margin} {
   set before $undone
   undo_swaps [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
@@ -161,9 +195,13 @@ while {[worst_slack -min] < $func_hold_floor} {
 
 # edges merge over every input, so a path can still lose a little through cells further back in its
 # cone; every swap in the fan-in cone of an end still under the base's slack is then undone
-proc undo_cones {delay floor} {
+proc undo_cones {delay floor {from {}}} {
   global block swapped timing_names undone
-  foreach end [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 100 -endpoint_path_count 1] {
+  set options [list -path_delay $delay -slack_max $floor -group_path_count 100 -endpoint_path_count 1]
+  if {[llength $from] > 0} {
+    lappend options -from $from
+  }
+  foreach end [find_timing_paths {*}$options] {
     foreach cell [get_fanin -to [get_property $end endpoint] -only_cells] {
       set full [get_full_name $cell]
       if {![dict exists $timing_names $full]} {
@@ -184,6 +222,9 @@ if {[worst_slack -max] < $func_setup_floor} {
 }
 if {[worst_slack -min] < $func_hold_floor} {
   undo_cones min $func_hold_floor
+}
+if {[packet_slack] < $packet_floor} {
+  undo_cones max $packet_floor $packet_cells
 }
 puts "vt recovery: $undone swaps undone on paths under the margin"
 
@@ -209,7 +250,8 @@ read_spef $::env(ECO_SPEF)
 read_sdc $::env(SDC)
 
 mode_report "func"
-if {[worst_slack -max] < $func_setup_floor || [worst_slack -min] < $func_hold_floor} {
+puts [format "vt recovery: func setup from the packet ECO's registers %.1f ps" [packet_slack]]
+if {[worst_slack -max] < $func_setup_floor || [worst_slack -min] < $func_hold_floor || [packet_slack] < $packet_floor} {
   error "vt recovery: the functional mode is under its margins"
 }
 
