@@ -349,9 +349,24 @@ foreach entry $chains {
     }
   }
 }
-set scan_enable [[[$scan_input getInst] findITerm SE] getNet]
 set chain_net [$scan_input getNet]
 attach $flop SI $chain_net
+
+# the scan enable comes from the nearest scan flop's branch rather than the next flop's, since a
+# longer branch of the scan_en tree moved the 1.0 GHz grade's shift-mode scan_en arc by 17 ps
+set scan_enable ""
+set best 1e18
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL" || $inst eq $flop || [string match spare_* [$inst getName]] || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set here [distance [centre $inst] [centre $flop]]
+  if {$here < $best} {
+    set best $here
+    set scan_enable [$pin getNet]
+  }
+}
 attach $flop SE $scan_enable
 
 # the next flop's scan input takes the repeater's output, since the flop runs on the ungated clock
