@@ -42,12 +42,16 @@ set field [$block findNet packet_stripe_last_n]
 if {$field eq "NULL"} {
   puts "packet report: no packet ECO in this layout"
 } else {
+  # the next flop of the chain takes its scan input from the repeater's output
   set flop NULL
   set next NULL
   foreach iterm [$field getITerms] {
     if {[$iterm isOutputSignal]} {
       set flop [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+    }
+  }
+  foreach iterm [[$block findNet packet_stripe_last_far] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
       set next [$iterm getInst]
     }
   }
