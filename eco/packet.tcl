@@ -148,15 +148,21 @@ set data_register [find_one {^u_ingress\.cfg_data\[24\]\$}]
 set target_registers [lmap bit {0 1 2 3} {find_one "^u_ingress\\.cfg_target\\\[$bit\\\]\\\$"}]
 set reset_register [find_one {^u_ingress\.reset_n\$}]
 
-# the row-end term of layer 2's step stage: the one gate in the next-state cone of the row-end
-# register that takes prep_second itself (or a buffered copy of it)
+# the row-end term of layer 2's step stage: the one pin of a logic gate in the next-state cone of the
+# row-end register that takes prep_second or a copy of it, of either polarity. The walk stops at every
+# copy, so a repair buffer or inverter that also feeds other registers is never the gate: masking its
+# input would mask those registers too
 set row_end_register [find_one {^u_layer2\.compute_output_last\$}]
 set second_register [find_one {^u_layer2\.prep_second\$}]
-set second_nets [lmap copy [copies [[$second_register findITerm QN] getNet]] {
-  if {[lindex $copy 1] != 1} { continue }
-  lindex $copy 0
-}]
+set second_copies [dict create]
+foreach copy [copies [[$second_register findITerm QN] getNet]] {
+  dict set second_copies [lindex $copy 0] [lindex $copy 1]
+}
+proc is_register {inst} {
+  return [expr {[string match *DFF* [$inst getName]] || [string match SDF* [[$inst getMaster] getName]]}]
+}
 set row_end_pins {}
+set cone {}
 set frontier [list [[$row_end_register findITerm D] getNet]]
 for {set level 0} {$level < 4} {incr level} {
   set next {}
@@ -166,14 +172,15 @@ for {set level 0} {$level < 4} {incr level} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match *DFF* [$inst getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+      if {[is_register $inst]} {
         continue
       }
+      lappend cone $inst
       foreach input [$inst getITerms] {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
           continue
         }
-        if {[lsearch -exact $second_nets [$input getNet]] >= 0} {
+        if {[dict exists $second_copies [$input getNet]]} {
           lappend row_end_pins $input
         } else {
           lappend next [$input getNet]
@@ -189,7 +196,71 @@ if {[llength $row_end_pins] != 1} {
 }
 set row_end_pin [lindex $row_end_pins 0]
 set row_end_gate [$row_end_pin getInst]
+set row_end_polarity [dict get $second_copies [$row_end_pin getNet]]
 
+# whether a net reaches no register but the row-end register's D, through the row-end cone alone
+proc row_end_only {start} {
+  set reach [list $start]
+  set seen {}
+  while {[llength $reach] > 0} {
+    set net [lindex $reach 0]
+    set reach [lrange $reach 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $::row_end_register && [[$iterm getMTerm] getName] eq "D"} {
+        continue
+      }
+      if {[lsearch -exact $::cone $inst] < 0} {
+        return 0
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend reach [$output getNet]
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# where synthesis shares the gate's output with other registers' logic, the row-end cone's loads
+# move to a copy of the gate from the spares, and the mask goes on the copy's pin
+set row_end_output [[$row_end_gate findITerm Y] getNet]
+set row_end_loads {}
+if {![row_end_only $row_end_output]} {
+  foreach iterm [$row_end_output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $row_end_register} {
+      lappend row_end_loads $iterm
+      continue
+    }
+    if {[lsearch -exact $cone $inst] < 0} {
+      continue
+    }
+    set alone 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![row_end_only [$output getNet]]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      lappend row_end_loads $iterm
+    }
+  }
+  if {[llength $row_end_loads] == 0} {
+    error "packet: the row-end gate [$row_end_gate getName] feeds the row-end register only through shared logic"
+  }
+}
 # the flop's group lies nearest the configuration registers, from which seven nets come, and the
 # row-end gate, to which one goes, so the added wire is shortest
 set register_points [lmap inst [concat $write_register $data_register $target_registers] {centre $inst}]
@@ -291,11 +362,46 @@ set cell [take_spare $repeater_group BUFx2]
 attach $cell A $inverse
 attach $cell Y $far
 
-# row-end term: prep_second and not stripe_last
-set second [$row_end_pin getNet]
+# the copy of a shared row-end gate takes the gate's inputs, and the row-end cone's loads
+if {[llength $row_end_loads] > 0} {
+  regexp {^([A-Z]+[0-9]*)x} [[$row_end_gate getMaster] getName] -> function
+  set copy ""
+  foreach inst [dict get $groups $gate_group] {
+    if {[regexp "^${function}x" [[$inst getMaster] getName]] && [lsearch -exact $used $inst] < 0} {
+      set copy $inst
+      break
+    }
+  }
+  if {$copy eq ""} {
+    error "packet: group $gate_group has no unused $function for a copy of [$row_end_gate getName]"
+  }
+  lappend used $copy
+  $copy setDoNotTouch false
+  foreach iterm [$row_end_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      attach $copy [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set shared [new_net packet_row_end_term]
+  attach $copy Y $shared
+  foreach iterm $row_end_loads {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $shared
+  }
+  puts "packet: the row-end gate [$row_end_gate getName] also feeds other registers, so [$copy getName] copies it for [llength $row_end_loads] of its loads"
+  set row_end_gate $copy
+  set row_end_pin [$copy findITerm [[$row_end_pin getMTerm] getName]]
+}
+
+# row-end term: prep_second and not stripe_last, or its inverse where the gate takes prep_second's
+# inverse, from the copy of prep_second nearest the gate
 set masked [new_net packet_row_end]
-set cell [take_spare $gate_group AND2x2]
-attach $cell A $second
+if {$row_end_polarity == 1} {
+  set cell [take_spare $gate_group AND2x2]
+  attach $cell A [$row_end_pin getNet]
+} else {
+  set cell [take_spare $gate_group NAND2x1]
+  attach $cell A [nearest_copy [[$second_register findITerm QN] getNet] 1 $gate_centre]
+}
 attach $cell B $far
 attach $cell Y $masked
 attach $row_end_gate [[$row_end_pin getMTerm] getName] $masked
