@@ -247,7 +247,8 @@ if {$seen != [llength [$block getBTerms]] - 2} {
   fail "the pin order file names $seen of [expr {[llength [$block getBTerms]] - 2}] signal ports"
 }
 
-# scan chains: from scan_in[i] through SI and QN to scan_out[i], equal within one flop
+# scan chains: from scan_in[i] through SI and QN to scan_out[i], through buffers, hold cells and
+# inverters (the input buffer of a scan input can be a hold cell), equal within one flop
 proc next_in_chain {net chain depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -264,7 +265,7 @@ proc next_in_chain {net chain depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set found [next_in_chain [[$inst findITerm Y] getNet] $chain [expr {$depth + 1}]]
       if {$found ne "NULL"} {
         return $found
