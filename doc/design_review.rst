@@ -569,7 +569,7 @@ findings. Their numbers follow those of the packet review's.
        before and after each change (runs 35, 36 and 38). The first layout
        read 11.293 mW (run 35), and three gating changes of the derivative's
        patch took it to 11.145 mW (run 36). The final block reads 11.09 mW
-       against 11.0 mW, a miss that stands in ``signoff/pending``, and the
+       against 11.0 mW, a miss that stood in the open items, and the
        leakage recovery layout, which is handed off, reads 10.988 mW and
        meets the goal (run 38).
    * - D-R27
@@ -631,8 +631,8 @@ its findings. Their numbers follow those of the derivative review's.
      - The derivative's power breakdown before and after the new tree (runs
        40 and 41): clock 1.773 mW in release 1.5 and 2.105 mW with the new
        tree, of it 0.231 mW in 86 pads, and 11.425 mW on the block in all
-       (11.327 mW after leakage recovery). The row in ``signoff/pending``
-       carries the new figures.
+       (11.327 mW after leakage recovery). The row in the open items
+       (``tb/pending`` since release 1.7) carries the new figures.
    * - C-R30
      - The power grid section still stated an M8 pitch of 36 um, where the
        integration notes give 18 um for every variant.
@@ -648,3 +648,49 @@ its findings. Their numbers follow those of the derivative review's.
      - Both figures corrected. The design plan (Clocks and budgets) gives
        860 ps and the loop's 815 ps beside its planned 660 ps.
      - None. The figures are the records' own.
+
+Release 1.7
+-----------
+
+These findings come from the tests and runs of release 1.7, not from a
+review. Their numbers follow those of the clock structure's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F-R32
+     - A feature beat offered in the cycle after edge E + 1 of a reset was
+       accepted at edge E + 2 and lost in the ingress's reset, so the stream
+       after the reset was one beat short.
+     - serious
+     - ``feat_tready`` is also cleared while the ingress's reset input is
+       low (interface specification, Reset).
+     - The locked bench's runs at ``+reset_cycles=1``: ``reset_ingress``,
+       ``reset_egress``, ``reset_weights`` and ``reset_bias`` on the frozen
+       RTL and ``packet_reset`` on the patched and four-lane copies failed
+       before the mend and pass after it (run 42); sign-off's bench on every
+       configuration (run 43).
+   * - F-R33
+     - On the 1.2 GHz grade's layout the packet ECO took a repair inverter
+       as the row-end gate, and the NAND2 that it feeds also drives the line
+       queue's control, so the mask changed 8 other registers of layer 2.
+     - serious
+     - The walk stops at every copy of ``prep_second``, and a row-end gate
+       that feeds other registers is copied from the spares for the
+       row-end register's loads (design plan, Packet ECO).
+     - Sign-off's equiv and rtl checks and the packet gate simulation failed
+       on the earlier layout and pass on the new one (run 43).
+   * - F-R34
+     - The floorplan check traced scan chains through buffers and inverters
+       only, and reported a chain broken where a scan input's buffer is a
+       hold cell, on both grades' packet layouts.
+     - minor
+     - The check traces hold cells too.
+     - The floorplan check on both packet layouts (run 43), with the scan
+       shift simulation through all 8 chains.

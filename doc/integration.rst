@@ -5,12 +5,12 @@ SHIMLA-ME is delivered as a hard macro for the SoC floorplan, where it sits
 between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
-figure comes from run 32 in ``runs/`` (release 1.3) unless another run is
+figure comes from run 43 in ``runs/`` (release 1.7) unless another run is
 named, and the views behind them are those that ``make views`` built in that
-run from the layout of each grade's leakage recovery ECO. Release 1.4 hands off
-each grade's packet ECO, a metal-only change of that layout (Packet ECO).
-Release 1.5 adds a four-lane derivative in a strip of its own (Four-lane
-derivative), whose figures name their runs.
+run from each grade's packet layout and the derivative's leakage recovery
+layout. The packet layout is a metal-only change of the grade's leakage
+recovery layout (Packet ECO). Release 1.5 added a four-lane derivative in a
+strip of its own (Four-lane derivative).
 
 Speed grades
 ------------
@@ -58,17 +58,18 @@ the reload after every reset. Like the shifts, the field governs every vector
 of a beat after the configuration beat that writes it.
 
 The change is metal-only at both grades. The ECO keeps every cell's master and
-place and the clock tree, and uses 12 of the 243 spare cells. Its flop joins
-scan chain 4, which grows from 1,076 to 1,077 flops, so the chains hold 1,077
-flops in five chains and 1,076 in three.
+place and the clock tree, and uses 12 of the 243 spare cells at 1.0 GHz and
+13 at 1.2 GHz (design plan, Packet ECO). Its flop joins scan chain 5, which
+grows from 1,076 to 1,077 flops, so the chains hold 1,077 flops in five
+chains and 1,076 in three.
 
-The handed-off views of both grades are now built from the packet ECO's
-layouts (Views). A metal-only change keeps the abstract and the ports, so the
-packet views' LEF must hold every statement of release 1.3's (only the order
-of the pins follows the database that wrote it), and every port arc of their
-Liberty models at SS, TT and FF in both modes must lie within 0.5 ps of
-release 1.3's, with each pin's capacitance within 0.05 fF. ``make
-views-compare`` checks both, and fails otherwise. The ECO routes its nets
+The handed-off views of both grades are built from the packet ECO's layouts
+(Views). A metal-only change keeps the abstract and the ports, so the packet
+views' LEF must hold every statement of the views of the grade's leakage
+recovery layout (only the order of the pins follows the database that wrote
+it), and every port arc of their Liberty models at SS, TT and FF in both modes
+must lie within 0.5 ps of those views', with each pin's capacitance within
+0.05 fF. ``make views-compare`` checks both, and fails otherwise. The ECO routes its nets
 with the clock network and the port paths fenced off, since new wires beside
 them had moved port arcs by up to 7.66 ps (run 34).
 
@@ -82,54 +83,77 @@ Target                   What it does
                          ``build/LEVEL_packet/``
 ``make packet-signoff``  runs sign-off on the grade's packet configuration, then the
                          project's checks on the packet layout
-``make views-compare``   builds the packet views and release 1.3's views of the leakage
-                         recovery layout, and compares their LEF and Liberty port arcs
+``make views-compare``   builds the packet views and the views of the leakage recovery
+                         layout, and compares their LEF and Liberty port arcs
 =======================  ==================================================================
 
 Each target acts on the grade that ``LEVEL`` names (``make packet
 LEVEL=shimla_me_1200``).
 
-Port timing of the 1.2 GHz grade in release 1.6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Port timing in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 lays the 1.2 GHz grade out again from its frozen netlist with a
-new clock tree (design plan, Clock structure of the 1.2 GHz grade and the
-derivative), and runs its leakage recovery and packet ECO again on the new
-layout. The grade's earlier views are held by no SoC, so from release 1.6 its
-packet views are compared with the views of its own new leakage recovery
-layout, within 0.5 ps and 0.05 fF as above, and no longer with release
-1.3's. Its LEF equals release 1.5's byte for byte, and the 1.0 GHz grade's
-layouts and views are those of release 1.5.
+Release 1.7 lays out both grades and the derivative again, because the
+ingress now drops ``feat_tready`` one edge earlier in a reset (interface
+specification, Reset). The control group of spare cells now stands at the
+configuration registers (design plan, Spare cells), and each grade's leakage
+recovery and packet ECO run again on the new layout. Every grade's pins, pin
+order and outline stay as they were, and its LEF holds the same statements.
+The port arcs change, so the SoC must time the new views. From this release
+each grade's packet views are compared with the views of its own leakage
+recovery layout, within 0.5 ps and 0.05 fF as above.
 
-The port arcs moved as below between release 1.5's packet views and release
-1.6's, in the functional mode. An input gives its setup time at SS and its
+The port arcs moved as below between release 1.6's packet views and release
+1.7's, in the functional mode. An input gives its setup time at SS and its
 hold time at FF, and an output its latest clock-to-output at SS and its
 earliest at FF, in ps against the clock pin. The slacks are those of the port
-budgets (400 ps in, 450 ps out) against the model's own clock insertion,
-which now spans 208.6 to 316.1 ps at SS (231.1 to 316.0 ps in release 1.5)
-and 127.3 to 177.7 ps at FF (140.3 to 196.9 ps). The shift mode moved alike.
+budgets (400 ps in, 450 ps out) against the model's own clock insertion. At
+1.0 GHz that insertion now spans 320.0 to 395.8 ps at SS (272.5 to 343.9 ps in
+release 1.6) and 187.7 to 239.3 ps at FF (168.4 to 214.3 ps). The shift mode
+moved alike. Release 1.6's views were rebuilt from its commit d698b37 for this
+comparison (run 42).
 
 ===============  ======  ==========================  ===============  ===========================  ==============
 Port             Kind    SS, setup or latest output  Setup slack, SS  FF, hold or earliest output  Hold slack, FF
 ===============  ======  ==========================  ===============  ===========================  ==============
-``feat_tdata``   input   -5.7 to -12.4               92.7 to 99.3     115.9 to 113.0               416.4 to 406.3
-``feat_tuser``   input   -20.3 to 0.6                107.3 to 86.2    106.1 to 99.7                426.2 to 419.6
-``feat_tlast``   input   -15.4 to -6.5               102.4 to 93.3    96.8 to 90.8                 435.5 to 428.5
-``feat_tvalid``  input   -15.1 to 22.5               102.0 to 64.4    101.9 to 87.2                430.4 to 432.0
-``feat_tready``  output  554.3 to 556.8              29.8 to 4.8      286.7 to 283.6               81.8 to 97.9
-``flow_tdata``   output  520.9 to 505.5              63.2 to 56.2     230.7 to 220.2               25.9 to 34.5
-``flow_tuser``   output  435.6 to 431.3              148.5 to 130.4   229.3 to 222.0               24.4 to 36.3
-``flow_tlast``   output  431.3 to 429.5              152.8 to 132.1   227.9 to 222.1               23.1 to 36.4
-``flow_tvalid``  output  439.7 to 432.3              144.4 to 129.3   230.2 to 222.3               25.4 to 36.6
-``flow_tready``  input   84.8 to 58.6                2.2 to 28.3      106.9 to 91.1                425.4 to 428.2
-``rst_n``        input   -15.8 to -49.9              102.8 to 136.8   96.9 to 102.5                435.4 to 416.7
-``scan_in``      input   14.9 to 56.4                72.1 to 30.4     114.2 to 108.5               418.1 to 410.7
-``scan_out``     output  561.0 to 548.4              23.1 to 13.3     239.1 to 235.1               34.3 to 49.4
+``feat_tdata``   input   -47.5 to -99.5              273.6 to 273.7   140.9 to 160.1               419.6 to 419.6
+``feat_tuser``   input   -51.7 to -99.6              277.7 to 273.8   130.7 to 155.5               429.7 to 424.2
+``feat_tlast``   input   -74.3 to -131.7             300.3 to 305.9   131.2 to 154.3               429.2 to 425.4
+``feat_tvalid``  input   -50.5 to -109.3             276.5 to 283.5   131.7 to 150.3               428.8 to 429.4
+``feat_tready``  output  672.0 to 579.3              120.5 to 260.7   345.0 to 297.5               122.7 to 50.2
+``flow_tdata``   output  541.3 to 583.5              251.2 to 256.5   256.4 to 279.5               34.0 to 32.1
+``flow_tuser``   output  477.3 to 531.6              315.3 to 308.4   261.3 to 284.1               38.9 to 36.8
+``flow_tlast``   output  467.7 to 523.7              324.9 to 316.3   257.3 to 281.0               35.0 to 33.6
+``flow_tvalid``  output  472.8 to 527.4              319.7 to 312.6   258.6 to 282.0               36.3 to 34.6
+``flow_tready``  input   101.0 to 51.7               125.0 to 122.5   122.2 to 141.8               438.2 to 437.9
+``rst_n``        input   -70.1 to -95.3              296.1 to 269.5   127.2 to 137.3               433.3 to 442.4
+``scan_in``      input   26.4 to 22.1                199.7 to 152.1   141.4 to 150.7               419.0 to 429.0
+``scan_out``     output  682.0 to 803.3              110.5 to 36.7    263.4 to 288.8               41.1 to 41.4
 ===============  ======  ==========================  ===============  ===========================  ==============
 
-Every port keeps its budget. ``flow_tready`` gains 26.1 ps of setup slack,
-since its registers now stand at the mean arrival, and ``feat_tready`` keeps
-4.8 ps at SS.
+At 1.2 GHz the insertion spans 302.8 to 375.0 ps at SS (208.6 to 316.1 ps in
+release 1.6) and 189.3 to 234.5 ps at FF (127.3 to 177.7 ps).
+
+===============  ======  ==========================  ===============  ===========================  ==============
+Port             Kind    SS, setup or latest output  Setup slack, SS  FF, hold or earliest output  Hold slack, FF
+===============  ======  ==========================  ===============  ===========================  ==============
+``feat_tdata``   input   -12.4 to -49.6              99.3 to 77.7     113.0 to 152.5               406.3 to 428.9
+``feat_tuser``   input   0.6 to -64.7                86.2 to 92.7     99.7 to 145.4                419.6 to 435.9
+``feat_tlast``   input   -6.5 to -65.7               93.3 to 93.7     90.8 to 143.8                428.5 to 437.5
+``feat_tvalid``  input   22.5 to -41.4               64.4 to 69.4     87.2 to 143.3                432.0 to 438.0
+``feat_tready``  output  556.8 to 572.7              4.8 to 83.1      283.6 to 302.2               97.9 to 59.7
+``flow_tdata``   output  505.5 to 583.5              56.2 to 72.3     220.2 to 274.4               34.5 to 32.0
+``flow_tuser``   output  431.3 to 502.8              130.4 to 152.9   222.0 to 274.0               36.3 to 31.5
+``flow_tlast``   output  429.5 to 501.4              132.1 to 154.4   222.1 to 273.6               36.4 to 31.1
+``flow_tvalid``  output  432.3 to 502.1              129.3 to 153.6   222.3 to 274.2               36.6 to 31.8
+``flow_tready``  input   58.6 to -4.7                28.3 to 32.7     91.1 to 140.8                428.2 to 440.5
+``rst_n``        input   -49.9 to -88.9              136.8 to 116.9   102.5 to 141.8               416.7 to 439.6
+``scan_in``      input   56.4 to -20.1               30.4 to 48.1     108.5 to 137.7               410.7 to 443.6
+``scan_out``     output  548.4 to 609.7              13.3 to 46.1     235.1 to 292.1               49.4 to 49.6
+===============  ======  ==========================  ===============  ===========================  ==============
+
+Every port keeps its budget at both grades. The least setup slack is now
+36.7 ps on ``scan_out`` at 1.0 GHz and 32.7 ps on ``flow_tready`` at 1.2 GHz.
 
 Four-lane derivative
 --------------------
@@ -194,19 +218,19 @@ place of a grade's and never beside them.
 Data sheet
 ----------
 
-The four-lane derivative's column gives the figures of its final layout from
-release 1.5's release run (run 38), whose record was made on a build of
-commit 518da27 with the same build inputs. Its
-clock report reads an insertion of 267.6 to 314.5 ps at SS over 7,351 sinks.
-Its LEF is held to ``flow/shimla_me_4lane.outline``, and its M7 straps are
-those whose crossings its sign-off configurations list as feed points.
+Every figure of the table comes from run 43, on the layout that each column
+hands off: the packet layout of a grade and the leakage recovery layout of
+the derivative, with the figures before recovery where a row names them. The
+derivative's clock report reads an insertion of 237.3 to 311.1 ps at SS over
+7,351 sinks. Its LEF is held to ``flow/shimla_me_4lane.outline``, and its M7
+straps are those whose crossings its sign-off configurations list as feed
+points.
 
 =======================================  ===========================  =============================  ================================  ==========================
-Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   4 lanes (``shimla_me_4lane``),    Source, runs 32 and 34
-                                                                                                     final layout, run 38
+Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   4 lanes (``shimla_me_4lane``)     Source, run 43
 =======================================  ===========================  =============================  ================================  ==========================
 outline                                  312.12 um x 78.03 um         the same                       267.84 um x 66.96 um              views check, LEF against
-                                         (24,354.7 um2), 4:1, long                                   (17,934.6 um2), 4:1, long         ``flow/shimla_me.outline``
+                                         (24,354.7 um2), 4:1, long                                   (17,934.6 um2), 4:1, long         the outline file
                                          edges north and south                                       edges north and south
 pins                                     feature stream north (M5),   the same                       the same edges and layers, at     views check, LEF compare
                                          flow stream south (M5),                                     other places (Four-lane
@@ -216,43 +240,44 @@ supply pins                              VDD and VSS straps on M7,    the same  
                                          0.544 um wide, 5.4 um                                       5.4 um pitch
                                          pitch, full height
 M8 pitch that the 1% drop rests on       at most 18 um a rail         the same                       at most 18 um a rail              sign-off ir
-static drop of the macro's own grid      0.72% (limit 1% a rail)      0.86%                          0.749% on VSS and 0.685% on       sign-off ir
-                                                                                                     VDD (limit 1% a rail)
-clock insertion, SS (0.63 V, 100 C)      272 to 344 ps                231 to 316 ps                  234 to 310 ps                     Liberty model
-clock insertion, TT (0.7 V, 25 C)        206 to 260 ps                173 to 240 ps                  176 to 231 ps                     Liberty model
-clock insertion, FF (0.77 V, 0 C)        168 to 214 ps                140 to 197 ps                  142 to 186 ps                     Liberty model
-standard cells                           41,918                       42,570                         33,021                            Vt share report
-Vt shares before recovery                RVT 87.2%, LVT 12.8%,        RVT 72.5%, LVT 27.4%,          RVT 82.7%, LVT 17.3%,             Vt share report
+static drop of the macro's own grid      0.716% on VDD and 0.689%     0.857% on VDD and 0.825%       0.685% on VDD and 0.749%          sign-off ir
+                                         on VSS (limit 1% a rail)     on VSS                         on VSS
+clock insertion, SS (0.63 V, 100 C)      320.0 to 395.8 ps            302.8 to 375.0 ps              215.0 to 303.7 ps                 Liberty model
+clock insertion, TT (0.7 V, 25 C)        234.6 to 296.0 ps            230.4 to 284.9 ps              162.9 to 223.9 ps                 Liberty model
+clock insertion, FF (0.77 V, 0 C)        187.7 to 239.3 ps            189.3 to 234.5 ps              132.0 to 179.0 ps                 Liberty model
+standard cells                           41,947                       43,830                         33,563                            Vt share report
+Vt shares before recovery                RVT 77.6%, LVT 22.4%,        RVT 71.7%, LVT 28.3%,          RVT 81.9%, LVT 18.1%,             Vt share report
                                          SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
-Vt shares after recovery (handed off)    RVT 95.7%, LVT 4.3%,         RVT 87.4%, LVT 12.6%,          RVT 95.3%, LVT 4.7%,              Vt share report
+Vt shares handed off                     RVT 94.2%, LVT 5.7%,         RVT 88.1%, LVT 11.9%,          RVT 95.5%, LVT 4.5%,              Vt share report
                                          SLVT 0.0%                    SLVT 0.0%                      SLVT 0.0%
-leakage at TT, 25 C, standard cells      10.2 uW before, 7.9 uW       14.4 uW before, 10.3 uW        9.3 uW before, 6.7 uW after       Vt share report
+leakage at TT, 25 C, standard cells      12.5 uW before, 8.3 uW       14.9 uW before, 10.2 uW        9.6 uW before, 6.7 uW after       Vt share report
                                          after recovery               after recovery                 recovery
-leakage at TT, 25 C, decap               0.28 uW (27,971 cells,       0.28 uW (28,035 cells,         0.195 uW (21,571 cells,           decap report, estimate
-                                         67.0 pF)                     66.3 pF)                       46.5 pF)
+leakage at TT, 25 C, decap               0.28 uW (29,772 cells,       0.27 uW (28,112 cells,         0.19 uW (21,371 cells,            decap report, estimate
+                                         67.2 pF)                     65.5 pF)                       46.2 pF)
 leakage at TT, 25 C, memories            1,289 uW                     1,289 uW                       902.3 uW                          Vt share report, estimate
-standard cells on the workload at TT     15.58 mW before, 15.51 mW    19.10 mW before, 18.93 mW      11.09 mW before recovery          sign-off power, ``power_mw``
-                                         after recovery, 15.51 mW     after recovery, 18.94 mW       against 11.0 mW, 10.988 mW        less ``macro_power_mw``
-                                         with the packet ECO          with the packet ECO            after recovery (handed off)
-memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          19.86 mW, 2.84 mW each            sign-off power, Liberty
+standard cells on the workload at TT     15.559 mW before, 15.408     19.578 mW before, 19.394       11.524 mW before recovery         sign-off power, ``power_mw``
+                                         mW after recovery, 15.408    mW after recovery, 19.394      and 11.419 mW after (handed       less ``macro_power_mw``
+                                         mW with the packet ECO       mW with the packet ECO         off), against 11.0 mW
+memories on the workload at TT           28.4 mW, 2.84 mW each        33.9 mW, 3.39 mW each          19.8 mW, 2.83 mW each             sign-off power, Liberty
                                                                                                                                        model, estimate
 memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4.8 and 2.4 mW a      24.0 mW (4 and 2 mW a             limits, for the IR
                                          memory)                      memory)                        memory)                           analysis only
-spare cells                              243 in 9 groups, 28.3 um2    the same                       189 in 7 groups                   ``flow/spares.tcl``
-spare cells used by the packet ECO       12 of 243, all RVT           the same                       no packet ECO                     ``eco/packet.tcl``, run 34
-nets routed again by the packet ECO      24                           the same                       no packet ECO                     sign-off frozen, run 34
-port arcs against release 1.3            within 0.37 ps               within 0.40 ps                 no earlier release                ``make views-compare``,
-                                                                                                                                       run 34
+spare cells                              243 in 9 groups              the same                       189 in 7 groups                   ``flow/spares.tcl``
+spare cells used by the packet ECO       12 of 243, all RVT           13 of 243, all RVT             no packet ECO                     ``eco/packet.tcl``
+nets routed again by the packet ECO      24                           28                             no packet ECO                     ``eco/packet.tcl``
+arcs against the leakage recovery views  within 0.04 ps               port arcs within 0.5 ps; the   no packet ECO                     ``make views-compare``
+                                                                      clock's minimum period at SS
+                                                                      830.7 ps against 813.0 ps,
+                                                                      over the bar
 =======================================  ===========================  =============================  ================================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
 to the registers, at a clock transition of 20 ps. The power of the macro on
 the workload is the standard cells' figure plus the memories' Liberty figure,
-43.9 mW after recovery at 1.0 GHz and 52.8 mW at 1.2 GHz, and 30.85 mW after
-recovery for the derivative. Sign-off's ``power_mw`` (77.9 and 93.6 mW, and
-54.95 mW on the derivative's block) adds to these the
-IR allowance of each memory, which is a figure for the drop analysis and not
-a power, so it is not the macro's power. Three kinds of figure are
+43.8 mW handed off at 1.0 GHz, 53.3 mW at 1.2 GHz and 31.3 mW for the
+derivative. Sign-off's ``power_mw`` (77.8, 94.1 and 55.3 mW) adds to these
+the IR allowance of each memory, which is a figure for the drop analysis and
+not a power, so it is not the macro's power. Three kinds of figure are
 estimates. The memories have typical-only views, so their leakage, their
 power, their share of the IR drop and every timing arc through a memory are
 estimates. The memories' Liberty model charges every clock edge, read or
@@ -312,10 +337,10 @@ rail, so that at least four straps of each rail cross the strip. Of the
 offsets analysed in run 07, the worst puts the first strap 18 um above the
 core's south edge (M8 at y = 19.06, 37.06, 55.06 and 73.06 um). There the
 1.0 GHz grade drops 0.72% and the 1.2 GHz grade 0.86%, at the middle weight
-memory (run 32). The 1.2 GHz grade's analysis counts 19.1 mW of standard
-cells, 33.9 mW of the memories' Liberty power and 4.8 mW for each 256 x 64
-and 2.4 mW for each 128 x 64 memory (40.8 mW), against 15.5, 28.4 and 34.0 mW
-at 1.0 GHz. The south weight memory has a grid of its own and the core's M5
+memory, on each of their three layouts. The 1.2 GHz grade's analysis of its
+packet layout counts 19.4 mW of standard cells, 33.9 mW of the memories'
+Liberty power and 4.8 mW for each 256 x 64 and 2.4 mW for each 128 x 64
+memory (40.8 mW), against 15.4, 28.4 and 34.0 mW at 1.0 GHz. The south weight memory has a grid of its own and the core's M5
 stripes stand every 2.7 um, because release 1.2's grid read 1.05% on the
 1.2 GHz grade's currents (run 28). With the first grid (M7 straps every
 10.8 um) and a pitch of 36 um the block dropped 4.10% on VDD and 4.29% on VSS
@@ -324,10 +349,9 @@ either grade. At the 1.2 GHz grade's currents the worst of five offsets
 sampled on release 1.2's netlist with this grid put the first strap at
 y = 8.5 um and read 0.946% (run 28), still within the 1%. The SoC's grid above the M7 pins must stay within the other 1%.
 
-Decap fills 60% of the free sites inside the macro: 27,971 cells of the kit's
-RVT decap at 1.0 GHz and 28,035 at 1.2 GHz, about 67 pF in all, with 0.28 uW of
-leakage at TT, 25 C (run 32). The
-rest of the free sites carries fill.
+Decap fills 60% of the free sites inside the macro: 29,772 cells of the kit's
+RVT decap at 1.0 GHz (67.2 pF) and 28,112 at 1.2 GHz (65.5 pF), with 0.28 and
+0.27 uW of leakage at TT, 25 C. The rest of the free sites carries fill.
 
 Clock and reset
 ---------------
@@ -335,10 +359,10 @@ Clock and reset
 ``clk`` enters on the west edge and drives one balanced tree inside the macro.
 The ten memories' clock pins hang on the register tree. The top level sees a
 single clock pin with the insertion delay that the timing views state (see the
-data sheet). Routed, the tree reaches its 8,640 sinks at SS between 308 and
-345 ps at 1.0 GHz and between 257 and 318 ps at 1.2 GHz by the project's
-clock report, and the 173 port registers lie within -7.7 and +10.1 ps and
-within -5.9 and +22.3 ps of the mean arrival (run 32). The clock report reads
+data sheet). Routed, the tree reaches its 8,640 sinks at SS between 365 and
+411 ps at 1.0 GHz and between 343 and 389 ps at 1.2 GHz by the project's
+clock report, and the 173 port registers lie within -10.1 and +1.8 ps and
+within -9.7 and +3.8 ps of the mean arrival. The clock report reads
 the late arrival at each register, with the 5% late derate of the
 constraints, so its range lies above the model's, whose earliest end carries
 the early derate.
@@ -363,13 +387,13 @@ every scan flop and the test enable of every clock gate, so that its change
 between shift and capture is covered by the shift models.
 
 The tables give, for each port group and corner, what the functional Liberty
-model of the 1.0 GHz grade in run 32 states at a clock and data transition of 20 ps and a load of
+model of the 1.0 GHz grade in run 42 states at a clock and data transition of 20 ps and a load of
 5 fF: the setup and hold requirement of an input group against the rising edge
 at the ``clk`` pin, and the earliest and latest clock-to-output delay of an
 output group. The tables were produced by ``scripts/views_timing.py``, which
 ``make views`` runs, and are copied here from its output. A negative setup
 requirement means that an input may change after the edge at the ``clk`` pin,
-because the clock reaches the registers some 180 to 385 ps later.
+because the clock reaches the registers some 190 to 400 ps later.
 
 Inputs, with the setup and hold requirement at the ``clk`` pin and the slacks
 of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
@@ -377,27 +401,27 @@ of an input 400 ps after the clock and of one at the budget's minimum of 0 ps:
 ===============  ======  =========  ========  ===========  ==========  ==================
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``feat_tdata``   SS      -47.5      195.5     273.6        469.0       69.0
-``feat_tdata``   TT      -62.2      161.3     372.2        437.1       37.1
-``feat_tdata``   FF      -64.3      140.9     420.0        419.6       19.6
-``feat_tuser``   SS      -51.7      177.7     277.8        486.8       86.8
-``feat_tuser``   TT      -63.1      147.5     373.1        450.9       50.9
-``feat_tuser``   FF      -63.0      130.8     418.7        429.7       29.7
-``feat_tlast``   SS      -74.3      176.4     300.3        488.1       88.1
-``feat_tlast``   TT      -74.3      146.7     384.3        451.6       51.7
-``feat_tlast``   FF      -71.2      131.2     426.9        429.2       29.2
-``feat_tvalid``  SS      -50.5      184.9     276.5        479.6       79.6
-``feat_tvalid``  TT      -57.7      150.3     367.6        448.0       48.0
-``feat_tvalid``  FF      -58.6      131.7     414.3        428.8       28.8
-``flow_tready``  SS      101.0      143.0     125.1        521.6       121.6
-``flow_tready``  TT      41.7       129.8     268.2        468.6       68.6
-``flow_tready``  FF      12.3       122.2     343.4        438.2       38.2
-``rst_n``        SS      -70.0      179.5     296.1        485.0       85.0
-``rst_n``        TT      -76.6      147.0     386.6        451.4       51.4
-``rst_n``        FF      -77.1      127.2     432.8        433.3       33.3
-``scan_in``      SS      26.4       240.5     199.7        424.1       24.1
-``scan_in``      TT      -1.2       174.8     311.2        423.6       23.6
-``scan_in``      FF      -18.0      141.4     373.7        419.0       19.0
+``feat_tdata``   SS      -99.5      245.6     273.7        466.4       66.4
+``feat_tdata``   TT      -92.6      190.0     366.6        436.6       36.6
+``feat_tdata``   FF      -84.4      160.1     415.1        419.6       19.6
+``feat_tuser``   SS      -99.6      237.4     273.8        474.6       74.6
+``feat_tuser``   TT      -92.2      184.5     366.2        442.1       42.2
+``feat_tuser``   FF      -83.4      155.5     414.0        424.2       24.2
+``feat_tlast``   SS      -131.7     235.3     305.9        476.7       76.7
+``feat_tlast``   TT      -110.6     182.7     384.6        443.9       43.9
+``feat_tlast``   FF      -95.0      154.3     425.7        425.4       25.4
+``feat_tvalid``  SS      -109.3     241.9     283.5        470.1       70.1
+``feat_tvalid``  TT      -95.3      182.7     369.3        444.0       44.0
+``feat_tvalid``  FF      -83.7      150.3     414.4        429.4       29.4
+``flow_tready``  SS      51.7       196.3     122.5        515.7       115.7
+``flow_tready``  TT      11.0       161.2     263.0        465.4       65.4
+``flow_tready``  FF      -7.7       141.8     338.3        437.9       37.9
+``rst_n``        SS      -95.3      222.7     269.5        489.3       89.3
+``rst_n``        TT      -85.0      165.2     359.0        461.4       61.4
+``rst_n``        FF      -76.7      137.3     407.4        442.4       42.4
+``scan_in``      SS      22.1       257.1     152.1        454.9       54.9
+``scan_in``      TT      -11.3      186.2     285.3        440.5       40.5
+``scan_in``      FF      -31.8      150.7     362.4        429.0       29.0
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 Outputs, with the earliest and latest clock-to-output delay and the slacks of
@@ -406,24 +430,24 @@ an output captured 450 ps before the next edge:
 ===============  ======  ============  ==========  ===========  ==========
 Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``feat_tready``  SS      620.6         672.0       120.5        268.6
-``feat_tready``  TT      444.8         474.9       251.4        176.7
-``feat_tready``  FF      345.0         364.1       324.3        122.7
-``flow_tdata``   SS      434.9         541.3       251.2        82.9
-``flow_tdata``   TT      321.3         387.0       339.4        53.3
-``flow_tdata``   FF      256.4         299.7       388.8        34.0
-``flow_tuser``   SS      445.3         477.3       315.3        93.4
-``flow_tuser``   TT      327.9         347.8       378.5        59.8
-``flow_tuser``   FF      261.3         274.5       414.0        39.0
-``flow_tlast``   SS      435.2         467.7       324.9        83.2
-``flow_tlast``   TT      321.9         341.9       384.4        53.9
-``flow_tlast``   FF      257.3         270.5       417.9        35.0
-``flow_tvalid``  SS      438.1         472.8       319.7        86.2
-``flow_tvalid``  TT      323.9         345.0       381.4        55.8
-``flow_tvalid``  FF      258.6         272.7       415.8        36.3
-``scan_out``     SS      456.2         682.0       110.5        104.2
-``scan_out``     TT      333.5         481.2       245.1        65.4
-``scan_out``     FF      263.4         365.4       323.0        41.1
+``feat_tready``  SS      537.6         579.3       260.7        133.8
+``feat_tready``  TT      384.1         407.5       347.1        80.1
+``feat_tready``  FF      297.5         312.2       395.5        50.2
+``flow_tdata``   SS      489.4         583.5       256.5        85.6
+``flow_tdata``   TT      355.6         413.1       341.5        51.6
+``flow_tdata``   FF      279.5         317.2       390.5        32.1
+``flow_tuser``   SS      501.6         531.6       308.4        97.8
+``flow_tuser``   TT      362.7         380.6       374.1        58.6
+``flow_tuser``   FF      284.1         295.7       412.0        36.8
+``flow_tlast``   SS      492.2         523.7       316.3        88.4
+``flow_tlast``   TT      357.5         375.8       378.8        53.5
+``flow_tlast``   FF      281.0         292.8       414.9        33.6
+``flow_tvalid``  SS      494.5         527.4       312.6        90.7
+``flow_tvalid``  TT      358.9         378.3       376.4        54.9
+``flow_tvalid``  FF      282.0         294.5       413.2        34.6
+``scan_out``     SS      515.4         803.3       36.7         111.6
+``scan_out``     TT      371.0         557.3       197.4        67.0
+``scan_out``     FF      288.8         423.7       284.0        41.4
 ===============  ======  ============  ==========  ===========  ==========
 
 The slacks show that the budgets are met with the model's own insertion. An
@@ -435,43 +459,43 @@ setup and, with the budget's minimum of 0 ps, at the latest insertion for
 hold. The 30 ps and 8 ps of uncertainty are taken off each check. Every check
 is met, setup at SS and hold at SS and FF. An input that changes as early as
 the clock edge itself (the budget's minimum of 0 ps) still meets hold, by
-24.1 ps at SS and 19.0 ps at FF on ``scan_in``, the least of the groups.
+19.6 ps at FF on ``feat_tdata``, the least of the groups.
 
 The shift models time the scan ports against the tester budgets, with inputs
 4 ns after the clock, outputs captured 4 ns before the next edge at 10 ns, and
 the same 30 ps and 8 ps of uncertainty. The figures below come from the shift
-models of the 1.0 GHz grade in run 32, in the same conditions as the tables above:
+models of the 1.0 GHz grade in run 42, in the same conditions as the tables above:
 
 ===============  ======  =========  ========  ===========  ==========  ==================
 Input            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``scan_en``      SS      1379.2     156.9     4246.9       4107.6      107.6
-``scan_en``      TT      913.5      137.9     4796.5       4060.4      60.4
-``scan_en``      FF      663.7      124.8     5092.0       4035.7      35.7
-``scan_in``      SS      26.4       240.5     5599.7       4024.1      24.1
-``scan_in``      TT      -1.2       174.8     5711.2       4023.6      23.6
-``scan_in``      FF      -18.0      141.4     5773.7       4019.0      19.0
+``scan_en``      SS      1005.7     218.7     4568.5       4093.3      93.3
+``scan_en``      TT      653.6      173.4     5020.4       4053.3      53.3
+``scan_en``      FF      466.3      150.1     5264.3       4029.6      29.6
+``scan_in``      SS      22.1       257.1     5552.1       4054.9      54.9
+``scan_in``      TT      -11.3      186.2     5685.3       4040.5      40.5
+``scan_in``      FF      -31.8      150.7     5762.4       4029.0      29.0
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 ===============  ======  ============  ==========  ===========  ==========
 Output           Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``scan_out``     SS      456.2         682.0       5560.5       104.2
-``scan_out``     TT      333.5         481.2       5695.1       65.4
-``scan_out``     FF      263.4         365.4       5773.0       41.1
+``scan_out``     SS      515.4         803.3       5486.7       111.6
+``scan_out``     TT      371.0         557.3       5647.4       67.0
+``scan_out``     FF      288.8         423.7       5734.0       41.4
 ===============  ======  ============  ==========  ===========  ==========
 
 The requirements of ``scan_in`` and ``scan_out`` equal those of the functional
 models, because a model's arcs do not depend on the period. ``scan_en`` drives
-every scan flop and clock gate through a buffer tree, and needs 1.38 ns of
+every scan flop and clock gate through a buffer tree, and needs 1.01 ns of
 setup at SS, more than a functional period. It is therefore timed at the shift
 clock only. It meets hold when it changes at the budget's minimum of 0 ps, by
-107.6 ps at SS and 35.7 ps at FF. On the layout of release 1.0,
+93.3 ps at SS and 29.6 ps at FF. On the layout of release 1.0,
 which the flow had repaired with ``scan_en`` held high in the shift mode, it
 missed hold by 65.6 ps at SS by sign-off's timing (run 19).
 
 The 1.2 GHz grade's functional models, in the same conditions, with the
-budgets counted against 833 ps. ``flow_tready`` meets setup by 2.2 ps at SS,
+budgets counted against 833 ps. ``flow_tready`` meets setup by 32.7 ps at SS,
 the least of the groups, since the egress's skid register leaves it one
 multiplexer into 37 flops (run 31); before that change it missed by 66 ps on
 release 1.2's layout (run 26). Its shift models equal the 1.0 GHz grade's in
@@ -480,50 +504,50 @@ their budgets.
 ===============  ======  =========  ========  ===========  ==========  ==================
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
-``feat_tdata``   SS      -5.7       159.8     92.7         463.3       63.3
-``feat_tdata``   TT      -31.4      131.6     194.2        433.8       33.8
-``feat_tdata``   FF      -44.2      115.9     250.4        416.4       16.4
-``feat_tuser``   SS      -20.3      141.7     107.3        481.4       81.4
-``feat_tuser``   TT      -33.4      118.0     196.2        447.3       47.3
-``feat_tuser``   FF      -37.2      106.1     243.4        426.2       26.2
-``feat_tlast``   SS      -15.4      118.0     102.5        505.0       105.0
-``feat_tlast``   TT      -32.4      103.9     195.2        461.4       61.4
-``feat_tlast``   FF      -37.8      96.8      244.0        435.5       35.5
-``feat_tvalid``  SS      -15.4      138.7     102.5        484.4       84.4
-``feat_tvalid``  TT      -31.1      115.3     193.9        450.0       50.0
-``feat_tvalid``  FF      -37.9      101.9     244.0        430.5       30.5
-``flow_tready``  SS      84.8       153.6     2.2          469.5       69.5
-``flow_tready``  TT      40.8       123.3     122.1        442.0       42.0
-``flow_tready``  FF      19.6       106.9     186.6        425.4       25.4
-``rst_n``        SS      -15.8      124.6     102.8        498.5       98.5
-``rst_n``        TT      -36.6      107.2     199.5        458.1       58.1
-``rst_n``        FF      -44.0      96.9      250.1        435.4       35.4
-``scan_in``      SS      14.8       200.5     72.1         422.6       22.6
-``scan_in``      TT      -6.9       142.8     169.8        422.5       22.5
-``scan_in``      FF      -11.1      114.2     217.2        418.1       18.1
+``feat_tdata``   SS      -49.6      209.8     77.7         485.0       85.0
+``feat_tdata``   TT      -65.9      172.9     184.0        449.5       49.5
+``feat_tdata``   FF      -69.2      152.5     237.8        428.9       28.9
+``feat_tuser``   SS      -64.7      194.6     92.7         500.2       100.2
+``feat_tuser``   TT      -69.2      163.8     187.3        458.6       58.6
+``feat_tuser``   FF      -69.6      145.4     238.2        435.9       35.9
+``feat_tlast``   SS      -65.7      192.8     93.7         502.0       102.0
+``feat_tlast``   TT      -70.7      161.4     188.8        461.0       61.0
+``feat_tlast``   FF      -71.0      143.8     239.5        437.5       37.5
+``feat_tvalid``  SS      -41.4      202.5     69.4         492.3       92.3
+``feat_tvalid``  TT      -54.8      164.5     173.0        457.9       57.9
+``feat_tvalid``  FF      -59.4      143.3     228.0        438.0       38.0
+``flow_tready``  SS      -4.7       196.4     32.7         498.4       98.4
+``flow_tready``  TT      -33.5      159.2     151.6        463.2       63.2
+``flow_tready``  FF      -45.3      140.8     213.9        440.5       40.5
+``rst_n``        SS      -88.9      197.6     116.9        497.2       97.2
+``rst_n``        TT      -88.2      163.1     206.3        459.3       59.3
+``rst_n``        FF      -87.4      141.8     255.9        439.6       39.6
+``scan_in``      SS      -20.1      221.6     48.1         473.2       73.2
+``scan_in``      TT      -35.5      164.0     153.6        458.4       58.4
+``scan_in``      FF      -44.6      137.7     213.1        443.6       43.6
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 ===============  ======  ============  ==========  ===========  ==========
 Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ===============  ======  ============  ==========  ===========  ==========
-``feat_tready``  SS      505.3         554.3       29.8         181.3
-``feat_tready``  TT      365.6         398.5       127.8        117.5
-``feat_tready``  FF      286.7         310.7       182.6        81.8
-``flow_tdata``   SS      409.3         520.9       63.2         85.3
-``flow_tdata``   TT      295.5         364.5       161.8        47.4
-``flow_tdata``   FF      230.7         276.6       216.7        25.9
-``flow_tuser``   SS      405.5         435.5       148.5        81.5
-``flow_tuser``   TT      293.2         310.4       215.9        45.1
-``flow_tuser``   FF      229.3         240.4       252.9        24.4
-``flow_tlast``   SS      405.8         431.2       152.8        81.8
-``flow_tlast``   TT      292.4         308.2       218.1        44.3
-``flow_tlast``   FF      227.9         238.6       254.7        23.1
-``flow_tvalid``  SS      411.0         439.6       144.4        87.0
-``flow_tvalid``  TT      295.7         313.0       213.3        47.6
-``flow_tvalid``  FF      230.2         241.7       251.7        25.4
-``scan_out``     SS      434.6         561.1       23.0         110.6
-``scan_out``     TT      310.6         405.0       121.3        62.5
-``scan_out``     FF      239.1         315.8       177.5        34.3
+``feat_tready``  SS      527.5         572.7       83.1         144.5
+``feat_tready``  TT      384.4         410.1       173.3        91.5
+``feat_tready``  FF      302.2         318.3       224.1        59.7
+``flow_tdata``   SS      469.9         583.5       72.3         86.9
+``flow_tdata``   TT      345.1         413.9       169.6        52.2
+``flow_tdata``   FF      274.4         319.6       222.7        32.0
+``flow_tuser``   SS      469.3         502.8       152.9        86.4
+``flow_tuser``   TT      344.6         364.8       218.6        51.7
+``flow_tuser``   FF      274.0         287.2       255.1        31.5
+``flow_tlast``   SS      467.8         501.4       154.4        84.8
+``flow_tlast``   TT      343.8         364.1       219.4        50.9
+``flow_tlast``   FF      273.6         286.9       255.4        31.1
+``flow_tvalid``  SS      472.1         502.1       153.6        89.1
+``flow_tvalid``  TT      345.6         365.1       218.3        52.7
+``flow_tvalid``  FF      274.2         287.6       254.8        31.8
+``scan_out``     SS      515.1         609.7       46.1         132.1
+``scan_out``     TT      373.1         444.2       139.2        80.2
+``scan_out``     FF      292.1         349.6       192.7        49.6
 ===============  ======  ============  ==========  ===========  ==========
 
 Views
@@ -533,8 +557,8 @@ Views
 of the grade's packet ECO (``build/LEVEL_packet/``), which is the layout that
 is handed off, and then checks them with ``scripts/views_check.py`` and
 ``scripts/views_timing.py``, for the grade that ``LEVEL`` names
-(``make views LEVEL=shimla_me_1200``). ``make views-reference`` writes release
-1.3's views of the leakage recovery ECO's layout into
+(``make views LEVEL=shimla_me_1200``). ``make views-reference`` writes the
+views of the leakage recovery ECO's layout into
 ``build/views/LEVEL_eco/``, and ``make views VIEWS_SOURCE=build/LEVEL`` writes
 the views of the layout before recovery. The leakage recovery swaps cells
 between threshold voltages only, and the packet ECO changes only connections and

@@ -484,7 +484,10 @@ SLVT is allowed only in timing repair and must stay under 20% of cells at
 closure, below the 25% ceiling, because long runs along the strip pull
 repeaters toward SLVT. After closure an ECO on the routed database swaps cells
 toward RVT until RVT is at least 35% of cells, with setup still met at SS and
-hold at FF. The shares count every standard cell except fill, tap and decap.
+hold at FF. It keeps 20 ps of setup at SS on every path, and on a grade 40 ps
+on the paths from the six configuration registers that the packet ECO taps,
+because that ECO adds wire to them and a metal-only change cannot resize
+their cells (Packet ECO). The shares count every standard cell except fill, tap and decap.
 Leakage at TT, 25 C is reported before and after.
 
 Power
@@ -629,9 +632,9 @@ packet-copy`` applies to a copy in ``build/packet/``, and that copy is the
 reference for the ECO's netlist. ``eco/packet.tcl`` edits the routed database
 and finds by query what it connects to. These are the configuration
 registers, the ingress's reset stage, layer 2's row-end register
-``compute_output_last`` and the one gate in its next-state cone that takes
-``prep_second`` or a buffered copy of it, the spare groups and the scan
-chains. The same script therefore serves both grades, whose synthesized gate
+``compute_output_last`` and the one logic gate in its next-state cone that
+takes ``prep_second`` or a copy of it through repair buffers or inverters, of
+either polarity, the spare groups and the scan chains. The same script therefore serves both grades, whose synthesized gate
 names differ.
 
 The field is held in a spare scan flop. It loads from the ingress's registered
@@ -644,11 +647,26 @@ the field is in place in time. The spare flops run on the ungated clock, so
 the flop holds its value through a hold multiplexer of spare gates, and a
 synchronous term from the ingress's reset stage clears it. In layer 2 one
 spare gate feeds the row-end gate with ``prep_second`` and not
-``stripe_last`` in place of ``prep_second``. While the field is 1 the end of a
-row then no longer sets ``compute_output_last``, and the flush term, which
+``stripe_last`` in place of ``prep_second`` (an AND2x2), or with its inverse
+where the gate takes the inverse (a NAND2x1). While the field is 1 the end of
+a row then no longer sets ``compute_output_last``, and the flush term, which
 marks the stripe's last vector, still does.
 
-Each grade uses 12 of the 243 spare cells, all RVT.
+The mask must change the row-end register's next state alone. Where
+synthesis shares the row-end gate's output with other registers' logic, the
+script takes a spare gate of the same function from the group nearest it,
+connects it to the gate's inputs, moves to it only the loads whose fanout
+reaches no register but ``compute_output_last``, and masks the copy's pin.
+It stops with an error where the gate reaches the row-end register only
+through shared logic. The walk from the register stops at every copy of
+``prep_second``, so a repair buffer or inverter is never taken as the gate.
+On the 1.2 GHz grade's layout of run 42 the earlier rule, which walked
+through inverters, masked the input of a repair inverter whose NAND2 load also
+feeds the line queue's control, and sign-off's equivalence check failed on
+8 registers of layer 2 (run 43).
+
+The 1.0 GHz grade uses 12 of the 243 spare cells and the 1.2 GHz grade 13,
+all RVT.
 
 ==============  =========  ===================================================
 Group           Cell       Role
@@ -666,7 +684,10 @@ flop's group    OAI21x1    next value inverted, the ingress reset on B
 flop's group    INVx2      next value, to D
 flop's group    BUFx2      repeater of the inverse toward layer 2
 layer 2         AND2x2     ``prep_second`` and not ``stripe_last``, into the
-                           row-end gate
+                           row-end gate (1.0 GHz)
+layer 2         NAND2x1    its inverse, into the row-end gate (1.2 GHz)
+layer 2         NAND2x1    copy of the shared row-end gate, for the row-end
+                           register's loads (1.2 GHz)
 ==============  =========  ===================================================
 
 The flop's group is chosen among the groups that hold a spare flop. Seven nets
@@ -677,36 +698,43 @@ from the group nearest the row-end gate, and the repeater from the flop's own
 group.
 
 =========================  ======================================  ======================================
-Item (run 33)              1.0 GHz (``shimla_me``)                 1.2 GHz (``shimla_me_1200``)
+Item (run 43)              1.0 GHz (``shimla_me``)                 1.2 GHz (``shimla_me_1200``)
 =========================  ======================================  ======================================
-flop's group and place     ``lane1``, (92.2, 55.2) um              ``layer1``, (152.7, 29.0) um
+flop's group and place     ``control``, (138.6, 56.6) um           ``control``, (139.2, 63.9) um
 masking gate's group       ``layer2``                              ``layer2``
-row-end gate and pin       ``u_layer2._11647_`` (OA21x2), A2       ``u_layer2._11832_`` (OA21x2), A1
-scan hop                   chain 4, ahead of                       chain 4, ahead of
-                           ``u_layer1.g_control[7].stage_q[15]``   ``u_layer1.product_carries[5][2]``
-                           at (127.4, 58.5) um                     at (152.1, 29.8) um
+row-end gate and pin       ``u_layer2._11441_`` (OA21x2), A2       ``u_layer2._12026_`` (NAND2x1), A,
+                                                                   which takes the inverse of
+                                                                   ``prep_second`` and also feeds the
+                                                                   line queue's control; its spare copy
+                                                                   feeds the row-end register's cone
+scan hop                   chain 5, ahead of                       chain 5, ahead of
+                           ``u_ingress.spare_beat[7]``             ``u_ingress.spare_beat[4]``
+                           at (136.8, 62.2) um                     at (145.9, 61.4) um
 =========================  ======================================  ======================================
 
-The field's wire runs about 55 um west to layer 2 at 1.0 GHz and 140 um at
-1.2 GHz. The flop's x1 output alone gave it an edge of 301 ps at 1.0 GHz
-and 414 ps at 1.2 GHz at SS, and at 1.2 GHz a repeater in the middle of the
-run still left the flop's edge at 304 ps. A BUFx2 beside the flop now drives the run, so that the flop
-drives only its neighbours. At 1.0 GHz the flop's output also carries the scan
-hop to the next flop of chain 4, about 40 um east, and at 1.2 GHz that flop
-stands beside it.
+Since the control group stands at the configuration registers (Spare cells),
+the flop's group is the control group at both grades, and the seven nets from
+the registers are a few micrometres long. The field's wire then runs about
+100 um west to layer 2. The flop's x1 output alone gave such a run an edge of
+301 to 414 ps at SS (run 33), so a BUFx2 beside the flop drives the run, and
+the flop drives only its neighbours.
 
 =====================================  ========================  ========================
-Edge at SS (run 33)                    1.0 GHz                   1.2 GHz
+Edge at SS (run 43)                    1.0 GHz                   1.2 GHz
 =====================================  ========================  ========================
-flop alone on the run                  301 ps at 19.4 fF         414 ps at 26.3 fF
-flop, with the repeater beside it      152 ps                    58 ps
-repeater                               78 ps                     207 ps at 25.5 fF
+flop, with the repeater beside it      52.1 ps                   51.7 ps
+repeater, at its output                182.4 ps at 22.7 fF       235.3 ps at 29.0 fF
 =====================================  ========================  ========================
 
-The flop joins one of the four 1,076-flop chains at the hop nearest to it. It
-takes the chain net that fed the next flop's scan input and the scan enable of
-that flop, and its output drives that scan input. The chains then hold 1,077
-flops in five chains and 1,076 in three, still within one flop of each other.
+The flop joins one of the shortest chains at the hop nearest to it. It takes
+the chain net that fed the next flop's scan input, and the repeater's output
+drives that scan input. The spare flop runs on the ungated clock and the next
+flop may sit behind a gate, and fed straight from the flop such a hop missed
+hold at FF by 0.26 ps on the 1.2 GHz grade's layout of release 1.6 (run 41).
+The flop's scan enable comes from the branch of the ``scan_en`` tree that
+serves the nearest scan flop. The next flop's branch, stretched to reach the
+spare flop, had moved the 1.0 GHz grade's shift-mode ``scan_en`` arc by
+17 ps (run 42).
 The floorplan check and the clock report count a spare flop whose scan input
 has left its group's tie net as a scan flop, and the clock report counts it as
 ungated in the clock gating share (design review, P-R24).
@@ -727,7 +755,7 @@ its other nets as they stand. Sign-off's frozen check holds the ports, pins,
 outline, placement, base layers and clock tree to the start layout, with no
 cell added, removed, moved or resized. The hand-off views are rebuilt from the
 packet layouts, and ``make views-compare`` holds their LEF and port arcs to
-release 1.3's (integration notes, Packet ECO).
+those of the leakage recovery layout (integration notes, Packet ECO).
 
 Both new functional paths are single-cycle at both grades, with no multicycle
 exception, and take the stage budget of 860 ps at 1.0 GHz and 703 ps at
@@ -737,16 +765,30 @@ hold at FF. Before the fences the shift gate's enable lost 2.4 ps at 1.2 GHz
 through 0.7 fF of coupling on its ``config_accept`` net (run 33).
 
 =================================================  ===================  ===================
-Path (run 34)                                      1.0 GHz              1.2 GHz
+Path (run 43)                                      1.0 GHz              1.2 GHz
 =================================================  ===================  ===================
-configuration write to the flop, setup             +393.8 ps            +375.3 ps
-flop to the row-end register, setup                +526.3 ps            +345.1 ps
-hold at the flop's D                               +79.9 ps             +57.6 ps
-scan hop into the flop, hold in shift              +34.2 ps             +30.2 ps
-scan hop out of the flop, hold in shift            +43.8 ps             +17.0 ps
-shift gate enable, setup before the ECO            +32.0 ps             +24.1 ps
-shift gate enable, setup after the ECO             +32.0 ps             +23.9 ps
+configuration write to the flop, setup             +519.1 ps            +216.7 ps
+flop to the row-end register, setup                +519.8 ps            +390.1 ps
+hold at the flop's D                               +45.7 ps             +57.3 ps
+scan hop into the flop, hold in shift              +9.9 ps              +30.8 ps
+scan hop out of the flop, hold in shift            +53.9 ps             +49.1 ps
+shift gate enable, setup before the ECO            +33.7 ps             +54.2 ps
+shift gate enable, setup after the ECO             +32.9 ps             +54.2 ps
+paths from the six tapped registers, setup before  +238.7 ps            +46.2 ps
+paths from the six tapped registers, setup after   +224.6 ps            +37.3 ps
+worst path of the layout, setup before             +24.6 ps             +23.6 ps
+worst path of the layout, setup after              +24.6 ps             +13.5 ps
 =================================================  ===================  ===================
+
+The last two rows come from the timer on each layout's extraction at SS. The
+leakage recovery keeps 20 ps more than its margin on those paths at each
+grade (Vt plan), and the ECO's taps took 8.9 ps of it at 1.2 GHz. The last
+two rows are sign-off's. At 1.2 GHz the copy of the shared row-end gate
+loads the AND2 that feeds both it and the line queue's control 19 um away,
+and the queue's path from ``queue_read_pointer`` to ``queue_count`` becomes
+the worst at +13.5 ps. The packet views' minimum clock period at SS then
+reads 830.7 ps against 813.0 ps on the leakage recovery views, and ``make
+views-compare`` fails on it (run 43).
 
 Four-lane derivative
 --------------------
@@ -990,9 +1032,11 @@ write registers were gated already. Run 36 therefore gated the registers
 that were still clocked without new data, with the three changes of the
 patch (Copy and patch), which took 0.132 mW of flop power.
 
-The block reads 11.09 mW, which misses the goal, and its leakage recovery
-layout, which is the one handed off, reads 10.988 mW and meets it (run 38).
-The block's figure stands open in ``signoff/pending``. What the free clock
+On release 1.5's layouts the block read 11.09 mW, which missed the goal, and
+its leakage recovery layout, which is the one handed off, 10.988 mW (run 38).
+The clock structure of release 1.6 and the layouts of release 1.7 read
+11.524 and 11.419 mW (runs 40 and 43), so both miss the goal, and both rows
+stand open in ``tb/pending``. What the free clock
 still holds is mainly the ingress skid buffer's input register and the
 egress's skid and port registers, which the plan keeps ungated so that their
 clock arrival stays near the mean (design review, R8).
@@ -1089,10 +1133,12 @@ sign-off's ``power_mw``, with the 24 mW allowance   54.95 mW
 
 The power by unit and class is that of the block, 11.090 mW in all. With the
 release bars, sign-off fails the block on its power goal alone (27 checks
-passed, run 38), which stands in ``signoff/pending``, and passes the leakage
-recovery layout (29 checks). The scan check, the four-state check (no
-unknown control output in 200 cycles), the floorplan check and the Vt shares
-pass on the derivative's layouts. The clock report fails on layer 2 alone.
+passed, run 38) and passed the leakage recovery layout (29 checks). In run 43
+it fails both on that goal alone (28 and 29 checks passed), which stands in
+``tb/pending``. The scan check, the four-state check (no unknown control
+output in 200 cycles), the floorplan check and the Vt shares pass on the
+derivative's layouts. The clock report failed on layer 2 alone in run 38 and
+passes since the clock structure of release 1.6 (run 41).
 
 The memories' Liberty power and leakage are estimates, because the kit ships
 only typical views of them (Memories).
@@ -1203,9 +1249,14 @@ tape-out. They are placed in nine groups, one in the rows of each unit: layer
 sequencer). The window buffer's shared logic gets no group of its own,
 because it lies beside its banks in the lanes' channels. Each group is placed
 at the median place of its unit's cells after the placement with the chains
-in, and is legalized there in a block of about 6 um by 1 um. Along the strip
-the groups lie at most 61 um apart, so that every cell is within 36.1 um of a
-group, and the strip itself is 76 um tall.
+in, and is legalized there in a block of about 6 um by 1 um. The control
+group is placed at the median of the ingress's configuration write and target
+registers instead, because a change to the configuration's decoding taps
+them. At the unit's median, 50 um from them on the 1.2 GHz grade's layout
+of run 42, the packet ECO's wire to them cost 36 ps on the gate-enable paths
+from ``cfg_write``, which then missed setup by 5.1 ps, and its rerouted taps
+moved scan port arcs by up to 0.83 ps. Along the strip every cell is within
+34.9 um of a group (run 42), and the strip itself is 76 um tall.
 
 Every group holds the same set, all RVT:
 

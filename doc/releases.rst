@@ -17,6 +17,7 @@ rows in ``runs/runs.csv``.
 =======  ======  ==========  ======================  ==============  =====================
 Release  Tag     Built from  Release run             Configurations  Signed off
 =======  ======  ==========  ======================  ==============  =====================
+1.7      v1.7    af9de37     ``43-release.rst``      8               1.0 GHz grade only
 1.6      v1.6    b4a60f3     ``41-release.rst``      8               1.0 GHz grade only
 1.5      v1.5    d753865     ``38-release.rst``      8               1.0 GHz grade only
 1.4      v1.4    22d860f     ``34-release.rst``      6               1.0 GHz grade only
@@ -116,6 +117,93 @@ commit 518da27 with the same build inputs. Release 1.0's standard-cell
 power on the block comes from run 22 and the design plan (Power). Run 17
 itself gives sign-off's ``power_mw``, 81.91 mW on the block and 81.69 mW on
 the ECO, and no standard-cell figure for the ECO.
+
+Release 1.7
+-----------
+
+================  ==============================================================
+Tag               ``v1.7``
+Built from        commit af9de37
+Release run       run 43 (``runs/43-release.rst``)
+Record            the layouts of commit 1c99bcc's flow, written with
+                  ``--record`` before the release run (run 42)
+Configurations    as release 1.5
+Signed off        the 1.0 GHz grade; of the 1.2 GHz grade the block and the
+                  leakage recovery layout, and its packet layout passes
+                  sign-off but fails the project's views compare
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.7 mends a fault of the ingress's reset and lays out both grades
+and the derivative again. The changes are these:
+
+- ``feat_tready`` is also cleared while the ingress's reset input is low, so
+  it is low in the cycles after edges E + 1 to F + 1 of a reset, and no beat
+  is accepted at edges E + 2 to F + 2 (interface specification, Reset). Before
+  the mend a beat offered in the cycle after edge E + 1 moved at edge E + 2
+  and was lost in the ingress's reset. The locked testbench's one-cycle reset
+  runs fail on release 1.6's RTL and pass on release 1.7's. The block
+  configurations add ``reset_ingress`` at ``+reset_cycles=1`` to their extra
+  runs.
+- The interface specification names ``rst_n`` as the streams' AXI4-Stream
+  reset and ``flow_tlast`` as the last vector of a packet, and the
+  integration notes state that a reset closes no open packet.
+- The packet ECO feeds the next flop of the scan chain from its repeater,
+  takes its spare flop's scan enable from the nearest scan flop's branch, and
+  masks the row-end register's term alone, copying the row-end gate from the
+  spares where synthesis shares it with other registers (design plan, Packet
+  ECO). The control group of spare cells stands at the configuration
+  registers, and the leakage recovery keeps 20 ps more setup margin on the
+  paths from the six registers that the packet ECO taps (design plan, Spare
+  cells and Vt plan).
+- The clock balance pass skips names that the clock stage already used, and
+  the floorplan check traces scan chains through hold cells.
+
+Sign-off
+~~~~~~~~
+
+Every layout was built again at 8 threads from the RTL with ``make signoff``
+in the working build, not in a clean checkout (run 43). With the release bars
+both grades pass sign-off on all three layouts and match every recorded
+figure. The derivative's block and leakage recovery layout fail on their
+power goal alone. The project's checks pass on all eight layouts. The
+1.0 GHz grade's packet views agree with its leakage recovery views within
+0.04 ps. The 1.2 GHz grade's agree within 0.5 ps on every port arc, but their
+minimum clock period at SS is 830.7 ps against 813.0 ps, because the packet
+ECO's copy of the shared row-end gate loads the line queue's path (setup
++13.5 ps at SS), so ``make views-compare`` fails there. CI passed 17 of 17
+steps on commit af9de37 with the locked files beside the clone.
+
+=============================  ==================  ==================  ==================
+Item                           1.0 GHz             1.2 GHz             4-lane derivative
+=============================  ==================  ==================  ==================
+Verdict, block, ECO, packet    PASS, PASS, PASS    PASS, PASS, PASS    FAIL, FAIL on the
+                                                                       power goal
+Setup at SS, block             +44.7 ps            +31.5 ps            +53.4 ps
+Setup at SS, handed off        +24.6 ps            +13.5 ps            +22.9 ps
+Hold at FF, handed off         +9.9 ps             +10.9 ps            +12.3 ps
+Power, block                   15.559 mW           19.578 mW           11.524 mW
+Power, handed off              15.408 mW           19.394 mW           11.419 mW
+Standard cells                 41,947              43,830              33,563
+RVT, LVT, SLVT, handed off     94.2, 5.7, 0.0%     88.1, 11.9, 0.0%    95.5, 4.5, 0.0%
+Clock insertion at SS          365 to 411 ps       343 to 389 ps       237 to 311 ps
+Widest spread within a unit    26.7 ps             26.2 ps             25.4 ps
+Static IR drop, worst rail     0.72%               0.86%               0.75%
+=============================  ==================  ==================  ==================
+
+Open items
+~~~~~~~~~~
+
+- ``shimla_me_1200`` packet views: minimum clock period at SS 830.7 ps
+  against the leakage recovery views' 813.0 ps, beyond the views compare's
+  0.5 ps.
+- ``shimla_me_4lane`` and ``shimla_me_4lane-eco``: standard-cell power 11.524
+  and 11.419 mW against 11.0 mW (``tb/pending``).
+- Mutant survivors as listed in the verification plan. Antenna, SoC timing,
+  dynamic IR, electromigration and test patterns beyond scan shift were not
+  run.
 
 Release 1.6
 -----------

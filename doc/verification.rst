@@ -398,7 +398,7 @@ check and views timing). On the layouts of run 38 the scan check shifted
 through all 8 chains, the four-state check found no unknown control output
 in 200 cycles, and the floorplan check and the Vt shares passed. The clock
 report failed on layer 2 alone, with a spread of 35.0 ps against the plan's
-30 ps, which stands in ``signoff/pending``.
+30 ps, which stood open until the clock structure of release 1.6 (run 41).
 
 The four-state runs of ``make lanes4-gatesim`` found one fault that the runs
 on the RTL did not show. In the derivative's patch the shift copies' gates

@@ -3,7 +3,7 @@ VIEWS_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-# the packet ECO's layout is the one handed off; VIEWS_SOURCE=build/LEVEL_eco gives release 1.3's views
+# the packet ECO's layout is the one handed off; VIEWS_SOURCE=build/LEVEL_eco gives the views
 # of the leakage recovery layout, and VIEWS_SOURCE=build/LEVEL the base's
 VIEWS_SOURCE ?= build/$(LEVEL)_packet
 VIEWS_AREA_GOAL ?= signoff/$(LEVEL).limits.toml
@@ -63,7 +63,7 @@ $(VIEWS)/$(LEVEL)_$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_undriven.sdc $(VIEWS_WORK)/$
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(mode),$(corner)))))
 
-# release 1.3's views, of the leakage recovery layout, which the packet ECO's must match at the ports
+# the views of the leakage recovery layout, which the packet ECO's must match at the ports
 VIEWS_REFERENCE := build/views/$(LEVEL)_eco
 
 views-reference:

@@ -12,9 +12,10 @@ for 1.0 GHz and `shimla_me_1200` for 1.2 GHz at SS (0.63 V, 100 C), which fit
 the same slot with the same outline, pins and memories. Release 1.5 adds a
 derivative for a lower-cost SoC, `shimla_me_4lane`: 4 lanes and the seven
 memories of the requirements in a shorter strip of its own, at 1.0 GHz, one
-vector per 42 cycles. Release 1.6 rebuilds the clock tree of the 1.2 GHz
-grade and of the derivative. This is release 1.6 (tag `v1.6`), built from
-commit b4a60f3 (run 41).
+vector per 42 cycles. Release 1.7 mends the ingress's reset, so that no
+feature beat is taken while the ingress is in reset, and lays out both grades
+and the derivative again. This is release 1.7 (tag `v1.7`), built from
+commit af9de37 (run 43).
 
 ![layout](doc/layout.png)
 
@@ -29,79 +30,84 @@ planned 50,000 (design plan, Sizing). The derivative's strip, 267.84 um by
 
 ## Status
 
-Run 41 signs off the layouts of commit b4a60f3 with the release bars. The
-1.0 GHz grade's netlists and its three final layouts equal release 1.5's byte
-for byte at 8 threads, so its sign-off stands from run 39. The 1.2 GHz
-grade and the derivative were laid out again with the clock structure of
-release 1.6 (design plan, Clock structure of the 1.2 GHz grade and the
-derivative, and run 40), and the project's clock report now passes on every
-layout of both, with at most 26.6 ps within a unit against the plan's 30 ps.
-With the release bars the 1.2 GHz grade's block and leakage recovery layout
-pass sign-off, and its packet layout fails on one hold miss (run 41). What stays open:
+Run 43 runs sign-off with the release bars on the layouts of commit af9de37,
+each built at 8 threads from the RTL. The ingress now holds `feat_tready` low in
+the cycle after edge E + 1 of a reset as well (interface specification,
+Reset), so every layout was built again, with the leakage recovery and the
+packet ECO run again on it (runs 42 and 43). Both grades pass sign-off on
+all three of their layouts, with every recorded figure matched. The
+project's checks pass on each layout, and its views compare passes at
+1.0 GHz and fails at 1.2 GHz. What stays open:
 
-- The 1.2 GHz grade's packet layout misses hold at FF by 0.26 ps on one scan
-  hop, which the packet ECO stitches from its spare flop to the next flop of
-  a chain without wire (run 41).
-- The derivative draws 11.425 mW of standard-cell power on the workload on
-  the block and 11.327 mW on its leakage recovery layout, which is handed
+- The 1.2 GHz grade's packet ECO now masks a copy of a gate that synthesis
+  shares between the row-end register and the line queue's control, and the
+  copy's input adds load to the queue's path, whose setup slack at SS falls
+  from at least 23.6 ps, the layout's worst, to 13.5 ps. Sign-off passes, but the packet views'
+  minimum clock period at SS moves from 813.0 ps to 830.7 ps against the
+  leakage recovery views, beyond the 0.5 ps that `make views-compare`
+  allows for a metal-only change, so that check fails (run 43). The period
+  of 833 ps is still met. Every port arc agrees within 0.5 ps.
+- The derivative draws 11.524 mW of standard-cell power on the workload on
+  the block and 11.419 mW on its leakage recovery layout, which is handed
   off, against its goal of 11.0 mW (10.99 mW handed off in release 1.5). The
-  new tree's pads and per-side taps add 0.33 mW of clock power (run 40).
+  clock structure of release 1.6 adds about 0.33 mW of clock power (run 40).
+  Its two configurations fail sign-off on this goal alone.
 - Mutants survive in each design (verification plan, Known weaknesses).
 - Not run: antenna checks (the kit has no rules), timing inside the SoC,
   dynamic IR drop, electromigration and test patterns beyond scan shift.
 
-The first two items stand in `signoff/pending`, and the mutants in the
-verification plan. CI (`.ci/run`, which calls `make ci`) passed 17 of 17
-steps in 19 min at 4 threads with an empty HOME in a fresh clone of commit
-8b414da, with the locked limits beside it and every lock check passing. The
-release notes (`doc/releases.rst`) list each release's run and open items.
+The derivative's power stands in `tb/pending`, the project's list of open items, and
+the mutants in the verification plan. CI (`.ci/run`, which calls `make ci`)
+passed 17 of 17 steps in 19 min at 4 threads with an empty HOME in a fresh
+clone of commit af9de37, with the locked limits beside it and every lock check
+passing. The release notes (`doc/releases.rst`) list each release's run and
+open items.
 
 ## Targets and results
 
-The 1.0 GHz grade's figures come from run 38, the release run of release 1.5,
-since its layouts are release 1.5's byte for byte (run 41). The 1.2 GHz
-grade's and the derivative's come from run 41 on the layouts of commit
-b4a60f3. The hand-off layout of each grade is its packet layout, and of the
-derivative its leakage recovery layout. The block's and the leakage recovery
-layout's figures are given where they differ. The derivative's limits differ
-where its column says so.
+Every figure comes from run 43 on the layouts of commit af9de37. The hand-off
+layout of each grade is its packet layout, and of the derivative its leakage
+recovery layout. The block's and the leakage recovery layout's figures are
+given where they differ. The derivative's limits differ where its column
+says so.
 
 | Target | Limit | 1.0 GHz (`shimla_me`) | 1.2 GHz (`shimla_me_1200`) | 4-lane derivative (`shimla_me_4lane`) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS for the block, ECO and packet ECO | PASS for the block and ECO, FAIL for the packet ECO on hold at FF alone (-0.26 ps, 29 checks passed) | FAIL for the block and the leakage recovery ECO on the power goal alone (28 and 29 checks passed) |
-| Recorded figures | within 2% | 18 of 18 on each | 18 of 18 on each, recorded on the same layouts | 18 of 18 on each, recorded on the same layouts |
-| Standard-cell power on the workload at TT (goal) | at most 16.5, 19.8 and 11.0 mW | 15.58 mW, 15.51 mW after leakage recovery, 15.51 mW with the packet ECO | 19.60 mW, 19.46 mW, 19.46 mW | 11.43 mW, missed; 11.33 mW after leakage recovery, missed |
-| Energy per vector, standard cells, handed off | reported | 434 pJ | 454 pJ | 476 pJ |
+| Sign-off verdict | SIGNOFF PASS | PASS for the block, ECO and packet ECO | PASS for the block, ECO and packet ECO | FAIL for the block and the leakage recovery ECO on the power goal alone (28 and 29 checks passed) |
+| Recorded figures | within 2% | 18 of 18 on each | 18 of 18 on each | 18 of 18 on each |
+| Standard-cell power on the workload at TT (goal) | at most 16.5, 19.8 and 11.0 mW | 15.56 mW, 15.41 mW after leakage recovery, 15.41 mW with the packet ECO | 19.58 mW, 19.39 mW, 19.39 mW | 11.52 mW, missed; 11.42 mW after leakage recovery, missed |
+| Energy per vector, standard cells, handed off | reported | 431 pJ | 452 pJ | 480 pJ |
 | Memories' allowance in the IR analysis | 4 and 2 mW a memory (4.8 and 2.4 mW at 1.2 GHz) | 34.0 mW | 40.8 mW | 24.0 mW |
 | Outline | 4:1 at 54% starting utilization | 312.12 um x 78.03 um (24,354 um2) | the same | 267.84 um x 66.96 um (17,935 um2) |
 | Throughput | at most 42 cycles per vector | 28.00 | 28.00 | 42.00 |
-| Testbench on the RTL | 12 runs pass | 12 of 12, on the frozen and the patched RTL | 12 of 12, on both | 12 of 12 on the copy, with its 4-lane expected outputs |
+| Testbench on the RTL | 12 runs pass | 12 of 12 on the frozen and the patched RTL, with `reset_bias` and `reset_ingress` at a one-cycle reset on the frozen RTL | 12 of 12, on both, the same | 12 of 12 on the copy, with its 4-lane expected outputs |
 | Testbench on the netlists | every run on both netlists | gatesim 24 of 24 on each configuration | gatesim 24 of 24 on each | gatesim 24 of 24 on each |
-| Extra runs (`reset_bias`, `stripe_last`) | pass | 14 of 14 on the packet netlists | the same | 21 of 21 on the copy at 4 lanes, 18 of 18 on its netlists in four states |
+| Extra runs (the `stripe_last` field's, `packet_reset` at a one-cycle reset among them, and `reset_bias`) | pass | 14 of 14 on the packet netlists | 14 of 14 | 21 of 21 on the copy at 4 lanes, 18 of 18 on its netlists in four states |
 | Coverage | 90% of lines and branches | 99.2% and 98.1% | 99.2% and 98.1% | 99.2% and 98.2% |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 27 of 30, and 18 and 19 of 20 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 27 of 30 and 19 of 20 |
 | Netlist against the RTL | every compare point | equiv 6 of 6 items | equiv 6 of 6 items | equiv 6 of 6 items |
-| Setup slack at SS, func and shift | at least 0 | +48.3 ps, then +23.8 ps handed off | +17.7 ps, +17.6 ps | +35.1 ps, then +24.2 ps handed off |
-| Hold slack at SS and FF, func and shift | at least 0 | +11.8 ps | +10.8 ps, then -0.26 ps at FF on the packet layout, missed | +10.6 ps |
-| Clock insertion at SS | at most 450 ps | 308 to 345 ps by the clock report | 258 to 333 ps | 252 to 312 ps |
-| Port registers about the mean arrival | within 30 ps | -7.7 to +10.1 ps | -14.8 to +4.9 ps | -17.3 to +5.7 ps |
-| Skew within a unit (plan) | at most 30 ps | 22.9 ps (layer 2) | 26.6 ps (layer 2) | 23.0 ps (layer 2) |
-| Clock slew at the registers, TT | at most 60 ps | 39.6 ps | 40.6 ps | 37.8 ps |
+| Setup slack at SS, func and shift | at least 0 | +44.7 ps, then +24.6 ps handed off | +31.5 ps, +23.6 ps after leakage recovery, +13.5 ps handed off | +53.4 ps, then +22.9 ps handed off |
+| Hold slack at SS and FF, func and shift | at least 0 | +10.6 ps, +9.9 ps handed off | +10.9 ps | +12.3 ps |
+| Clock insertion at SS | at most 450 ps | 365 to 411 ps by the clock report | 343 to 389 ps | 237 to 311 ps |
+| Port registers about the mean arrival | within 30 ps | -10.1 to +1.8 ps | -9.7 to +3.8 ps | -7.3 to +1.7 ps |
+| Skew within a unit (plan) | at most 30 ps | 26.7 ps (a window buffer bank) | 26.2 ps (ingress) | 25.4 ps (ingress) |
+| Clock slew at the registers, TT | at most 60 ps | 42.2 ps | 43.1 ps | 38.7 ps |
 | Flops behind a clock gate | at least 90% | 94.8% | 94.8% | 95.1% |
 | Static IR drop, block share | at most 1% per rail | 0.72% | 0.86% | 0.75% |
 | SLVT share | at most 20% at closure | 0.0%, then 0.0% | 0.0%, then 0.0% | 0.0%, then 0.0% |
-| RVT share after recovery | at least 35% | 87.2%, then 95.7% | 72.2%, then 85.5% | 82.3%, then 94.5% |
-| Leakage at TT, 25 C, standard cells | reported | 10.2 uW, then 7.9 uW | 14.4 uW, then 10.8 uW | 9.3 uW, then 6.9 uW |
+| RVT share after recovery | at least 35% | 77.6%, then 94.2% | 71.7%, then 88.1% | 81.9%, then 95.5% |
+| Leakage at TT, 25 C, standard cells | reported | 12.5 uW, then 8.3 uW | 14.9 uW, then 10.2 uW | 9.6 uW, then 6.7 uW |
 | Scan | 8 chains within one flop | 5 of 1,077 and 3 of 1,076 flops, each shifted through | the same | 2 of 917 and 6 of 916 flops, each shifted through |
 | Four-state simulation | no unknown control output | 0 in 200 cycles | 0 in 200 cycles | 0 in 200 cycles |
-| Hand-off views | views check and port timing pass | pass, and within 0.5 ps of release 1.3's ports | pass, within 0.5 ps of its leakage recovery views, and a LEF equal to release 1.5's | pass |
+| Hand-off views | views check and port timing pass | pass, within 0.04 ps of its leakage recovery views, and a LEF equal to theirs | pass, and a LEF equal to its leakage recovery views'; every arc within 0.5 ps of those views but the clock's minimum period at SS, 830.7 ps against 813.0 ps, so the compare fails (open) | pass |
 
 Sign-off's `power_mw` is not the block's power, since it adds the memories'
 Liberty power and IR allowance to the standard cells. The memories' figures
 and the decap figures are estimates, because the memories have typical-only
 views. The IR figures assume an M8 pitch of at most 18 um over the macro at
 its worst offset (integration notes, Power). The energy per vector is the
-handed-off layout's standard-cell power times the cycles per vector.
+handed-off layout's standard-cell power times the cycles per vector and the
+period.
 
 ## Building and testing
 
