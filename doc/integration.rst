@@ -51,7 +51,7 @@ next                  1                 one per stripe
 
 The field resets to 0, so a reset alone restores the packets per row. A
 reset sends no ``flow_tlast`` for the packet that it cuts, so the receiver
-drops its open packet when ``rst_n`` resets the block. It
+drops its open packet when ``rst_n`` resets the block. The field
 shares target 0 with the three shifts, so every configuration beat of target 0
 writes it too. The next revision must set bit 24 in each such beat, including
 the reload after every reset. Like the shifts, the field governs every vector

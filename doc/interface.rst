@@ -312,8 +312,8 @@ It returns the counters to 0, the shifts, biases, layer-2 weights and
 leaves the layer-1 weights unloaded. The contents of the reference window
 are undefined after a reset, so the stream must write every reference pixel
 that a later vector reads, zero pads included, before that vector.
-``feat_tready`` is high in the cycle after
-edge ``F + 2`` and a beat offered then is accepted.
+Unless ``rst_n`` is sampled low again at edge ``F + 1``, ``feat_tready`` is
+high in the cycle after edge ``F + 2`` and a beat offered then is accepted.
 
 A beat accepted at edge ``E`` or ``E + 1`` may or may not be applied before the
 reset takes hold. Every output that leaves the block at or before edge ``E + 2``
