@@ -377,15 +377,52 @@ if {[llength $row_end_loads] > 0} {
   }
   lappend used $copy
   $copy setDoNotTouch false
-  foreach iterm [$row_end_gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      attach $copy [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
+  attach $copy [[$row_end_pin getMTerm] getName] [$row_end_pin getNet]
   set shared [new_net packet_row_end_term]
   attach $copy Y $shared
   foreach iterm $row_end_loads {
     attach [$iterm getInst] [[$iterm getMTerm] getName] $shared
+  }
+  # the gate's other inputs lie on the shared logic's paths, which may set the clock's minimum period, so
+  # each of the copy's other pins takes the nearest copy of its net, of the same polarity, whose load leaves
+  # the worst setup slack as it is without that pin; where none does, the copy that keeps the most slack
+  foreach iterm [$row_end_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $iterm eq $row_end_pin} {
+      continue
+    }
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    estimate_parasitics -placement
+    set free_slack [worst_slack -max]
+    set candidates {}
+    foreach candidate [copies [$iterm getNet]] {
+      lassign $candidate net polarity
+      if {$polarity == 0} {
+        set length 1e18
+        foreach other [$net getITerms] {
+          set length [expr {min($length, [distance [centre [$other getInst]] [centre $copy]])}]
+        }
+        lappend candidates [list $net $length]
+      }
+    }
+    set chosen ""
+    set best_slack -1e18
+    foreach candidate [lsort -real -index 1 $candidates] {
+      set net [lindex $candidate 0]
+      $pin connect $net
+      estimate_parasitics -placement
+      set slack [worst_slack -max]
+      $pin disconnect
+      if {$slack > $best_slack} {
+        set chosen $net
+        set best_slack $slack
+      }
+      if {$slack >= $free_slack} {
+        break
+      }
+    }
+    attach $copy [[$iterm getMTerm] getName] $chosen
+    puts [format "packet: the copy's pin %s takes %s for the gate's %s, worst setup slack %.1f ps, %.1f ps without the pin" \
+      [[$iterm getMTerm] getName] [$chosen getName] [[$iterm getNet] getName] $best_slack $free_slack]
   }
   puts "packet: the row-end gate [$row_end_gate getName] also feeds other registers, so [$copy getName] copies it for [llength $row_end_loads] of its loads"
   set row_end_gate $copy
