@@ -694,3 +694,16 @@ review. Their numbers follow those of the clock structure's.
      - The check traces hold cells too.
      - The floorplan check on both packet layouts (run 43), with the scan
        shift simulation through all 8 chains.
+   * - F-R35
+     - On the 1.2 GHz grade's layout the packet ECO's copy of the shared
+       row-end gate took its other input from the AND2 on the line queue's
+       path, and the packet views' minimum clock period at SS read 830.7 ps
+       against 813.0 ps on the leakage recovery views, beyond the views
+       compare's 0.5 ps.
+     - serious
+     - Each other input of the copy takes the nearest copy of its net, of the
+       same polarity, whose load leaves the worst setup slack as it is
+       (design plan, Packet ECO).
+     - ``make views-compare`` failed on the earlier packet layout (run 43)
+       and passes on the new one, with sign-off's equivalence checks and the
+       packet gate simulation (run 44).

@@ -5,7 +5,7 @@ SHIMLA-ME is delivered as a hard macro for the SoC floorplan, where it sits
 between the feature extractor (north) and the frame interpolator (south). Two
 copies are placed, one for forward and one for backward flow. This page gives
 what the top level needs to place, connect, supply and time the macro. Every
-figure comes from run 43 in ``runs/`` (release 1.7) unless another run is
+figure comes from run 44 in ``runs/`` (release 1.8) unless another run is
 named, and the views behind them are those that ``make views`` built in that
 run from each grade's packet layout and the derivative's leakage recovery
 layout. The packet layout is a metal-only change of the grade's leakage
@@ -218,7 +218,7 @@ place of a grade's and never beside them.
 Data sheet
 ----------
 
-Every figure of the table comes from run 43, on the layout that each column
+Every figure of the table comes from run 44, on the layout that each column
 hands off: the packet layout of a grade and the leakage recovery layout of
 the derivative, with the figures before recovery where a row names them. The
 derivative's clock report reads an insertion of 237.3 to 311.1 ps at SS over
@@ -227,7 +227,7 @@ straps are those whose crossings its sign-off configurations list as feed
 points.
 
 =======================================  ===========================  =============================  ================================  ==========================
-Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   4 lanes (``shimla_me_4lane``)     Source, run 43
+Item                                     1.0 GHz (``shimla_me``)      1.2 GHz (``shimla_me_1200``)   4 lanes (``shimla_me_4lane``)     Source, run 44
 =======================================  ===========================  =============================  ================================  ==========================
 outline                                  312.12 um x 78.03 um         the same                       267.84 um x 66.96 um              views check, LEF against
                                          (24,354.7 um2), 4:1, long                                   (17,934.6 um2), 4:1, long         the outline file
@@ -265,10 +265,7 @@ memories' allowance in the IR analysis   34.0 mW (4 and 2 mW a        40.8 mW (4
 spare cells                              243 in 9 groups              the same                       189 in 7 groups                   ``flow/spares.tcl``
 spare cells used by the packet ECO       12 of 243, all RVT           13 of 243, all RVT             no packet ECO                     ``eco/packet.tcl``
 nets routed again by the packet ECO      24                           28                             no packet ECO                     ``eco/packet.tcl``
-arcs against the leakage recovery views  within 0.04 ps               port arcs within 0.5 ps; the   no packet ECO                     ``make views-compare``
-                                                                      clock's minimum period at SS
-                                                                      830.7 ps against 813.0 ps,
-                                                                      over the bar
+arcs against the leakage recovery views  within 0.04 ps               within 0.46 ps                 no packet ECO                     ``make views-compare``
 =======================================  ===========================  =============================  ================================  ==========================
 
 The clock insertion is the range of the model's clock tree paths from ``clk``
@@ -505,26 +502,26 @@ their budgets.
 Group            Corner  Setup, ps  Hold, ps  Setup slack  Hold slack  Hold slack at 0 ps
 ===============  ======  =========  ========  ===========  ==========  ==================
 ``feat_tdata``   SS      -49.6      209.8     77.7         485.0       85.0
-``feat_tdata``   TT      -65.9      172.9     184.0        449.5       49.5
+``feat_tdata``   TT      -65.9      172.8     184.0        449.6       49.6
 ``feat_tdata``   FF      -69.2      152.5     237.8        428.9       28.9
 ``feat_tuser``   SS      -64.7      194.6     92.7         500.2       100.2
 ``feat_tuser``   TT      -69.2      163.8     187.3        458.6       58.6
 ``feat_tuser``   FF      -69.6      145.4     238.2        435.9       35.9
 ``feat_tlast``   SS      -65.7      192.8     93.7         502.0       102.0
 ``feat_tlast``   TT      -70.7      161.4     188.8        461.0       61.0
-``feat_tlast``   FF      -71.0      143.8     239.5        437.5       37.5
+``feat_tlast``   FF      -71.0      143.8     239.5        437.6       37.5
 ``feat_tvalid``  SS      -41.4      202.5     69.4         492.3       92.3
-``feat_tvalid``  TT      -54.8      164.5     173.0        457.9       57.9
-``feat_tvalid``  FF      -59.4      143.3     228.0        438.0       38.0
+``feat_tvalid``  TT      -54.8      164.5     173.0        458.0       58.0
+``feat_tvalid``  FF      -59.4      143.3     228.0        438.1       38.1
 ``flow_tready``  SS      -4.7       196.4     32.7         498.4       98.4
 ``flow_tready``  TT      -33.5      159.2     151.6        463.2       63.2
-``flow_tready``  FF      -45.3      140.8     213.9        440.5       40.5
-``rst_n``        SS      -88.9      197.6     116.9        497.2       97.2
+``flow_tready``  FF      -45.3      140.8     213.9        440.6       40.6
+``rst_n``        SS      -88.9      197.6     116.9        497.3       97.3
 ``rst_n``        TT      -88.2      163.1     206.3        459.3       59.3
 ``rst_n``        FF      -87.4      141.8     255.9        439.6       39.6
 ``scan_in``      SS      -20.1      221.6     48.1         473.2       73.2
-``scan_in``      TT      -35.5      164.0     153.6        458.4       58.4
-``scan_in``      FF      -44.6      137.7     213.1        443.6       43.6
+``scan_in``      TT      -35.5      164.0     153.6        458.5       58.5
+``scan_in``      FF      -44.6      137.7     213.1        443.7       43.7
 ===============  ======  =========  ========  ===========  ==========  ==================
 
 ===============  ======  ============  ==========  ===========  ==========
@@ -536,17 +533,17 @@ Group            Corner  Earliest, ps  Latest, ps  Setup slack  Hold slack
 ``flow_tdata``   SS      469.9         583.5       72.3         86.9
 ``flow_tdata``   TT      345.1         413.9       169.6        52.2
 ``flow_tdata``   FF      274.4         319.6       222.7        32.0
-``flow_tuser``   SS      469.3         502.8       152.9        86.4
+``flow_tuser``   SS      469.3         502.8       153.0        86.4
 ``flow_tuser``   TT      344.6         364.8       218.6        51.7
 ``flow_tuser``   FF      274.0         287.2       255.1        31.5
 ``flow_tlast``   SS      467.8         501.4       154.4        84.8
 ``flow_tlast``   TT      343.8         364.1       219.4        50.9
 ``flow_tlast``   FF      273.6         286.9       255.4        31.1
-``flow_tvalid``  SS      472.1         502.1       153.6        89.1
+``flow_tvalid``  SS      472.1         502.1       153.7        89.1
 ``flow_tvalid``  TT      345.6         365.1       218.3        52.7
 ``flow_tvalid``  FF      274.2         287.6       254.8        31.8
-``scan_out``     SS      515.1         609.7       46.1         132.1
-``scan_out``     TT      373.1         444.2       139.2        80.2
+``scan_out``     SS      515.1         609.7       46.2         132.1
+``scan_out``     TT      373.1         444.2       139.3        80.2
 ``scan_out``     FF      292.1         349.6       192.7        49.6
 ===============  ======  ============  ==========  ===========  ==========
 

@@ -655,8 +655,13 @@ marks the stripe's last vector, still does.
 The mask must change the row-end register's next state alone. Where
 synthesis shares the row-end gate's output with other registers' logic, the
 script takes a spare gate of the same function from the group nearest it,
-connects it to the gate's inputs, moves to it only the loads whose fanout
-reaches no register but ``compute_output_last``, and masks the copy's pin.
+moves to it only the loads whose fanout reaches no register but
+``compute_output_last``, and masks the copy's pin. The gate's other inputs
+lie on the shared logic's paths, which may set the clock's minimum period, so
+each of the copy's other pins takes the nearest copy of its net through repair
+buffers or inverters, of the same polarity, whose load leaves the worst setup
+slack as it is without that pin on the placement estimate; where none does,
+it takes the copy that keeps the most slack.
 It stops with an error where the gate reaches the row-end register only
 through shared logic. The walk from the register stops at every copy of
 ``prep_second``, so a repair buffer or inverter is never taken as the gate.
@@ -698,7 +703,7 @@ from the group nearest the row-end gate, and the repeater from the flop's own
 group.
 
 =========================  ======================================  ======================================
-Item (run 43)              1.0 GHz (``shimla_me``)                 1.2 GHz (``shimla_me_1200``)
+Item (run 44)              1.0 GHz (``shimla_me``)                 1.2 GHz (``shimla_me_1200``)
 =========================  ======================================  ======================================
 flop's group and place     ``control``, (138.6, 56.6) um           ``control``, (139.2, 63.9) um
 masking gate's group       ``layer2``                              ``layer2``
@@ -707,6 +712,10 @@ row-end gate and pin       ``u_layer2._11441_`` (OA21x2), A2       ``u_layer2._1
                                                                    ``prep_second`` and also feeds the
                                                                    line queue's control; its spare copy
                                                                    feeds the row-end register's cone
+copy's other input         no copy                                 ``net2630``, from a pair of repair
+                                                                   inverters that carries
+                                                                   ``u_layer2._02692_`` off the line
+                                                                   queue's path, for pin B
 scan hop                   chain 5, ahead of                       chain 5, ahead of
                            ``u_ingress.spare_beat[7]``             ``u_ingress.spare_beat[4]``
                            at (136.8, 62.2) um                     at (145.9, 61.4) um
@@ -720,10 +729,10 @@ the registers are a few micrometres long. The field's wire then runs about
 the flop drives only its neighbours.
 
 =====================================  ========================  ========================
-Edge at SS (run 43)                    1.0 GHz                   1.2 GHz
+Edge at SS (run 44)                    1.0 GHz                   1.2 GHz
 =====================================  ========================  ========================
-flop, with the repeater beside it      52.1 ps                   51.7 ps
-repeater, at its output                182.4 ps at 22.7 fF       235.3 ps at 29.0 fF
+flop, with the repeater beside it      52.1 ps                   52.3 ps
+repeater, at its output                182.4 ps at 22.7 fF       237.4 ps at 29.2 fF
 =====================================  ========================  ========================
 
 The flop joins one of the shortest chains at the hop nearest to it. It takes
@@ -765,30 +774,29 @@ hold at FF. Before the fences the shift gate's enable lost 2.4 ps at 1.2 GHz
 through 0.7 fF of coupling on its ``config_accept`` net (run 33).
 
 =================================================  ===================  ===================
-Path (run 43)                                      1.0 GHz              1.2 GHz
+Path (run 44)                                      1.0 GHz              1.2 GHz
 =================================================  ===================  ===================
-configuration write to the flop, setup             +519.1 ps            +216.7 ps
-flop to the row-end register, setup                +519.8 ps            +390.1 ps
-hold at the flop's D                               +45.7 ps             +57.3 ps
+configuration write to the flop, setup             +519.1 ps            +216.6 ps
+flop to the row-end register, setup                +519.8 ps            +386.0 ps
+hold at the flop's D                               +45.7 ps             +57.9 ps
 scan hop into the flop, hold in shift              +9.9 ps              +30.8 ps
-scan hop out of the flop, hold in shift            +53.9 ps             +49.1 ps
+scan hop out of the flop, hold in shift            +53.9 ps             +49.4 ps
 shift gate enable, setup before the ECO            +33.7 ps             +54.2 ps
 shift gate enable, setup after the ECO             +32.9 ps             +54.2 ps
 paths from the six tapped registers, setup before  +238.7 ps            +46.2 ps
-paths from the six tapped registers, setup after   +224.6 ps            +37.3 ps
+paths from the six tapped registers, setup after   +224.6 ps            +37.1 ps
 worst path of the layout, setup before             +24.6 ps             +23.6 ps
-worst path of the layout, setup after              +24.6 ps             +13.5 ps
+worst path of the layout, setup after              +24.6 ps             +23.6 ps
 =================================================  ===================  ===================
 
-The last two rows come from the timer on each layout's extraction at SS. The
-leakage recovery keeps 20 ps more than its margin on those paths at each
-grade (Vt plan), and the ECO's taps took 8.9 ps of it at 1.2 GHz. The last
+The rows of the six tapped registers come from the timer on each layout's
+extraction at SS. The leakage recovery keeps 20 ps more than its margin on those paths at each
+grade (Vt plan), and the ECO's taps took 9.1 ps of it at 1.2 GHz. The last
 two rows are sign-off's. At 1.2 GHz the copy of the shared row-end gate
-loads the AND2 that feeds both it and the line queue's control 19 um away,
-and the queue's path from ``queue_read_pointer`` to ``queue_count`` becomes
-the worst at +13.5 ps. The packet views' minimum clock period at SS then
-reads 830.7 ps against 813.0 ps on the leakage recovery views, and ``make
-views-compare`` fails on it (run 43).
+takes its other input from a repair inverter's output off the line queue's
+path, so the worst path keeps its slack, and the packet views' minimum clock
+period at SS reads 813.25 ps against 813.00 ps on the leakage recovery views
+(run 44).
 
 Four-lane derivative
 --------------------
@@ -1133,7 +1141,7 @@ sign-off's ``power_mw``, with the 24 mW allowance   54.95 mW
 
 The power by unit and class is that of the block, 11.090 mW in all. With the
 release bars, sign-off fails the block on its power goal alone (27 checks
-passed, run 38) and passed the leakage recovery layout (29 checks). In run 43
+passed, run 38) and passed the leakage recovery layout (29 checks). In run 44
 it fails both on that goal alone (28 and 29 checks passed), which stands in
 ``tb/pending``. The scan check, the four-state check (no unknown control
 output in 200 cycles), the floorplan check and the Vt shares pass on the

@@ -17,6 +17,7 @@ rows in ``runs/runs.csv``.
 =======  ======  ==========  ======================  ==============  =====================
 Release  Tag     Built from  Release run             Configurations  Signed off
 =======  ======  ==========  ======================  ==============  =====================
+1.8      v1.8    52b2e0f     ``44-release.rst``      8               both grades
 1.7      v1.7    af9de37     ``43-release.rst``      8               1.0 GHz grade only
 1.6      v1.6    b4a60f3     ``41-release.rst``      8               1.0 GHz grade only
 1.5      v1.5    d753865     ``38-release.rst``      8               1.0 GHz grade only
@@ -117,6 +118,70 @@ commit 518da27 with the same build inputs. Release 1.0's standard-cell
 power on the block comes from run 22 and the design plan (Power). Run 17
 itself gives sign-off's ``power_mw``, 81.91 mW on the block and 81.69 mW on
 the ECO, and no standard-cell figure for the ECO.
+
+Release 1.8
+-----------
+
+================  ==============================================================
+Tag               ``v1.8``
+Built from        commit 52b2e0f
+Release run       run 44 (``runs/44-release.rst``)
+Record            that of release 1.7 (run 42)
+Configurations    as release 1.5
+Signed off        both grades, on the block, leakage recovery and packet
+                  layouts, with the views compare passing at both
+================  ==============================================================
+
+Changes
+~~~~~~~
+
+Release 1.8 changes the 1.2 GHz grade's packet ECO alone. Where the ECO
+copies a row-end gate that synthesis shares with other registers' logic, each
+of the copy's inputs other than the masked one takes the nearest copy of its
+net, of the same polarity, whose load leaves the worst setup slack as it is
+(design plan, Packet ECO). At 1.2 GHz the copy's input ``B`` moves from the
+AND2 on the line queue's path to a repair inverter's output off it. The
+1.0 GHz grade has no shared row-end gate, and its packet layout is byte for
+byte that of release 1.7. The RTL, the block layouts and the leakage recovery
+layouts are those of release 1.7.
+
+Sign-off
+~~~~~~~~
+
+Every layout was built again at 8 threads from the RTL with ``make signoff``
+in the working build, not in a clean checkout (run 44). With the release bars
+both grades pass sign-off on all three layouts and match every recorded
+figure. The derivative's block and leakage recovery layout fail on their
+power goal alone. The project's checks pass on all eight layouts. The packet
+views agree with the leakage recovery views within 0.04 ps at 1.0 GHz and
+0.46 ps at 1.2 GHz, and their LEFs hold the same statements. CI has not yet
+run on this release's commits.
+
+=============================  ==================  ==================  ==================
+Item                           1.0 GHz             1.2 GHz             4-lane derivative
+=============================  ==================  ==================  ==================
+Verdict, block, ECO, packet    PASS, PASS, PASS    PASS, PASS, PASS    FAIL, FAIL on the
+                                                                       power goal
+Setup at SS, block             +44.7 ps            +31.5 ps            +53.4 ps
+Setup at SS, handed off        +24.6 ps            +23.6 ps            +22.9 ps
+Hold at FF, handed off         +9.9 ps             +10.9 ps            +12.3 ps
+Power, block                   15.559 mW           19.578 mW           11.524 mW
+Power, handed off              15.408 mW           19.394 mW           11.419 mW
+Standard cells                 41,947              43,830              33,563
+RVT, LVT, SLVT, handed off     94.2, 5.7, 0.0%     88.1, 11.9, 0.0%    95.5, 4.5, 0.0%
+Clock insertion at SS          365 to 411 ps       343 to 389 ps       237 to 311 ps
+Widest spread within a unit    26.7 ps             26.2 ps             25.4 ps
+Static IR drop, worst rail     0.72%               0.86%               0.75%
+=============================  ==================  ==================  ==================
+
+Open items
+~~~~~~~~~~
+
+- ``shimla_me_4lane`` and ``shimla_me_4lane-eco``: standard-cell power 11.524
+  and 11.419 mW against 11.0 mW (``tb/pending``).
+- Mutant survivors as listed in the verification plan. Antenna, SoC timing,
+  dynamic IR, electromigration and test patterns beyond scan shift were not
+  run.
 
 Release 1.7
 -----------

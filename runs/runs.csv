@@ -100,3 +100,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 43-release-1200-packet,2026-12-22,af9de37,sign-off (release 1.2 GHz packet ECO; SIGNOFF PASS; views compare failed on the minimum clock period at SS),13.5,0,10.9,0,0,
 43-release-4lane,2026-12-22,af9de37,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.524 mW; clock report passed),53.4,0,12.3,0,0,
 43-release-4lane-eco,2026-12-22,af9de37,sign-off (release four-lane derivative ECO; SIGNOFF FAIL on cell power 11.419 mW; clock report passed),22.9,0,12.3,0,0,
+44-release,2026-12-22,52b2e0f,sign-off (release 1.0 GHz block; SIGNOFF PASS; clock report passed),44.7,0,10.6,0,0,
+44-release-eco,2026-12-22,52b2e0f,sign-off (release 1.0 GHz ECO; SIGNOFF PASS; clock report passed),24.6,0,10.6,0,0,
+44-release-packet,2026-12-22,52b2e0f,sign-off (release 1.0 GHz packet ECO; SIGNOFF PASS; views compare passed),24.6,0,9.9,0,0,
+44-release-1200,2026-12-22,52b2e0f,sign-off (release 1.2 GHz block; SIGNOFF PASS; clock report passed),31.5,0,10.9,0,0,
+44-release-1200-eco,2026-12-22,52b2e0f,sign-off (release 1.2 GHz ECO; SIGNOFF PASS; clock report passed),23.6,0,10.9,0,0,
+44-release-1200-packet,2026-12-22,52b2e0f,sign-off (release 1.2 GHz packet ECO; SIGNOFF PASS; views compare passed),23.6,0,10.9,0,0,
+44-release-4lane,2026-12-22,52b2e0f,sign-off (release four-lane derivative block; SIGNOFF FAIL on cell power 11.524 mW; clock report passed),53.4,0,12.3,0,0,
+44-release-4lane-eco,2026-12-22,52b2e0f,sign-off (release four-lane derivative ECO; SIGNOFF FAIL on cell power 11.419 mW; clock report passed),22.9,0,12.3,0,0,

@@ -14,8 +14,9 @@ derivative for a lower-cost SoC, `shimla_me_4lane`: 4 lanes and the seven
 memories of the requirements in a shorter strip of its own, at 1.0 GHz, one
 vector per 42 cycles. Release 1.7 mends the ingress's reset, so that no
 feature beat is taken while the ingress is in reset, and lays out both grades
-and the derivative again. This is release 1.7 (tag `v1.7`), built from
-commit af9de37 (run 43).
+and the derivative again. Release 1.8 changes the 1.2 GHz grade's packet ECO,
+whose views now match its leakage recovery views. This is release 1.8 (tag
+`v1.8`), built from commit 52b2e0f (run 44).
 
 ![layout](doc/layout.png)
 
@@ -30,23 +31,15 @@ planned 50,000 (design plan, Sizing). The derivative's strip, 267.84 um by
 
 ## Status
 
-Run 43 runs sign-off with the release bars on the layouts of commit af9de37,
-each built at 8 threads from the RTL. The ingress now holds `feat_tready` low in
-the cycle after edge E + 1 of a reset as well (interface specification,
-Reset), so every layout was built again, with the leakage recovery and the
-packet ECO run again on it (runs 42 and 43). Both grades pass sign-off on
-all three of their layouts, with every recorded figure matched. The
-project's checks pass on each layout, and its views compare passes at
-1.0 GHz and fails at 1.2 GHz. What stays open:
+Run 44 runs sign-off with the release bars on the layouts of commit 52b2e0f,
+each built at 8 threads from the RTL. At 1.2 GHz the packet ECO masks a copy
+of a gate that synthesis shares between the row-end register and the line
+queue's control, and the copy now takes its other input from a copy of that
+net off the queue's path (design plan, Packet ECO). Both grades pass
+sign-off on all three of their layouts, with every recorded figure matched.
+The project's checks pass on each layout, and its views compare passes at
+both grades. What stays open:
 
-- The 1.2 GHz grade's packet ECO now masks a copy of a gate that synthesis
-  shares between the row-end register and the line queue's control, and the
-  copy's input adds load to the queue's path, whose setup slack at SS falls
-  from at least 23.6 ps, the layout's worst, to 13.5 ps. Sign-off passes, but the packet views'
-  minimum clock period at SS moves from 813.0 ps to 830.7 ps against the
-  leakage recovery views, beyond the 0.5 ps that `make views-compare`
-  allows for a metal-only change, so that check fails (run 43). The period
-  of 833 ps is still met. Every port arc agrees within 0.5 ps.
 - The derivative draws 11.524 mW of standard-cell power on the workload on
   the block and 11.419 mW on its leakage recovery layout, which is handed
   off, against its goal of 11.0 mW (10.99 mW handed off in release 1.5). The
@@ -58,14 +51,13 @@ project's checks pass on each layout, and its views compare passes at
 
 The derivative's power stands in `tb/pending`, the project's list of open items, and
 the mutants in the verification plan. CI (`.ci/run`, which calls `make ci`)
-passed 17 of 17 steps in 19 min at 4 threads with an empty HOME in a fresh
-clone of commit af9de37, with the locked limits beside it and every lock check
-passing. The release notes (`doc/releases.rst`) list each release's run and
+has not yet run on this release's commits; it last passed 17 of 17 steps on
+commit d8ef811. The release notes (`doc/releases.rst`) list each release's run and
 open items.
 
 ## Targets and results
 
-Every figure comes from run 43 on the layouts of commit af9de37. The hand-off
+Every figure comes from run 44 on the layouts of commit 52b2e0f. The hand-off
 layout of each grade is its packet layout, and of the derivative its leakage
 recovery layout. The block's and the leakage recovery layout's figures are
 given where they differ. The derivative's limits differ where its column
@@ -86,7 +78,7 @@ says so.
 | Coverage | 90% of lines and branches | 99.2% and 98.1% | 99.2% and 98.1% | 99.2% and 98.2% |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | 27 of 30 and 19 of 20 |
 | Netlist against the RTL | every compare point | equiv 6 of 6 items | equiv 6 of 6 items | equiv 6 of 6 items |
-| Setup slack at SS, func and shift | at least 0 | +44.7 ps, then +24.6 ps handed off | +31.5 ps, +23.6 ps after leakage recovery, +13.5 ps handed off | +53.4 ps, then +22.9 ps handed off |
+| Setup slack at SS, func and shift | at least 0 | +44.7 ps, then +24.6 ps handed off | +31.5 ps, then +23.6 ps handed off | +53.4 ps, then +22.9 ps handed off |
 | Hold slack at SS and FF, func and shift | at least 0 | +10.6 ps, +9.9 ps handed off | +10.9 ps | +12.3 ps |
 | Clock insertion at SS | at most 450 ps | 365 to 411 ps by the clock report | 343 to 389 ps | 237 to 311 ps |
 | Port registers about the mean arrival | within 30 ps | -10.1 to +1.8 ps | -9.7 to +3.8 ps | -7.3 to +1.7 ps |
@@ -99,7 +91,7 @@ says so.
 | Leakage at TT, 25 C, standard cells | reported | 12.5 uW, then 8.3 uW | 14.9 uW, then 10.2 uW | 9.6 uW, then 6.7 uW |
 | Scan | 8 chains within one flop | 5 of 1,077 and 3 of 1,076 flops, each shifted through | the same | 2 of 917 and 6 of 916 flops, each shifted through |
 | Four-state simulation | no unknown control output | 0 in 200 cycles | 0 in 200 cycles | 0 in 200 cycles |
-| Hand-off views | views check and port timing pass | pass, within 0.04 ps of its leakage recovery views, and a LEF equal to theirs | pass, and a LEF equal to its leakage recovery views'; every arc within 0.5 ps of those views but the clock's minimum period at SS, 830.7 ps against 813.0 ps, so the compare fails (open) | pass |
+| Hand-off views | views check and port timing pass | pass, within 0.04 ps of its leakage recovery views, and a LEF equal to theirs | pass, within 0.46 ps of its leakage recovery views, and a LEF equal to theirs | pass |
 
 Sign-off's `power_mw` is not the block's power, since it adds the memories'
 Liberty power and IR allowance to the standard cells. The memories' figures
