@@ -154,8 +154,8 @@ both grades pass sign-off on all three layouts and match every recorded
 figure. The derivative's block and leakage recovery layout fail on their
 power goal alone. The project's checks pass on all eight layouts. The packet
 views agree with the leakage recovery views within 0.04 ps at 1.0 GHz and
-0.46 ps at 1.2 GHz, and their LEFs hold the same statements. CI has not yet
-run on this release's commits.
+0.46 ps at 1.2 GHz, and their LEFs hold the same statements. CI passed 17 of
+17 steps on commit de7cde2 with the locked files beside the clone.
 
 =============================  ==================  ==================  ==================
 Item                           1.0 GHz             1.2 GHz             4-lane derivative
